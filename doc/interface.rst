@@ -146,7 +146,7 @@ Top ports
      - 1
      - asynchronous
      - start-of-scan and once-per-revolution index, active high, at least 3
-       ``clk_core`` cycles wide
+       ``clk_core`` cycles high and 3 cycles low
    * - ``mod_out``
      - out
      - 64
@@ -327,11 +327,13 @@ Pixel p of a line is bit ``p mod 64`` of word ``floor(p / 64)``.
 Stream throughput
 ~~~~~~~~~~~~~~~~~
 
-``s_axis_tready`` is low while a walk or a LOAD is in progress, while the
-clipping stage waits for a band's credit, during memory BIST and while the core
-is in reset. The rated render time (see Sweep) holds for a tile sent in
+``s_axis_tready`` is low while a walk is in progress, while a LOAD payload
+record waits for its write, while the clipping stage waits for a band's
+credit, during memory BIST and while the core is in reset. The rated render time (see Sweep) holds for a tile sent in
 band-balanced order: at every point of the stream, the pieces sent so far to
-any band differ in number from those sent to any other band by at most eight.
+any band differ in number from those sent to any other band by at most eight,
+and the tile has at most 1,500 records in the stream (records walked in cells
+are not counted).
 A tile sent band after band, or ordered by leading x with its artwork spread
 unevenly over the bands, can stall the expander on one full band while the
 others idle, and then misses the sweep.
@@ -528,8 +530,8 @@ tests the two cell-memory macros and the f-theta macro, and each band tests its
 four bitmap macros, all with March C- (write 0 up; read 0 write 1 up; read 1
 write 0 up; read 0 write 1 down; read 1 write 0 down; read 0), on all-zero and
 all-one words. ``done`` is set when every engine has finished and ``fail``
-records each engine that read a wrong word. When the start level falls, the
-engines leave BIST (``A_BIST_EN`` falls, with the same two-cycle guard).
+records each engine that read a wrong word. Both hold until the start level
+falls, and then read 0. When the start level falls, the engines leave BIST (``A_BIST_EN`` falls, with the same two-cycle guard).
 
 BIST overwrites the cell memory, the f-theta table and both tiles. Function
 resumes only after a core reset and a reload of the table, the cells and the
@@ -540,8 +542,9 @@ AHB-Lite registers
 
 The slave accepts a transfer when ``ahb_hsel``, ``ahb_hready`` and
 ``ahb_htrans[1]`` are 1. Only 32-bit transfers (``ahb_hsize`` = 2) to
-word-aligned addresses are legal. Any other size, and an unmapped address, ends
-with a two-cycle ERROR response. Bursts are served as single transfers.
+word-aligned addresses are legal. Any other size, an unaligned address and an
+unmapped address end with a two-cycle ERROR response. A write to a read-only
+register is ignored and answered OKAY. Bursts are served as single transfers.
 Registers in the fabric domain answer with no wait state. Core registers are
 reached through a request and acknowledge handshake, with wait states until
 the core has acknowledged.
@@ -602,14 +605,17 @@ the core has acknowledged.
      - read, write
      - 23:0, start offset of beam i of band b, at 0x1000 + 0x40*b + 4*i
 
-All core registers reset to 0 on the core reset. The table's contents survive a
+All core registers reset to 0 on the core reset. ``RENDER_CYCLES`` keeps the
+figure of the last completed tile until the next one completes. ``CTRL.print_enable``
+is sampled at each accepted start-of-scan, so a change during a sweep counts
+from the next one. The table's contents survive a
 core reset. ``irq`` is 1 while any bit of ``IRQ_STATUS`` and ``IRQ_ENABLE`` is
 set in both, and follows them with a few cycles of synchronizer delay. A flag
 that is set again in the cycle of its clear stays set.
 
 A start-offset write goes into a band's shadow register and is used from the
-next swap. A write that the core performs before the swap is used by that swap
-and a later one is not. The AHB transfer ends only after the core has
+next swap. A write that the core performs before the cycle of the swap decision
+is used by that swap, and one in that cycle or later is not. The AHB transfer ends only after the core has
 performed it, so a write whose transfer ended before ``STATUS.unprinted`` rose
 is in the swapped offsets.
 

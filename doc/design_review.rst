@@ -1,0 +1,205 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it
+and recomputing its budgets. Each row gives a failing case that was shown, its
+severity, the fix as it now stands in the specification and the plan, and the
+bench run (``test=``) or check that covers it. Rows R1 to R11 come from that
+review, rows S1 to S6 from a second one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 34 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A tile arrives sorted by y, or as a REF to a pad array inside one
+       band. A shallow ``band_in`` fills, the single expander stalls, and
+       bands 1 to 3 idle until band 0 is done. Four bands of 1,500 spans then
+       take about 6,200 cycles, and every sweep underruns.
+     - serious
+     - The rated render time is stated for a stream that feeds all bands
+       together, in band-balanced order (see S6). ``band_in`` holds eight
+       pieces. Because a whole band cannot be buffered in flops, a
+       band-ordered tile may underrun.
+     - ``test=order``: a band-ordered tile sets ``underrun``, the same
+       artwork in band-balanced order renders within 4,096 cycles
+   * - R2
+     - The windows are prefetched before the swap is decided. Band 3 writes
+       its last span (line 5, word 0) just after the prefetch reads that word,
+       the tile swaps at the next start-of-scan, and 128 pixels print without
+       the span. An offset written 5 cycles before the start-of-scan prints
+       from stale windows.
+     - serious
+     - The swap is decided at the end of a sweep and broadcast to all bands.
+       Offsets are latched and windows prefetched only after a positive
+       decision, and the start-of-scan only starts the print, 6 cycles to
+       the first pixel.
+     - ``test=swap``: the last span just before and just after the decision,
+       an offset write just before and just after it
+   * - R3
+     - A cell placed 40 lines above the tile holds a 100-line trace at 0.5
+       pixel a line. Band 3 needs its edge moved 88 lines, a 6-bit move
+       wraps to 24, and the edge is 32 pixels off. A pad from x = 4,060 to
+       4,159 writes word 64, which is word 0 of the next line.
+     - serious
+     - Coordinates stay full width, ``u_band_clip`` moves the edges to the
+       tile with a full-width multiply and then by at most 48 lines to each
+       band, and spans are clamped to pixels 0 to 4,095.
+     - ``test=clip``: a REF places a sloped trapezoid 100 lines above the
+       tile, and a pad crosses x = 4,096
+   * - R4
+     - A 128-pixel span at x = 32 touches words 0, 1 and 2 and takes two
+       cycles on the pair. At 1.98 cycles a span, three rasterizers need 4,465
+       cycles plus the 512-cycle clear, more than a sweep.
+     - serious
+     - Each macro of the render pair takes one write a cycle from either
+       rasterizer or the clear, and the render time is the word writes over
+       two plus the clear, 2,750 cycles with two rasterizers. Three would
+       need the clear hidden behind printing. The budget is worked again
+       when ``RASTERIZERS`` is set at the first synthesis.
+     - ``test=workload``: ``FIGURE render_cycles``, at most 4,096
+   * - R5
+     - A fine checkerboard is 32,768 one-pixel spans a band, 22 times the
+       rated tile. A workload of rated tiles toggles each beam about 190
+       times a sweep, so power and IR drop would rest on too low an
+       activity.
+     - serious
+     - The workload run renders a checkerboard over several sweeps, then
+       prints it while a rated tile renders and the expander streams. That
+       sweep is the power window, and the rated tiles give the render time.
+     - ``test=workload``: the power window, and sign-off's power and IR
+       checks on it
+   * - R6
+     - Both rasterizers are busy and the top sends a piece every cycle. The
+       full flag crosses two register stages each way, and three or four
+       pieces arrive after ``band_in`` is full and are lost.
+     - serious
+     - Credit flow control with eight credits a band, each returned by a
+       registered ``prim_credit`` pulse when a FIFO entry is taken.
+     - ``test=credits``: back-to-back pieces while long pieces keep the
+       rasterizers busy, every printed pixel checked
+   * - R7
+     - After a BIST run the TAP start and its core copy are both 1. A core
+       reset alone clears the copy, and BIST starts again after the release.
+       An AHB write during a core reset is acknowledged and lost.
+     - serious
+     - Both ends of each crossing are cleared together, because each
+       domain's in-reset state reaches the others as a synchronized level.
+       AHB answers core addresses with ERROR while the core is in
+       reset. The BIST start is a level held in a TAP register, and a level
+       still 1 after a core reset is ignored until it has been 0.
+     - ``test=reset_core``, ``test=reset_fab``, ``test=reset_jtag``: each
+       reset alone in mid-traffic, and an access in the first cycle after it
+       ends
+   * - R8
+     - BIST starts while the head prints. Refill and expander reads reach
+       some macros in the cycle before ``A_BIST_EN`` rises, which the macro
+       forbids, and after BIST the f-theta table holds the March background,
+       so the step is 0.
+     - serious
+     - Every ``A_MEN`` and ``A_BIST_MEN`` is low from two cycles before to
+       two cycles after each change of ``A_BIST_EN``, and the requesters are
+       stopped for the whole run. Function resumes only after a core reset
+       and a reload.
+     - ``test=mbist``: BIST started mid-print, then a core reset, a reload
+       and a correct print; the SRAM wrappers' assertion on the cycles
+       around ``A_BIST_EN``
+   * - R9
+     - Beam 15 with a start offset of +40 pixels reaches word 64 at the end
+       of the sweep, address 512 wraps to 0, and it prints the first 40
+       pixels of line 0. An offset of -40 gives word -1, the end of another
+       line.
+     - serious
+     - The position is a 14-bit signed pixel index with 10 fraction bits.
+       Outside pixels 0 to 4,095 the bit is 0 and no refill is made.
+     - ``test=basic``: offsets of -40 and +40 pixels and a step of 2.0
+   * - R10
+     - The first start-of-scan after reset counts as facet 0 whatever facet
+       it is, and a glitch or a missed pulse moves every later sweep to
+       another facet's row of the table.
+     - serious
+     - ``index_in``, synchronized like ``sos_in``, restarts the count at the
+       next start-of-scan. A start-of-scan inside the minimum period sets
+       ``sos_early`` and is ignored.
+     - ``test=sos``: an index pulse, a glitch inside the minimum period, a
+       missed start-of-scan
+   * - R11
+     - On a 200 um spare grid a cell at the centre of a square is 200 um of
+       routing from the nearest group, and grid points inside macros are
+       lost.
+     - minor
+     - A staggered grid fitted to the logic areas, rows 140 um apart and
+       groups 280 um apart in a row, alternate rows offset by 140 um, at
+       most 140 um from any cell in open logic area.
+     - ``scripts/check_floorplan.tcl``, which measures the largest distance
+       from a placed cell to a spare group
+   * - S1
+     - A second tile completes while the first still waits for its sweep.
+       The next decision swaps again, and the first tile is discarded
+       without being printed.
+     - serious
+     - ``unprinted`` is set at a swap and cleared only at the end of that
+       tile's printing sweep, and no swap is made while it is set
+       (specification, section Swap rule).
+     - ``test=swap``: each tile prints exactly once, in order
+   * - S2
+     - After a core reset in mid-revolution the facet count restarts at 0,
+       and tiles print with another facet's correction until the next index
+       pulse.
+     - serious
+     - After a core reset the facet is unknown until the first index pulse.
+       Until then every sweep is blank and no tile is swapped.
+     - ``test=sos``: a core reset mid-revolution, nothing printed before an
+       index
+   * - S3
+     - An idle swap made just before a start-of-scan starts a print from
+       windows that the prefetch has not filled yet. Separately, after a
+       negative decision at the end of a sweep, a tile completed just after
+       it could still swap before the next start-of-scan, and whether that
+       sweep underruns was not defined.
+     - serious
+     - A printing sweep needs 32 cycles between the swap and the
+       start-of-scan. A start-of-scan inside them gives a blank sweep and
+       the tile prints in the next one. A negative decision sets
+       ``blank_pending``, which holds until the end of its blank sweep, so
+       a tile completed after the decision waits one sweep.
+     - ``test=swap``: a start-of-scan right after an idle swap, a tile
+       completed after a negative decision
+   * - S4
+     - A reset of one domain asynchronously changes handshake signals that
+       the other, running domain samples, which can corrupt a transfer in
+       flight.
+     - serious
+     - Held data of a handshake is never reset. Each domain passes its
+       in-reset state to the others as a synchronized level, and the
+       partner's end clears itself synchronously. RTL simulation cannot show
+       the asynchronous corruption itself, so the structure (no reset on held
+       data, qualified crossings) is judged by sign-off's crossings check.
+     - ``test=reset_fab`` and ``test=reset_core``: a start-offset write in
+       flight keeps the old or the new value, never a mix; sign-off's
+       crossings check
+   * - S5
+     - The power window included sweeps in which the rasterizers were idle,
+       so the averaged activity was below the peak workload.
+     - serious
+     - The window is one printing sweep of the checkerboard while the
+       inverse checkerboard still renders and streams. Every beam toggles
+       every cycle, every rasterizer writes and the expander streams
+       throughout.
+     - ``test=workload``: ``FIGURE power_from_ns`` and
+       ``FIGURE power_to_ns``
+   * - S6
+     - A tile ordered by leading x, with band 0 artwork on the left and band
+       3 artwork on the right, sends every band 0 piece first. Band 3 idles
+       until band 0 is nearly done, and the tile misses the sweep.
+     - serious
+     - The rating is stated for band-balanced order: at every point of the
+       stream, the pieces sent to any two bands differ by at most eight
+       (specification, section Stream throughput).
+     - ``test=order``: the uneven x-ordered tile underruns, the same artwork
+       in band-balanced order renders within 4,096 cycles

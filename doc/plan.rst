@@ -1,0 +1,853 @@
+Ledge-RIP design plan
+=====================
+
+Ledge-RIP is the raster engine of a laser direct imager head. It takes swath
+primitives from a 64-bit AXI4-Stream, unrolls cell references, clips
+trapezoids into four bands of 16 lines, renders each band into a
+double-buffered bitmap and reads the bitmap out as 64 modulator bits, one bit
+per beam in every 120 MHz cycle. The process is IHP SG13G2 and timing is
+closed at the slow corner (1.08 V, 125 C). What is seen at the ports and
+registers is specified in the interface specification. This document gives the
+structure behind it and derives the sizes and margins that the implementation
+is held to.
+
+Figures marked *(estimate)* rest on the planning estimate of cell counts and
+power, made before synthesis. Measured figures are added with their runs.
+
+Design
+------
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Cells *(estimate)*
+     - SRAM macros
+   * - top
+     - ``ledge_rip``
+     - 1
+     - 14,000 of its own
+     - two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (cell memory), one
+       ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (f-theta table)
+   * - partition
+     - ``ledge_band``
+     - 4 (``u_band0`` to ``u_band3``, west to east)
+     - 17,000 each
+     - four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (bitmap)
+
+The design holds about 82,000 cells and 19 macros *(estimate)*. The partition
+is hardened once and placed four times in the same orientation, and it carries
+no band index. Its one parameter is ``RASTERIZERS`` (1 to 3, planned 2). Every
+SRAM, clock gate and synchronizer sits behind a wrapper: ``sram_512x64`` and
+``sram_512x32`` hold the kit macro as ``u_macro`` with ``A_DLY`` tied to 1,
+``clock_gate`` holds ``sg13g2_slgcp_1`` as ``u_cell``, and ``sync_2ff`` holds
+the two flops ``stage1`` and ``stage2``.
+
+Data flow
+~~~~~~~~~
+
+Stream beats enter ``u_axis_in`` and reach ``u_expander``, which assembles
+128-bit records, writes LOAD payloads into the cell memory and walks cells for
+REF records. Every rendered trapezoid goes to ``u_band_clip``, which moves its
+edges to the tile with a full-width multiply, cuts it into at most four pieces
+and sends each piece to its band against that band's credits. A clip output
+register beside each partition drives the partition's ``prim_*`` pins.
+
+Inside a partition, ``band_in`` holds the pieces in an 8-entry FIFO and hands
+whole pieces to the rasterizers. Each rasterizer walks its piece line by line
+and writes masked words of all ones into the render tile of ``bitmap``.
+``u_sweep_ctrl`` synchronizes the start-of-scan and the index, counts the
+facet, reads the f-theta table and broadcasts the pitch step, the sweep strobe
+and the swap strobe through a register beside each partition. In each
+partition the 16 beams accumulate the step from their start offsets, and
+``gather`` refills each beam's 128-bit window from the print tile and selects
+one bit a cycle for ``mod_out``.
+
+Configuration enters on ``clk_fab`` through ``u_ahb_regs`` and reaches the core
+registers, the f-theta table and the partitions' offset registers through a
+request and acknowledge handshake. ``u_jtag_tap`` starts memory BIST and reads
+its result, and ``u_mbist_ctrl`` runs the top's macros and collects the
+partitions' results.
+
+.. list-table:: Top units
+   :header-rows: 1
+
+   * - Instance
+     - Clock
+     - Function
+   * - ``u_axis_in``
+     - ``clk_core``
+     - skid buffer on ``s_axis_*``, ``s_axis_tready`` low in reset
+   * - ``u_expander``
+     - ``clk_core``
+     - record assembly, LOAD, cell walks with a 4-level stack of return
+       address and offset, end of tile; holds ``u_cell_lo`` and ``u_cell_hi``
+   * - ``u_band_clip``
+     - ``clk_core``
+     - clipping to lines 0 to 63, one band unit per band moving edges by at
+       most 48 more lines, pieces and credits (8 a band)
+   * - ``u_sweep_ctrl``
+     - ``clk_core``
+     - start-of-scan and index, facet, sweep count, f-theta reads one
+       segment ahead, swap decision, step broadcast; holds ``u_ftheta``
+   * - ``u_ahb_regs``
+     - ``clk_fab``
+     - AHB-Lite slave, fabric registers, fabric end of the handshake,
+       ``irq``
+   * - ``u_jtag_tap``
+     - ``jtag_tck``
+     - IEEE 1149.1 TAP with ``IDCODE``, ``BYPASS``, ``MBIST_CTRL`` and
+       ``MBIST_STATUS``
+   * - ``u_mbist_ctrl``
+     - ``clk_core``
+     - March C- on the three top macros, start and result collection for the
+       partitions, access guard around ``A_BIST_EN``
+   * - ``u_band0`` to ``u_band3``
+     - ``clk_core``
+     - the partitions
+
+.. list-table:: Partition units
+   :header-rows: 1
+
+   * - Unit
+     - Count
+     - Function
+   * - ``band_in``
+     - 1
+     - 8-entry piece FIFO behind the credit interface, ``prim_credit``
+       pulses, dispatch of whole pieces to idle rasterizers, ``tile_done``
+   * - ``rasterizer``
+     - ``RASTERIZERS``
+     - edge stepping per line, clamp to pixels 0 to 4,095, masked writes of
+       one even and one odd word a cycle
+   * - ``bitmap``
+     - 1
+     - the four macros, tile roles, the 512-cycle clear, the read port for
+       refills and prefetch, BIST port muxing
+   * - ``gather``
+     - 1
+     - refill arbiter per print macro, 16 windows of 128 flops in even and
+       odd halves (each half clock-gated), tile mux, two select stages,
+       output register
+   * - ``beam``
+     - 16
+     - 24-bit position (signed 14.10 pixels), one-cycle add and refill
+       compare, prefetch at the swap, zero outside pixels 0 to 4,095
+   * - ``band_cfg``
+     - 1
+     - 16 shadow and 16 active start offsets over ``cfg_*``
+   * - ``band_mbist``
+     - 1
+     - March C- on the four bitmap macros
+
+.. list-table:: Macros
+   :header-rows: 1
+
+   * - Instance
+     - Kit macro
+     - Contents
+   * - ``u_expander/u_cell_lo/u_macro``, ``u_expander/u_cell_hi/u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - cell memory, low and high 64 bits of a 128-bit record
+   * - ``u_sweep_ctrl/u_ftheta/u_macro``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - f-theta table, 16 facets by 32 segments
+   * - ``u_bitmap/u_sram_nw/u_macro``, ``u_bitmap/u_sram_ne/u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - tile A, even and odd words
+   * - ``u_bitmap/u_sram_sw/u_macro``, ``u_bitmap/u_sram_se/u_macro``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - tile B, even and odd words
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period in func and mbist
+     - Period in shift
+     - Logic
+   * - ``clk_core``
+     - ``clk_core``
+     - 8.333 ns (120 MHz)
+     - 40 ns (25 MHz)
+     - datapath at both levels, memory BIST
+   * - ``clk_fab``
+     - ``clk_fab``
+     - 12.5 ns (80 MHz)
+     - 40 ns (25 MHz)
+     - AHB-Lite slave and its registers
+   * - ``jtag_tck``
+     - ``jtag_tck``
+     - 50 ns (20 MHz)
+     - 50 ns
+     - TAP
+
+The three clocks are asynchronous to each other and none is divided. Setup
+uncertainty is 0.25 ns and hold uncertainty 0.05 ns in every mode, and a 5%
+on-chip variation derate applies to cells and nets, early and late.
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Assertion
+     - Release
+     - Reaches
+   * - ``rst_core_n``
+     - asynchronous
+     - two-flop synchronizer on ``clk_core`` in the top
+     - top core logic, and each partition through one register beside it,
+       equal in depth for all four, timed at the partition as an input
+   * - ``rst_fab_n``
+     - asynchronous
+     - two-flop synchronizer on ``clk_fab``
+     - AHB slave, fabric end of the handshake, ``irq``
+   * - ``jtag_trst_n``
+     - asynchronous
+     - two-flop synchronizer on ``jtag_tck``
+     - TAP and the ``MBIST_CTRL`` start level
+
+Each partition registers ``rst_core_n`` next to its pin and ORs it with
+``test_mode`` before it drives any asynchronous reset, so that no reset
+releases asynchronously in test mode. The in-reset state of each domain
+reaches the other domains as a synchronized level, and a handshake end whose
+partner is in reset clears itself synchronously. Held data of a handshake has
+no reset. The specification, section Resets, gives what each reset alone
+clears and leaves.
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Timed paths
+   * - ``func``
+     - ``scan_en`` = 0, ``test_mode`` = 0, BIST port select off
+     - functional paths at speed, which are also the launch-off-capture
+       paths
+   * - ``shift``
+     - ``scan_en`` = 1, ``test_mode`` = 1
+     - scan shift at 25 MHz on ``clk_core`` and ``clk_fab``
+   * - ``mbist``
+     - ``scan_en`` = 0, ``test_mode`` = 0, BIST port select on
+     - BIST engines to the macro BIST ports at 120 MHz
+
+The BIST port select is the set of registers that drive the macros'
+``A_BIST_EN`` pins, found by query in the constraints.
+
+Floorplan
+---------
+
+Partition outline
+~~~~~~~~~~~~~~~~~
+
+The partition is a landscape rectangle of 1.6:1 at 56% utilization, where
+utilization counts standard cells, decap and macros over the core area. The
+outline is fixed at RTL freeze from the first full pass. Until then it follows
+from the planning estimate, and the measured cell area of that pass goes into
+the same formula:
+
+.. math::
+
+   A_{core} = \frac{1.04\,A_{cells} + 4\,A_{macro}}{0.56}, \qquad
+   H = \sqrt{A_{core} / 1.6}, \qquad W = 1.6\,H
+
+Here ``A_cells`` is the standard-cell area without decap, with every flop
+counted at the area of its scan equivalent, and the factor 1.04 adds the 4%
+decap. ``A_macro`` is 784.48 by 191.34 um, 150,102.4 um2.
+
+.. list-table:: Partition outline from the planning estimate
+   :header-rows: 1
+
+   * - Item
+     - Count
+     - Area each
+     - Area
+   * - scan flops *(estimate)*
+     - 4,600
+     - 63.5 um2 (``sg13g2_sdfrbpq_1``)
+     - 292,100 um2
+   * - other cells *(estimate)*
+     - 12,400
+     - about 11 um2
+     - 136,400 um2
+   * - decap, 4% of the cells
+     -
+     -
+     - 17,140 um2
+   * - standard cells with decap
+     -
+     -
+     - 445,640 um2
+   * - bitmap macros
+     - 4
+     - 150,102.4 um2
+     - 600,410 um2
+   * - core at 56%
+     -
+     -
+     - 1,867,950 um2
+   * - core height and width
+     -
+     -
+     - 1,080.5 by 1,728.8 um
+
+The core is therefore about 1,730 by 1,080 um *(estimate)*, rounded in the
+floorplan to whole sites (0.48 um) and rows (3.78 um). Margins of 9.6 um east
+and west and 7.56 um north and south make the partition outline about 1,748
+by 1,096 um. Without the macros the
+logic area is about 1,267,500 um2, which the standard cells fill to about 35%
+*(estimate)*. The 56% figure is set by the macros.
+
+Macro placement
+~~~~~~~~~~~~~~~
+
+``u_sram_nw`` and ``u_sram_ne`` sit in the north corners with their pins facing
+south (R0), ``u_sram_sw`` and ``u_sram_se`` in the south corners facing north
+(MX). Two macros side by side take 2 x 784.48 = 1,568.96 um of the width and
+two stacked take 2 x 191.34 = 382.68 um of the height, which leaves:
+
+* a central band of 1,080.5 - 382.7 = 697.8 um between the macro edges, 677.8
+  um inside the 10 um macro halos;
+* a gap of 1,728.8 - 1,569.0 = 159.8 um between ``nw`` and ``ne`` and between
+  ``sw`` and ``se``, 139.8 um inside the halos.
+
+The gaps are the only way into and out of the band below Metal5, because the
+macros block Metal1 to Metal4. Inputs enter through the north gap and
+``mod_out`` leaves through the south gap.
+
+The band holds the logic in the order of the data flow. Even-word bit columns
+run from the ``A_DOUT`` pins of ``nw`` to those of ``sw``, and odd-word columns
+from ``ne`` to ``se``. R0 and MX keep each bit's pin at the same x in both
+macros of a column. A column is about 12 um wide (784.48 um over 64 bits) and
+holds the capture flop at each macro's pin, the tile mux and the 16 window bits
+of that bit position, 18 flops in all. The 128 columns hold 2,304 flops, about
+146,000 um2 *(estimate)*. The input registers sit in the north gap next to
+their pins. ``band_in``, ``band_cfg``, the rasterizers and the write-port
+registers sit near the centre of the band. The beams and the select stages sit
+toward the south gap, and the output registers in it.
+
+Partition pins
+~~~~~~~~~~~~~~
+
+.. list-table:: Partition pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - north
+     - ``clk_core``, ``rst_core_n``, ``prim_valid``, ``prim_data`` (134),
+       ``prim_credit``, ``step_pitch`` (12), ``step_sweep``, ``step_swap``,
+       ``cfg_valid``, ``cfg_write``, ``cfg_addr`` (4), ``cfg_wdata`` (24),
+       ``cfg_rdata`` (24), ``tile_done``, ``bist_en``, ``bist_done``,
+       ``bist_fail``, ``scan_en``, ``test_mode``, ``scan_in`` (12),
+       ``scan_out`` (12)
+     - 236
+   * - south
+     - ``mod_out`` (16)
+     - 16
+   * - east, west
+     - none
+     - 0
+
+The 236 north pins must fit the north gap, not the 1,730 um edge. On the
+vertical layers Metal2 and Metal4 (0.48 um pitch), with a pin on every second
+track of each, they take 118 x 0.96 = 113 um of the 140 um gap. The 16
+``mod_out`` pins take about 8 um of the south gap.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The four partitions stand in a row along the south edge, ``u_band0`` to the
+west, with 40 um channels between them. Four partition outlines of
+about 1,748 um and three channels take 4 x 1,748 + 3 x 40 = 7,112 um. With
+about 44 um at each of the east and west edges for the supply taps and the
+straps that join them, the die is about 7,200 um wide *(estimate)*.
+
+A strip along the north edge, about 550 um tall, holds the top's macros and
+logic. The macro row, 191.34 um tall, holds the cell memory (``u_cell_lo`` and
+``u_cell_hi`` side by side, 1,569 um) west of the centre and the f-theta table
+(416.64 um) east of it, all with their pins facing south. Below the macros a
+logic band of about 320 um holds the top's 14,000 cells *(estimate)*, and a 40
+um channel separates it from the partitions. The die is then about 7,200 by
+1,650 um *(estimate)*.
+
+Each band's clip output register and broadcast register are placed beside that
+partition's north gap, where every partition input comes from a register a
+short wire away. ``mod_out`` passes from the partitions' output registers
+straight to the top's south pins, with no logic between.
+
+.. list-table:: Top pins by edge
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+     - Pins
+   * - north
+     - ``clk_core``, ``clk_fab``, ``rst_core_n``, ``rst_fab_n`` (4),
+       ``s_axis_*`` (67), ``ahb_*`` (97), ``irq``, ``jtag_*`` (6),
+       ``sos_in``, ``index_in``, ``scan_en``, ``test_mode``, ``scan_in`` (55),
+       ``scan_out`` (55)
+     - 289
+   * - south
+     - ``mod_out`` (64), 16 under each partition's own ``mod_out`` pins
+     - 64
+   * - east, west
+     - supply taps only
+     - 0
+
+The stream pins lie between the cell memory and the f-theta table, where 67
+pins need about 32 um at 0.96 um on two layers. The AHB and JTAG pins lie
+further east. Of the 7,200 um north edge the macros cover about 1,990 um, so
+the 289 pins have about 5,200 um. On the south edge each partition's 16 bits
+take about 8 um under its south gap.
+
+Power grid
+----------
+
+Each partition has Metal1 rails along the rows, Metal5 straps across the
+macros' Metal4 supply pins (``VDD``, ``VDDARRAY`` and ``VSS``) and across the
+logic, and TopMetal1 straps, which are the partition's supply pins. Every
+macro's ``VDDARRAY`` joins ``VDD``. The top adds its own rails and straps in
+the north strip and TopMetal2 straps across the whole die, joined to the
+partitions' TopMetal1 by TopVia2. Supply enters through three taps per rail on
+each of the east and west edges on TopMetal2, and sign-off takes these six taps
+as the sources of each rail.
+
+IR-drop budget
+~~~~~~~~~~~~~~
+
+The specification's limit is a static drop of 2% per rail at 1.25 times the
+peak-workload power. Static drop scales with current, and at the peak workload
+it is 2% / 1.25 = 1.6%. The drops of the two levels add along the path from a
+tap to a cell, so the limit is shared out:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at peak power
+     - At 1.20 V
+   * - top grid, taps to partition pins
+     - 1.0%
+     - 12.0 mV
+   * - partition grid, pins to cells
+     - 0.6%
+     - 7.2 mV
+   * - sum
+     - 1.6%
+     - 19.2 mV
+
+Sign-off measures each level's drop at the power of the workload run's peak
+window against that level's share.
+
+Peak power
+~~~~~~~~~~
+
+The first estimate of peak power is 250 mW, of which each partition takes about
+45 mW *(estimate)*. The SRAM part follows from the kit's Liberty at the
+typical corner (1.20 V, 25 C), where the clock-pin energy of
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` is 80.0 pJ for a write and 68.9 pJ for a
+read (42.3 and 36.0 pJ for ``RM_IHPSG13_1P_512x32_c2_bm_bist``), and from the
+access rates of the peak workload:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Rate at peak
+     - Power
+   * - render writes in a partition
+     - 2 a cycle
+     - 2 x 80.0 pJ x 120 MHz = 19.2 mW
+   * - refill reads in a partition
+     - 16 beams at 1.0 pixel a cycle, one word each 64 cycles
+     - 0.25 x 68.9 pJ x 120 MHz = 2.1 mW
+   * - cell memory reads during a walk
+     - at most one record a cycle on both macros
+     - at most 2 x 68.9 pJ x 120 MHz = 16.5 mW
+   * - f-theta reads
+     - one each 128 cycles
+     - 0.03 mW
+
+Four partitions spend about 85 mW in their macros and the top at most 17 mW.
+SRAM accesses are therefore a third to two fifths of the 250 mW *(estimate)*.
+The logic and clock tree of a partition take the remaining 24 mW of its 45 mW
+*(estimate)*. An idle macro draws no access energy with ``A_MEN`` low, and
+every wrapper keeps ``A_MEN`` low when it has no access.
+
+Top grid width
+~~~~~~~~~~~~~~
+
+The TopMetal2 straps run east to west and are fed from both ends. For a
+current ``I`` drawn evenly along a strap set of length ``L`` and total width
+``W``, fed at both ends, the largest drop is at the middle:
+
+.. math::
+
+   V = \frac{\rho\,I\,L}{8\,W}
+
+With 250 mW at 1.20 V (``I`` = 208 mA), ``L`` = 7,200 um and TopMetal2 at
+0.0145 ohm per square, the 12.0 mV share needs ``W`` of at least 227 um per
+rail, summed over its straps, about 14% of the die height for each rail
+*(estimate)*. The straps must be wider than this minimum, because the taps are
+points and the vias add resistance.
+
+Spare cells and decap
+~~~~~~~~~~~~~~~~~~~~~
+
+Decap is at least 4% of each partition's standard-cell area, 17,140 um2 in the
+estimate above (about 1,350 ``sg13g2_decap_8`` cells), and is placed before
+detailed routing.
+
+Spare groups of four cells sit on a staggered grid fitted to the logic areas:
+rows 140 um apart, groups 280 um apart in a row, alternate rows offset by 140
+um. The group points are then the points (140 a, 140 b) with a + b even, and
+every point of the plane lies within 140 um (Manhattan) of one of them. The
+point midway between two groups of a row, for example, is 140 um from both and
+from the groups of the rows above and below. The largest distance from a cell
+to a group is therefore 140 um in open logic area, within the 150 um limit.
+Each group covers 2 x 140 x 140 = 39,200 um2. The 1,267,500 um2 of logic area
+needs about 32 groups, and the edges of the band and the two gaps add about
+eight, about 40 groups (160 cells) a partition *(estimate)*. That is about 1%
+of 17,000 cells. Spare cells stay off the scan chains. The largest distance to
+a group is measured on the placed design by the project's floorplan check.
+
+Test
+----
+
+Scan
+~~~~
+
+Scan is mux-D with launch-off-capture ("Launch and Capture in Scan Testing:
+from Principles to Timing Configuration", section 2.2). After a shift at 25 MHz
+with ``scan_en`` at 1, ``scan_en`` falls and settles before the first capture
+pulse. That pulse launches the transition from the functional inputs, and the
+second pulse, one functional period later, captures it. Because the launch edge
+is a capture edge, ``scan_en`` never has to switch at speed, and the ``func``
+mode timing covers every launch-to-capture path. ``scan_en`` is held static in
+timing: case analysis sets it to 0 in ``func`` and ``mbist`` and to 1 in
+``shift``, and no mode times it switching (the same article, section 3.2).
+
+``test_mode`` is 1 through shift and capture. It holds every asynchronous reset
+inactive, and no reset releases during a capture. Every clock gate takes
+``scan_en`` on its test enable (``SCE``) and passes the clock in shift.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Ports
+     - Clock
+     - Flops
+   * - 0 to 47
+     - ``scan_in``/``scan_out`` [12b+c], chain c of band b, through the
+       partition's ``scan_in``/``scan_out`` [c]
+     - ``clk_core``
+     - about 4,600 a partition, about 380 a chain *(estimate)*
+   * - 48 to 53
+     - ``scan_in``/``scan_out`` [53:48]
+     - ``clk_core``
+     - the top's core flops, at most about 600 a chain
+   * - 54
+     - ``scan_in``/``scan_out`` [54]
+     - ``clk_fab``
+     - the AHB slave and its registers
+
+Each chain holds one clock domain and at most about 600 flops, and never ends
+on a synchronizer's first stage (``stage1`` of a ``sync_2ff``). The TAP flops
+and the spare cells stay off the chains. The partition declares its scan ports
+in its RTL, where ``scan_out`` is 0, and the flow stitches the chains by
+location after placement.
+
+Memory BIST
+~~~~~~~~~~~
+
+Memory BIST runs at speed on ``clk_core`` and is started and read through the
+TAP (``MBIST_CTRL`` and ``MBIST_STATUS``). Each partition tests its four bitmap
+macros and ``u_mbist_ctrl`` tests the top's three, all with March C-. A macro
+allows no access in the cycle before and after ``A_BIST_EN`` changes. Every
+``A_MEN`` and ``A_BIST_MEN`` is held low from two cycles before each change of
+``A_BIST_EN`` until two cycles after it, and every SRAM wrapper asserts this in
+simulation. A March C- pass is 10 operations a word, 5,120 operations on a
+512-word macro. BIST overwrites the cell memory, the f-theta table and both
+tiles, and function resumes only after a core reset and a reload.
+
+Budgets
+-------
+
+Render
+~~~~~~
+
+In one sweep (4,096 cycles) a partition must clear its render tile and write
+750 spans per rasterizer. A span of 128 pixels (two words wide) touches three
+words unless it starts on a word boundary, and on average it writes
+2 x 1/64 + 3 x 63/64 = 2.98 words. Any two adjacent words are one even and one
+odd, and each macro of the render pair takes one write a cycle from either
+rasterizer or the clear. The render time is therefore the word writes divided
+by the slots the rasterizers can fill, plus the 512-cycle clear, which comes
+first.
+
+.. list-table:: Render budget by ``RASTERIZERS``
+   :header-rows: 1
+
+   * - ``RASTERIZERS``
+     - Spans
+     - Word writes
+     - Write cycles
+     - With the clear
+     - Margin to 4,096
+   * - 1
+     - 750
+     - 2,238
+     - 1,488 (one pair a cycle, 1.98 cycles a span)
+     - 2,000
+     - 2,096
+   * - 2
+     - 1,500
+     - 4,477
+     - 2,238 (two slots a cycle)
+     - 2,750
+     - 1,346
+   * - 3
+     - 2,250
+     - 6,715
+     - 3,357 (two slots a cycle)
+     - 3,869
+     - 227
+
+With two rasterizers the tile renders in about 2,750 cycles, two thirds of a
+sweep. Three rasterizers would leave 227 cycles (5.5%) for pipeline fill,
+dispatch and feed. That is too little, and three rasterizers would need the
+clear hidden behind printing. The budget is worked again when ``RASTERIZERS``
+is set at the first synthesis, and ``FIGURE render_cycles`` of the workload run
+measures it.
+
+The rasterizers can only be as fast as their feed. The stream carries one beat
+a cycle and two beats a record, and the clipping stage takes one trapezoid a
+cycle. Until its clear is done, a band takes little more than the eight pieces
+that its credits allow. The stream of a tile therefore runs mostly in the 3,584
+cycles after the clear. If every trapezoid comes from the stream, the tile must
+arrive in at most about 1,790 records (3,584 cycles at two beats a record), and
+each trapezoid must give on average more than 3.3 of the tile's 6,000 spans.
+Records walked from the cell memory cost no stream beats. A tile of 1,500
+single-line trapezoids a band would need 12,000 beats and cannot meet the sweep
+whatever the rasterizers do.
+
+Stream order
+~~~~~~~~~~~~
+
+The rating holds for a tile sent in band-balanced order (the specification,
+section Stream throughput): at every point of the stream, the pieces sent so
+far to any two bands differ by at most eight. The expander then stalls only on
+a band whose eight credits are all out, which is a band with a full FIFO. A
+band that has run out of pieces meanwhile has taken at least as many as the
+band that holds the expander, because it was sent at least that band's count
+less eight. A band therefore waits only when it is ahead, and the tile renders
+in about the time of its busiest band. The rated tile has pieces
+of the same kind in every band, where equal counts mean equal work.
+
+Ordering by leading x alone does not give this. It feeds all bands together
+only when every band's artwork is spread evenly over x. Take a tile whose band
+0 artwork lies left of x = 2,048 and whose band 3 artwork lies right of it,
+1,500 spans each, sent by leading x. Every band 0 piece comes before every band
+3 piece. Band 0 renders while the expander waits on its eight credits, and
+band 3 receives its first piece only after the last band 0 piece has been sent,
+when band 0 has at most ten pieces left (eight in its FIFO, one in each
+rasterizer). Band 3 then starts almost from nothing:
+
+* band 0: 512 (clear) + 2,238 = 2,750 cycles;
+* band 3: about 2,238 cycles more, less the time of the ten band 0 pieces
+  that overlap (at most about 240 cycles with 16-line pieces);
+* the tile: at least about 4,750 cycles, more than a sweep, so the next sweep
+  underruns.
+
+Sent in band-balanced order, the same artwork keeps both bands busy together
+and renders in about 2,750 cycles.
+
+Refill
+~~~~~~
+
+Each beam's window holds two words, an even half and an odd half of 64 bits.
+When a beam enters word w it requests word w+1 into the half that held word
+w-1. At the largest step of 2.0 pixels a cycle, a beam that has just entered
+word w is less than 2 pixels into it and needs at least 32 cycles to reach word
+w+1. In the worst case all 16 beams request from the same macro in the same
+cycle (equal start offsets). Because a beam's requests alternate between the
+even and the odd macro, no more than 16 requests wait on one macro. The last of
+them is read within 16 cycles, and the read, the capture flop and the window
+load add 3 cycles. The refill takes at most 19 of the 32 cycles, a margin of 13
+cycles.
+
+The same figures cover the prefetch at a swap, which reads words W0 and W0+1
+of all 16 beams, 16 reads on each macro of the print pair. It ends 19 cycles
+after the swap, inside the 32 cycles that the specification requires between a
+swap and the start-of-scan that starts the print. Refill reads go to the print
+pair and render writes to the other pair, and they never meet on one macro.
+
+First pixel
+~~~~~~~~~~~
+
+The first pixel must leave ``mod_out`` at most nine cycles after the
+synchronized start-of-scan, in the same cycle in all four partitions.
+
+.. list-table:: First-pixel pipeline
+   :header-rows: 1
+
+   * - Stage
+     - Where
+     - Cycle
+   * - synchronizer ``stage1`` samples ``sos_in`` high
+     - ``u_sweep_ctrl``
+     - S-2
+   * - synchronizer ``stage2``
+     - ``u_sweep_ctrl``
+     - S-1
+   * - edge detect, the synchronized start-of-scan
+     - ``u_sweep_ctrl``
+     - S
+   * - broadcast register, ``step_sweep`` at the partition pin
+     - top, beside each partition
+     - S+1
+   * - partition input register
+     - partition, next to the pin
+     - S+2
+   * - position load from the start offset
+     - ``beam``
+     - S+3
+   * - select stage 1 (128 to 8)
+     - ``gather``
+     - S+4
+   * - select stage 2 (8 to 1)
+     - ``gather``
+     - S+5
+   * - output register, pixel 0 on ``mod_out``
+     - ``gather``, next to the pin
+     - S+6
+
+Pixel 0 appears in cycle S+6, three cycles inside the limit. The swap has
+already been made and the first two words of every window fetched, and the
+print needs no memory access to start. Every partition gets ``step_sweep``
+from its own broadcast register, all four loaded from the same edge detect in
+the same cycle. The core reset reaches every partition at the same depth, and
+the four pipelines run in step.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+At the slow corner the kit's Liberty gives a clock to ``A_DOUT`` delay of 6.31
+to 6.73 ns over its slew and load range, and 7.06 ns for the slowest case with
+the 5% late derate.
+Of the 8.333 ns cycle, 0.25 ns is setup uncertainty, which leaves about 1.0 ns
+for the wire to the capture flop and its setup (about 0.2 ns). Every
+``A_DOUT`` bit therefore goes straight into a capture flop placed at its pin,
+with no logic between, and muxing and compare come one cycle later. Every
+macro input is driven straight from a flop.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every partition input and output is registered next to its pin. Each partition
+port has an input or output delay of 5.0 ns of the 8.333 ns cycle, and the
+partition's own part of a port path (pin to register, or register to pin) is
+3.3 ns, 3.1 ns after setup uncertainty. The 5.0 ns outside the partition covers
+the top's wire from the broadcast register beside the partition to its pin.
+For ``mod_out`` it covers the wire to the top's port and the specification's
+3.3 ns outside the top, which leaves 5.0 - 3.3 = 1.7 ns for the top's wire to
+the south edge.
+
+.. list-table:: Top port budgets
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Delay outside (the specification's)
+     - Left inside after 0.25 ns uncertainty
+   * - ``s_axis_*``
+     - ``clk_core``, 8.333 ns
+     - 3.7 ns
+     - 4.38 ns, port to the skid buffer register
+   * - ``mod_out``
+     - ``clk_core``, 8.333 ns
+     - 3.3 ns
+     - 4.78 ns, partition output register to port
+   * - ``ahb_*``, ``irq``
+     - ``clk_fab``, 12.5 ns
+     - 6.2 ns
+     - 6.05 ns
+   * - ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``
+     - ``jtag_tck``, 50 ns
+     - 20 ns (40%)
+     - 29.75 ns
+   * - ``jtag_tdo``, ``jtag_tdo_en``
+     - ``jtag_tck``, falling edge to rising edge
+     - 20 ns (40%)
+     - 25 - 20 - 0.25 = 4.75 ns
+   * - ``scan_*``, ``test_mode`` in shift
+     - 40 ns
+     - 16 ns (40%)
+     - 23.75 ns
+   * - ``sos_in``, ``index_in``, ``rst_core_n``, ``rst_fab_n``
+     - asynchronous
+     - none
+     - wire to the synchronizer's first stage at most 4.0 ns
+
+Every port is timed with an ``sg13g2_buf_4`` driver and a 20 fF load.
+
+Accumulator
+~~~~~~~~~~~
+
+Each beam adds the step to its 24-bit position and decides on a refill in one
+cycle. The step is at most 2,048 (2.0 pixels), less than one word (65,536 in
+1/1,024 pixel), so the word index (position bits 23:16) rises by at most one a
+cycle and a word change is exactly the carry out of bit 15. The refill compare
+is therefore that carry and a range check on the 8-bit word index, behind a
+fast adder. A stage has about 6.5 ns for logic at the slow corner with the
+derate *(estimate)*.
+
+Risks
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Risk
+     - Answer
+   * - Decap and spare cells compete for rows with the 2,048 gather flops at
+       56% utilization.
+     - The 56% is set by the macros, and the logic area is about 35% full
+       *(estimate)*. The gather flops fill the 128 bit columns between the
+       ``A_DOUT`` pins, about 146,000 um2 of the 1,206,000 um2 band
+       *(estimate)*. Decap (4%, counted in the 56%) and spare groups take
+       the rows left free around the columns. A spare group may move up to
+       10 um from its grid point to find free rows, which keeps every cell
+       within 150 um of a group.
+   * - The macros block Metal1 to Metal4, and routing crowds onto Metal5
+       beside the power grid.
+     - No signal has to cross a macro. Inputs come through the north gap,
+       ``mod_out`` leaves through the south gap, and each bit column takes
+       its data from the ``A_DOUT`` pins beside it. Metal5 straps are dense
+       only over the macros, where they reach the Metal4 supply pins. In the
+       band they are kept to what the partition's 0.6% needs, and TopMetal1
+       carries the current across the partition. Global routing overflow on
+       Metal5 after placement is the measure.
+   * - The beam accumulator (24-bit add and refill compare) must close in
+       one cycle.
+     - The compare reduces to the add's carry out of bit 15 and an 8-bit
+       range check (section Accumulator), with a fast adder chosen in the
+       RTL. The position, adder and request register of a beam are placed
+       together toward the south gap.
+   * - The first pixel must come at most nine cycles after the synchronized
+       start-of-scan, in the same cycle in all four partitions.
+     - The pipeline takes six cycles, three fewer than the limit. Equal-depth
+       broadcast registers beside each partition and an equal-depth core
+       reset keep the partitions in step. Should the wire from
+       ``u_sweep_ctrl`` to the farthest broadcast register not fit in a
+       cycle, one more stage is added to all four paths alike, giving seven.
