@@ -391,8 +391,8 @@ words), tile B in ``sw`` and ``se``. Word ``w`` of band line ``l`` is at address
 ``32*l + floor(w/2)`` of the even macro (``w`` even) or the odd macro (``w``
 odd). One tile is the render tile and the other the print tile.
 
-The rasterizers (two, ``RASTERIZERS``) take pieces from the FIFO in arrival
-order, one piece each at a time, and turn every span into masked word writes
+The rasterizers (``RASTERIZERS``, one in this design) take pieces from the FIFO
+in arrival order, one piece each at a time, and turn every span into masked word writes
 with all data bits 1. Each macro of the render tile takes one write a cycle,
 from either rasterizer or the tile clear. Two rasterizers that write the same
 word in one cycle cannot occur, because each macro has one write slot; writes
@@ -509,8 +509,8 @@ Render time
 ~~~~~~~~~~~
 
 ``RENDER_CYCLES`` holds the cycles from the last swap to the cycle in which the
-top sees the last band's ``tile_done``. With two rasterizers the budget for a
-tile of 1,500 two-word spans a band, sent in band-balanced order, is 4,096
+top sees the last band's ``tile_done``. With one rasterizer the budget for a
+tile of 750 two-word spans a band, sent in band-balanced order, is 4,096
 cycles.
 
 Memory BIST

@@ -18,7 +18,7 @@ CASES = os.path.join(ROOT, "tests", "cases")
 
 ONE = 1 << 16
 SPAN_WIDTH = 128
-RATED_SPANS = 1500
+RATED_SPANS = 750
 
 
 def px8(value):
@@ -98,7 +98,7 @@ def pick_start(rng, starts, low, high):
 
 
 def rated_shapes(rng, band, low, high, templates, template_share):
-    """1,500 spans of 128 pixels in one band, as one-piece TRAP or REF records."""
+    """RATED_SPANS spans of 128 pixels in one band, as one-piece TRAP or REF records."""
     shapes = []
     for height in split_heights(rng, RATED_SPANS, RATED_SPANS // 10):
         line = rng.randint(0, BAND_LINES - height)

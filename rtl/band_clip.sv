@@ -1,0 +1,288 @@
+module band_clip (
+    input  logic         clk,
+    input  logic         rst_n,
+    input  logic         in_valid,
+    output logic         in_ready,
+    input  logic         in_eot,
+    input  logic [11:0]  in_height,
+    input  logic [18:0]  in_y0,
+    input  logic [37:0]  in_xl0,
+    input  logic [37:0]  in_xr0,
+    input  logic [23:0]  in_dxl,
+    input  logic [23:0]  in_dxr,
+    output logic [3:0]   piece_valid,
+    output logic [133:0] piece_data [4],
+    input  logic [3:0]   credit_return
+);
+
+    logic stall;
+    logic advance;
+
+    assign advance = ~stall;
+    assign in_ready = advance;
+
+    // stage a: clip to the tile
+    logic signed [19:0] bottom;
+    logic               in_visible;
+    logic [5:0]         in_t0;
+    logic [11:0]        in_d0;
+    logic [6:0]         in_end;
+    logic [11:0]        y0_negated;
+
+    assign bottom = {in_y0[18], in_y0} + {8'd0, in_height};
+    assign in_visible = (in_height != 12'd0) && ($signed(in_y0) < 19'sd64) && (bottom > 20'sd0);
+    assign y0_negated = -in_y0[11:0];
+    assign in_t0 = in_y0[18] ? 6'd0 : in_y0[5:0];
+    assign in_d0 = in_y0[18] ? y0_negated : 12'd0;
+    assign in_end = (bottom >= 20'sd64) ? 7'd64 : bottom[6:0];
+
+    logic         a_valid;
+    logic         a_eot;
+    logic         a_visible;
+    logic [5:0]   a_t0;
+    logic [11:0]  a_d0;
+    logic [6:0]   a_end;
+    logic [37:0]  a_xl0;
+    logic [37:0]  a_xr0;
+    logic [23:0]  a_dxl;
+    logic [23:0]  a_dxr;
+
+    // stage b: carry-save sums of the moves to t0 and to the next band boundary
+    function automatic logic [37:0] csa_sum(logic [37:0] a, logic [37:0] b, logic [37:0] c);
+        return a ^ b ^ c;
+    endfunction
+
+    function automatic logic [37:0] csa_carry(logic [37:0] a, logic [37:0] b, logic [37:0] c);
+        return ((a & b) | (a & c) | (b & c)) << 1;
+    endfunction
+
+    // x0 + slope * lines as two vectors, slope signed, lines unsigned
+    function automatic logic [1:0][37:0] move_terms(logic [37:0] x0, logic [23:0] slope, logic [11:0] lines);
+        logic [12:0][37:0] term;
+        logic [8:0][37:0]  level1;
+        logic [5:0][37:0]  level2;
+        logic [3:0][37:0]  level3;
+        logic [2:0][37:0]  level4;
+        term[12] = x0;
+        for (int i = 0; i < 12; i++) begin
+            term[i] = lines[i] ? ({{14{slope[23]}}, slope} << i) : 38'd0;
+        end
+        for (int i = 0; i < 4; i++) begin
+            level1[2 * i] = csa_sum(term[3 * i], term[3 * i + 1], term[3 * i + 2]);
+            level1[2 * i + 1] = csa_carry(term[3 * i], term[3 * i + 1], term[3 * i + 2]);
+        end
+        level1[8] = term[12];
+        for (int i = 0; i < 3; i++) begin
+            level2[2 * i] = csa_sum(level1[3 * i], level1[3 * i + 1], level1[3 * i + 2]);
+            level2[2 * i + 1] = csa_carry(level1[3 * i], level1[3 * i + 1], level1[3 * i + 2]);
+        end
+        for (int i = 0; i < 2; i++) begin
+            level3[2 * i] = csa_sum(level2[3 * i], level2[3 * i + 1], level2[3 * i + 2]);
+            level3[2 * i + 1] = csa_carry(level2[3 * i], level2[3 * i + 1], level2[3 * i + 2]);
+        end
+        level4[0] = csa_sum(level3[0], level3[1], level3[2]);
+        level4[1] = csa_carry(level3[0], level3[1], level3[2]);
+        level4[2] = level3[3];
+        return {csa_sum(level4[0], level4[1], level4[2]), csa_carry(level4[0], level4[1], level4[2])};
+    endfunction
+
+    logic [4:0]        a_to_boundary;
+    logic [1:0][37:0]  l_t0_terms;
+    logic [1:0][37:0]  r_t0_terms;
+    logic [1:0][37:0]  l_step_terms;
+    logic [1:0][37:0]  r_step_terms;
+
+    assign a_to_boundary = 5'd16 - {1'b0, a_t0[3:0]};
+    assign l_t0_terms = move_terms(a_xl0, a_dxl, a_d0);
+    assign r_t0_terms = move_terms(a_xr0, a_dxr, a_d0);
+    assign l_step_terms = move_terms(38'd0, a_dxl, {7'd0, a_to_boundary});
+    assign r_step_terms = move_terms(38'd0, a_dxr, {7'd0, a_to_boundary});
+
+    logic               b_valid;
+    logic               b_eot;
+    logic               b_visible;
+    logic [5:0]         b_t0;
+    logic [6:0]         b_end;
+    logic [23:0]        b_dxl;
+    logic [23:0]        b_dxr;
+    logic [1:0][37:0]   b_l_t0;
+    logic [1:0][37:0]   b_r_t0;
+    logic [1:0][37:0]   b_l_step;
+    logic [1:0][37:0]   b_r_step;
+
+    // stage c: edges at t0 and the band split
+    logic [37:0]  xl_t0;
+    logic [37:0]  xr_t0;
+    logic [37:0]  l_step;
+    logic [37:0]  r_step;
+    logic [3:0]   covered;
+    logic [3:0]   first_line [4];
+    logic [4:0]   line_count [4];
+
+    band_adder #(.WIDTH(38)) u_xl_t0 (.a(b_l_t0[0]), .b(b_l_t0[1]), .sum(xl_t0));
+    band_adder #(.WIDTH(38)) u_xr_t0 (.a(b_r_t0[0]), .b(b_r_t0[1]), .sum(xr_t0));
+    band_adder #(.WIDTH(38)) u_l_step (.a(b_l_step[0]), .b(b_l_step[1]), .sum(l_step));
+    band_adder #(.WIDTH(38)) u_r_step (.a(b_r_step[0]), .b(b_r_step[1]), .sum(r_step));
+
+    for (genvar band = 0; band < 4; band++) begin : g_split
+        localparam logic [6:0] TOP = 7'(16 * band);
+        localparam logic [6:0] BOTTOM = 7'(16 * band + 16);
+        logic [6:0] start_line;
+        logic [6:0] stop_line;
+
+        assign start_line = ({1'b0, b_t0} > TOP) ? {1'b0, b_t0} : TOP;
+        assign stop_line = (b_end < BOTTOM) ? b_end : BOTTOM;
+        assign covered[band] = b_eot | (b_visible & ({1'b0, b_t0} < BOTTOM) & (b_end > TOP));
+        assign first_line[band] = start_line[3:0];
+        assign line_count[band] = 5'(stop_line - start_line);
+    end
+
+    logic               c_valid;
+    logic               c_eot;
+    logic [1:0]         c_t0_band;
+    logic [3:0]         c_covered;
+    logic [3:0]         c_first_line [4];
+    logic [4:0]         c_line_count [4];
+    logic [37:0]        c_xl;
+    logic [37:0]        c_xr;
+    logic [23:0]        c_dxl;
+    logic [23:0]        c_dxr;
+    logic [37:0]        c_l_step;
+    logic [37:0]        c_r_step;
+
+    // stage d: per band edge move of at most 48 lines, pieces held for credits
+    logic [133:0] piece [4];
+
+    // band 0 never moves, band 1 moves only to its boundary, bands 2 and 3 add whole bands of 16 lines
+    logic [37:0] xl [4];
+    logic [37:0] xr [4];
+    logic [37:0] whole_l [1:3];
+    logic [37:0] whole_r [1:3];
+    logic [37:0] move_l [1:3];
+    logic [37:0] move_r [1:3];
+
+    assign xl[0] = c_xl;
+    assign xr[0] = c_xr;
+
+    for (genvar band = 1; band < 4; band++) begin : g_move
+        logic [1:0] bands_below;
+
+        assign bands_below = 2'(band) - c_t0_band;
+        assign whole_l[band] = (bands_below == 2'd3) ? {{9{c_dxl[23]}}, c_dxl, 5'd0}
+                             : (bands_below == 2'd2) ? {{10{c_dxl[23]}}, c_dxl, 4'd0} : 38'd0;
+        assign whole_r[band] = (bands_below == 2'd3) ? {{9{c_dxr[23]}}, c_dxr, 5'd0}
+                             : (bands_below == 2'd2) ? {{10{c_dxr[23]}}, c_dxr, 4'd0} : 38'd0;
+        assign move_l[band] = (bands_below == 2'd0) ? 38'd0 : c_l_step;
+        assign move_r[band] = (bands_below == 2'd0) ? 38'd0 : c_r_step;
+    end
+
+    band_adder #(.WIDTH(38)) u_xl_band1 (.a(c_xl), .b(move_l[1]), .sum(xl[1]));
+    band_adder #(.WIDTH(38)) u_xr_band1 (.a(c_xr), .b(move_r[1]), .sum(xr[1]));
+
+    for (genvar band = 2; band < 4; band++) begin : g_whole
+        band_adder #(.WIDTH(38)) u_xl (
+            .a  (csa_sum(c_xl, move_l[band], whole_l[band])),
+            .b  (csa_carry(c_xl, move_l[band], whole_l[band])),
+            .sum(xl[band])
+        );
+
+        band_adder #(.WIDTH(38)) u_xr (
+            .a  (csa_sum(c_xr, move_r[band], whole_r[band])),
+            .b  (csa_carry(c_xr, move_r[band], whole_r[band])),
+            .sum(xr[band])
+        );
+    end
+
+    for (genvar band = 0; band < 4; band++) begin : g_piece
+        assign piece[band] = c_eot ? {1'b1, 133'd0}
+                           : {1'b0, c_first_line[band], c_line_count[band], xl[band], xr[band], c_dxl, c_dxr};
+    end
+
+    logic         d_valid;
+    logic [3:0]   d_covered;
+    logic [3:0]   credit_ok;
+    logic         send;
+
+    assign stall = d_valid & |(d_covered & ~credit_ok);
+    assign send = d_valid & ~stall;
+    assign piece_valid = {4{send}} & d_covered;
+
+    // valid bits
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            a_valid <= 1'b0;
+            b_valid <= 1'b0;
+            c_valid <= 1'b0;
+            d_valid <= 1'b0;
+        end else if (advance) begin
+            a_valid <= in_valid;
+            b_valid <= a_valid;
+            c_valid <= b_valid;
+            d_valid <= c_valid & |c_covered;
+        end
+    end
+
+    // datapath
+    always_ff @(posedge clk) begin
+        if (advance) begin
+            a_eot <= in_eot;
+            a_visible <= in_visible;
+            a_t0 <= in_t0;
+            a_d0 <= in_d0;
+            a_end <= in_end;
+            a_xl0 <= in_xl0;
+            a_xr0 <= in_xr0;
+            a_dxl <= in_dxl;
+            a_dxr <= in_dxr;
+
+            b_eot <= a_eot;
+            b_visible <= a_visible;
+            b_t0 <= a_t0;
+            b_end <= a_end;
+            b_dxl <= a_dxl;
+            b_dxr <= a_dxr;
+            b_l_t0 <= l_t0_terms;
+            b_r_t0 <= r_t0_terms;
+            b_l_step <= l_step_terms;
+            b_r_step <= r_step_terms;
+
+            c_eot <= b_eot;
+            c_t0_band <= b_t0[5:4];
+            c_covered <= covered;
+            c_first_line <= first_line;
+            c_line_count <= line_count;
+            c_xl <= xl_t0;
+            c_xr <= xr_t0;
+            c_dxl <= b_dxl;
+            c_dxr <= b_dxr;
+            c_l_step <= l_step;
+            c_r_step <= r_step;
+
+            d_covered <= c_covered;
+            piece_data <= piece;
+        end
+    end
+
+    // credits, eight per band
+    for (genvar band = 0; band < 4; band++) begin : g_credit
+        logic [3:0] count;
+        logic [3:0] count_next;
+
+        assign count_next = count - {3'd0, piece_valid[band]} + {3'd0, credit_return[band]};
+
+        always_ff @(posedge clk or negedge rst_n) begin
+            if (!rst_n) begin
+                count <= 4'd8;
+                credit_ok[band] <= 1'b1;
+            end else begin
+                count <= count_next;
+                credit_ok[band] <= count_next != 4'd0;
+            end
+        end
+
+        always_ff @(posedge clk) begin
+            assert (!(credit_return[band] && count == 4'd8 && !piece_valid[band]));
+        end
+    end
+
+endmodule
