@@ -16,14 +16,80 @@
     "rtl/ledge_band.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 8.333, "target_ns": 8.333}],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 8.333,
+      "target_ns": 8.333
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "ledge_rip_tb",
+    "files": [
+      "rtl/sync_2ff.sv",
+      "rtl/sync_reset.sv",
+      "rtl/sram_512x32.sv",
+      "rtl/axis_in.sv",
+      "rtl/expander.sv",
+      "rtl/band_clip.sv",
+      "rtl/sweep_ctrl.sv",
+      "rtl/core_regs.sv",
+      "rtl/ahb_regs.sv",
+      "rtl/jtag_tap.sv",
+      "rtl/mbist_ctrl.sv",
+      "rtl/ledge_rip.sv",
+      "tb/ledge_tb_pkg.sv",
+      "tb/axis_source.sv",
+      "tb/ahb_master.sv",
+      "tb/jtag_master.sv",
+      "tb/print_checker.sv",
+      "tb/ledge_rip_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=clip",
+      "+test=order",
+      "+test=swap",
+      "+test=credits",
+      "+test=sos",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_jtag",
+      "+test=mbist",
+      "+test=ahb"
+    ],
+    "instance": "dut.u_band0"
+  },
   "spec": "doc/interface.rst",
   "model": "model/ledge_model.py",
-  "macros": ["RM_IHPSG13_1P_512x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": null, "sdc": []},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ledge_band/settings.tcl",
+    "sdc": [
+      "constraints/ledge_band.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -329,7 +329,9 @@ Stream throughput
 
 ``s_axis_tready`` is low while a walk is in progress, while a LOAD payload
 record waits for its write, while the clipping stage waits for a band's
-credit, during memory BIST and while the core is in reset. The rated render time (see Sweep) holds for a tile sent in
+credit, during memory BIST and while the core is in reset. Because the input
+skid buffer holds two beats, up to two beats are still accepted after such a
+stall begins. The rated render time (see Sweep) holds for a tile sent in
 band-balanced order: at every point of the stream, the pieces sent so far to
 any band differ in number from those sent to any other band by at most eight,
 and the tile has at most 1,500 records in the stream (records walked in cells
@@ -533,6 +535,7 @@ all-one words. ``done`` is set when every engine has finished and ``fail``
 records each engine that read a wrong word. Both hold until the start level
 falls, and then read 0. When the start level falls, the engines leave BIST (``A_BIST_EN`` falls, with the same two-cycle guard).
 
+During a run an AHB read of ``FTHETA`` returns 0 and a write is dropped.
 BIST overwrites the cell memory, the f-theta table and both tiles. Function
 resumes only after a core reset and a reload of the table, the cells and the
 tiles.
@@ -675,10 +678,12 @@ never samples a word that changes under a reset.
      - the AHB slave, the fab end of the handshake, ``irq``
      - every core register, printing, the stream
      - ``ahb_hreadyout`` 1, ``ahb_hresp`` OKAY, ``irq`` 0
-     - the first transfer is served normally; one to a core register waits
+     - the slave leaves reset at the second ``clk_fab`` edge after the release
+       and shows ready and OKAY meanwhile; a core-register transfer waits
        until the core end has seen the fab end idle
    * - ``jtag_trst_n``
-     - the TAP (IR to ``IDCODE``), the ``MBIST_CTRL`` start level
+     - the TAP (IR to ``IDCODE``), the ``MBIST_CTRL`` start level (which
+       Test-Logic-Reset through TMS leaves as it is)
      - the core and fab domains; a running BIST ends as its start level falls
      - ``jtag_tdo_en`` 0
      - the TAP is in Test-Logic-Reset
