@@ -678,8 +678,9 @@ never samples a word that changes under a reset.
      - the AHB slave, the fab end of the handshake, ``irq``
      - every core register, printing, the stream
      - ``ahb_hreadyout`` 1, ``ahb_hresp`` OKAY, ``irq`` 0
-     - the slave leaves reset at the second ``clk_fab`` edge after the release
-       and shows ready and OKAY meanwhile; a core-register transfer waits
+     - the slave leaves reset at the second ``clk_fab`` edge after the release,
+       so the first address phase may be sampled at the third; the master
+       waits out the same synchronizer depth. A core-register transfer waits
        until the core end has seen the fab end idle
    * - ``jtag_trst_n``
      - the TAP (IR to ``IDCODE``), the ``MBIST_CTRL`` start level (which

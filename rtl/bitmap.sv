@@ -303,9 +303,9 @@ module bitmap #(
     assign capture_se = capture[3];
 
     // the clear owns the render pair, and no write comes in the swap cycle
-    write_while_clearing: assert property (@(posedge clk)
+    write_while_clearing: assert property (@(posedge clk) disable iff (!rst_n)
         !(clearing && ((|write_even_valid) || (|write_odd_valid))));
-    write_at_swap: assert property (@(posedge clk)
+    write_at_swap: assert property (@(posedge clk) disable iff (!rst_n)
         !(swap && ((|write_even_valid) || (|write_odd_valid))));
 
 endmodule

@@ -1,0 +1,55 @@
+package ledge_tb_pkg;
+
+  // register map
+  localparam logic [15:0] REG_ID = 16'h0000;
+  localparam logic [15:0] REG_FAB_STATUS = 16'h0004;
+  localparam logic [15:0] REG_CTRL = 16'h0010;
+  localparam logic [15:0] REG_STATUS = 16'h0014;
+  localparam logic [15:0] REG_IRQ_STATUS = 16'h0018;
+  localparam logic [15:0] REG_IRQ_ENABLE = 16'h001C;
+  localparam logic [15:0] REG_RENDER_CYCLES = 16'h0020;
+  localparam logic [15:0] REG_FTHETA = 16'h0800;
+  localparam logic [15:0] REG_OFFSET = 16'h1000;
+
+  localparam logic [31:0] ID_VALUE = 32'h1ED6_E001;
+
+  // interrupt flags
+  localparam logic [3:0] FLAG_UNDERRUN = 4'b0001;
+  localparam logic [3:0] FLAG_NEST_ERROR = 4'b0010;
+  localparam logic [3:0] FLAG_SOS_EARLY = 4'b0100;
+  localparam logic [3:0] FLAG_INDEX_ERROR = 4'b1000;
+
+  // STATUS fields
+  localparam int STATUS_FACET_KNOWN = 0;
+  localparam int STATUS_UNPRINTED = 1;
+  localparam int STATUS_SWEEP_ACTIVE = 2;
+  localparam int STATUS_BLANK_PENDING = 3;
+  localparam int STATUS_BIST_ACTIVE = 12;
+
+  // tap instructions
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_BYPASS = 4'b1111;
+
+  // sweep timing
+  localparam int SWEEP_PIXELS = 4096;
+  localparam int SWEEP_END = 4097;
+  localparam int MIN_SOS_PERIOD = 4160;
+  localparam int FIRST_PIXEL = 6;
+  localparam int PREFETCH_CYCLES = 32;
+  localparam int SOS_PERIOD = 4200;
+  localparam int CAPTURE_CYCLES = SWEEP_PIXELS + 24;
+
+  // what a sweep must show
+  localparam int EXPECT_BLANK = 0;
+  localparam int EXPECT_PRINT = 1;
+  localparam int EXPECT_ANY = 2;
+
+  task automatic bench_fail(input string reason);
+    $display("BENCH FAIL at %0.3f ns: %s", $realtime, reason);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+endpackage
