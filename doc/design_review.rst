@@ -26,8 +26,8 @@ review, rows S1 to S6 from a second one.
        together, in band-balanced order (see S6). ``band_in`` holds eight
        pieces. Because a whole band cannot be buffered in flops, a
        band-ordered tile may underrun.
-     - ``test=order``: a band-ordered tile sets ``underrun``, the same
-       artwork in band-balanced order renders within 4,096 cycles
+     - ``test=order``: a band-ordered tile takes 5,929 cycles and sets
+       ``underrun``; the band-balanced tile takes 2,018
    * - R2
      - The windows are prefetched before the swap is decided. Band 3 writes
        its last span (line 5, word 0) just after the prefetch reads that word,
@@ -60,9 +60,9 @@ review, rows S1 to S6 from a second one.
      - Each macro of the render pair takes one write a cycle from either
        rasterizer or the clear, and the render time is the word writes over
        two plus the clear, 2,750 cycles with two rasterizers. Three would
-       need the clear hidden behind printing. The budget is worked again
-       when ``RASTERIZERS`` is set at the first synthesis.
-     - ``test=workload``: ``FIGURE render_cycles``, at most 4,096
+       need the clear hidden behind printing. The first synthesis set
+       ``RASTERIZERS`` to 1 (750 spans a band), for about 2,000 cycles.
+     - ``test=workload``: ``FIGURE render_cycles`` 2,021, at most 4,096
    * - R5
      - A fine checkerboard is 32,768 one-pixel spans a band, 22 times the
        rated tile. A workload of rated tiles toggles each beam about 190
@@ -201,5 +201,8 @@ review, rows S1 to S6 from a second one.
      - The rating is stated for band-balanced order: at every point of the
        stream, the pieces sent to any two bands differ by at most eight
        (specification, section Stream throughput).
-     - ``test=order``: the uneven x-ordered tile underruns, the same artwork
-       in band-balanced order renders within 4,096 cycles
+     - ``test=order``: with one rasterizer the uneven x-ordered tile of the
+       case (band 0 left of x = 2,048, band 3 right of it, bands 1 and 2
+       spread) still fits, at 3,330 cycles,
+       and the band-ordered tile misses at 5,929; the balanced tile takes
+       2,018
