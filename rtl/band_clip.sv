@@ -249,8 +249,8 @@ module band_clip (
             c_eot <= b_eot;
             c_t0_band <= b_t0[5:4];
             c_covered <= covered;
-            c_first_line <= first_line;
-            c_line_count <= line_count;
+            foreach (c_first_line[index]) c_first_line[index] <= first_line[index];
+            foreach (c_line_count[index]) c_line_count[index] <= line_count[index];
             c_xl <= xl_t0;
             c_xr <= xr_t0;
             c_dxl <= b_dxl;
@@ -259,7 +259,7 @@ module band_clip (
             c_r_step <= r_step;
 
             d_covered <= c_covered;
-            piece_data <= piece;
+            foreach (piece_data[index]) piece_data[index] <= piece[index];
         end
     end
 

@@ -219,13 +219,13 @@ module sweep_ctrl (
                 table_enable <= 1'b1;
                 table_write_q <= host_write;
                 table_read_q <= ~host_write;
-                tag_issued <= host_write ? TAG_NONE : TAG_HOST;
+                tag_issued <= tag_t'(host_write ? TAG_NONE : TAG_HOST);
                 table_done <= host_write;
             end else if (between_segments && refresh_count == 3'd0) begin
                 candidate_zero <= ~candidate_zero;
                 table_enable <= 1'b1;
                 table_read_q <= 1'b1;
-                tag_issued <= candidate_zero ? TAG_FACET_ZERO : TAG_NEXT_FACET;
+                tag_issued <= tag_t'(candidate_zero ? TAG_FACET_ZERO : TAG_NEXT_FACET);
             end
 
             if (tag_captured == TAG_HOST) begin
