@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# ci steps: each step runs, its verdict is counted, and the summary line closes the run
+# ci steps: each runs, its verdict is counted, and a summary line closes the run
 set -u
 cd "$(dirname "$0")/.."
 
@@ -26,22 +26,23 @@ step() {
     fi
 }
 
-# a signoff verdict other than PASS, PARTIAL or OPEN fails the step
-signoff_step() {
-    local log_verdict
-    signoff run "$@"
-    local status=$?
-    [ $status -eq 0 ] || return $status
-}
-
+# model, testbench, coverage and mutants at both levels
 step model-selftest python3 -m unittest discover -s model -p 'test_*.py'
-step band-function signoff_step signoff/ledge_band.toml --only lock,design,bench -j 8 --out "$out/signoff_band_function"
-step rip-function signoff_step signoff/ledge_rip.toml --only lock,design,bench -j 8 --out "$out/signoff_rip_function"
-step band-place make ci-flow
-step band-early signoff_step signoff/ledge_band.toml --early build/ledge_band/3_place.odb -j 8 --out "$out/signoff_band_early"
-step rip-early signoff_step signoff/ledge_rip.toml --early build/ledge_rip/synth.v -j 8 --out "$out/signoff_rip_early"
-step floorplan-check make check-floorplan
-step floorplan-check-bad make check-floorplan-bad
+step band-function signoff run signoff/ledge_band.toml --only lock,design,bench,coverage,mutants -j 14 --out "$out/signoff_band_function"
+step rip-function signoff run signoff/ledge_rip.toml --only lock,design,bench,coverage,mutants -j 14 --out "$out/signoff_rip_function"
+step xcheck make xcheck
+
+# the partition through global placement, with the constraint audit in every mode
+step band-flow make ci-flow
+step audit-fails make LEVEL=ledge_band audit-fails
+step band-place make LEVEL=ledge_band place
+step floorplan-check make LEVEL=ledge_band check-floorplan
+step floorplan-check-fails make LEVEL=ledge_band floorplan-check-fails
+
+# constraints and taps of every level before routing
+step band-early signoff run signoff/ledge_band.toml --early build/ledge_band/7_place.odb -j 14 --out "$out/signoff_band_early"
+step rip-synth make LEVEL=ledge_rip synth
+step rip-early signoff run signoff/ledge_rip.toml --early build/ledge_rip/synth.v -j 14 --out "$out/signoff_rip_early"
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

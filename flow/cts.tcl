@@ -1,0 +1,81 @@
+source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/$level/settings.tcl
+source $flow_dir/$level/backend.tcl
+open_stage $out/7_place.odb {slow fast}
+read_mode_sdc func
+set_flow_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Every switching port gets a buffer of its own beside the pin. The test controls are freed first,
+# because buffer_ports passes over an input that case analysis holds.
+free_test_controls
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+estimate_parasitics -placement
+repair_design
+hold_test_controls 0
+detailed_placement
+
+# clock tree
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+    -buf_list $cts_buffers -repair_clock_nets
+set_propagated_clock [all_clocks]
+detailed_placement
+
+# Port budgets count from the mean arrival at the registers, so the constraints are read again on the built tree.
+set ::clock_tree_built 1
+read_mode_sdc func
+estimate_parasitics -placement
+
+set report [open $out/cts_summary.rpt w]
+proc summary {stage} {
+    global report
+    foreach scene {slow fast} {
+        puts $report [format "%-12s %s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $stage $scene \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]] \
+            [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]] \
+            [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] min]]]
+    }
+    flush $report
+}
+summary "tree"
+
+# setup in func, then hold with the test controls free so that shift and BIST paths are repaired too
+hold_test_controls 0
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+summary "setup repair"
+free_test_controls
+repair_timing -hold -hold_margin $hold_margin
+hold_test_controls 0
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
+summary "final"
+close $report
+
+save_stage 8_cts
+
+# reports
+set block [ord::get_db_block]
+set buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match *buf* [[[$iterm getInst] getMaster] getName]]} { incr buffers }
+    }
+}
+set report [open $out/cts_summary.rpt a]
+puts $report "clock buffers $buffers"
+puts $report [format "cells %d" [llength [$block getInsts]]]
+close $report
+report_clock_skew -setup -scenes slow > $out/cts_skew.rpt
+report_clock_skew -hold -scenes fast >> $out/cts_skew.rpt
+report_clock_latency -scenes slow >> $out/cts_skew.rpt
+report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out/cts_paths.rpt
+report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $out/cts_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/cts_electrical.rpt
+report_design_area > $out/cts_area.rpt

@@ -1,0 +1,96 @@
+import pya
+
+# Metal fill in the design's top cell, by the kit's fill rules: squares on the filler datatype,
+# 0.42 um from any shape of the same layer, larger squares first and small ones in what is left.
+# Variables from the command line: in_file, out_file, top.
+FILL_DATATYPE = 22
+METALS = [
+    # name, layer, square, spacing, keep-out, also over the macros
+    ("Metal1", 8, 3.5, 1.5, 0.42, False),
+    ("Metal2", 10, 3.5, 1.5, 0.42, False),
+    ("Metal3", 30, 4.0, 2.0, 0.42, False),
+    ("Metal4", 50, 4.0, 2.0, 0.42, False),
+    ("Metal5", 67, 4.0, 2.0, 0.42, True),
+]
+SMALL_SQUARE = 1.0
+TOP_METAL = ("TopMetal1", 126, (5.0, 10.0), 3.05, 3.0)
+OUTLINE_MARGIN = 1.0
+
+layout = pya.Layout()
+layout.read(in_file)
+design = layout.cell(top)
+dbu = layout.dbu
+
+
+def um(value):
+    return int(round(value / dbu))
+
+
+def layer_region(number, skip):
+    region = pya.Region()
+    for datatype in (0, 2):
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        shapes = design.begin_shapes_rec(index)
+        if skip:
+            shapes.unselect_cells(skip)
+        region.insert(shapes)
+    return region.merged()
+
+
+def fill_cell(name, layer, width, height):
+    cell = layout.create_cell(name)
+    cell.shapes(layout.layer(layer, FILL_DATATYPE)).insert(pya.Box(0, 0, um(width), um(height)))
+    return cell
+
+
+def place(area, cell, width, height, spacing, leftover):
+    # the footprint carries half the spacing on every side
+    half = um(spacing / 2)
+    footprint = pya.Box(-half, -half, um(width) + half, um(height) + half)
+    design.fill_region(area, cell.cell_index(), footprint, None, leftover, pya.Vector(0, 0), None, pya.Box())
+
+
+# the outline, and the macros whose own metal below Metal5 is left unfilled
+outline = pya.Region(design.bbox()).sized(-um(OUTLINE_MARGIN))
+macros = {}
+for instance in design.each_inst():
+    if instance.cell.name.startswith("RM_IHPSG13"):
+        macros[instance.cell.cell_index()] = True
+macro_area = pya.Region()
+for instance in design.each_inst():
+    if instance.cell.cell_index() in macros:
+        macro_area.insert(instance.bbox())
+skip = list(macros.keys())
+
+for name, number, square, spacing, keepout, over_macros in METALS:
+    blocked = layer_region(number, [] if over_macros else skip).sized(um(keepout))
+    if not over_macros:
+        blocked += macro_area.sized(um(keepout))
+    area = outline - blocked
+    leftover = pya.Region()
+    place(area, fill_cell(name + "_fill_large", number, square, square), square, square, spacing, leftover)
+    place(leftover, fill_cell(name + "_fill_small", number, SMALL_SQUARE, SMALL_SQUARE),
+          SMALL_SQUARE, SMALL_SQUARE, spacing, None)
+    print("%s filled" % name)
+
+name, number, (width, height), spacing, keepout = TOP_METAL
+area = outline - layer_region(number, []).sized(um(keepout))
+place(area, fill_cell(name + "_fill", number, width, height), width, height, spacing, None)
+print("%s filled" % name)
+
+# densities over the outline, for the run's report
+die_area = design.dbbox().area()
+for name, number, *rest in METALS + [TOP_METAL]:
+    drawn = pya.Region()
+    for datatype in (0, FILL_DATATYPE):
+        index = layout.find_layer(number, datatype)
+        if index is not None:
+            drawn.insert(design.begin_shapes_rec(index))
+    print("density %s %.1f%%" % (name, 100.0 * drawn.merged().area() * dbu * dbu / die_area))
+for name, number in (("Activ", 1), ("GatPoly", 5)):
+    drawn = pya.Region(design.begin_shapes_rec(layout.find_layer(number, 0)))
+    print("density %s %.1f%%" % (name, 100.0 * drawn.merged().area() * dbu * dbu / die_area))
+
+layout.write(out_file)

@@ -1,0 +1,38 @@
+source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/$level/settings.tcl
+source $flow_dir/$level/backend.tcl
+
+# One corner a session: with several loaded, every view takes the slow corner's clock to output.
+set corner $::env(VIEW_CORNER)
+open_stage $out/final.odb $corner
+set ::clock_tree_built 1
+
+# The ports' driving cell would be counted into every arc of the model, so the views leave it out.
+set ::port_drivers 0
+read_mode_sdc func
+
+# parasitics extracted by the platform's rules
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+file mkdir $out/views
+write_spef $out/views/${level}_$corner.spef
+read_spef $out/views/${level}_$corner.spef
+
+# the model carries the tree's own latency, not a source latency
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name ${level}_$corner -cell_name $level $out/views/${level}_$corner.lib
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 > $out/views/final_paths_$corner.rpt
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 >> $out/views/final_paths_$corner.rpt
+set report [open $out/views/final_slack_$corner.rpt w]
+puts $report [format "%s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $corner \
+    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+puts $report [format "mean clock arrival %.3f ns" [mean_clock_arrival clk_core]]
+close $report
+
+# abstract and netlist are the same at every corner, and come with the last one
+if {$corner eq "fast"} {
+    write_verilog -remove_cells [concat $fill_masters $decap_masters] $out/views/$level.v
+    write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
+    file copy -force $out/views/${level}_typ.spef $out/views/$level.spef
+}

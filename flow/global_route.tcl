@@ -1,0 +1,105 @@
+source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/$level/settings.tcl
+source $flow_dir/$level/backend.tcl
+open_stage $out/8_cts.odb {slow fast}
+set ::clock_tree_built 1
+read_mode_sdc func
+set_flow_dont_use
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+
+# The top sees this block through an abstract without antenna values, so a long wire at the top
+# into one of its inputs goes unchecked there. Each input gets a diode next to its pin.
+set diode_master [$db findMaster $antenna_diode]
+set diodes 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [set net [$bterm getNet]] eq "NULL"} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pin_box [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - [$diode_master getWidth], [$pin_box xMin]))}]
+    set y [expr {[$pin_box yMin] > [$core yMax] - $row_height ? [$core yMax] - $row_height : [$core yMin]}]
+    set diode [odb::dbInst_create $block $diode_master "port_diode_$diodes"]
+    [$diode findITerm A] connect $net
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    incr diodes
+}
+global_connect
+detailed_placement
+check_placement -verbose
+
+# decap: each cell's value is its area, so the target is the share of the cells' area
+set cell_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} continue
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set decap_cells {}
+foreach name $decap_masters {
+    set master [$db findMaster $name]
+    lappend decap_cells $name [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+analyze_power_grid -net VDD
+insert_decap -target_cap [expr {$decap_area_share * $cell_area}] -cells $decap_cells
+global_connect
+check_placement -verbose
+
+# global route
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $out/groute_congestion.rpt -congestion_iterations 100 -verbose
+
+# repair on the routed estimate, the test controls free for hold as after the tree
+estimate_parasitics -global_routing
+repair_design
+hold_test_controls 0
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+free_test_controls
+repair_timing -hold -hold_margin $hold_margin
+hold_test_controls 0
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/groute_congestion_incremental.rpt
+
+# antennas
+repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+check_placement -verbose
+global_connect
+check_antennas -report_file $out/groute_antenna.rpt
+
+save_stage 9_groute
+
+# reports
+estimate_parasitics -global_routing
+set decap_area 0.0
+set decaps 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $decap_masters} continue
+    set master [$inst getMaster]
+    set decap_area [expr {$decap_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    incr decaps
+}
+set report [open $out/groute_summary.rpt w]
+puts $report [format "port diodes %d" $diodes]
+puts $report [format "decap cells %d, %.0f um2, %.2f%% of %.0f um2 of cells" $decaps $decap_area [expr {100 * $decap_area / $cell_area}] $cell_area]
+foreach scene {slow fast} {
+    puts $report [format "%s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $scene \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] max]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] max]] \
+        [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] min]] \
+        [sta::time_sta_ui [sta::total_negative_slack_scene_cmd [sta::find_scene $scene] min]]]
+}
+puts $report [format "cells %d" [llength [$block getInsts]]]
+close $report
+report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out/groute_paths.rpt
+report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $out/groute_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/groute_electrical.rpt
+report_design_area > $out/groute_area.rpt

@@ -1,0 +1,139 @@
+source $::env(FLOW_DIR)/common.tcl
+source $flow_dir/$level/settings.tcl
+
+read_lefs
+read_libraries slow
+read_verilog $out/synth.v
+link_design $level
+source $::env(KIT_COPY)/setRC.tcl
+
+# buffers that ABC put in are left to placement repair
+remove_buffers
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [$db getLibs] {
+    if {[set site [$lib findSite CoreSite]] ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# the top's own logic area, with scan flip-flops and decap
+set cells 0
+set cell_area 0.0
+set scan_growth 0.0
+set scan_master_of {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $area}]
+    incr cells
+    if {[dict exists $scan_master_of [$master getName]] && ![string match u_jtag_tap\\/* [$inst getName]]} {
+        set scan_master [$db findMaster [dict get $scan_master_of [$master getName]]]
+        set scan_growth [expr {$scan_growth + double([$scan_master getWidth]) * [$scan_master getHeight] / $dbu / $dbu - $area}]
+    }
+}
+set logic_area [expr {($cell_area + $scan_growth) * (1.0 + $decap_share)}]
+
+# outline: four bands and three channels wide; band, channel, logic band and macro strip high
+set band [$db findMaster $block_master]
+set band_width [expr {double([$band getWidth]) / $dbu}]
+set band_height [expr {double([$band getHeight]) / $dbu}]
+set sram_height 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && $master ne $band} {
+        set sram_height [expr {max($sram_height, double([$master getHeight]) / $dbu)}]
+    }
+}
+set core_width [expr {ceil((4 * $band_width + 3 * $block_channel) / $site_width) * $site_width}]
+set logic_band [expr {max($min_logic_band, $logic_area / $logic_utilization / $core_width)}]
+set core_height [expr {ceil(($band_height + $block_channel + $logic_band + $sram_height + $macro_halo) / $row_height) * $row_height}]
+if {[llength $fixed_core]} {
+    lassign $fixed_core core_width core_height
+}
+
+set report [open $out/floorplan.rpt w]
+puts $report [format "top cells %d, cell area %.0f um2 after removing ABC buffers" $cells $cell_area]
+puts $report [format "logic area with scan flip-flops and %.0f%% decap %.0f um2" [expr {100 * $decap_share}] $logic_area]
+puts $report [format "band %.2f x %.2f um, four in a row with %.0f um channels" $band_width $band_height $block_channel]
+puts $report [format "logic band %.1f um at %.0f%%, macro strip %.2f um" $logic_band [expr {100 * $logic_utilization}] $sram_height]
+puts $report [format "core %.2f x %.2f um" $core_width $core_height]
+close $report
+
+set die_width [expr {$core_width + 2 * $core_margin_x}]
+set die_height [expr {$core_height + 2 * $core_margin_y}]
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin_x $core_margin_y [expr {$die_width - $core_margin_x}] [expr {$die_height - $core_margin_y}]]
+
+# tracks on the cells' grid
+make_tracks Metal1 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal2 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal3 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal4 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks Metal5 -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+$block setMinRoutingLayer [[[$db getTech] findLayer $min_routing_layer] getRoutingLevel]
+$block setMaxRoutingLayer [[[$db getTech] findLayer $max_routing_layer] getRoutingLevel]
+
+set core [$block getCoreArea]
+set core_x0 [expr {double([$core xMin]) / $dbu}]
+set core_y0 [expr {double([$core yMin]) / $dbu}]
+set core_x1 [expr {double([$core xMax]) / $dbu}]
+set core_y1 [expr {double([$core yMax]) / $dbu}]
+set centre [expr {($core_x0 + $core_x1) / 2}]
+set halo [expr {round($macro_halo * $dbu)}]
+
+# bands west to east along the south edge, all in the orientation they were hardened in
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $band} continue
+    set index [string index [$inst getName] end]
+    set x [expr {$core_x0 + $index * ($band_width + $block_channel)}]
+    place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation R0 -exact
+    odb::dbBox_create $inst $halo $halo $halo $halo
+}
+
+# north strip: cell memory west of the centre, f-theta table east of it, pins facing south,
+# and the stream's pins between them
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock] || $master eq $band} continue
+    set width [expr {double([$master getWidth]) / $dbu}]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    switch -glob [string map {\\/ /} [$inst getName]] {
+        */u_cell_hi/u_macro { set x [expr {$centre - $axis_gap / 2 - $width}] }
+        */u_cell_lo/u_macro { set x [expr {$centre - $axis_gap / 2 - 2 * $width - $macro_gap}] }
+        */u_ftheta/u_macro { set x [expr {$centre + $axis_gap / 2}] }
+        default { error "no place for macro [$inst getName]" }
+    }
+    set x [expr {round($x / $site_width) * $site_width}]
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$core_y1 - $height}]] -orientation R0 -exact
+    odb::dbBox_create $inst $halo $halo $halo $halo
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# tie cells, one per load
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
+# pins: each modulator bit straight under its band pin, the north pins by interface
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $band} continue
+    set index [string index [$inst getName] end]
+    for {set bit 0} {$bit < 16} {incr bit} {
+        set iterm [$inst findITerm "mod_out\[$bit\]"]
+        set box [$iterm getBBox]
+        set layer [[[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer] getName]
+        set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        place_pin -pin_name "mod_out\[[expr {16 * $index + $bit}]\]" -layer $layer -location [list $x 0] \
+            -pin_size {0.2 0.72} -force_to_die_boundary
+    }
+}
+
+constrain_pins $block
+place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+
+save_stage 1_floorplan

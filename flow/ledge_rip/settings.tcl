@@ -1,0 +1,76 @@
+# outline: the bands in a row along the south edge, the top macros in a strip along the north edge
+set block_master ledge_band
+set block_pattern u_band*
+set block_channel 40.0
+set logic_utilization 0.50
+set decap_share 0.04
+# A logic band much thinner than this stretches the clip logic along the die: at 102 um
+# one clip adder path spread over 3 mm and missed setup by 1.1 ns after placement.
+set min_logic_band 250.0
+set axis_gap 100.0
+set core_margin_x 9.6
+set core_margin_y 7.56
+set fixed_core {}
+set aspect_ratio ""
+
+# macros
+set macro_halo 10.0
+set macro_gap 20.0
+
+# layers
+set min_routing_layer Metal2
+set max_routing_layer TopMetal2
+
+# scan: chains of each clock port, by the scan port bit they use
+set scan_chains {clk_core {48 49 50 51 52 53} clk_fab {54}}
+set max_chain_length 600
+
+# spares: the plan's staggered grid
+set spare_masters {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_1 sg13g2_inv_2}
+set spare_row_pitch 140.0
+set spare_column_pitch 280.0
+set spare_reach 150.0
+
+# placement
+set place_density 0.60
+
+# floorplan targets held by the placement check: the top's own cells over the core outside the blocks
+set utilization_basis free
+set utilization_range {0.10 0.60}
+set macro_places {
+    u_band0 R0 south
+    u_band1 R0 south
+    u_band2 R0 south
+    u_band3 R0 south
+    u_expander/u_cell_lo/u_macro R0 west_of_centre
+    u_expander/u_cell_hi/u_macro R0 west_of_centre
+    u_sweep_ctrl/u_ftheta/u_macro R0 east_of_centre
+}
+
+# s_axis between the top macros, AHB and JTAG east of them, the rest of the north pins west of them,
+# and each band's modulator bits under that band's own mod_out pins
+proc pin_rules {block} {
+    global macro_halo
+    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    set die [$block getDieArea]
+    foreach inst [$block getInsts] {
+        set name [string map {\\/ /} [$inst getName]]
+        set box [$inst getBBox]
+        switch -glob $name {
+            */u_cell_lo/u_macro { set memory_west [expr {[$box xMin] - $halo}] }
+            */u_cell_hi/u_macro { set memory_east [expr {[$box xMax] + $halo}] }
+            */u_ftheta/u_macro { set table_west [expr {[$box xMin] - $halo}]; set table_east [expr {[$box xMax] + $halo}] }
+            u_band? { set band([string index $name end]) [list [$box xMin] [$box xMax]] }
+        }
+    }
+    set rules {}
+    for {set bit 0} {$bit < 64} {incr bit} {
+        lappend rules "mod_out\\\[$bit\\\]" south {*}$band([expr {$bit / 16}])
+    }
+    lappend rules {s_axis_*} north $memory_east $table_west
+    lappend rules {ahb_*} north $table_east [$die xMax]
+    lappend rules irq north $table_east [$die xMax]
+    lappend rules {jtag_*} north $table_east [$die xMax]
+    lappend rules * north [$die xMin] $memory_west
+    return $rules
+}

@@ -1,0 +1,70 @@
+BACKEND_SETTINGS := $(SETTINGS) flow/$(LEVEL)/backend.tcl
+
+.PHONY: cts global_route detail_route finish final_views layout_image
+
+cts: $(OUT)/8_cts.odb
+global_route: $(OUT)/9_groute.odb
+detail_route: $(OUT)/10_droute.odb
+finish: $(OUT)/final.gds
+final_views: $(OUT)/views/final_views.done
+
+# clock tree and timing repair against the tree's own port budgets
+$(OUT)/8_cts.hash: $(OUT)/7_place.odb FORCE
+	$(call digest,$(OUT)/7_place.hash flow/cts.tcl $(BACKEND_SETTINGS) $(SDC_FILES),)
+
+$(OUT)/8_cts.odb: $(OUT)/8_cts.hash
+	$(call STAGE,flow/cts.tcl)
+
+# decap, port diodes, global route, repair on its parasitics and antenna repair
+$(OUT)/9_groute.hash: $(OUT)/8_cts.odb FORCE
+	$(call digest,$(OUT)/8_cts.hash flow/global_route.tcl $(BACKEND_SETTINGS) $(SDC_FILES),)
+
+$(OUT)/9_groute.odb: $(OUT)/9_groute.hash
+	$(call STAGE,flow/global_route.tcl)
+
+# detailed route, with one more pass after antenna repair
+$(OUT)/10_droute.hash: $(OUT)/9_groute.odb FORCE
+	$(call digest,$(OUT)/9_groute.hash flow/detail_route.tcl $(BACKEND_SETTINGS),)
+
+$(OUT)/10_droute.odb: $(OUT)/10_droute.hash
+	$(call STAGE,flow/detail_route.tcl)
+
+# fill cells and the final database
+$(OUT)/finish.hash: $(OUT)/10_droute.odb FORCE
+	$(call digest,$(OUT)/10_droute.hash flow/finish.tcl $(BACKEND_SETTINGS),)
+
+$(OUT)/final.odb: $(OUT)/finish.hash
+	$(call STAGE,flow/finish.tcl)
+
+# GDS: the kit's cell and macro layouts under the routed top, then metal fill in the top cell alone
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+GDS_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
+
+$(OUT)/final.gds: $(OUT)/final.odb flow/stream.py flow/fill.py
+	klayout -zz -rd def_file=$(OUT)/final.def -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" \
+		-rd layer_map=$(LAYER_MAP) -rd top=$(LEVEL) -rd out_file=$(OUT)/final_unfilled.gds \
+		-r flow/stream.py > $(OUT)/stream.log 2>&1 || { tail -5 $(OUT)/stream.log; exit 1; }
+	klayout -zz -rd in_file=$(OUT)/final_unfilled.gds -rd out_file=$(OUT)/final_filled.gds -rd top=$(LEVEL) \
+		-r flow/fill.py > $(OUT)/fill.log 2>&1 || { tail -5 $(OUT)/fill.log; exit 1; }
+	mv -f $(OUT)/final_filled.gds $@
+	grep '^density' $(OUT)/fill.log > $(OUT)/gds_density.rpt
+
+# views of the routed block for the top, one session a corner; the fast one writes the abstract and netlist last
+$(OUT)/views/final_views.hash: $(OUT)/final.odb FORCE
+	$(call digest,$(OUT)/finish.hash flow/final_views.tcl $(BACKEND_SETTINGS) $(SDC_FILES),)
+
+$(OUT)/views/final_views.done: $(OUT)/views/final_views.hash
+	@for corner in slow typ fast; do \
+		VIEW_CORNER=$$corner $(OPENROAD) flow/final_views.tcl > $(OUT)/views/final_views_$$corner.log 2>&1 || { tail -20 $(OUT)/views/final_views_$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+# a small picture of the routed block
+layout_image: $(OUT)/layout.png
+
+$(OUT)/layout.png: $(OUT)/final.gds flow/layout_image.py
+	klayout -zz -rd gds_file=$< -rd layer_properties=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+		-rd out_file=$@ -r flow/layout_image.py
