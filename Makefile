@@ -170,6 +170,21 @@ audit-fails: $(OUT)/5_stitch.odb
 clean-level:
 	rm -rf $(OUT)
 
+# a picture of the placed database for the documents
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PICTURE_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
+	$(wildcard $(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x*_c2_bm_bist.lef) $(foreach view,$(BLOCK_VIEWS),$(view)/ledge_band.lef)
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+.PHONY: placement-image
+placement-image: $(OUT)/7_place.odb
+	ODB=$< DEF=$(OUT)/placed.def $(OPENROAD) scripts/placement_image.tcl > $(OUT)/placement_image.log 2>&1
+	klayout -zz -rd def_file=$(OUT)/placed.def -rd lef_files=$(subst $(space),$(comma),$(strip $(PICTURE_LEFS))) \
+		-rd layer_properties=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
+		-rd out_file=$(OUT)/placed.png -rd width=$(if $(BLOCKS),1200,800) -r scripts/placement_image.py
+
 # clock tree, routing, finishing and the project's own checks
 include mk/backend.mk
 include mk/checks.mk

@@ -18,6 +18,25 @@ sdc = ["constraints/ledge_band.shift.sdc"]
 name = "mbist"
 sdc = ["constraints/ledge_band.mbist.sdc"]
 
+# port budgets of the partition: every port is registered next to its pin, so
+# the top's register and wire take 5.0 ns of the 8.333 ns period
+[[timing.port]]
+name = ["*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 

@@ -1,0 +1,79 @@
+Runs
+====
+
+One row per run that reached a stage or decided something. Slack is at the
+slow corner (1.08 V, 125 C) in the ``func`` mode with 5% OCV and 0.25 ns setup
+uncertainty, from OpenROAD's own parasitics estimate unless the row says
+otherwise. Hold is the worse of the slow and fast corners. Area is standard
+cells only, without the macros. A record of each run that decided something
+is in the file named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - first synthesis
+     - ``ledge_band``
+     - synthesis, ``RASTERIZERS`` 1, 2 and 3
+     -
+     -
+     -
+     -
+     -
+     - 22,502 (one rasterizer)
+     - 435,801
+     - ``first-synthesis.rst``
+   * - first synthesis
+     - ``ledge_rip``
+     - synthesis, bands as black boxes
+     -
+     -
+     -
+     -
+     -
+     - 21,790
+     - 706,018 with its 3 macros
+     - ``first-synthesis.rst``
+   * - band placement
+     - ``ledge_band``
+     - placement
+     - +0.224
+     - 0
+     - not repaired
+     -
+     -
+     - 30,357
+     - 581,071
+     - ``placement.rst``
+   * - top placement, thin logic band
+     - ``ledge_rip``
+     - placement
+     - -1.088
+     - -1.088
+     - not repaired
+     -
+     -
+     - 30,544
+     - 461,738
+     - ``placement.rst``
+   * - top placement
+     - ``ledge_rip``
+     - placement
+     - +0.024
+     - 0
+     - not repaired
+     -
+     -
+     - 29,037
+     - 439,234
+     - ``placement.rst``

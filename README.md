@@ -1,0 +1,73 @@
+# Ledge-RIP
+
+Ledge-RIP is the raster engine of a laser direct imager head, in IHP SG13G2 at
+120 MHz. It takes swath primitives from a 64-bit AXI4-Stream, unrolls cell
+references from a 512-record cell memory, clips trapezoids into four bands of
+16 lines, renders each band into a double-buffered bitmap in its own
+partition (`ledge_band`, placed four times) and prints the bitmap as 64
+modulator bits, one bit per beam per cycle, with a per-facet f-theta step.
+Configuration is AHB-Lite, and memory BIST runs through a JTAG TAP.
+
+![placed partition](doc/images/ledge_band_placed.png)
+
+The placed partition (1,816.8 by 1,141.6 um): the four bitmap macros in the
+corners, the logic band between them, and the input and output gaps in the
+middle of the north and south edges.
+
+## Status
+
+The design is not signed off. Both levels are synthesized and placed at full
+size with timing met after placement; the partition is being taken through
+the clock tree and routing, and no full `signoff` run has been made at either
+level yet. The open items are listed in `signoff/pending`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, partition | 8.333 ns, WNS at least -0.42 ns after placement | +0.224 ns (slow, func, placed) | `runs/placement.rst` |
+| Core clock, top | 8.333 ns, WNS at least -0.42 ns after placement | +0.024 ns (slow, func, placed) | `runs/placement.rst` |
+| Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
+| First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
+| Partition outline | 1.6:1 at 56% | core 1,797.6 by 1,126.4 um (1.596:1), 58.3% placed | `runs/placement.rst` |
+| Channels between partitions | at most 40 um | 40 um | `runs/placement.rst` |
+| Spare cells | about 1%, every cell within 150 um | 0.76% and 141.9 um (partition), 1.54% and 140.7 um (top) | `runs/placement.rst` |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at the top | `runs/mutants.rst` |
+| Setup and hold after routing, IR drop, DRC, LVS, antenna, density | clean, drop 0.6% partition and 1.0% top | not yet run | |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification: `plan.rst` (plan, floorplan, budgets), `interface.rst` (ports, stream, registers, behaviour), `design_review.rst`, `integration.rst` |
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | reference model and the case generator |
+| `tests/cases/` | generated stimulus and expected tiles and prints, and the bad inputs of the own checks |
+| `tb/` | self-checking top-level testbench, twelve runs |
+| `constraints/` | SDC per level and mode (`func`, `shift`, `mbist`) |
+| `flow/`, `mk/`, `Makefile` | Yosys and OpenROAD scripts, one per stage, driven by make |
+| `scripts/` | floorplan check, scan shift simulation, four-state check, flat timing, CI steps |
+| `signoff/` | sign-off configuration of both levels, with the specification's limits |
+| `runs/` | table of runs and a record of each run that decided something |
+
+## Tools
+
+The flow needs the IHP SG13G2 kit in `$PDK_ROOT`, Yosys with `read_slang`,
+OpenROAD and OpenSTA, Verilator, Icarus Verilog, KLayout and Python 3, as
+installed on the chip-design machine, and the sign-off command `signoff`,
+which judges every result; only its SIGNOFF PASS counts as signed off.
+
+## Building
+
+    make LEVEL=ledge_band place      # partition through placement
+    make LEVEL=ledge_rip place       # top, with the partition's views
+    make LEVEL=ledge_band detail_route finish final_views
+    make checks                      # scan shift, four-state check, flat timing
+
+The test command, which CI runs, is
+
+    make ci
+
+It runs the model's self-tests, `signoff run --only lock,design,bench,coverage,mutants`
+at both levels, the four-state check, the partition through global
+placement with the constraint audit in every mode and through placement with
+the floorplan check (each also shown to fail on a bad input), and `signoff run
+--early` at both levels. It closes with a line `N passed, N failed`.
