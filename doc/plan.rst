@@ -28,18 +28,20 @@ Design
    * - top
      - ``ledge_rip``
      - 1
-     - 14,000 of its own
+     - 14,000 of its own (21,900 at the first synthesis)
      - two ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (cell memory), one
        ``RM_IHPSG13_1P_512x32_c2_bm_bist`` (f-theta table)
    * - partition
      - ``ledge_band``
      - 4 (``u_band0`` to ``u_band3``, west to east)
-     - 17,000 each
+     - 17,000 each (22,500 at the first synthesis)
      - four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (bitmap)
 
 The design holds about 82,000 cells and 19 macros *(estimate)*. The partition
 is hardened once and placed four times in the same orientation, and it carries
-no band index. Its one parameter is ``RASTERIZERS`` (1 to 3, planned 2). Every
+no band index. Its one parameter is ``RASTERIZERS`` (1 to 3), which is 1: the
+first synthesis gave 22,502 cells with one rasterizer, about 24,900 with two and
+27,814 with three, and one comes nearest to the planned 17,000. Every
 SRAM, clock gate and synchronizer sits behind a wrapper: ``sram_512x64`` and
 ``sram_512x32`` hold the kit macro as ``u_macro`` with ``A_DLY`` tied to 1,
 ``clock_gate`` holds ``sg13g2_slgcp_1`` as ``u_cell``, and ``sync_2ff`` holds
@@ -623,23 +625,24 @@ first.
      - 3,869
      - 227
 
-With two rasterizers the tile renders in about 2,750 cycles, two thirds of a
-sweep. Three rasterizers would leave 227 cycles (5.5%) for pipeline fill,
-dispatch and feed. That is too little, and three rasterizers would need the
-clear hidden behind printing. The budget is worked again when ``RASTERIZERS``
-is set at the first synthesis, and ``FIGURE render_cycles`` of the workload run
-measures it.
+With the one rasterizer of this design the rated tile of 750 spans a band
+renders in about 2,000 cycles, under half a sweep. Two rasterizers would take
+about 2,750 cycles for twice the spans. Three would leave 227 cycles (5.5%) for
+pipeline fill, dispatch and feed, too little, and would need the clear hidden
+behind printing. ``FIGURE render_cycles`` of the workload run measures the
+figure.
 
 The rasterizers can only be as fast as their feed. The stream carries one beat
 a cycle and two beats a record, and the clipping stage takes one trapezoid a
 cycle. Until its clear is done, a band takes little more than the eight pieces
 that its credits allow. The stream of a tile therefore runs mostly in the 3,584
 cycles after the clear. If every trapezoid comes from the stream, the tile must
-arrive in at most about 1,790 records (3,584 cycles at two beats a record), and
-each trapezoid must give on average more than 3.3 of the tile's 6,000 spans.
-Records walked from the cell memory cost no stream beats. A tile of 1,500
-single-line trapezoids a band would need 12,000 beats and cannot meet the sweep
-whatever the rasterizers do.
+arrive in at most about 1,790 records (3,584 cycles at two beats a record), so
+each trapezoid must give on average more than 1.7 of the tile's 3,000 spans.
+Records walked from the cell memory cost no stream beats. A tile of 750
+single-line trapezoids a band would need 6,000 beats and cannot meet the sweep
+whatever the rasterizer does. The specification therefore limits a rated tile
+to 1,500 stream records.
 
 Stream order
 ~~~~~~~~~~~~
@@ -656,21 +659,23 @@ of the same kind in every band, where equal counts mean equal work.
 
 Ordering by leading x alone does not give this. It feeds all bands together
 only when every band's artwork is spread evenly over x. Take a tile whose band
-0 artwork lies left of x = 2,048 and whose band 3 artwork lies right of it,
-1,500 spans each, sent by leading x. Every band 0 piece comes before every band
-3 piece. Band 0 renders while the expander waits on its eight credits, and
-band 3 receives its first piece only after the last band 0 piece has been sent,
-when band 0 has at most ten pieces left (eight in its FIFO, one in each
-rasterizer). Band 3 then starts almost from nothing:
+b artwork lies in the b-th quarter of the line (x from 1,024b to 1,024b +
+1,023), 750 spans a band, sent by leading x. Every band 0 piece comes before
+every band 1 piece, and so on. Each band receives its first piece only after
+the band before it has at most nine pieces left (eight in its FIFO, one in the
+rasterizer), so the bands render almost one after another:
 
-* band 0: 512 (clear) + 2,238 = 2,750 cycles;
-* band 3: about 2,238 cycles more, less the time of the ten band 0 pieces
-  that overlap (at most about 240 cycles with 16-line pieces);
-* the tile: at least about 4,750 cycles, more than a sweep, so the next sweep
+* band 0: 512 (clear) + 1,488 = 2,000 cycles;
+* bands 1 to 3: about 1,488 cycles each more, less the time of the nine
+  pieces that overlap (at most about 150 cycles with 16-line pieces);
+* the tile: about 6,000 cycles, more than a sweep, so the next sweep
   underruns.
 
-Sent in band-balanced order, the same artwork keeps both bands busy together
-and renders in about 2,750 cycles.
+With the artwork split in two halves (bands 0 and 1 left, bands 2 and 3
+right) the same order takes about 3,300 cycles with one rasterizer, which
+still fits, and about 4,750 with two rasterizers at twice the spans, which does
+not. Sent in band-balanced order, any such artwork renders in about 2,000
+cycles with one rasterizer.
 
 Refill
 ~~~~~~

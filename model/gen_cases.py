@@ -363,7 +363,7 @@ def basic_offsets(rng):
     offsets = [offset_word(rng.randint(-50 * 1024, 50 * 1024) / 1024) for _ in range(LINES)]
     fixed = {0: -40, 15: 40, 16: -40, 31: 40, 47: -40, 63: 40,
              1: 0.5, 2: -0.25, 3: 4095 / 1024, 4: -1 / 1024, 5: 8191 + 1023 / 1024, 6: -8192,
-             32: 0, 48: 1 / 1024}
+             32: 0, 48: 1 / 1024, 17: 3010.25, 33: 4040.5, 49: 3071.75}
     for beam, pixels in fixed.items():
         offsets[beam] = offset_word(pixels)
     return offsets
@@ -487,7 +487,19 @@ def clip_case():
               trap_record(0, 10, px8(0), px8(4096), 0, 0),
               trap_record(5, 50, px8(3000), px8(2990), 0, 0),
               trap_record(8, 56, px8(200), px8(3900), px16(-100), px16(100)),
-              trap_record(40, 13, px8(3300.25), px8(3350.75), px16(-1.25), px16(-0.5))]
+              trap_record(40, 13, px8(3300.25), px8(3350.75), px16(-1.25), px16(-0.5)),
+              trap_record(16, 48, px8(2700), px8(2800), -1, 0),
+              trap_record(16, 48, px8(2900), px8(3000), 0, -1),
+              trap_record(54, 10, px8(2450) - 1, px8(2550) - 1, 6, 6),
+              trap_record(8, 0, px8(3950), px8(4300), 0, px16(-1.5)),
+              trap_record(8, 8, px8(3900), px8(9000), 0, px16(-2)),
+              trap_record(8, 28, px8(3850), px8(20000), 0, px16(-0.75)),
+              trap_record(4, 36, px8(3800), px8(32000), 0, px16(-3.5)),
+              trap_record(8, 44, px8(-20000), px8(60), px16(-1), 0)]
+    # a long walk of nothing but REFs and ENDs ends the tile
+    items += load_items(100, [ref_record(300, 0, 0)] * 150 + [end_record()])
+    items += load_items(300, [end_record()])
+    items += [ref_record(100, 0, 0)]
     case.tiles_items = [items]
     case.ftheta = realistic_ftheta(rng)
     case.offsets = small_offsets(rng, 2)
@@ -497,6 +509,8 @@ def clip_case():
     for line in list(range(20, 28)) + list(range(40, 44)):
         assert bitmap[line] & ((1 << 64) - 1) == 0, "word 0 of line %d is not free" % line
         assert bitmap[line] >> 4060 == (1 << 36) - 1
+    for line in range(49, 56):
+        assert (bitmap[line] >> 2699) & 1 == 1 and (bitmap[line] >> 2999) & 1 == 0, "band 3 edge steps lost"
     statistics = case.statistics[0]
     case.prints = [(0, facet, False) for facet in range(2)]
     case.meta = [entry["pieces"] for entry in statistics] + [entry["spans"] for entry in statistics]

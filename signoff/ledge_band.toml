@@ -40,6 +40,10 @@ load_ff = 20.0
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
+# the f-theta table of the top, which the top's bench simulates around the partition
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -193,7 +193,7 @@ module ledge_rip_tb;
     end else begin
       core_reset_age <= 0;
     end
-    if (judge_ports && !rst_core_n && core_reset_age >= 1 && s_axis_tready !== 1'b0) begin
+    if (judge_ports && !rst_core_n && !test_mode && core_reset_age >= 1 && s_axis_tready !== 1'b0) begin
       bench_fail("s_axis_tready is high while rst_core_n is asserted");
     end
     if (judge_ports && expect_tready_low && s_axis_tready !== 1'b0) begin
@@ -202,7 +202,7 @@ module ledge_rip_tb;
   end
 
   always @(negedge clk_fab) begin
-    if (judge_ports && !rst_fab_n) begin
+    if (judge_ports && !rst_fab_n && !test_mode) begin
       if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || irq !== 1'b0) begin
         bench_fail($sformatf("while rst_fab_n is asserted hreadyout is %b, hresp %b and irq %b",
                              ahb_hreadyout, ahb_hresp, irq));
@@ -1386,6 +1386,8 @@ module ledge_rip_tb;
     logic [23:0] new_value;
     logic [31:0] data;
     logic [31:0] first_data;
+    logic [3:0] captured;
+    logic [63:0] shifted;
     bit error;
     bit dropped;
     load_case("basic");
@@ -1456,6 +1458,36 @@ module ledge_rip_tb;
     s = next_sos(s);
     sos_at(s, EXPECT_PRINT);
     expect_printed(s - SOS_PERIOD, 0);
+
+    // every reset pulsed in test mode is held inactive: the print, irq, the fabric registers and the
+    // tap instruction go on, also when test_mode falls within a cycle of the pulses' end
+    u_jtag.ir_scan(IR_BYPASS, captured);
+    wait_cycle(s + 600);
+    test_mode = 1'b1;
+    wait_cycles(4);
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    jtag_trst_n = 1'b0;
+    repeat (8) @(posedge clk_fab);
+    #(2.0);
+    rst_core_n = 1'b1;
+    rst_fab_n = 1'b1;
+    jtag_trst_n = 1'b1;
+    #(1.0);
+    test_mode = 1'b0;
+    repeat (24) begin
+      @(negedge clk_fab);
+      if (irq !== 1'b1) begin
+        bench_fail("irq fell after resets pulsed in test mode");
+      end
+    end
+    ahb_expect(REG_FAB_STATUS, 32'h1, 32'h0, "FAB_STATUS after resets pulsed in test mode");
+    ahb_expect(REG_CTRL, 32'h1, 32'h1, "CTRL after resets pulsed in test mode");
+    ahb_expect(REG_IRQ_ENABLE, 32'hF, {28'h0, FLAG_UNDERRUN}, "IRQ_ENABLE after resets pulsed in test mode");
+    u_jtag.dr_scan(64'hB3, 8, shifted);
+    if (shifted[7:0] != 8'h66) begin
+      bench_fail($sformatf("BYPASS shifted %02h out for b3 in after jtag_trst_n pulsed in test mode", shifted[7:0]));
+    end
     expect_printed(s, 1);
     check_flags("fabric resets");
   endtask
@@ -1466,6 +1498,7 @@ module ledge_rip_tb;
     int d;
     int hi;
     int started;
+    int walk_from;
     logic out;
     logic [3:0] captured;
     logic [63:0] shifted;
@@ -1504,11 +1537,19 @@ module ledge_rip_tb;
     end
     expect_printed(s, 0);
 
-    // reset during a BIST run: the run ends with its start level
-    stream_tile(0, 20);
-    wait_ready(0, 3000, hi);
+    // reset during a BIST run, started while the tile's closing walk of REFs and ENDs runs: its
+    // last record is held back until the bands are idle
+    u_axis.send(tile_first[0], tile_last[0] - 2, 20);
+    u_axis.wait_idle(3000);
+    wait_cycles(2000);
+    u_axis.send(tile_last[0] - 1, tile_last[0], 0);
+    u_axis.wait_idle(100);
+    walk_from = u_axis.last_accept_cycle;
     tap_bist_level(1'b1);
     started = u_jtag.update_dr_cycle;
+    if (started - walk_from > 400) begin
+      bench_fail($sformatf("BIST started %0d cycles after the closing walk began, not inside it", started - walk_from));
+    end
     bist_since_reset = 1'b1;
     u_print.entry_written = 512'h0;
     u_print.cut(started, 48);
@@ -1517,6 +1558,12 @@ module ledge_rip_tb;
     if (!status[STATUS_BIST_ACTIVE]) begin
       bench_fail("STATUS.bist_active is 0 during a BIST run");
     end
+
+    // cell-memory reads stop with the run, so the walk neither ends the tile nor nests deeper
+    if (status[7:4] != 4'h0) begin
+      bench_fail($sformatf("STATUS is %08h during BIST, but the walk that ends the tile was stopped", status));
+    end
+    ahb_expect(REG_IRQ_STATUS, {28'h0, FLAG_NEST_ERROR}, 32'h0, "nest_error during BIST");
     tap_read_status(tap_status);
     if (tap_status[0]) begin
       bench_fail("BIST done within 200 cycles, too soon for a March C- run");
@@ -1554,6 +1601,12 @@ module ledge_rip_tb;
     wait_cycles(40);
     core_reset_release();
     wait_core_reset_state(1'b0);
+
+    // March C- begins with a write of 0 upward, so the cut run has overwritten entry 0
+    if (case_ftheta[0] == 32'h0) begin
+      bench_fail("the clip case's table entry 0 is 0, so the overwrite cannot be seen");
+    end
+    ahb_expect(REG_FTHETA, 32'hFFFF_FFFF, 32'h0, "FTHETA[0] after a BIST run cut by jtag_trst_n");
     configure(4);
     start_printing(0, 20, s, d);
     expect_printed(s, 0);
@@ -1564,8 +1617,11 @@ module ledge_rip_tb;
   task automatic run_mbist();
     int s;
     int d;
+    int hi;
     int started;
     int accepted_before;
+    logic [3:0] captured;
+    logic [63:0] shifted;
     logic [6:0] tap_status;
     logic [31:0] status;
     load_case("basic");
@@ -1573,10 +1629,16 @@ module ledge_rip_tb;
     configure(5);
     start_printing(0, 20, s, d);
     stream_tile(1, 20);
-    wait_cycle(s + 1200);
+    wait_ready(1, 1000, hi);
 
+    // the run starts about 1,100 cycles before the sweep ends, so that the cut below falls in the
+    // second March element (read 0, write 1 up), where a restart from any other element fails
+    wait_cycle(s + 2900);
     tap_bist_level(1'b1);
     started = u_jtag.update_dr_cycle;
+    if (started > s + SWEEP_END - 600) begin
+      bench_fail($sformatf("BIST started in cycle %0d, too late for the sweep from cycle %0d", started, s));
+    end
     bist_since_reset = 1'b1;
     u_print.entry_written = 512'h0;
     u_print.cut(started, 48);
@@ -1589,7 +1651,50 @@ module ledge_rip_tb;
     if (!status[STATUS_BIST_ACTIVE]) begin
       bench_fail("STATUS.bist_active is 0 during the BIST run");
     end
-    sos_at(s + SOS_PERIOD, EXPECT_BLANK);
+
+    // tile 1 was complete before the run, and no swap is made at the end of the sweep
+    wait_cycle(s + SWEEP_END + 20);
+    ahb_read(REG_STATUS, status);
+    if (status[7:4] != 4'hF || !status[STATUS_BIST_ACTIVE]) begin
+      bench_fail($sformatf("STATUS is %08h after the sweep end during BIST, expected every tile_done and no swap", status));
+    end
+
+    // the start level falls in mid-run, and a second run from the start of the march passes
+    tap_bist_level(1'b0);
+    if (u_jtag.update_dr_cycle - started < 600 || u_jtag.update_dr_cycle - started > 1500) begin
+      bench_fail($sformatf("BIST cut %0d cycles after its start, outside the second March element",
+                           u_jtag.update_dr_cycle - started));
+    end
+    /* verilator unroll_disable */
+    for (int poll = 0; poll < 40; poll++) begin
+      ahb_read(REG_STATUS, status);
+      if (!status[STATUS_BIST_ACTIVE]) begin
+        break;
+      end
+    end
+    if (status[STATUS_BIST_ACTIVE]) begin
+      bench_fail("BIST still active after its start level fell");
+    end
+    tap_read_status(tap_status);
+    if (tap_status != 7'h0) begin
+      bench_fail($sformatf("MBIST_STATUS is %07b after the start level fell in mid-run", tap_status));
+    end
+    $display("memory BIST cut after about %0d cycles", core_cycle - started);
+    sos_at(core_cycle + 20, EXPECT_BLANK);
+    tap_bist_level(1'b1);
+    started = u_jtag.update_dr_cycle;
+
+    // Test-Logic-Reset through TMS keeps the start level
+    u_jtag.reset_logic();
+    u_jtag.ir_scan(IR_MBIST_CTRL, captured);
+    u_jtag.dr_scan(64'h1, 1, shifted);
+    if (shifted[0] !== 1'b1) begin
+      bench_fail("MBIST_CTRL start level lost by Test-Logic-Reset through TMS");
+    end
+    ahb_read(REG_STATUS, status);
+    if (!status[STATUS_BIST_ACTIVE]) begin
+      bench_fail("STATUS.bist_active is 0 during the second BIST run");
+    end
 
     tap_status = 7'h0;
     while (!tap_status[0] && core_cycle < started + 60000) begin
@@ -1649,6 +1754,7 @@ module ledge_rip_tb;
     logic [31:0] early_value;
     logic [3:0] captured;
     logic [63:0] shifted;
+    logic [6:0] tap_status;
     load_case("basic");
     power_on();
 
@@ -1664,6 +1770,11 @@ module ledge_rip_tb;
     for (int j = 0; j < 64; j++) begin
       ahb_expect(REG_OFFSET + 16'(4 * j), 32'hFF_FFFF, 32'h0, "OFFSET after reset");
     end
+    tap_read_status(tap_status);
+    if (tap_status !== 7'h0) begin
+      bench_fail($sformatf("MBIST_STATUS is %07b after reset, before any BIST run", tap_status));
+    end
+    u_jtag.reset_logic();
 
     // read and write
     ahb_write(REG_CTRL, 32'h1);
@@ -1771,6 +1882,11 @@ module ledge_rip_tb;
     sos_at(s, EXPECT_BLANK);
     wait_cycle(s + 200);
     ahb_expect(REG_STATUS, 32'h1FFF, {19'h0, 1'b0, 4'd0, 4'h0, 4'b0111}, "STATUS in a blank sweep with a tile kept");
+    stream_tile(0, 20);
+    wait_ready(0, 3000, hi);
+    if (core_cycle > s + SWEEP_END - 40) begin
+      bench_fail("tile 0 completed too late for the end of the blank sweep");
+    end
     ahb_expect(REG_IRQ_STATUS, 32'hF, {28'h0, u_print.flags_expected}, "IRQ_STATUS with every flag");
     if (u_print.flags_expected != 4'hF) begin
       bench_fail($sformatf("bench raised flags %04b, all four expected", u_print.flags_expected));
@@ -1794,6 +1910,13 @@ module ledge_rip_tb;
     ahb_expect(REG_IRQ_STATUS, 32'hF, 32'h0, "IRQ_STATUS after clearing all");
     check_irq(1'b0, "all flags cleared");
     u_print.flags_expected = 4'h0;
+
+    // the tile completed in the blank sweep does not replace the kept tile at its end
+    wait_cycle(s + SWEEP_END + 20);
+    ahb_read(REG_STATUS, data);
+    if (!data[STATUS_UNPRINTED] || data[7:4] != 4'hF) begin
+      bench_fail($sformatf("STATUS is %08h after a blank sweep that kept a tile, expected unprinted and every tile_done", data));
+    end
 
     // the kept tile prints once print_enable is back, while table entries change under the sweep
     ahb_write(REG_CTRL, 32'h1);
@@ -1825,9 +1948,29 @@ module ledge_rip_tb;
     ahb_write(REG_FTHETA + 16'(4 * entry_late), case_ftheta[entry_late]);
     ahb_write(REG_FTHETA + 16'(4 * entry_early), case_ftheta[entry_early]);
 
-    // RENDER_CYCLES of a tile rendered after a known swap
+    // the waiting tile 0, then RENDER_CYCLES of a tile rendered after a known swap
+    u_print.queue_tile_now(0);
+    d = s + SWEEP_END;
+    s = next_sos(s);
+    sos_at(s, EXPECT_PRINT);
     print_tile(0, 20, 1'b1, s, d);
+
+    // tile 1 complete and an empty tile (the NOP with tlast that ends tile 1) waiting behind it:
+    // after the swap the empty tile is complete only once the new render tile is cleared
+    stream_tile(1, 20);
+    wait_ready(1, 3000, hi);
+    u_axis.send(tile_last[1] - 1, tile_last[1], 0);
+    if (core_cycle > s + SWEEP_END - 100) begin
+      bench_fail("tile 1 and the empty tile streamed too late for the end of the sweep");
+    end
     expect_printed(s, 0);
+    wait_cycle(s + SWEEP_END + 600);
+    ahb_read(REG_STATUS, data);
+    ahb_read(REG_RENDER_CYCLES, pattern);
+    if (!data[STATUS_UNPRINTED] || data[7:4] != 4'hF || pattern[15:0] < 16'd512) begin
+      bench_fail($sformatf("empty tile after a swap: STATUS %08h, RENDER_CYCLES %0d, the clear alone takes 512 cycles",
+                           data, pattern[15:0]));
+    end
 
     // the tap
     tap_expect_idcode("IDCODE after the tap reset");
@@ -1854,6 +1997,11 @@ module ledge_rip_tb;
     u_jtag.ir_capture_only();
     u_jtag.ir_scan(IR_IDCODE, captured);
     tap_expect_idcode("IDCODE after an IR capture with nothing shifted");
+
+    // Test-Logic-Reset through TMS selects IDCODE
+    u_jtag.ir_scan(IR_BYPASS, captured);
+    u_jtag.reset_logic();
+    tap_expect_idcode("IDCODE after Test-Logic-Reset through TMS");
     check_flags("ahb");
   endtask
 
