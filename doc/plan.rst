@@ -300,7 +300,16 @@ decap. ``A_macro`` is 784.48 by 191.34 um, 150,102.4 um2.
      -
      - 1,080.5 by 1,728.8 um
 
-The core is therefore about 1,730 by 1,080 um *(estimate)*, rounded in the
+The first placement put the measured synthesis area into the same formula:
+422,746 um2 of cells without ABC buffers, 87,251 um2 more for the 6,011 scan
+flip-flops and 4% decap give 530,397 um2 of logic, and with the macros a core
+of 2,019,297 um2, or 1,797.6 by 1,126.4 um (1.596:1 after rounding to whole
+rows). That is the outline in use. Repair then raised the placed utilization
+to 58.3%, so the outline is derived again from the routed area of the first
+full pass at RTL freeze.
+
+From the planning estimate alone, the core would be about 1,730 by 1,080 um
+*(estimate)*, rounded in the
 floorplan to whole sites (0.48 um) and rows (3.78 um). Margins of 9.6 um east
 and west and 7.56 um north and south make the partition outline about 1,748
 by 1,096 um. Without the macros the
