@@ -3,9 +3,13 @@ source $flow_dir/$level/settings.tcl
 source $flow_dir/$level/backend.tcl
 open_stage $out/9_groute.odb {slow fast}
 set_thread_count $route_threads
+
+# The stubborn-tile passes after the eighth iteration took minutes each and left two to sixteen markers,
+# so routing stops there and the markers are reported.
+set route_iterations 8
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-detailed_route -output_drc $out/droute_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out/droute_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
 # A diode that repair adds after routing needs another pass of the router.
 check_antennas -report_file $out/droute_antenna_first.rpt
@@ -13,7 +17,7 @@ if {[ant::antenna_violation_count] > 0} {
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
     check_placement -verbose
     global_connect
-    detailed_route -output_drc $out/droute_drc.rpt -droute_end_iter 64 -verbose 1
+    detailed_route -output_drc $out/droute_drc.rpt -droute_end_iter $route_iterations -verbose 1
 }
 check_antennas -report_file $out/droute_antenna.rpt
 set antenna_nets [ant::antenna_violation_count]

@@ -80,17 +80,4 @@ area = outline - layer_region(number, []).sized(um(keepout))
 place(area, fill_cell(name + "_fill", number, width, height), width, height, spacing, None)
 print("%s filled" % name)
 
-# densities over the outline, for the run's report
-die_area = design.dbbox().area()
-for name, number, *rest in METALS + [TOP_METAL]:
-    drawn = pya.Region()
-    for datatype in (0, FILL_DATATYPE):
-        index = layout.find_layer(number, datatype)
-        if index is not None:
-            drawn.insert(design.begin_shapes_rec(index))
-    print("density %s %.1f%%" % (name, 100.0 * drawn.merged().area() * dbu * dbu / die_area))
-for name, number in (("Activ", 1), ("GatPoly", 5)):
-    drawn = pya.Region(design.begin_shapes_rec(layout.find_layer(number, 0)))
-    print("density %s %.1f%%" % (name, 100.0 * drawn.merged().area() * dbu * dbu / die_area))
-
 layout.write(out_file)

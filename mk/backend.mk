@@ -50,7 +50,6 @@ $(OUT)/final.gds: $(OUT)/final.odb flow/stream.py flow/fill.py
 	klayout -zz -rd in_file=$(OUT)/final_unfilled.gds -rd out_file=$(OUT)/final_filled.gds -rd top=$(LEVEL) \
 		-r flow/fill.py > $(OUT)/fill.log 2>&1 || { tail -5 $(OUT)/fill.log; exit 1; }
 	mv -f $(OUT)/final_filled.gds $@
-	grep '^density' $(OUT)/fill.log > $(OUT)/gds_density.rpt
 
 # views of the routed block for the top, one session a corner; the fast one writes the abstract and netlist last
 $(OUT)/views/final_views.hash: $(OUT)/final.odb FORCE

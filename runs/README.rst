@@ -77,3 +77,36 @@ is in the file named in the last column.
      - 29,037
      - 439,234
      - ``placement.rst``
+   * - partition clock tree
+     - ``ledge_band``
+     - clock tree and repair
+     - +0.077
+     - 0
+     - +0.033
+     -
+     -
+     - 34,229
+     -
+     - ``partition-backend.rst``
+   * - partition global route
+     - ``ledge_band``
+     - global route, decap 4.50%
+     - +0.010
+     - 0
+     - +0.048
+     - 0
+     -
+     - 37,240
+     -
+     - ``partition-backend.rst``
+   * - partition detailed route
+     - ``ledge_band``
+     - detailed route, stopped in stubborn-tile passes
+     -
+     -
+     -
+     - 0
+     - 2 to 6
+     - 37,240
+     -
+     - ``partition-backend.rst``

@@ -17,9 +17,12 @@ middle of the north and south edges.
 ## Status
 
 The design is not signed off. Both levels are synthesized and placed at full
-size with timing met after placement; the partition is being taken through
-the clock tree and routing, and no full `signoff` run has been made at either
-level yet. The open items are listed in `signoff/pending`.
+size with timing met after placement. The partition has its clock tree and a
+global route with no overflow and setup and hold met at both corners; its
+detailed route stopped with a few router markers in the first attempt, and
+no GDS exists yet. No whole `signoff` run has been made at either level. The
+open items are listed in `signoff/pending`. Figures come from the runs named
+in the table, at commit of this README's last change.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -29,9 +32,12 @@ level yet. The open items are listed in `signoff/pending`.
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
 | Partition outline | 1.6:1 at 56% | core 1,797.6 by 1,126.4 um (1.596:1), 58.3% placed | `runs/placement.rst` |
 | Channels between partitions | at most 40 um | 40 um | `runs/placement.rst` |
+| Partition after clock tree and global route | setup and hold met | setup +0.010 ns (slow), hold +0.048 ns (fast), overflow 0 | `runs/partition-backend.rst` |
+| Decap | at least 4% of cell area | 4.50% (partition) | `runs/partition-backend.rst` |
 | Spare cells | about 1%, every cell within 150 um | 0.76% and 141.9 um (partition), 1.54% and 140.7 um (top) | `runs/placement.rst` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at the top | `runs/mutants.rst` |
-| Setup and hold after routing, IR drop, DRC, LVS, antenna, density | clean, drop 0.6% partition and 1.0% top | not yet run | |
+| CI (`make ci`) | passes | 12 passed, 0 failed, about 24 minutes | fresh clone, empty HOME |
+| Routed timing, IR drop, DRC, LVS, antenna, density | clean, drop 0.6% partition and 1.0% top | not yet run | |
 
 ## Layout of the repository
 
