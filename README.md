@@ -21,8 +21,8 @@ size with timing met after placement. The partition has its clock tree and a
 global route with no overflow and setup and hold met at both corners; its
 detailed route stopped with a few router markers in the first attempt, and
 no GDS exists yet. No whole `signoff` run has been made at either level. The
-open items are listed in `signoff/pending`. Figures come from the runs named
-in the table, at commit of this README's last change.
+open items are listed in `signoff/pending`. The RTL has not changed since
+commit dfbc26d, and every figure below comes from runs of that RTL.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
