@@ -101,12 +101,12 @@ is in the file named in the last column.
      - ``partition-backend.rst``
    * - partition detailed route
      - ``ledge_band``
-     - detailed route, stopped in stubborn-tile passes
+     - detailed route, eight iterations
      -
      -
      -
      - 0
-     - 2 to 6
+     - 4 (Metal2 spacing at the clock pin)
      - 37,240
      -
      - ``partition-backend.rst``

@@ -46,7 +46,18 @@ The first detailed route with up to 64 iterations ran for over an hour: the
 violations fell to 2 to 6 by the eighth iteration and the stubborn-tile
 passes after it took minutes each without clearing them. The route was
 stopped and started again with eight iterations, so that the markers are
-reported and the finishing stages can run; the remaining markers are for an
-ECO on the routed database. That second route had not finished when this
-record was written, so no GDS, fill, abstract or sign-off run of the routed
-partition exists yet.
+reported and the finishing stages can run. It ended with 4 markers, all
+Metal2 spacing at the north edge between the ``clk_core`` pin and the
+``scan_in[5]`` and ``scan_in[6]`` pins beside it::
+
+    violation type: Metal Spacing
+        srcs: net:clk_core net:scan_in[6]
+        bbox = (993.2200, 1140.1550) - (993.5000, 1141.5600) on Layer Metal2
+
+The cause is the pin plan, which puts the clock pin one track from its
+neighbours, and the fix is a wider pitch around ``clk_core`` in the
+floorplan, not more router passes. The antenna check after the route found
+20 violations; ``repair_antennas`` cleared them in the global route view and
+a second detailed pass for the new diodes was running when the session
+ended. No GDS, fill, abstract or sign-off run of the routed partition exists
+yet.

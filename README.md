@@ -19,8 +19,8 @@ middle of the north and south edges.
 The design is not signed off. Both levels are synthesized and placed at full
 size with timing met after placement. The partition has its clock tree and a
 global route with no overflow and setup and hold met at both corners; its
-detailed route stopped with a few router markers in the first attempt, and
-no GDS exists yet. No whole `signoff` run has been made at either level. The
+detailed route ends with 4 Metal2 spacing markers at the clock pin, whose
+cause is the pin pitch, and no GDS exists yet. No whole `signoff` run has been made at either level. The
 open items are listed in `signoff/pending`. The RTL has not changed since
 commit dfbc26d, and every figure below comes from runs of that RTL.
 
