@@ -54,9 +54,14 @@ Metal2 spacing at the north edge between the ``clk_core`` pin and the
         srcs: net:clk_core net:scan_in[6]
         bbox = (993.2200, 1140.1550) - (993.5000, 1141.5600) on Layer Metal2
 
-The cause is the pin plan, which puts the clock pin one track from its
-neighbours, and the fix is a wider pitch around ``clk_core`` in the
-floorplan, not more router passes. The antenna check after the route found
+The clock root net carries the tree builder's non-default rule (wider
+spacing), while the pin placer puts ``clk_core`` one track from its
+neighbours, so the router cannot meet both. The fix is to build the tree with
+``-apply_ndr none`` or clear the rule on the root net, or to keep tracks free
+beside ``clk_core`` in the pin plan; more router passes do not help. The tree
+also needed 1,144 hold buffers, most at the SRAM inputs, whose hold time is
+about 1.05 ns at the slow corner and whose clock arrives late (2.39 ns);
+clocking the macros earlier than the registers would remove most of them. The antenna check after the route found
 20 violations; ``repair_antennas`` cleared them in the global route view and
 a second detailed pass for the new diodes was running when the session
 ended. No GDS, fill, abstract or sign-off run of the routed partition exists
