@@ -12,12 +12,23 @@ DESIGN_JSON ?= designs/$(LEVEL).json
 BLOCKS :=
 endif
 
+# The top is built on the routed partition's views. BLOCK_VIEW_DIR=views_placed builds it early on
+# views of the placed partition, to try the top's own stages while the partition routes.
+BLOCK_VIEW_DIR ?= views
+ifeq ($(BLOCK_VIEW_DIR),views)
+BLOCK_VIEW_HASH := final_views.hash
+BLOCK_VIEW_TARGET := final_views
+else
+BLOCK_VIEW_HASH := views.hash
+BLOCK_VIEW_TARGET := views
+endif
+
 RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
-BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/views)
+BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(BLOCK_VIEW_DIR))
 SDC_FILES := $(wildcard constraints/$(LEVEL).*.sdc)
 SETTINGS := flow/common.tcl flow/$(LEVEL)/settings.tcl
 
-export LEVEL OUT KIT_COPY BLOCKS BUILD
+export LEVEL OUT KIT_COPY BLOCKS BUILD BLOCK_VIEW_DIR
 export FLOW_DIR := flow
 export CONSTRAINTS_DIR := constraints
 
@@ -28,15 +39,15 @@ STAGE = $(OPENROAD) $(1) > $(OUT)/$(basename $(notdir $@)).log 2>&1 || { tail -2
 # the files and settings that a stage reads, and is rewritten only when that digest changes.
 define digest
 	@mkdir -p $(dir $@)
-	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+	@{ echo '$(2)'; sha256sum $(1); } | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv -f $@.new.$$$$ $@; fi
 endef
 
 .DEFAULT_GOAL := place
 
 .PHONY: FORCE synth floorplan scan pdn global_place stitch spares place views check-floorplan \
 	ledge_band-synth ledge_band-place ledge_band-views ledge_rip-synth ledge_rip-place \
-	ci-flow floorplan-check-fails audit-fails clean-level
+	ci-flow floorplan-check-fails audit-fails clean-level check-final
 FORCE:
 
 synth: $(OUT)/synth.v
@@ -47,7 +58,7 @@ global_place: $(OUT)/4_gplace.odb
 stitch: $(OUT)/5_stitch.odb
 spares: $(OUT)/6_spares.odb
 place: $(OUT)/7_place.odb
-views: $(OUT)/views/$(LEVEL).lef
+views: $(OUT)/views_placed/$(LEVEL).lef
 
 ledge_band-synth ledge_band-place ledge_band-views ledge_rip-synth ledge_rip-place:
 	$(MAKE) LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
@@ -66,8 +77,8 @@ $(OUT)/synth.v: $(OUT)/synth.hash
 	grep -B2 -A200 "Number of cells\|cells$$" $(OUT)/synth_stat.rpt | head -120 > $(OUT)/synth_cells.rpt
 
 # floorplan: outline, macros, keep-outs, rows, tracks and pins
-$(OUT)/1_floorplan.hash: $(OUT)/synth.v $(KIT_COPY)/setRC.tcl $(foreach view,$(BLOCK_VIEWS),$(view)/views.hash) FORCE
-	$(call digest,$(OUT)/synth.hash flow/$(LEVEL)/floorplan.tcl $(SETTINGS) $(foreach view,$(BLOCK_VIEWS),$(view)/views.hash),)
+$(OUT)/1_floorplan.hash: $(OUT)/synth.v $(KIT_COPY)/setRC.tcl $(foreach view,$(BLOCK_VIEWS),$(view)/$(BLOCK_VIEW_HASH)) FORCE
+	$(call digest,$(OUT)/synth.hash flow/$(LEVEL)/floorplan.tcl $(SETTINGS) $(foreach view,$(BLOCK_VIEWS),$(view)/$(BLOCK_VIEW_HASH)),$(if $(BLOCKS),$(BLOCK_VIEW_DIR)))
 
 $(OUT)/1_floorplan.odb: $(OUT)/1_floorplan.hash
 	$(call STAGE,flow/$(LEVEL)/floorplan.tcl)
@@ -114,23 +125,27 @@ $(OUT)/7_place.hash: $(OUT)/6_spares.odb FORCE
 $(OUT)/7_place.odb: $(OUT)/7_place.hash
 	$(call STAGE,flow/place.tcl)
 
-# abstract and timing views of a hardened block, one session a corner
-$(OUT)/views/views.hash: $(OUT)/7_place.odb FORCE
+# abstract and timing views of the placed block, one session a corner
+$(OUT)/views_placed/views.hash: $(OUT)/7_place.odb FORCE
 	$(call digest,$(OUT)/7_place.hash flow/views.tcl $(SETTINGS) $(SDC_FILES),)
 
-$(OUT)/views/$(LEVEL).lef: $(OUT)/views/views.hash
+$(OUT)/views_placed/$(LEVEL).lef: $(OUT)/views_placed/views.hash
 	@for corner in slow typ fast; do \
-		VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(OUT)/views/views_$$corner.log 2>&1 || { tail -20 $(OUT)/views/views_$$corner.log; exit 1; }; \
+		VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl > $(OUT)/views_placed/views_$$corner.log 2>&1 || { tail -20 $(OUT)/views_placed/views_$$corner.log; exit 1; }; \
 	done
 
 ifneq ($(BLOCKS),)
-$(foreach view,$(BLOCK_VIEWS),$(view)/views.hash): FORCE
-	$(MAKE) LEVEL=$(notdir $(patsubst %/views/views.hash,%,$@)) views
+$(foreach view,$(BLOCK_VIEWS),$(view)/$(BLOCK_VIEW_HASH)): FORCE
+	$(MAKE) LEVEL=$(notdir $(patsubst %/$(BLOCK_VIEW_DIR)/$(BLOCK_VIEW_HASH),%,$@)) $(BLOCK_VIEW_TARGET)
 endif
 
 # floorplan and scan targets on the placed database
 check-floorplan: $(OUT)/7_place.odb
 	ODB=$(OUT)/7_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# the same targets on the routed database, with the final utilization and decap
+check-final: $(OUT)/final.odb
+	ODB=$(OUT)/final.odb FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl
 
 # the check must fail on a database that breaks its targets
 floorplan-check-fails: $(OUT)/7_place.odb
@@ -141,6 +156,9 @@ floorplan-check-fails: $(OUT)/7_place.odb
 	grep -q 'FAIL macro .*u_sram_sw/u_macro R0' $(OUT)/floorplan_bad_check.log
 	grep -q 'FAIL every signal pin on its edge' $(OUT)/floorplan_bad_check.log
 	grep -q 'FAIL chain 0:' $(OUT)/floorplan_bad_check.log
+	if ODB=$(OUT)/floorplan_bad.odb FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/floorplan_bad_final.log 2>&1; then \
+		echo "check_floorplan passed a block without decap as routed"; exit 1; fi
+	grep -q 'FAIL decap 0.00%' $(OUT)/floorplan_bad_final.log
 
 # continuous integration: the partition through global placement and scan stitching
 ci-flow:
@@ -190,6 +208,10 @@ include mk/backend.mk
 include mk/checks.mk
 
 # continuous integration, the README's test command
-.PHONY: ci
+.PHONY: ci signoff
 ci:
 	scripts/ci.sh
+
+# every level to GDS, signoff at each and the project's own checks; hours, outside CI
+signoff:
+	scripts/signoff.sh

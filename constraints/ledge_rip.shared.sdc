@@ -79,10 +79,20 @@ set_input_delay {*}$outside -min 0.0 [get_ports {sos_in index_in rst_core_n}]
 set outside [at_mean_arrival clk_fab]
 set_input_delay {*}$outside -max [expr {$scan_shift ? 0.4 * $fab_period : 0.0}] [get_ports rst_fab_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_fab_n]
-# start-of-scan, index and the resets enter two-flop synchronizers, so only the wire to the first stage is bounded;
-# the bound counts from the port's arrival, so it takes the input delay on top of the 4.0 ns of wire
-set async_bound [expr {($scan_shift ? 0.4 * max($core_period, $fab_period) : 0.0) + 4.0}]
-set_max_delay -ignore_clock_latency -from $async_inputs $async_bound
+# Start-of-scan, index and the resets enter two-flop synchronizers, so only the wire to the first stage is bounded.
+# The port's arrival counts from the register at the mean clock arrival, whose latency the bound does not drop,
+# so the bound is that latency and the input delay on top of the 4.0 ns of wire.
+proc latest_mean_arrival {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    set latest 0.0
+    dict for {corner seconds} $means { set latest [expr {max($latest, [sta::time_sta_ui $seconds])}] }
+    return $latest
+}
+set core_async_bound [expr {[latest_mean_arrival clk_core] + ($scan_shift ? 0.4 * $core_period : 0.0) + 4.0}]
+set fab_async_bound [expr {[latest_mean_arrival clk_fab] + ($scan_shift ? 0.4 * $fab_period : 0.0) + 4.0}]
+set_max_delay -ignore_clock_latency -from [get_ports {sos_in index_in rst_core_n}] $core_async_bound
+# the fabric reset's bound, as above on clk_fab
+set_max_delay -ignore_clock_latency -from [get_ports rst_fab_n] $fab_async_bound
 # the synchronizers resolve these inputs, so no hold check applies to them
 set_false_path -hold -from $async_inputs
 

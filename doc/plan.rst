@@ -304,9 +304,38 @@ The first placement put the measured synthesis area into the same formula:
 422,746 um2 of cells without ABC buffers, 87,251 um2 more for the 6,011 scan
 flip-flops and 4% decap give 530,397 um2 of logic, and with the macros a core
 of 2,019,297 um2, or 1,797.6 by 1,126.4 um (1.596:1 after rounding to whole
-rows). That is the outline in use. Repair then raised the placed utilization
-to 58.3%, so the outline is derived again from the routed area of the first
-full pass at RTL freeze.
+rows). Repair raised the placed utilization to 58.3%, and on that outline
+the first full pass measured, after the clock tree, hold repair, decap and
+global route, 706,041 um2 of standard cells and 31,770 um2 of decap (4.50%),
+737,811 um2 in all, which filled the core to 66.1%.
+
+At RTL freeze the outline is fixed from that measured area, with decap
+already counted, so the factor 1.04 drops out:
+
+.. math::
+
+   A_{core} = \frac{737{,}811 + 600{,}410}{0.56} = 2{,}389{,}680\ \mathrm{um^2},
+   \qquad H = 1{,}222.1\ \mathrm{um}, \qquad W = 1{,}955.4\ \mathrm{um}
+
+.. list-table:: Partition outline at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core width
+     - 1,953.60 um (4,070 sites)
+   * - core height
+     - 1,220.94 um (323 rows)
+   * - core area
+     - 2,385,228 um2, 56.1% full at the measured area, 1.600:1
+   * - die width and height
+     - 1,972.80 by 1,236.06 um (margins of 9.6 um east and west, 7.56 um north and south)
+   * - die area
+     - 2,438,499 um2
+
+The flow takes this outline from ``fixed_core`` in the partition's settings.
+The gap between the north macros grows to 384.6 um and the logic band between
+the macro rows to 838.3 um.
 
 From the planning estimate alone, the core would be about 1,730 by 1,080 um
 *(estimate)*, rounded in the
@@ -324,10 +353,11 @@ south (R0), ``u_sram_sw`` and ``u_sram_se`` in the south corners facing north
 (MX). Two macros side by side take 2 x 784.48 = 1,568.96 um of the width and
 two stacked take 2 x 191.34 = 382.68 um of the height, which leaves:
 
-* a central band of 1,080.5 - 382.7 = 697.8 um between the macro edges, 677.8
-  um inside the 10 um macro halos;
-* a gap of 1,728.8 - 1,569.0 = 159.8 um between ``nw`` and ``ne`` and between
-  ``sw`` and ``se``, 139.8 um inside the halos.
+* a central band of 1,220.94 - 382.68 = 838.26 um between the macro edges,
+  818.26 um inside the 10 um macro halos (697.8 um on the planning outline);
+* a gap of 1,953.60 - 1,568.96 = 384.64 um between ``nw`` and ``ne`` and between
+  ``sw`` and ``se``, 364.64 um inside the halos (159.8 um on the planning
+  outline).
 
 The gaps are the only way into and out of the band below Metal5, because the
 macros block Metal1 to Metal4. Inputs enter through the north gap and

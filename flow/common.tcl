@@ -29,7 +29,7 @@ proc read_libraries {corners} {
             read_liberty -corner $corner $kit/sg13g2_sram/lib/${master}_${sram_corner}.lib
         }
         foreach name $blocks {
-            read_liberty -corner $corner $views_root/$name/views/${name}_$corner.lib
+            read_liberty -corner $corner $views_root/$name/$::env(BLOCK_VIEW_DIR)/${name}_$corner.lib
         }
     }
 }
@@ -39,7 +39,7 @@ proc read_lefs {} {
     read_lef $tech_lef
     read_lef $cell_lef
     foreach lef $sram_lefs { read_lef $lef }
-    foreach name $blocks { read_lef $views_root/$name/views/$name.lef }
+    foreach name $blocks { read_lef $views_root/$name/$::env(BLOCK_VIEW_DIR)/$name.lef }
 }
 
 proc open_stage {odb corners} {

@@ -16,8 +16,10 @@ hold_test_controls 0
 detailed_placement
 
 # clock tree
+# The tree's default non-default rule doubles the root's spacing, which the pins one track apart on
+# the north edge cannot give, so the tree is built on the default rule.
 repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+clock_tree_synthesis -apply_ndr none -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
     -buf_list $cts_buffers -repair_clock_nets
 set_propagated_clock [all_clocks]

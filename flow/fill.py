@@ -13,7 +13,10 @@ METALS = [
     ("Metal5", 67, 4.0, 2.0, 0.42, True),
 ]
 SMALL_SQUARE = 1.0
-TOP_METAL = ("TopMetal1", 126, (5.0, 10.0), 3.05, 3.0)
+TOP_METALS = [
+    ("TopMetal1", 126, (5.0, 10.0), 3.05, 3.0),
+    ("TopMetal2", 134, (5.0, 10.0), 3.05, 3.0),
+]
 OUTLINE_MARGIN = 1.0
 
 layout = pya.Layout()
@@ -40,7 +43,8 @@ def layer_region(number, skip):
 
 
 def fill_cell(name, layer, width, height):
-    cell = layout.create_cell(name)
+    # named after the design, since a block's GDS below brings fill cells of its own
+    cell = layout.create_cell(top + "_" + name)
     cell.shapes(layout.layer(layer, FILL_DATATYPE)).insert(pya.Box(0, 0, um(width), um(height)))
     return cell
 
@@ -64,20 +68,34 @@ for instance in design.each_inst():
         macro_area.insert(instance.bbox())
 skip = list(macros.keys())
 
+# hardened blocks carry their own fill up to TopMetal1, so only TopMetal2 is filled over them
+block_names = [name for name in globals().get("blocks", "").split() if name]
+block_area = pya.Region()
+for instance in design.each_inst():
+    if instance.cell.name in block_names:
+        block_area.insert(instance.bbox())
+
 for name, number, square, spacing, keepout, over_macros in METALS:
     blocked = layer_region(number, [] if over_macros else skip).sized(um(keepout))
     if not over_macros:
         blocked += macro_area.sized(um(keepout))
-    area = outline - blocked
+    area = outline - blocked - block_area
     leftover = pya.Region()
     place(area, fill_cell(name + "_fill_large", number, square, square), square, square, spacing, leftover)
     place(leftover, fill_cell(name + "_fill_small", number, SMALL_SQUARE, SMALL_SQUARE),
           SMALL_SQUARE, SMALL_SQUARE, spacing, None)
     print("%s filled" % name)
 
-name, number, (width, height), spacing, keepout = TOP_METAL
-area = outline - layer_region(number, []).sized(um(keepout))
-place(area, fill_cell(name + "_fill", number, width, height), width, height, spacing, None)
-print("%s filled" % name)
+# a top metal is filled only where the design draws it: a partition leaves TopMetal2 to the top
+for name, number, (width, height), spacing, keepout in TOP_METALS:
+    drawn = layer_region(number, [])
+    if drawn.is_empty():
+        print("%s not drawn, not filled" % name)
+        continue
+    area = outline - drawn.sized(um(keepout))
+    if name == "TopMetal1":
+        area -= block_area
+    place(area, fill_cell(name + "_fill", number, width, height), width, height, spacing, None)
+    print("%s filled" % name)
 
 layout.write(out_file)

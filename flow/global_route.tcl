@@ -30,6 +30,37 @@ foreach bterm [$block getBTerms] {
     $diode setPlacementStatus PLACED
     incr diodes
 }
+
+# A hardened block's abstract has no antenna values either, so at a level with blocks a diode goes
+# beside each block input and beside each gate that a block output drives.
+set block_diodes 0
+set block_insts {}
+if {[info exists block_pattern]} { set block_insts [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] $block_pattern] }
+foreach name $block_insts {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+        set targets {}
+        if {[$iterm isInputSignal]} {
+            lappend targets $iterm
+        } elseif {[$iterm isOutputSignal]} {
+            foreach sink [$net getITerms] {
+                if {$sink ne $iterm && [$sink isInputSignal]} { lappend targets $sink }
+            }
+        }
+        foreach target $targets {
+            lassign [$target getAvgXY] found x y
+            if {!$found} { lassign [[$target getInst] getLocation] x y }
+            set diode [odb::dbInst_create $block $diode_master "block_diode_$block_diodes"]
+            [$diode findITerm A] connect $net
+            $diode setLocation [expr {max([$core xMin], min([$core xMax] - [$diode_master getWidth], $x))}] \
+                [expr {max([$core yMin], min([$core yMax] - $row_height, $y))}]
+            $diode setPlacementStatus PLACED
+            incr block_diodes
+        }
+    }
+}
 global_connect
 detailed_placement
 check_placement -verbose
@@ -88,7 +119,7 @@ foreach inst [$block getInsts] {
     incr decaps
 }
 set report [open $out/groute_summary.rpt w]
-puts $report [format "port diodes %d" $diodes]
+puts $report [format "port diodes %d, block pin diodes %d" $diodes $block_diodes]
 puts $report [format "decap cells %d, %.0f um2, %.2f%% of %.0f um2 of cells" $decaps $decap_area [expr {100 * $decap_area / $cell_area}] $cell_area]
 foreach scene {slow fast} {
     puts $report [format "%s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $scene \

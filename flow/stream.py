@@ -22,8 +22,11 @@ top_index = layout.cell(top).cell_index()
 for cell in layout.each_cell():
     if cell.cell_index() != top_index and not cell.name.startswith("VIA_"):
         cell.clear()
+# A block's GDS repeats the kit's cells, so a later copy of a cell replaces the earlier one.
+gds_options = pya.LoadLayoutOptions()
+gds_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
 for gds in gds_files.split():
-    layout.read(gds)
+    layout.read(gds, gds_options)
 
 # only the design's own tree is written, and every cell in it must have a layout
 result = pya.Layout()

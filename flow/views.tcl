@@ -11,10 +11,10 @@ read_mode_sdc func
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
-file mkdir $out/views
-write_timing_model -library_name ${level}_$corner -cell_name $level $out/views/${level}_$corner.lib
+file mkdir $out/views_placed
+write_timing_model -library_name ${level}_$corner -cell_name $level $out/views_placed/${level}_$corner.lib
 
 # the abstract is the same at every corner, and is written last because make watches it
 if {$corner eq "fast"} {
-    write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
+    write_abstract_lef -bloat_occupied_layers $out/views_placed/$level.lef
 }

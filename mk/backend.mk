@@ -38,16 +38,20 @@ $(OUT)/final.odb: $(OUT)/finish.hash
 
 # GDS: the kit's cell and macro layouts under the routed top, then metal fill in the top cell alone
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 GDS_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
-	$(KIT_REF)/sg13g2_sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef
-GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds
+	$(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(master).lef) \
+	$(foreach block,$(BLOCKS),$(BUILD)/$(block)/views/$(block).lef)
+GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+	$(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(master).gds) \
+	$(foreach block,$(BLOCKS),$(BUILD)/$(block)/final.gds)
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 $(OUT)/final.gds: $(OUT)/final.odb flow/stream.py flow/fill.py
 	klayout -zz -rd def_file=$(OUT)/final.def -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" \
 		-rd layer_map=$(LAYER_MAP) -rd top=$(LEVEL) -rd out_file=$(OUT)/final_unfilled.gds \
 		-r flow/stream.py > $(OUT)/stream.log 2>&1 || { tail -5 $(OUT)/stream.log; exit 1; }
-	klayout -zz -rd in_file=$(OUT)/final_unfilled.gds -rd out_file=$(OUT)/final_filled.gds -rd top=$(LEVEL) \
+	klayout -zz -rd in_file=$(OUT)/final_unfilled.gds -rd out_file=$(OUT)/final_filled.gds -rd top=$(LEVEL) -rd "blocks=$(BLOCKS)" \
 		-r flow/fill.py > $(OUT)/fill.log 2>&1 || { tail -5 $(OUT)/fill.log; exit 1; }
 	mv -f $(OUT)/final_filled.gds $@
 
@@ -59,6 +63,7 @@ $(OUT)/views/final_views.done: $(OUT)/views/final_views.hash
 	@for corner in slow typ fast; do \
 		VIEW_CORNER=$$corner $(OPENROAD) flow/final_views.tcl > $(OUT)/views/final_views_$$corner.log 2>&1 || { tail -20 $(OUT)/views/final_views_$$corner.log; exit 1; }; \
 	done
+	cp $(SDC_FILES) $(OUT)/views/
 	touch $@
 
 # a small picture of the routed block

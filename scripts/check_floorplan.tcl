@@ -39,7 +39,9 @@ proc plain_name {object} {
 }
 
 # utilization and outline
+# fill cells are left out, decap is counted as cell area
 set cell_area 0.0
+set decap_area 0.0
 set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
@@ -48,8 +50,11 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
         dict set macros [plain_name $inst] $inst
+    } elseif {[string match sg13g2_fill_* [$master getName]]} {
+        continue
     } else {
         set cell_area [expr {$cell_area + $area}]
+        if {[string match sg13g2_decap_* [$master getName]]} { set decap_area [expr {$decap_area + $area}] }
     }
 }
 set core_width [um [$core dx]]
@@ -64,6 +69,15 @@ if {$utilization_basis eq "core"} {
 lassign $utilization_range low high
 check [expr {$utilization >= $low && $utilization <= $high}] \
     [format "utilization %.1f%% (%s) within %.0f%% to %.0f%%" [expr {100 * $utilization}] $basis [expr {100 * $low}] [expr {100 * $high}]]
+# the routed block against the outline's own targets: utilization at the planned figure, and decap
+if {[info exists ::env(FINAL)] && $::env(FINAL)} {
+    if {[info exists target_utilization]} {
+        check [expr {abs($utilization - $target_utilization) <= 0.01}] \
+            [format "routed utilization %.1f%% against %.0f%% (within one point)" [expr {100 * $utilization}] [expr {100 * $target_utilization}]]
+    }
+    set decap_pct [expr {100 * $decap_area / ($cell_area - $decap_area)}]
+    check [expr {$decap_pct >= 100 * $decap_share}] [format "decap %.2f%% of the other cells' area, at least %.0f%%" $decap_pct [expr {100 * $decap_share}]]
+}
 if {$aspect_ratio ne ""} {
     set aspect [expr {$core_width / $core_height}]
     check [expr {abs($aspect - $aspect_ratio) <= 0.01 * $aspect_ratio}] [format "core %.2f x %.2f um, aspect %.3f:1 against %.1f:1" $core_width $core_height $aspect $aspect_ratio]

@@ -43,7 +43,13 @@ scheme = "synchroniser"
 from = ["sos_in", "index_in"]
 reason = "start-of-scan and index come from the mirror's sensors, asynchronous to every clock"
 
+# the six taps of each rail, three on each of the west and east edges on TopMetal2 straps,
+# as the power grid script places them (build/ledge_rip/supply_taps.rpt)
 [power]
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
+sources.VDD = [["TopMetal2", 5.0, 47.56], ["TopMetal2", 5.0, 767.56], ["TopMetal2", 5.0, 1487.56],
+               ["TopMetal2", 7401.4, 47.56], ["TopMetal2", 7401.4, 767.56], ["TopMetal2", 7401.4, 1487.56]]
+sources.VSS = [["TopMetal2", 5.0, 27.56], ["TopMetal2", 5.0, 747.56], ["TopMetal2", 5.0, 1467.56],
+               ["TopMetal2", 7401.4, 27.56], ["TopMetal2", 7401.4, 747.56], ["TopMetal2", 7401.4, 1467.56]]

@@ -5,8 +5,9 @@ set decap_share 0.04
 set core_margin_x 9.6
 set core_margin_y 7.56
 
-# a fixed outline (core width and height in um) replaces the derived one once the RTL is frozen
-set fixed_core {}
+# The outline is fixed at RTL freeze from the first full pass: 737,811 um2 of cells with decap after
+# global route and 600,410 um2 of macros at 56% and 1.6:1, rounded to whole sites and rows.
+set fixed_core {1953.60 1220.94}
 
 # macros
 set macro_halo 10.0
@@ -31,7 +32,8 @@ set place_density 0.60
 
 # floorplan targets held by the placement check: cells and macros over the core
 set utilization_basis core
-set utilization_range {0.51 0.61}
+# the placed block lies below the routed 56% by the tree, hold repair and decap
+set utilization_range {0.47 0.58}
 set macro_places {
     */u_sram_nw/u_macro R0 north_west
     */u_sram_ne/u_macro R0 north_east

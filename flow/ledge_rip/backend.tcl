@@ -1,0 +1,28 @@
+# ports
+set port_buffer sg13g2_buf_2
+
+# clock tree: the cells' fanout limit of 8 binds the tree too
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# repair after the tree
+set setup_margin 0.0
+set hold_margin 0.05
+
+# global route
+set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 20
+
+# decap, counted by area against the cells without decap
+set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
+set decap_area_share 0.04
+
+# detailed route
+set route_threads 8
+
+# finishing: plain fill cells only, since decap as fill breaks M1.b
+set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
