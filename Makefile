@@ -76,9 +76,10 @@ $(OUT)/synth.v: $(OUT)/synth.hash
 	RTL_FILES="$(RTL_FILES)" ABC_PERIOD_PS=8333 yosys -c flow/synth.tcl > $(OUT)/synth.log 2>&1 || { tail -20 $(OUT)/synth.log; exit 1; }
 	grep -B2 -A200 "Number of cells\|cells$$" $(OUT)/synth_stat.rpt | head -120 > $(OUT)/synth_cells.rpt
 
-# floorplan: outline, macros, keep-outs, rows, tracks and pins
+# floorplan: outline, macros, keep-outs, rows, tracks and pins. It follows the netlist's content, so an
+# RTL edit that synthesis leaves out (a simulation check) rebuilds nothing.
 $(OUT)/1_floorplan.hash: $(OUT)/synth.v $(KIT_COPY)/setRC.tcl $(foreach view,$(BLOCK_VIEWS),$(view)/$(BLOCK_VIEW_HASH)) FORCE
-	$(call digest,$(OUT)/synth.hash flow/$(LEVEL)/floorplan.tcl $(SETTINGS) $(foreach view,$(BLOCK_VIEWS),$(view)/$(BLOCK_VIEW_HASH)),$(if $(BLOCKS),$(BLOCK_VIEW_DIR)))
+	$(call digest,$(OUT)/synth.v flow/$(LEVEL)/floorplan.tcl $(SETTINGS) $(foreach view,$(BLOCK_VIEWS),$(view)/$(BLOCK_VIEW_HASH)),$(if $(BLOCKS),$(BLOCK_VIEW_DIR)))
 
 $(OUT)/1_floorplan.odb: $(OUT)/1_floorplan.hash
 	$(call STAGE,flow/$(LEVEL)/floorplan.tcl)

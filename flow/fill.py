@@ -86,11 +86,18 @@ for name, number, square, spacing, keepout, over_macros in METALS:
           SMALL_SQUARE, SMALL_SQUARE, spacing, None)
     print("%s filled" % name)
 
-# a top metal is filled only where the design draws it: a partition leaves TopMetal2 to the top
+# A top metal is filled only where the design draws it, since a partition leaves TopMetal2 to the top,
+# and not where its straps already cover more than the minimum with room to spare: squares between
+# wide straps would pass the density limit of 70%.
+FULL_ENOUGH = 0.35
 for name, number, (width, height), spacing, keepout in TOP_METALS:
     drawn = layer_region(number, [])
     if drawn.is_empty():
         print("%s not drawn, not filled" % name)
+        continue
+    density = drawn.area() / outline.area()
+    if density >= FULL_ENOUGH:
+        print("%s drawn at %.1f%%, not filled" % (name, 100 * density))
         continue
     area = outline - drawn.sized(um(keepout))
     if name == "TopMetal1":

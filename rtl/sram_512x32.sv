@@ -41,9 +41,19 @@ module sram_512x32 (
 
     assign access = enable | bist_memory_enable;
 
+`ifndef SYNTHESIS
+    // A simulation that starts from a random state has no history before its first four edges,
+    // so the check begins at the fifth.
+    int unsigned history = 0;
+
     always_ff @(posedge clk) begin
-        assert (($past(bist_enable, 2) == $past(bist_enable, 3))
-                || (!access && !$past(access, 1) && !$past(access, 2) && !$past(access, 3) && !$past(access, 4)));
+        if (history < 4) begin
+            history <= history + 1;
+        end else begin
+            assert (($past(bist_enable, 2) == $past(bist_enable, 3))
+                    || (!access && !$past(access, 1) && !$past(access, 2) && !$past(access, 3) && !$past(access, 4)));
+        end
     end
+`endif
 
 endmodule

@@ -37,11 +37,21 @@ module sram_512x64 (
     );
 
     // the macro takes no access in the cycle before, of and after a change of bist_enable
+`ifndef SYNTHESIS
+    // A simulation that starts from a random state has no history before its first two edges,
+    // so the checks begin at the third.
+    int unsigned history = 0;
+
     always_ff @(posedge clk) begin
-        assert ((bist_enable == $past(bist_enable, 1))
-                || (!enable && !bist_memory_enable && !$past(enable, 1) && !$past(bist_memory_enable, 1)));
-        assert (($past(bist_enable, 1) == $past(bist_enable, 2))
-                || (!enable && !bist_memory_enable));
+        if (history < 2) begin
+            history <= history + 1;
+        end else begin
+            assert ((bist_enable == $past(bist_enable, 1))
+                    || (!enable && !bist_memory_enable && !$past(enable, 1) && !$past(bist_memory_enable, 1)));
+            assert (($past(bist_enable, 1) == $past(bist_enable, 2))
+                    || (!enable && !bist_memory_enable));
+        end
     end
+`endif
 
 endmodule

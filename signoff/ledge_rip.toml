@@ -2,9 +2,13 @@ include = "signoff/ledge_rip.limits.toml"
 design = "design.json"
 patience = 4
 
+# the layout stage that the layout checks read; an earlier one (-D stage=8_cts) serves the crossings check while the top routes
+[vars]
+stage = "final"
+
 [files]
 synth = "build/ledge_rip/synth.v"
-odb = "build/ledge_rip/final.odb"
+odb = "build/ledge_rip/$stage.odb"
 gds = "build/ledge_rip/final.gds"
 
 [[mode]]
@@ -43,13 +47,45 @@ scheme = "synchroniser"
 from = ["sos_in", "index_in"]
 reason = "start-of-scan and index come from the mirror's sensors, asynchronous to every clock"
 
+# handshake levels between clk_fab, clk_core and jtag_tck, each into a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "acknowledge", "core_link", "fab_ready", "irq_level", "mbist_start", "mbist_status", "band_rst_n[3]"]
+reason = "AHB request and acknowledge, the link and ready levels of each domain's reset state, the interrupt level, the BIST start level and status; band_rst_n[3] is the registered core reset that tells the fabric and the TAP that the core is in reset"
+
+# held data of the AHB handshake
+[[crossing]]
+scheme = "qualified"
+from = ["host_address", "host_write", "host_write_data"]
+to = ["u_core_regs.address", "u_core_regs.write", "u_core_regs.write_data"]
+reason = "the fabric holds address, direction and write data from the request until the acknowledge returns; the core captures them only when the synchronized request changes"
+
+[[crossing]]
+scheme = "qualified"
+from = ["host_read_data"]
+to = ["ahb_hrdata"]
+reason = "the core holds the read data from its acknowledge until the next request; the fabric captures it only when the synchronized acknowledge changes"
+
+# resets, each released through a synchronizer in its own domain
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_core_reset.released", "u_core_reset.u_release.stage1"]
+reason = "the core reset is asserted asynchronously and released by its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_fab_n"]
+to = ["u_fab_reset.released", "u_fab_reset.u_release.stage1"]
+reason = "the fabric reset is asserted asynchronously and released by its own synchronizer"
+
 # the six taps of each rail, three on each of the west and east edges on TopMetal2 straps,
 # as the power grid script places them (build/ledge_rip/supply_taps.rpt)
 [power]
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal2", 5.0, 47.56], ["TopMetal2", 5.0, 767.56], ["TopMetal2", 5.0, 1487.56],
-               ["TopMetal2", 7401.4, 47.56], ["TopMetal2", 7401.4, 767.56], ["TopMetal2", 7401.4, 1487.56]]
-sources.VSS = [["TopMetal2", 5.0, 27.56], ["TopMetal2", 5.0, 747.56], ["TopMetal2", 5.0, 1467.56],
-               ["TopMetal2", 7401.4, 27.56], ["TopMetal2", 7401.4, 747.56], ["TopMetal2", 7401.4, 1467.56]]
+sources.VDD = [["TopMetal2", 5.0, 67.56], ["TopMetal2", 5.0, 867.56], ["TopMetal2", 5.0, 1667.56],
+               ["TopMetal2", 8025.4, 67.56], ["TopMetal2", 8025.4, 867.56], ["TopMetal2", 8025.4, 1667.56]]
+sources.VSS = [["TopMetal2", 5.0, 27.56], ["TopMetal2", 5.0, 827.56], ["TopMetal2", 5.0, 1707.56],
+               ["TopMetal2", 8025.4, 27.56], ["TopMetal2", 8025.4, 827.56], ["TopMetal2", 8025.4, 1707.56]]

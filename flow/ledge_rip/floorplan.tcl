@@ -115,6 +115,22 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
+# The core grid's TopMetal1 straps begin at the lowest row above the bands, so that row's lower rail
+# gets no via and its cells would draw their supply along the rail. That row is left out.
+set band_top 0
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq $band} { set band_top [expr {max($band_top, [[$inst getBBox] yMax])}] }
+}
+set lowest {}
+foreach row [$block getRows] {
+    set bottom [[$row getBBox] yMin]
+    if {$bottom < $band_top} continue
+    if {![llength $lowest] || $bottom < $lowest} { set lowest $bottom }
+}
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] == $lowest} { odb::dbRow_destroy $row }
+}
+
 # tie cells, one per load
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
@@ -131,6 +147,13 @@ foreach inst [$block getInsts] {
         place_pin -pin_name "mod_out\[[expr {16 * $index + $bit}]\]" -layer $layer -location [list $x 0] \
             -pin_size {0.2 0.72} -force_to_die_boundary
     }
+}
+
+# No row lies under a band, so a port buffer or hold buffer on a modulator bit would sit in a channel
+# and pull the wire sideways under the band. The band's own output buffer drives the pin, and
+# dont_touch keeps buffering off these nets.
+foreach bterm [$block getBTerms] {
+    if {[string match mod_out* [$bterm getName]]} { [$bterm getNet] setDoNotTouch 1 }
 }
 
 constrain_pins $block

@@ -67,6 +67,29 @@ proc pin_rules {block} {
     for {set bit 0} {$bit < 64} {incr bit} {
         lappend rules "mod_out\\\[$bit\\\]" south {*}$band([expr {$bit / 16}])
     }
+
+    # A band's twelve chains end at pins above that band, beside the macros, since a band's scan
+    # output crossing the die missed the func mode's output budget by 1.2 ns after the tree.
+    foreach index {0 1 2 3} {
+        lassign $band($index) low high
+        set pieces [list [list $low $high]]
+        foreach blocked [list [list $memory_west $memory_east] [list $table_west $table_east]] {
+            lassign $blocked block_low block_high
+            set next {}
+            foreach piece $pieces {
+                lassign $piece piece_low piece_high
+                if {$block_low > $piece_low} { lappend next [list $piece_low [expr {min($piece_high, $block_low)}]] }
+                if {$block_high < $piece_high} { lappend next [list [expr {max($piece_low, $block_high)}] $piece_high] }
+            }
+            set pieces $next
+        }
+        set widest [lindex [lsort -decreasing -command {apply {{a b} {
+            expr {([lindex $a 1] - [lindex $a 0]) - ([lindex $b 1] - [lindex $b 0])}
+        }}} $pieces] 0]
+        for {set chain [expr {12 * $index}]} {$chain < 12 * $index + 12} {incr chain} {
+            lappend rules "scan_in\\\[$chain\\\]" north {*}$widest "scan_out\\\[$chain\\\]" north {*}$widest
+        }
+    }
     lappend rules {s_axis_*} north $memory_east $table_west
     lappend rules {ahb_*} north $table_east [$die xMax]
     lappend rules irq north $table_east [$die xMax]
