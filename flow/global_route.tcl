@@ -94,8 +94,9 @@ repair_design
 hold_test_controls 0
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
 free_test_controls
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 hold_test_controls 0
+repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/groute_congestion_incremental.rpt

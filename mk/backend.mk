@@ -1,11 +1,10 @@
 BACKEND_SETTINGS := $(SETTINGS) flow/$(LEVEL)/backend.tcl
 
-.PHONY: cts global_route detail_route eco finish final_views layout_image
+.PHONY: cts global_route detail_route finish final_views layout_image
 
 cts: $(OUT)/8_cts.odb
 global_route: $(OUT)/9_groute.odb
 detail_route: $(OUT)/10_droute.odb
-eco: $(OUT)/11_eco.odb
 finish: $(OUT)/final.gds
 final_views: $(OUT)/views/final_views.done
 
@@ -30,16 +29,9 @@ $(OUT)/10_droute.hash: $(OUT)/9_groute.odb FORCE
 $(OUT)/10_droute.odb: $(OUT)/10_droute.hash
 	$(call STAGE,flow/detail_route.tcl)
 
-# hold repair on the extracted routed block, and the changed nets routed again
-$(OUT)/11_eco.hash: $(OUT)/10_droute.odb FORCE
-	$(call digest,$(OUT)/10_droute.hash flow/eco.tcl $(BACKEND_SETTINGS) $(SDC_FILES),)
-
-$(OUT)/11_eco.odb: $(OUT)/11_eco.hash
-	$(call STAGE,flow/eco.tcl)
-
 # fill cells and the final database
-$(OUT)/finish.hash: $(OUT)/11_eco.odb FORCE
-	$(call digest,$(OUT)/11_eco.hash flow/finish.tcl $(BACKEND_SETTINGS),)
+$(OUT)/finish.hash: $(OUT)/10_droute.odb FORCE
+	$(call digest,$(OUT)/10_droute.hash flow/finish.tcl $(BACKEND_SETTINGS),)
 
 $(OUT)/final.odb: $(OUT)/finish.hash
 	$(call STAGE,flow/finish.tcl)

@@ -98,9 +98,20 @@ module ledge_rip (
     logic        bist_write;
     logic        bist_read;
     logic [8:0]  bist_address;
-    logic        bist_data;
+    logic [19:0] bist_data;
+    logic [63:0] cell_bist_data;
+    logic [31:0] table_bist_data;
     logic [63:0] cell_capture_lo;
     logic [63:0] cell_capture_hi;
+
+    // copies 0 to 15 serve four bits in each cell memory macro, copies 16 to 19 eight bits of the table
+    for (genvar bit_index = 0; bit_index < 64; bit_index++) begin : g_cell_bist_data
+        assign cell_bist_data[bit_index] = bist_data[bit_index / 4];
+    end
+
+    for (genvar bit_index = 0; bit_index < 32; bit_index++) begin : g_table_bist_data
+        assign table_bist_data[bit_index] = bist_data[16 + bit_index / 8];
+    end
 
     expander u_expander (
         .clk               (clk_core),
@@ -125,7 +136,7 @@ module ledge_rip (
         .bist_write        (bist_write),
         .bist_read         (bist_read),
         .bist_address      (bist_address),
-        .bist_write_data   ({64{bist_data}}),
+        .bist_write_data   (cell_bist_data),
         .cell_capture_lo   (cell_capture_lo),
         .cell_capture_hi   (cell_capture_hi)
     );
@@ -206,7 +217,7 @@ module ledge_rip (
         .bist_write        (bist_write),
         .bist_read         (bist_read),
         .bist_address      (bist_address),
-        .bist_write_data   ({32{bist_data}}),
+        .bist_write_data   (table_bist_data),
         .ftheta_capture    (ftheta_capture)
     );
 

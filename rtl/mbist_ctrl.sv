@@ -15,7 +15,7 @@ module mbist_ctrl (
     output logic        bist_write,
     output logic        bist_read,
     output logic [8:0]  bist_address,
-    output logic        bist_data,
+    output logic [19:0] bist_data,
     output logic [5:0]  status
 );
 
@@ -217,7 +217,16 @@ module mbist_ctrl (
     always_ff @(posedge clk) begin
         expected <= {expected[1:0], read_value};
         bist_address <= march_address;
-        bist_data <= op_is_read ? read_value : write_value;
+    end
+
+    // One copy of the data bit for each eight BIST data pins of the top's macros. A single register
+    // across the north strip missed setup at 120 MHz by 0.5 ns behind its fanout buffering, and keep
+    // stops synthesis from merging the copies again.
+    for (genvar copy = 0; copy < 20; copy++) begin : g_bist_data
+        (* keep *)
+        always_ff @(posedge clk) begin
+            bist_data[copy] <= op_is_read ? read_value : write_value;
+        end
     end
 
 endmodule

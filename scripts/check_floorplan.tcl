@@ -142,7 +142,8 @@ foreach bterm [$block getBTerms] {
     set want north
     set range {}
     foreach {pattern edge low_x high_x} [pin_rules $block] {
-        if {[string match $pattern $name]} {
+        # a rule names a bus bit as the timer does, with plain brackets
+        if {[string match [string map {[ \\[ ] \\]} $pattern] $name]} {
             set want $edge
             set range [list $low_x $high_x]
             break

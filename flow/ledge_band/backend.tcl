@@ -11,6 +11,11 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set setup_margin 0.0
 set hold_margin 0.05
 
+# Repair at global route keeps margins for the routed wires: the first routed partition missed hold by
+# 0.11 ns at an SRAM mask pin and slew by 19% at ten pins, both met on the global-route estimate.
+set route_hold_margin 0.20
+set route_slew_margin 20
+
 # global route
 set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_diode sg13g2_antennanp

@@ -11,8 +11,15 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set setup_margin 0.0
 set hold_margin 0.05
 
+# Repair at global route keeps margins for the routed wires: the first routed partition missed hold by
+# 0.11 ns at an SRAM mask pin and slew by 19% at ten pins, both met on the global-route estimate.
+set route_hold_margin 0.20
+set route_slew_margin 20
+
 # global route
-set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+# The top's clip and expander logic under the cell memories overflowed Metal3 and Metal5 by 64 at the
+# partition's adjustments, so Metal3 keeps more of its tracks here.
+set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 20

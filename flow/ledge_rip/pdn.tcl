@@ -15,9 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 5.0 -pitch 60.0 -offset 20.0
-# Each rail's straps carry the whole die's current from the edge taps over 8 mm, so they are 20 um wide
-# (half of TopMetal2, within its density limit of 70%).
-add_pdn_stripe -grid core -layer TopMetal2 -width 20.0 -spacing 20.0 -pitch 80.0 -offset 20.0 -extend_to_boundary
+# Each rail's straps carry the whole die's current from the edge taps over 8 mm, so they are 26 um
+# wide: the two rails cover 65% of TopMetal2, under its density limit of 70%. With 20 um straps the
+# drop of the top's own logic alone was 1.6% at the slow corner, most of it along the straps.
+add_pdn_stripe -grid core -layer TopMetal2 -width 26.0 -spacing 14.0 -pitch 80.0 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -31,8 +31,8 @@ set spare_row_pitch 140.0
 set spare_column_pitch 280.0
 set spare_reach 150.0
 
-# placement
-set place_density 0.60
+# placement: the logic gathers under the cell memories, so it is spread more than in the partition
+set place_density 0.50
 
 # floorplan targets held by the placement check: the top's own cells over the core outside the blocks
 set utilization_basis free
@@ -65,7 +65,7 @@ proc pin_rules {block} {
     }
     set rules {}
     for {set bit 0} {$bit < 64} {incr bit} {
-        lappend rules "mod_out\\\[$bit\\\]" south {*}$band([expr {$bit / 16}])
+        lappend rules "mod_out\[$bit\]" south {*}$band([expr {$bit / 16}])
     }
 
     # A band's twelve chains end at pins above that band, beside the macros, since a band's scan
@@ -87,7 +87,7 @@ proc pin_rules {block} {
             expr {([lindex $a 1] - [lindex $a 0]) - ([lindex $b 1] - [lindex $b 0])}
         }}} $pieces] 0]
         for {set chain [expr {12 * $index}]} {$chain < 12 * $index + 12} {incr chain} {
-            lappend rules "scan_in\\\[$chain\\\]" north {*}$widest "scan_out\\\[$chain\\\]" north {*}$widest
+            lappend rules "scan_in\[$chain\]" north {*}$widest "scan_out\[$chain\]" north {*}$widest
         }
     }
     lappend rules {s_axis_*} north $memory_east $table_west

@@ -1,0 +1,113 @@
+Partition: first full pass and the frozen outline
+==================================================
+
+The partition went from synthesis to a GDS with fill three times in this
+pass, each time with ``make LEVEL=ledge_band`` and eight threads. The RTL is
+that of commit dfbc26d, with the SRAM wrappers' simulation checks changed in
+the third run (they are not synthesized, and the netlist was the same).
+
+Pass 1: the outline derived from synthesis
+------------------------------------------
+
+On the outline derived from the synthesized area (core 1,797.6 by 1,126.4 um)
+the clock tree, hold repair and decap raised the cell area well beyond the
+56% that the outline was sized for. Global route reported::
+
+    decap cells 2672, 31770 um2, 4.50% of 706041 um2 of cells
+    slow setup WNS 0.005 ns TNS 0.000 ns, hold WNS 0.105 ns TNS 0.000 ns
+    fast setup WNS 2.231 ns TNS 0.000 ns, hold WNS 0.050 ns TNS 0.000 ns
+
+With the macros that is 66.1% of the core. The run stopped there, and the
+outline was fixed from this area (``doc/plan.rst``, Partition outline): a core
+of 1,953.60 by 1,220.94 um, 56.1% full at the measured area.
+
+Pass 2: the frozen outline, routed
+----------------------------------
+
+The clock tree was built with ``-apply_ndr none``, so the root has no
+double-spacing rule against the pins one track apart on the north edge (the
+cause of the four Metal2 markers of the earlier route).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ns)
+     - Hold WNS fast (ns)
+     - Other
+   * - placement
+     - +0.114
+     -
+     - 30,550 cells, 49.6% of the core
+   * - clock tree and repair
+     - +0.034
+     - +0.039
+     - 2,222 clock buffers, 34,736 cells
+   * - global route
+     - +0.035
+     - +0.046
+     - overflow 0, decap 4.50%, 37,810 cells
+   * - detailed route
+     - +0.315
+     - -0.178
+     - 0 markers, 19 antenna nets repaired and routed again to 0
+   * - extracted (views)
+     - +0.436
+     - -0.104 (slow -0.135)
+     - mean clock arrival 1.864 ns slow, 0.873 ns fast
+
+Global route (``ledge_band-groute-congestion.txt``)::
+
+    Metal2          144068         63703           44.22%             0 /  0 /  0
+    Metal3          285016        119360           41.88%             0 /  0 /  0
+    Total          1358298        318346           23.44%             0 /  0 /  0
+
+Detailed route took 5 minutes for the first pass of the router and under 10
+for the pass after antenna repair. The routed block has 34,977 logic cells,
+239 diodes, 2,627 decap cells and 87,299 fill cells.
+
+The first whole ``signoff run signoff/ledge_band.toml`` on this GDS failed
+three checks:
+
+* ``slack``: hold at one or two endpoints in every mode, worst -0.110 ns at
+  the fast corner, from ``u_bitmap/g_port[2].port_mask[0]`` to ``A_BM[0]`` of
+  ``u_sram_sw``, a path that the estimate after global route had met;
+* ``electrical``: ten pins over the slew limit at the slow corner, worst
+  2.983 ns against 2.507 ns on ``place11369/A``;
+* ``gatesim``: every run from a random start state stopped at the first clock
+  edge, in the SRAM wrappers' past-value checks, whose history was random.
+  The runs from the start state of zeros passed.
+
+Every other check that had finished passed, IR drop, LVS and mutants among
+them.
+
+Fixes
+-----
+
+``flow/eco.tcl`` is a new stage between detailed route and finishing. It
+extracts the routed block, runs ``repair_design`` and hold repair with every
+existing cell locked, legalizes only the new and resized cells, destroys the
+wires of the nets on any cell that was added, resized or moved, and routes
+them again, with one more router pass after antenna repair. The SRAM
+wrappers' checks now begin once their history exists. The synthesized
+netlist did not change, so the third run repeated the second (same placement
+figures) up to the new stage.
+
+The ECO attempt
+---------------
+
+``flow/eco.tcl`` ran twice on the routed database and was then taken out of
+the flow. Hold repair added 76 buffers and ``repair_design`` 5, but the
+router refused the database as read back: wires that end on pins off the
+routing grid (SRAM pins and the block's own pins) came back with a diagonal
+step (``DRT-1010 Unsupported non-orthogonal wire``). With every net on a
+macro pin or a port given up for routing as well, the router then took the
+incremental global route's guides for every net and started from 297,722
+markers in its first iteration, so the run was stopped. The script is kept
+in the history of the repository (commit aad2bde); a working ECO needs the
+router to keep the wires of the untouched nets.
+
+Instead, repair at global route now keeps a margin for the routed wires:
+hold repair with 0.20 ns, and a second ``repair_design`` after hold repair
+with 20% slew and capacitance margins (``flow/global_route.tcl``,
+``route_hold_margin`` and ``route_slew_margin``).

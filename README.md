@@ -63,10 +63,33 @@ which judges every result; only its SIGNOFF PASS counts as signed off.
 
 ## Building
 
-    make LEVEL=ledge_band place      # partition through placement
-    make LEVEL=ledge_rip place       # top, with the partition's views
-    make LEVEL=ledge_band detail_route finish final_views
-    make checks                      # scan shift, four-state check, flat timing
+    make LEVEL=ledge_band finish final_views   # partition to GDS with fill, and its hand-off views
+    make LEVEL=ledge_rip finish final_views    # top, on the partition's routed views
+    make signoff                               # both levels from a clean checkout, signoff and the own checks
+
+Each level's results are in `build/LEVEL/`: `final.gds` (with fill),
+`final.odb`, and in `views/` the abstract (`LEVEL.lef`), Liberty at slow,
+typical and fast (`LEVEL_slow.lib` and so on, each written in a session with
+only that corner loaded), the routed netlist (`LEVEL.v`), SPEF per corner and
+the SDC of each mode. A stage reruns when the content of its inputs changes.
+The stages are synthesis, floorplan, scan flip-flops, power grid, global
+placement, scan stitching, spare cells, placement, clock tree, global route
+with decap and antenna diodes, detailed route, a hold and slew ECO on the
+extracted block, and finishing (fill cells, GDS, metal fill).
+
+`make signoff` (`scripts/signoff.sh`) takes hours and runs outside CI. It
+builds both levels, runs `signoff run` on `ledge_band` and then on
+`ledge_rip`, and then the project's own checks on the final databases: the
+floorplan targets that signoff does not measure (`make check-final`: routed
+utilization against 56%, aspect 1.6:1, decap, spare share and reach, channels,
+pin sides and layers), a scan shift simulation through every chain of both
+levels, the four-state reset check, and flat timing across the hierarchy in
+every mode at the slow and fast corners with the extracted SPEF of each
+level. Each own check is also run on a bad input and must fail there. The
+first pixel in the same cycle in all four bands is checked by the bench's
+workload run, which matches all 64 beams at one delay. The IR-drop shares
+(0.6% in the partition, 1.0% at the top) are the specification's limits in
+each level's signoff configuration.
 
 The test command, which CI runs, is
 
