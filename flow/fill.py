@@ -1,22 +1,6 @@
 import pya
 
-# Metal fill in the design's top cell, by the kit's fill rules: squares on the filler datatype,
-# 0.42 um from any shape of the same layer, larger squares first and small ones in what is left.
-# Variables from the command line: in_file, out_file, top.
 FILL_DATATYPE = 22
-METALS = [
-    # name, layer, square, spacing, keep-out, also over the macros
-    ("Metal1", 8, 3.5, 1.5, 0.42, False),
-    ("Metal2", 10, 3.5, 1.5, 0.42, False),
-    ("Metal3", 30, 4.0, 2.0, 0.42, False),
-    ("Metal4", 50, 4.0, 2.0, 0.42, False),
-    ("Metal5", 67, 4.0, 2.0, 0.42, True),
-]
-SMALL_SQUARE = 1.0
-TOP_METALS = [
-    ("TopMetal1", 126, (5.0, 10.0), 3.05, 3.0),
-    ("TopMetal2", 134, (5.0, 10.0), 3.05, 3.0),
-]
 OUTLINE_MARGIN = 1.0
 
 layout = pya.Layout()
@@ -29,12 +13,10 @@ def um(value):
     return int(round(value / dbu))
 
 
-def layer_region(number, skip):
+def layer_region(number, datatype, skip):
     region = pya.Region()
-    for datatype in (0, 2):
-        index = layout.find_layer(number, datatype)
-        if index is None:
-            continue
+    index = layout.find_layer(number, datatype)
+    if index is not None:
         shapes = design.begin_shapes_rec(index)
         if skip:
             shapes.unselect_cells(skip)
@@ -42,31 +24,57 @@ def layer_region(number, skip):
     return region.merged()
 
 
+def drawn_region(number, skip):
+    return layer_region(number, 0, skip) + layer_region(number, 2, skip)
+
+
 def fill_cell(name, layer, width, height):
     # named after the design, since a block's GDS below brings fill cells of its own
-    cell = layout.create_cell(top + "_" + name)
+    cell = layout.create_cell("%s_%s_fill_%dx%d" % (top, name, round(width * 1000), round(height * 1000)))
     cell.shapes(layout.layer(layer, FILL_DATATYPE)).insert(pya.Box(0, 0, um(width), um(height)))
     return cell
 
 
-def place(area, cell, width, height, spacing, leftover):
-    # the footprint carries half the spacing on every side
-    half = um(spacing / 2)
-    footprint = pya.Box(-half, -half, um(width) + half, um(height) + half)
-    design.fill_region(area, cell.cell_index(), footprint, None, leftover, pya.Vector(0, 0), None, pya.Box())
+def keep_out(region, distance, spacing):
+    # Every fill footprint carries half the fill spacing, so the region gives only the rest. It never
+    # shrinks the drawn shapes, which would lose thin wires and bring fill too close to them.
+    return region.sized(um(max(distance - spacing / 2, 0.0)))
 
 
-# the outline, and the macros whose own metal below Metal5 is left unfilled
+def place(area, cell, width, height, column_spacing, row_spacing):
+    half_x = um(column_spacing / 2)
+    half_y = um(row_spacing / 2)
+    footprint = pya.Box(-half_x, -half_y, um(width) + half_x, um(height) + half_y)
+    leftover = pya.Region()
+    design.fill_region_multi(area, cell.cell_index(), footprint,
+                             pya.Vector(footprint.width(), 0), pya.Vector(0, footprint.height()),
+                             pya.Vector(0, 0), leftover, pya.Box())
+    return leftover
+
+
+def fill(area, name, layer, sizes, spacing):
+    for width, height in sizes:
+        if area.is_empty():
+            break
+        area = place(area, fill_cell(name, layer, width, height), width, height, spacing, spacing)
+
+
+# the outline, the macros whose own metal below Metal5 is left unfilled, and the area taken by cells
 outline = pya.Region(design.bbox()).sized(-um(OUTLINE_MARGIN))
-macros = {}
+macros = set()
 for instance in design.each_inst():
     if instance.cell.name.startswith("RM_IHPSG13"):
-        macros[instance.cell.cell_index()] = True
+        macros.add(instance.cell.cell_index())
 macro_area = pya.Region()
+cell_area = pya.Region()
+activ_index = layout.find_layer(1, 0)
 for instance in design.each_inst():
     if instance.cell.cell_index() in macros:
         macro_area.insert(instance.bbox())
-skip = list(macros.keys())
+    if activ_index is not None and not instance.cell.bbox(activ_index).empty():
+        cell_area.insert(instance.bbox())
+cell_area.merge()
+skip = list(macros)
 
 # hardened blocks carry their own fill up to TopMetal1, so only TopMetal2 is filled over them
 block_names = [name for name in globals().get("blocks", "").split() if name]
@@ -75,23 +83,52 @@ for instance in design.each_inst():
     if instance.cell.name in block_names:
         block_area.insert(instance.bbox())
 
-for name, number, square, spacing, keepout, over_macros in METALS:
-    blocked = layer_region(number, [] if over_macros else skip).sized(um(keepout))
+# Activ and GatPoly fill go only where no cell lies (macro halos and core margins), since even the
+# row filler cells draw Activ and GatPoly. The squares keep the kit's spacings to the device layers.
+free = outline - cell_area - block_area
+nwell = layer_region(31, 0, [])
+activ_area = free - keep_out(layer_region(1, 0, []), 0.42, 1.2) \
+    - keep_out(layer_region(5, 0, []) + layer_region(6, 0, []), 1.1, 1.2) \
+    - keep_out(layer_region(26, 0, []), 1.0, 1.2) \
+    - (keep_out(nwell, 1.0, 1.2) - nwell.sized(-um(1.0 - 0.6)))
+fill(activ_area, "Activ", 1, [(5.0, 5.0), (2.4, 2.4), (1.2, 1.2)], 1.2)
+print("Activ filled")
+
+gatpoly_blocked = layer_region(1, 0, []) + layer_region(5, 0, []) + layer_region(6, 0, []) \
+    + layer_region(14, 0, []) + layer_region(7, 21, []) + layer_region(28, 0, []) + layer_region(26, 0, [])
+gatpoly_area = free - keep_out(gatpoly_blocked, 1.1, 1.1) - (keep_out(nwell, 1.1, 1.1) - nwell.sized(-um(1.1 - 0.55)))
+place(gatpoly_area, fill_cell("GatPoly", 5, 5.0, 1.4), 5.0, 1.4, 5.0, 1.1)
+print("GatPoly filled")
+
+# Metal squares go 0.42 um from drawn metal, largest first. Strips of 1 um across then fill the
+# channels that routing leaves in its own direction. Metal5 is also filled over the macros, so its
+# squares are spaced wider to stay under the density limit of 60%.
+METALS = [
+    # name, layer, spacing, also over the macros
+    ("Metal1", 8, 0.5, False),
+    ("Metal2", 10, 0.5, False),
+    ("Metal3", 30, 0.5, False),
+    ("Metal4", 50, 0.5, False),
+    ("Metal5", 67, 1.6, True),
+]
+METAL_SIZES = [(5.0, 5.0), (5.0, 2.4), (2.4, 5.0), (5.0, 1.0), (1.0, 5.0), (1.0, 1.0)]
+for name, number, spacing, over_macros in METALS:
+    blocked = keep_out(drawn_region(number, [] if over_macros else skip), 0.42, spacing)
     if not over_macros:
-        blocked += macro_area.sized(um(keepout))
-    area = outline - blocked - block_area
-    leftover = pya.Region()
-    place(area, fill_cell(name + "_fill_large", number, square, square), square, square, spacing, leftover)
-    place(leftover, fill_cell(name + "_fill_small", number, SMALL_SQUARE, SMALL_SQUARE),
-          SMALL_SQUARE, SMALL_SQUARE, spacing, None)
+        blocked += keep_out(macro_area, 0.42, spacing)
+    fill(outline - blocked - block_area, name, number, METAL_SIZES, spacing)
     print("%s filled" % name)
 
 # A top metal is filled only where the design draws it, since a partition leaves TopMetal2 to the top,
 # and not where its straps already cover more than the minimum with room to spare: squares between
 # wide straps would pass the density limit of 70%.
+TOP_METALS = [
+    ("TopMetal1", 126, (5.0, 10.0), 3.05, 3.0),
+    ("TopMetal2", 134, (5.0, 10.0), 3.05, 3.0),
+]
 FULL_ENOUGH = 0.35
 for name, number, (width, height), spacing, keepout in TOP_METALS:
-    drawn = layer_region(number, [])
+    drawn = drawn_region(number, [])
     if drawn.is_empty():
         print("%s not drawn, not filled" % name)
         continue
@@ -99,10 +136,10 @@ for name, number, (width, height), spacing, keepout in TOP_METALS:
     if density >= FULL_ENOUGH:
         print("%s drawn at %.1f%%, not filled" % (name, 100 * density))
         continue
-    area = outline - drawn.sized(um(keepout))
+    area = outline - keep_out(drawn, keepout, spacing)
     if name == "TopMetal1":
         area -= block_area
-    place(area, fill_cell(name + "_fill", number, width, height), width, height, spacing, None)
+    place(area, fill_cell(name, number, width, height), width, height, spacing, spacing)
     print("%s filled" % name)
 
 layout.write(out_file)

@@ -36,15 +36,16 @@ $(OUT)/finish.hash: $(OUT)/10_droute.odb FORCE
 $(OUT)/final.odb: $(OUT)/finish.hash
 	$(call STAGE,flow/finish.tcl)
 
-# GDS: the kit's cell and macro layouts under the routed top, then metal fill in the top cell alone
+# GDS: the kit's cell and macro layouts under the routed top, then metal fill in the top cell alone.
+# KLayout reads a relative LEF path from the DEF's folder, so the blocks' views are given whole.
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MASTERS := RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist
 GDS_LEFS := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 	$(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/lef/$(master).lef) \
-	$(foreach block,$(BLOCKS),$(BUILD)/$(block)/views/$(block).lef)
+	$(foreach block,$(BLOCKS),$(abspath $(BUILD)/$(block)/views/$(block).lef))
 GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach master,$(SRAM_MASTERS),$(KIT_REF)/sg13g2_sram/gds/$(master).gds) \
-	$(foreach block,$(BLOCKS),$(BUILD)/$(block)/final.gds)
+	$(foreach block,$(BLOCKS),$(abspath $(BUILD)/$(block)/final.gds))
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
 $(OUT)/final.gds: $(OUT)/final.odb flow/stream.py flow/fill.py

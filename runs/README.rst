@@ -110,3 +110,36 @@ is in the file named in the last column.
      - 37,240
      -
      - ``partition-backend.rst``
+   * - partition pass 1, derived outline
+     - ``ledge_band``
+     - global route
+     - +0.005
+     - 0
+     - +0.050
+     - 0
+     -
+     - 37,196
+     - 737,811 with decap
+     - ``partition-full-pass.rst``
+   * - partition pass 2, frozen outline
+     - ``ledge_band``
+     - GDS with fill, signoff run
+     - +0.101 (signoff)
+     - 0
+     - -0.110 (signoff, fast)
+     - 0
+     - 0 router markers; density rules failed
+     - 34,977 logic
+     - 719,630 (signoff)
+     - ``partition-full-pass.rst``
+   * - partition ECO attempt
+     - ``ledge_band``
+     - stopped in the ECO's detailed route
+     -
+     -
+     -
+     -
+     - 297,722 in the first ECO iteration
+     -
+     -
+     - ``partition-full-pass.rst``

@@ -31,8 +31,8 @@ set spare_row_pitch 140.0
 set spare_column_pitch 280.0
 set spare_reach 150.0
 
-# placement: the logic gathers under the cell memories, so it is spread more than in the partition
-set place_density 0.50
+# placement
+set place_density 0.60
 
 # floorplan targets held by the placement check: the top's own cells over the core outside the blocks
 set utilization_basis free
