@@ -35,6 +35,11 @@ lef = "build/ledge_band/views/ledge_band.lef"
 gds = "build/ledge_band/final.gds"
 lib = { slow = "build/ledge_band/views/ledge_band_slow.lib", typical = "build/ledge_band/views/ledge_band_typ.lib", fast = "build/ledge_band/views/ledge_band_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the AHB-Lite slave serves bursts as single transfers and ignores the protection bits, and it accepts a transfer on htrans[1] alone, as the interface specification states"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -50,8 +55,8 @@ reason = "start-of-scan and index come from the mirror's sensors, asynchronous t
 # handshake levels between clk_fab, clk_core and jtag_tck, each into a two-flop synchronizer
 [[crossing]]
 scheme = "synchroniser"
-from = ["request", "acknowledge", "core_link", "fab_ready", "irq_level", "mbist_start", "mbist_status", "band_rst_n[3]"]
-reason = "AHB request and acknowledge, the link and ready levels of each domain's reset state, the interrupt level, the BIST start level and status; band_rst_n[3] is the registered core reset that tells the fabric and the TAP that the core is in reset"
+from = ["request", "acknowledge", "core_link", "fab_ready", "irq_level", "mbist_start", "mbist_status", "band_rst_n[*]"]
+reason = "AHB request and acknowledge, the link and ready levels of each domain's reset state, the interrupt level, the BIST start level and status; synthesis merges the core's ready level (core_ready) into one of the four equal band reset registers, band_rst_n[*], which then tells the fabric and the TAP that the core is out of reset"
 
 # held data of the AHB handshake
 [[crossing]]

@@ -1,6 +1,7 @@
 # outline: the bands in a row along the south edge, the top macros in a strip along the north edge
 set block_master ledge_band
-set block_pattern u_band*
+# one character after the name, so that the pattern leaves u_band_clip's cells out
+set block_pattern u_band?
 set block_channel 40.0
 set logic_utilization 0.50
 set decap_share 0.04
