@@ -164,6 +164,8 @@ if {[llength $wrong]} { puts "  [join [lrange $wrong 0 9] {, }]" }
 set top_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
 check [expr {[$block getMaxRoutingLayer] == $top_level}] "top routing layer $max_routing_layer"
 check [expr {[$block getMinRoutingLayer] == [[$tech findLayer $min_routing_layer] getRoutingLevel]}] "lowest signal layer $min_routing_layer"
+set supply_layer [expr {[info exists max_supply_layer] ? $max_supply_layer : $max_routing_layer}]
+set supply_level [[$tech findLayer $supply_layer] getRoutingLevel]
 set rails 0
 set above {}
 foreach net [$block getNets] {
@@ -172,19 +174,19 @@ foreach net [$block getNets] {
             if {[$box isVia]} continue
             set layer [$box getTechLayer]
             if {[$layer getName] eq "Metal1"} { incr rails }
-            if {[$layer getRoutingLevel] > $top_level} { lappend above [$layer getName] }
+            if {[$layer getRoutingLevel] > $supply_level} { lappend above [$layer getName] }
         }
     }
 }
 foreach bterm [$block getBTerms] {
     foreach bpin [$bterm getBPins] {
         foreach box [$bpin getBoxes] {
-            if {[[$box getTechLayer] getRoutingLevel] > $top_level} { lappend above [[$box getTechLayer] getName] }
+            if {[[$box getTechLayer] getRoutingLevel] > $supply_level} { lappend above [[$box getTechLayer] getName] }
         }
     }
 }
 check [expr {$rails > 0}] "supply rails on Metal1 ($rails shapes)"
-check [expr {[llength $above] == 0}] "no supply wire or pin above $max_routing_layer ([llength [lsort -unique $above]] layers)"
+check [expr {[llength $above] == 0}] "no supply wire or pin above $supply_layer ([llength [lsort -unique $above]] layers)"
 
 # scan chains: traced from each scan input through the flops' SCD and Q pins
 proc clock_port {iterm} {

@@ -12,9 +12,9 @@ module ledge_rip_tb;
   logic clk_core = 1'b0;
   logic clk_fab = 1'b0;
   logic jtag_tck = 1'b0;
-  logic rst_core_n = 1'b0;
-  logic rst_fab_n = 1'b0;
-  logic jtag_trst_n = 1'b0;
+  logic rst_core_n = 1'b1;
+  logic rst_fab_n = 1'b1;
+  logic jtag_trst_n = 1'b1;
   logic sos_in = 1'b0;
   logic index_in = 1'b0;
   logic scan_en = 1'b0;
@@ -50,6 +50,15 @@ module ledge_rip_tb;
 
   // single slave on the bus
   assign ahb_hready = ahb_hreadyout;
+
+  // The resets fall before the first clock edge, so that a netlist that starts from a random
+  // state sees the edge that its asynchronous resets act on.
+  initial begin
+    #0.5;
+    rst_core_n = 1'b0;
+    rst_fab_n = 1'b0;
+    jtag_trst_n = 1'b0;
+  end
 
   initial begin
     if ($value$plusargs("period_ns=%f", core_period_ns)) begin

@@ -2,9 +2,11 @@
 set port_buffer sg13g2_buf_2
 
 # clock tree: the cells' fanout limit of 8 binds the tree too
+# The fabric clock's leaves reached 193 ps of slew at the typical corner with clusters 60 um across,
+# so the top's clusters are smaller.
 set cts_cluster_size 8
-set cts_cluster_diameter 60
-set cts_buffer_distance 100
+set cts_cluster_diameter 40
+set cts_buffer_distance 80
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # repair after the tree
@@ -19,7 +21,7 @@ set route_slew_margin 20
 # global route
 # The top's clip and expander logic under the cell memories overflowed Metal3 and Metal5 by 64 at the
 # partition's adjustments, so Metal3 keeps more of its tracks here.
-set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15 TopMetal2 0.15}
+set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 20

@@ -116,7 +116,8 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # The core grid's TopMetal1 straps begin at the lowest row above the bands, so that row's lower rail
-# gets no via and its cells would draw their supply along the rail. That row is left out.
+# gets no via, and a row left out only moves the fault to the next one. A hard blockage keeps cells
+# off that row instead, so the rail carries no current.
 set band_top 0
 foreach inst [$block getInsts] {
     if {[$inst getMaster] eq $band} { set band_top [expr {max($band_top, [[$inst getBBox] yMax])}] }
@@ -127,9 +128,8 @@ foreach row [$block getRows] {
     if {$bottom < $band_top} continue
     if {![llength $lowest] || $bottom < $lowest} { set lowest $bottom }
 }
-foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] == $lowest} { odb::dbRow_destroy $row }
-}
+set die [$block getDieArea]
+odb::dbBlockage_create $block [$die xMin] $lowest [$die xMax] [expr {$lowest + [$site getHeight]}]
 
 # tie cells, one per load
 repair_tie_fanout sg13g2_tiehi/L_HI

@@ -19,8 +19,11 @@ set macro_halo 10.0
 set macro_gap 20.0
 
 # layers
+# TopMetal2 is 65% supply straps, and a signal routed in the 14 um gaps broke spacing to them, so
+# signals stop at TopMetal1
 set min_routing_layer Metal2
-set max_routing_layer TopMetal2
+set max_routing_layer TopMetal1
+set max_supply_layer TopMetal2
 
 # scan: chains of each clock port, by the scan port bit they use
 set scan_chains {clk_core {48 49 50 51 52 53} clk_fab {54}}
