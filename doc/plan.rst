@@ -333,6 +333,15 @@ already counted, so the factor 1.04 drops out:
    * - die area
      - 2,438,499 um2
 
+The RTL is frozen with this outline: partition die 1,972.80 by 1,236.06 um,
+2,438,499 um2 (core 1,953.60 by 1,220.94 um, 1.600:1, 56.1% at the measured
+area). Two RTL changes came with the first full pass, each from a report: the
+SRAM wrappers' simulation checks wait for their history (gate-level runs from
+a random state stopped at the first clock edge; the netlist is unchanged),
+and ``mbist_ctrl`` keeps 20 copies of the BIST data bit (one register across
+the north strip missed setup by 0.53 ns after the top's clock tree). A later
+RTL change needs a reason from a report, a review or a failing test.
+
 The flow takes this outline from ``fixed_core`` in the partition's settings.
 The gap between the north macros grows to 384.6 um and the logic band between
 the macro rows to 838.3 um.

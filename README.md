@@ -8,36 +8,41 @@ partition (`ledge_band`, placed four times) and prints the bitmap as 64
 modulator bits, one bit per beam per cycle, with a per-facet f-theta step.
 Configuration is AHB-Lite, and memory BIST runs through a JTAG TAP.
 
-![placed partition](doc/images/ledge_band_placed.png)
+![routed partition](doc/images/ledge_band_routed.png)
 
-The placed partition (1,816.8 by 1,141.6 um): the four bitmap macros in the
-corners, the logic band between them, and the input and output gaps in the
-middle of the north and south edges.
+The routed partition with fill (1,972.8 by 1,236.1 um), drawn by
+`make LEVEL=ledge_band layout_image` (`flow/layout_image.py`) from its GDS:
+the four bitmap macros in the corners, the logic band between them, and the
+input and output gaps in the middle of the north and south edges.
 
 ## Status
 
-The design is not signed off. Both levels are synthesized and placed at full
-size with timing met after placement. The partition has its clock tree and a
-global route with no overflow and setup and hold met at both corners; its
-detailed route ends with 4 Metal2 spacing markers at the clock pin, whose
-cause is the pin pitch, and no GDS exists yet. No whole `signoff` run has been made at either level. The
-open items are listed in `signoff/pending`. The RTL has not changed since
-commit dfbc26d, and every figure below comes from runs of that RTL.
+The design is not signed off. The RTL is frozen (`doc/plan.rst`, Partition
+outline) with the partition's outline at 1,972.80 by 1,236.06 um. Both levels
+go from RTL to a routed database and a GDS with fill through `make`. The
+partition's whole `signoff run` (with `--record`) leaves open only the
+density rules of its GDS, six antenna nets and ten slew misses on one net;
+timing, equivalence, gate-level simulation, crossings, IR drop, LVS and the
+rest pass. The top is routed but misses setup by about 2.7 ns on the paths
+from the clip logic to the band-side piece registers 4 mm away, and its IR
+drop is over its 1.0% share; its first signoff run left out DRC and LVS,
+because the top's GDS was not ready in time. Every open item is listed in
+`signoff/pending` with its figure and cause.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8.333 ns, WNS at least -0.42 ns after placement | +0.224 ns (slow, func, placed) | `runs/placement.rst` |
-| Core clock, top | 8.333 ns, WNS at least -0.42 ns after placement | +0.024 ns (slow, func, placed) | `runs/placement.rst` |
+| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.10 ns, hold met (signoff, pass 4) | `runs/partition-full-pass.rst` |
+| Top timing, routed | setup and hold met | setup -2.66 ns at global route (clip to piece registers) | `runs/top-full-pass.rst` |
 | Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
-| Partition outline | 1.6:1 at 56% | core 1,797.6 by 1,126.4 um (1.596:1), 58.3% placed | `runs/placement.rst` |
+| Partition outline | 1.6:1 at 56% | core 1,953.60 by 1,220.94 um (1.600:1); see `check-final` | `runs/partition-full-pass.rst` |
 | Channels between partitions | at most 40 um | 40 um | `runs/placement.rst` |
-| Partition after clock tree and global route | setup and hold met | setup +0.010 ns (slow), hold +0.048 ns (fast), overflow 0 | `runs/partition-backend.rst` |
-| Decap | at least 4% of cell area | 4.50% (partition) | `runs/partition-backend.rst` |
-| Spare cells | about 1%, every cell within 150 um | 0.76% and 141.9 um (partition), 1.54% and 140.7 um (top) | `runs/placement.rst` |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at the top | `runs/mutants.rst` |
-| CI (`make ci`) | passes | 12 passed, 0 failed, about 24 minutes | fresh clone, empty HOME |
-| Routed timing, IR drop, DRC, LVS, antenna, density | clean, drop 0.6% partition and 1.0% top | not yet run | |
+| Decap | at least 4% of cell area | 4.50% (partition), 4.00% (top) | `runs/partition-full-pass.rst` |
+| Spare cells | about 1%, every cell within 150 um | 0.88% and 140 um (partition, placed), 1.54% (top) | `runs/placement.rst` |
+| IR drop | 0.6% partition, 1.0% top | partition passes (signoff); top 2.16% on VSS in its first run | `runs/top-full-pass.rst` |
+| DRC, LVS, antenna | clean | partition: LVS clean, 6 antenna nets, density rules open | `runs/partition-full-pass.rst` |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | `runs/mutants.rst` |
+| CI (`make ci`) | passes | see the closing line of `.ci/run` | fresh clone, empty HOME |
 
 ## Layout of the repository
 
