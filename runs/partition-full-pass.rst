@@ -111,3 +111,43 @@ Instead, repair at global route now keeps a margin for the routed wires:
 hold repair with 0.20 ns, and a second ``repair_design`` after hold repair
 with 20% slew and capacitance margins (``flow/global_route.tcl``,
 ``route_hold_margin`` and ``route_slew_margin``).
+
+Pass 4: route margins and the new fill
+--------------------------------------
+
+The partition was built again from the clock tree with the route margins and
+``flow/fill.py`` rewritten for density (Activ and GatPoly fill in the macro
+halos and core margins, metal squares and strips at 0.42 um from drawn
+metal).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ns)
+     - Hold WNS (ns)
+     - Other
+   * - global route
+     - +0.037
+     - +0.171 fast
+     - 2,471 hold cells added with the 0.20 ns margin, 42,281 cells, overflow 0
+   * - detailed route
+     - +0.289
+     - -0.025 fast (router estimate)
+     - 0 markers; 6 nets over the antenna ratio after the second pass
+   * - extracted (views)
+     - +0.395
+     - +0.101 fast, +0.267 slow
+     - mean clock arrival 1.876 ns slow, 0.881 ns fast
+
+The whole ``signoff run signoff/ledge_band.toml --record`` on this GDS passed
+slack in every mode and corner, gate-level simulation (24 of 24, the random
+start states included), equivalence, crossings, IR drop, LVS, power and
+mutants. It failed antenna (6 nets, worst ratio 394.7 against 200 on a
+Metal4 wire into an output buffer) and electrical (10 pins of one net over
+the slew limit, 3.174 ns against 2.507 ns: an ``o21ai_1`` drives two
+buffers 700 um away). The routed utilization is 59.8% of the core against
+56%, because of the hold cells; ``make check-final`` also finds 11
+``mod_out`` output buffers, added by the clock-tree stage after the spare
+cells, up to 236.1 um from a spare group. The fill took about 40 minutes on
+the loaded machine.

@@ -66,9 +66,13 @@ if {$utilization_basis eq "core"} {
     set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
     set basis "cells over the core outside macros and blocks"
 }
-lassign $utilization_range low high
-check [expr {$utilization >= $low && $utilization <= $high}] \
-    [format "utilization %.1f%% (%s) within %.0f%% to %.0f%%" [expr {100 * $utilization}] $basis [expr {100 * $low}] [expr {100 * $high}]]
+# the placed block against the range its settings give, the routed one against the target below
+if {![info exists ::env(FINAL)] || !$::env(FINAL)} {
+    lassign $utilization_range low high
+    check [expr {$utilization >= $low && $utilization <= $high}] \
+        [format "utilization %.1f%% (%s) within %.0f%% to %.0f%%" [expr {100 * $utilization}] $basis [expr {100 * $low}] [expr {100 * $high}]]
+}
+
 # the routed block against the outline's own targets: utilization at the planned figure, and decap
 if {[info exists ::env(FINAL)] && $::env(FINAL)} {
     if {[info exists target_utilization]} {
@@ -207,7 +211,8 @@ proc clock_port {iterm} {
     }
 }
 
-# the next flop on a chain, or whether the chain reaches its scan output, through repair buffers
+# the next flop on a chain, or whether the chain reaches its scan output, through repair buffers and
+# the hold delay cells of a routed block
 proc chain_step {net scan_out {depth 0}} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} { return [list [$iterm getInst] 0] }
@@ -215,10 +220,12 @@ proc chain_step {net scan_out {depth 0}} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq $scan_out} { return [list NULL 1] }
     }
-    if {$depth < 8} {
+    if {$depth < 16} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || ![$iterm isInputSignal]} continue
+            set master [[$inst getMaster] getName]
+            if {![string match sg13g2_buf_* $master] && ![string match sg13g2_dlygate* $master]} continue
+            if {![$iterm isInputSignal]} continue
             set result [chain_step [[$inst findITerm X] getNet] $scan_out [expr {$depth + 1}]]
             if {[lindex $result 0] ne "NULL" || [lindex $result 1]} { return $result }
         }
@@ -273,7 +280,7 @@ foreach inst [$block getInsts] {
         if {![string match *_tie [$inst getName]]} { incr spares }
         if {![$inst isDoNotTouch]} { incr touchable }
         if {[dict exists $chained [$inst getName]]} { incr touchable }
-    } else {
+    } elseif {![regexp {^sg13g2_(fill|decap|antennanp)} [[$inst getMaster] getName]]} {
         lappend logic [list $x $y]
     }
 }
