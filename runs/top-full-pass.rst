@@ -60,3 +60,60 @@ Findings and fixes
        on ``band_clip`` paths (``c_xr``, ``piece_data``)
      -
      - carried into detailed routing; the clip stage's timing is open
+
+The routed top
+--------------
+
+The last pass started from the floorplan with the diodes at the band pins
+only (the pattern ``u_band*`` had also matched ``u_band_clip``'s cells and
+put 7,919 diodes beside its gates), signals up to TopMetal1, clusters of
+40 um and a blockage over the row above the bands. It was built on the
+views of the partition's second pass, whose abstract is the same as the
+fourth's (``-o`` on the partition's view digest), so that it could start
+while the partition was routed again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ns)
+     - Hold WNS fast (ns)
+     - Other
+   * - placement
+     - -0.429
+     -
+     - the ``band_clip`` stage after the multiply
+   * - clock tree and repair
+     - -1.490
+     - -0.013
+     - 770 clock buffers; hold repair in the shift paths cost setup
+   * - global route
+     - -2.660
+     - +0.065
+     - overflow 0, 940 block-pin diodes, decap 4.00%, 36,789 cells
+   * - detailed route
+     - -2.073 (router estimate)
+     - -0.245 (router estimate)
+     - 0 markers, 3 nets over the antenna ratio
+
+The top's ``signoff run`` on the routed database (every check but drc, lvs
+and record, since the GDS with fill was not ready; output in
+``build/signoff_tmp/rip_route``) passed lock, design, size, structure,
+equivalence, RTL, crossings, grid, placement, routing, bench, coverage,
+power, corners, parasitics, macros, exceptions, constraints and SDC. It
+failed:
+
+* ``slack``: setup -3.457 ns at the slow corner in func and mbist, 59
+  endpoints, all from ``u_band_clip``'s output stage to the band-side piece
+  registers beside the band pins, up to 4 mm away;
+* ``electrical``: 30 slew and 54 capacitance misses on the same long nets;
+* ``antenna``: 3 nets; ``clocks``: fabric clock slew 224 ps at typical;
+* ``ir``: VSS 2.58% at a clock buffer that the tree put in the blocked row
+  above the bands, whose lower rail has no via;
+* ``gatesim``: from two random start states, an assertion in the band RTL at
+  the first clock edge and OFFSET registers that read non-zero in test=ahb.
+
+The clip's output stage is the main open item. The plan places each band's
+clip output register beside that band, so the last clip stage drives wires of
+up to 4 mm; it needs another register stage, or per-band copies of the clip
+output stage, which is an RTL change for the next pass.
