@@ -18,7 +18,7 @@ Views
      - Contents
    * - GDS
      - ``ledge_rip``, ``ledge_band``
-     - final layout with metal fill, meeting the density rules on every layer
+     - final layout with metal, Activ and GatPoly fill (``build/LEVEL/final.gds``)
    * - LEF
      - ``ledge_rip``, ``ledge_band``
      - abstract with pins, supply pins and obstructions

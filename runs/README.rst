@@ -143,3 +143,25 @@ is in the file named in the last column.
      -
      -
      - ``partition-full-pass.rst``
+   * - partition pass 4, route margins and new fill
+     - ``ledge_band``
+     - GDS with fill, signoff run with ``--record``
+     - +0.395 (extracted)
+     - 0
+     - +0.101 (extracted, fast)
+     - 0
+     - 0 router markers; 6 antenna nets
+     - 39,440 logic
+     -
+     - ``partition-full-pass.rst``
+   * - top, routed
+     - ``ledge_rip``
+     - detailed route, signoff run without drc and lvs
+     - -3.457 (signoff)
+     - -40.44 (signoff)
+     - met (signoff)
+     - 0
+     - 0 router markers; 3 antenna nets
+     - 36,789 at global route
+     -
+     - ``top-full-pass.rst``

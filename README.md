@@ -20,29 +20,30 @@ input and output gaps in the middle of the north and south edges.
 The design is not signed off. The RTL is frozen (`doc/plan.rst`, Partition
 outline) with the partition's outline at 1,972.80 by 1,236.06 um. Both levels
 go from RTL to a routed database and a GDS with fill through `make`. The
-partition's whole `signoff run` (with `--record`) leaves open only the
-density rules of its GDS, six antenna nets and ten slew misses on one net;
-timing, equivalence, gate-level simulation, crossings, IR drop, LVS and the
-rest pass. The top is routed but misses setup by about 2.7 ns on the paths
-from the clip logic to the band-side piece registers 4 mm away, and its IR
-drop is over its 1.0% share; its first signoff run left out DRC and LVS,
-because the top's GDS was not ready in time. Every open item is listed in
-`signoff/pending` with its figure and cause.
+partition's whole `signoff run` passes timing in every mode and corner,
+equivalence, gate-level simulation, crossings, IR drop, LVS, power and
+mutants, and leaves open six antenna nets, one net over the slew limit and
+the density rules of its GDS. The top is routed but misses setup by 3.46 ns
+on the paths from the clip logic to the band-side piece registers up to 4 mm
+away, and its IR drop, slew and antenna are open; its DRC and LVS have not
+run, because its GDS with fill was not ready in time. Every open item is
+listed in `signoff/pending` with its figure and cause, and the runs are in
+`runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.10 ns, hold met (signoff, pass 4) | `runs/partition-full-pass.rst` |
-| Top timing, routed | setup and hold met | setup -2.66 ns at global route (clip to piece registers) | `runs/top-full-pass.rst` |
+| Partition timing, routed | setup and hold met at slow and fast, every mode | met (signoff, pass 4; extracted setup +0.395 ns, hold +0.101 ns) | `runs/partition-full-pass.rst` |
+| Top timing, routed | setup and hold met | setup -3.457 ns (signoff, clip output stage) | `runs/top-full-pass.rst` |
 | Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
-| Partition outline | 1.6:1 at 56% | core 1,953.60 by 1,220.94 um (1.600:1); see `check-final` | `runs/partition-full-pass.rst` |
-| Channels between partitions | at most 40 um | 40 um | `runs/placement.rst` |
-| Decap | at least 4% of cell area | 4.50% (partition), 4.00% (top) | `runs/partition-full-pass.rst` |
-| Spare cells | about 1%, every cell within 150 um | 0.88% and 140 um (partition, placed), 1.54% (top) | `runs/placement.rst` |
-| IR drop | 0.6% partition, 1.0% top | partition passes (signoff); top 2.16% on VSS in its first run | `runs/top-full-pass.rst` |
-| DRC, LVS, antenna | clean | partition: LVS clean, 6 antenna nets, density rules open | `runs/partition-full-pass.rst` |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | `runs/mutants.rst` |
-| CI (`make ci`) | passes | see the closing line of `.ci/run` | fresh clone, empty HOME |
+| Partition outline | 1.6:1 at 56% | core 1,953.60 by 1,220.94 um (1.600:1), 59.8% routed | `make check-final`, pass 4 |
+| Channels between partitions | at most 40 um | 40 um | `make LEVEL=ledge_rip check-final` |
+| Decap | at least 4% of cell area | 4.06% (partition) | `make check-final`, pass 4 |
+| Spare cells | about 1%, every cell within 150 um | partition 0.71%, 236 um (11 port buffers); top 1.14% | `make check-final` |
+| IR drop | 0.6% partition, 1.0% top | partition passes; top 2.58% (VSS) | signoff runs |
+| DRC, LVS, antenna | clean | partition LVS clean, 6 antenna nets, DRC density open; top not run | `runs/partition-full-pass.rst` |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs |
+| CI (`make ci`) | passes | 12 passed, 0 failed in 1,577 s | fresh clone, empty HOME |
 
 ## Layout of the repository
 
