@@ -94,7 +94,9 @@ activ_area = free - keep_out(layer_region(1, 0, []), 0.42, 1.2) \
 fill(activ_area, "Activ", 1, [(5.0, 5.0), (2.4, 2.4), (1.2, 1.2)], 1.2)
 print("Activ filled")
 
-gatpoly_blocked = layer_region(1, 0, []) + layer_region(5, 0, []) + layer_region(6, 0, []) \
+# GatPoly fill stays off the Activ fill too: a stripe that crossed a square without the 0.18 um end cap
+# broke GFil.j 497 times in the partition's run.
+gatpoly_blocked = layer_region(1, 0, []) + layer_region(1, FILL_DATATYPE, []) + layer_region(5, 0, []) + layer_region(6, 0, []) \
     + layer_region(14, 0, []) + layer_region(7, 21, []) + layer_region(28, 0, []) + layer_region(26, 0, [])
 gatpoly_area = free - keep_out(gatpoly_blocked, 1.1, 1.1) - (keep_out(nwell, 1.1, 1.1) - nwell.sized(-um(1.1 - 0.55)))
 place(gatpoly_area, fill_cell("GatPoly", 5, 5.0, 1.4), 5.0, 1.4, 5.0, 1.1)

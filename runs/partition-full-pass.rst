@@ -151,3 +151,15 @@ buffers 700 um away). The routed utilization is 59.8% of the core against
 ``mod_out`` output buffers, added by the clock-tree stage after the spare
 cells, up to 236.1 um from a spare group. The fill took about 40 minutes on
 the loaded machine.
+
+Its DRC (3,878 s) passed every rule of the main and extra decks and every
+density rule except two:
+
+* ``TM2.c``, TopMetal2 at 0% against 25%: the partition draws no TopMetal2,
+  by its own routing limit, and the top's straps and fill cover it there;
+  this is listed as a fault of the check for a partition;
+* ``GFil.j``, 497 markers: the new GatPoly fill crossed Activ fill squares
+  without the 0.18 um end cap. ``flow/fill.py`` now keeps GatPoly fill off
+  the Activ fill; that change has not been through a run yet.
+
+The run wrote its figures to ``runs/signoff.csv`` (``--record``).

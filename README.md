@@ -23,7 +23,8 @@ go from RTL to a routed database and a GDS with fill through `make`. The
 partition's whole `signoff run` passes timing in every mode and corner,
 equivalence, gate-level simulation, crossings, IR drop, LVS, power and
 mutants, and leaves open six antenna nets, one net over the slew limit and
-the density rules of its GDS. The top is routed but misses setup by 3.46 ns
+497 GatPoly fill markers in its GDS (every density minimum but TopMetal2's is
+met; the partition may not draw TopMetal2). The top is routed but misses setup by 3.46 ns
 on the paths from the clip logic to the band-side piece registers up to 4 mm
 away, and its IR drop, slew and antenna are open; its DRC and LVS have not
 run, because its GDS with fill was not ready in time. Every open item is
@@ -41,7 +42,7 @@ listed in `signoff/pending` with its figure and cause, and the runs are in
 | Decap | at least 4% of cell area | 4.06% (partition) | `make check-final`, pass 4 |
 | Spare cells | about 1%, every cell within 150 um | partition 0.71%, 236 um (11 port buffers); top 1.14% | `make check-final` |
 | IR drop | 0.6% partition, 1.0% top | partition passes; top 2.58% (VSS) | signoff runs |
-| DRC, LVS, antenna | clean | partition LVS clean, 6 antenna nets, DRC density open; top not run | `runs/partition-full-pass.rst` |
+| DRC, LVS, antenna | clean | partition: LVS clean, DRC 497 GatPoly fill markers and TopMetal2 density, 6 antenna nets; top not run | `runs/partition-full-pass.rst` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs |
 | CI (`make ci`) | passes | 12 passed, 0 failed in 1,577 s | fresh clone, empty HOME |
 
