@@ -33,7 +33,7 @@ listed in `signoff/pending` with its figure and cause, and the runs are in
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition timing, routed | setup and hold met at slow and fast, every mode | met (signoff, pass 4; extracted setup +0.395 ns, hold +0.101 ns) | `runs/partition-full-pass.rst` |
+| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.180 ns, hold +0.104 ns (signoff, pass 4) | `runs/partition-full-pass.rst` |
 | Top timing, routed | setup and hold met | setup -3.457 ns (signoff, clip output stage) | `runs/top-full-pass.rst` |
 | Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
@@ -41,7 +41,7 @@ listed in `signoff/pending` with its figure and cause, and the runs are in
 | Channels between partitions | at most 40 um | 40 um | `make LEVEL=ledge_rip check-final` |
 | Decap | at least 4% of cell area | 4.06% (partition) | `make check-final`, pass 4 |
 | Spare cells | about 1%, every cell within 150 um | partition 0.71%, 236 um (11 port buffers); top 1.14% | `make check-final` |
-| IR drop | 0.6% partition, 1.0% top | partition passes; top 2.58% (VSS) | signoff runs |
+| IR drop | 0.6% partition, 1.0% top | partition 0.05%; top 2.58% (VSS) | signoff runs, `runs/ir-drop.txt` |
 | DRC, LVS, antenna | clean | partition: LVS clean, DRC 497 GatPoly fill markers and TopMetal2 density, 6 antenna nets; top not run | `runs/partition-full-pass.rst` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs |
 | CI (`make ci`) | passes | 12 passed, 0 failed in 1,577 s | fresh clone, empty HOME |
