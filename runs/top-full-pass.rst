@@ -117,3 +117,22 @@ The clip's output stage is the main open item. The plan places each band's
 clip output register beside that band, so the last clip stage drives wires of
 up to 4 mm; it needs another register stage, or per-band copies of the clip
 output stage, which is an RTL change for the next pass.
+
+Flat timing
+-----------
+
+``make flat-timing`` with both levels' routed netlists and extracted SPEF
+(``BAND_ODB``, ``RIP_ODB``, ``BAND_SPEF`` and ``RIP_SPEF`` set to the final
+databases and views; the partition's pass 4 under the top of the last pass),
+propagated clocks, every mode at slow and fast::
+
+    FLAT func  slow setup WNS   -3.100 TNS   -38.611  hold WNS    0.244
+    FLAT func  fast setup WNS    2.275 TNS     0.000  hold WNS    0.044
+    FLAT shift slow setup WNS    3.205 TNS     0.000  hold WNS    0.244
+    FLAT shift fast setup WNS    3.655 TNS     0.000  hold WNS    0.044
+    FLAT mbist slow setup WNS   -3.100 TNS   -38.611  hold WNS    0.244
+    FLAT mbist fast setup WNS    2.275 TNS     0.000  hold WNS    0.044
+
+No endpoint inside the bands fails in any of these; the 70 setup misses at
+the slow corner are the top's clip paths that signoff reports too. Hold
+through the band ports is met (worst 0.481 ns at slow into ``u_band1``).
