@@ -81,8 +81,9 @@ only that corner loaded), the routed netlist (`LEVEL.v`), SPEF per corner and
 the SDC of each mode. A stage reruns when the content of its inputs changes.
 The stages are synthesis, floorplan, scan flip-flops, power grid, global
 placement, scan stitching, spare cells, placement, clock tree, global route
-with decap and antenna diodes, detailed route, a hold and slew ECO on the
-extracted block, and finishing (fill cells, GDS, metal fill).
+with decap, antenna diodes and repair with margins for the routed wires,
+detailed route, and finishing (fill cells, GDS, metal, Activ and GatPoly
+fill).
 
 `make signoff` (`scripts/signoff.sh`) takes hours and runs outside CI. It
 builds both levels, runs `signoff run` on `ledge_band` and then on
