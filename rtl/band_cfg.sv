@@ -13,6 +13,13 @@ module band_cfg (
 
     logic [15:0][23:0] shadow_offset;
 
+    // The gates stay open during reset. The top drives rst_n from a register, and a simulation that starts
+    // that register low sees no falling edge, so registers clocked only through these gates were never
+    // cleared.
+    logic resetting;
+
+    assign resetting = !rst_n;
+
     // shadow offsets, one clock gate each
     for (genvar beam_index = 0; beam_index < 16; beam_index++) begin : g_shadow
         logic        shadow_load;
@@ -23,7 +30,7 @@ module band_cfg (
 
         clock_gate u_gate (
             .clk        (clk),
-            .enable     (shadow_load),
+            .enable     (shadow_load || resetting),
             .test_enable(test_enable),
             .gated_clk  (shadow_clock)
         );
@@ -44,7 +51,7 @@ module band_cfg (
 
     clock_gate u_gate_active (
         .clk        (clk),
-        .enable     (swap),
+        .enable     (swap || resetting),
         .test_enable(test_enable),
         .gated_clk  (swap_clock)
     );

@@ -110,19 +110,67 @@ module band_clip (
     logic [1:0][37:0]   b_l_step;
     logic [1:0][37:0]   b_r_step;
 
-    // stage c: edges at t0 and the band split
-    logic [37:0]  xl_t0;
-    logic [37:0]  xr_t0;
-    logic [37:0]  l_step;
-    logic [37:0]  r_step;
+    // stage c: each band's edges and the band split
+    // The band moves are summed here with the move to t0, so that stage d holds no adder ahead of the
+    // millimetres of wire to the band-side output registers. Band 0 never moves, band 1 moves only to
+    // its boundary, and bands 2 and 3 add whole bands of 16 lines.
     logic [3:0]   covered;
     logic [3:0]   first_line [4];
     logic [4:0]   line_count [4];
+    logic [37:0]  xl [4];
+    logic [37:0]  xr [4];
+    logic [1:0][37:0] move_l [1:3];
+    logic [1:0][37:0] move_r [1:3];
+    logic [37:0]  whole_l [2:3];
+    logic [37:0]  whole_r [2:3];
 
-    band_adder #(.WIDTH(38)) u_xl_t0 (.a(b_l_t0[0]), .b(b_l_t0[1]), .sum(xl_t0));
-    band_adder #(.WIDTH(38)) u_xr_t0 (.a(b_r_t0[0]), .b(b_r_t0[1]), .sum(xr_t0));
-    band_adder #(.WIDTH(38)) u_l_step (.a(b_l_step[0]), .b(b_l_step[1]), .sum(l_step));
-    band_adder #(.WIDTH(38)) u_r_step (.a(b_r_step[0]), .b(b_r_step[1]), .sum(r_step));
+    for (genvar band = 1; band < 4; band++) begin : g_move
+        logic [1:0] bands_below;
+
+        assign bands_below = 2'(band) - b_t0[5:4];
+        assign move_l[band] = (bands_below == 2'd0) ? '0 : b_l_step;
+        assign move_r[band] = (bands_below == 2'd0) ? '0 : b_r_step;
+        if (band > 1) begin : g_whole
+            assign whole_l[band] = (bands_below == 2'd3) ? {{9{b_dxl[23]}}, b_dxl, 5'd0}
+                                 : (bands_below == 2'd2) ? {{10{b_dxl[23]}}, b_dxl, 4'd0} : 38'd0;
+            assign whole_r[band] = (bands_below == 2'd3) ? {{9{b_dxr[23]}}, b_dxr, 5'd0}
+                                 : (bands_below == 2'd2) ? {{10{b_dxr[23]}}, b_dxr, 4'd0} : 38'd0;
+        end
+    end
+
+    band_adder #(.WIDTH(38)) u_xl_band0 (.a(b_l_t0[0]), .b(b_l_t0[1]), .sum(xl[0]));
+    band_adder #(.WIDTH(38)) u_xr_band0 (.a(b_r_t0[0]), .b(b_r_t0[1]), .sum(xr[0]));
+
+    // four terms for band 1, five for bands 2 and 3, reduced to two before the carry tree
+    for (genvar band = 1; band < 4; band++) begin : g_edge
+        logic [37:0] l_sum [3];
+        logic [37:0] l_carry [3];
+        logic [37:0] r_sum [3];
+        logic [37:0] r_carry [3];
+
+        assign l_sum[0] = csa_sum(b_l_t0[0], b_l_t0[1], move_l[band][0]);
+        assign l_carry[0] = csa_carry(b_l_t0[0], b_l_t0[1], move_l[band][0]);
+        assign r_sum[0] = csa_sum(b_r_t0[0], b_r_t0[1], move_r[band][0]);
+        assign r_carry[0] = csa_carry(b_r_t0[0], b_r_t0[1], move_r[band][0]);
+        assign l_sum[1] = csa_sum(l_sum[0], l_carry[0], move_l[band][1]);
+        assign l_carry[1] = csa_carry(l_sum[0], l_carry[0], move_l[band][1]);
+        assign r_sum[1] = csa_sum(r_sum[0], r_carry[0], move_r[band][1]);
+        assign r_carry[1] = csa_carry(r_sum[0], r_carry[0], move_r[band][1]);
+        if (band == 1) begin : g_four
+            assign l_sum[2] = l_sum[1];
+            assign l_carry[2] = l_carry[1];
+            assign r_sum[2] = r_sum[1];
+            assign r_carry[2] = r_carry[1];
+        end else begin : g_five
+            assign l_sum[2] = csa_sum(l_sum[1], l_carry[1], whole_l[band]);
+            assign l_carry[2] = csa_carry(l_sum[1], l_carry[1], whole_l[band]);
+            assign r_sum[2] = csa_sum(r_sum[1], r_carry[1], whole_r[band]);
+            assign r_carry[2] = csa_carry(r_sum[1], r_carry[1], whole_r[band]);
+        end
+
+        band_adder #(.WIDTH(38)) u_xl (.a(l_sum[2]), .b(l_carry[2]), .sum(xl[band]));
+        band_adder #(.WIDTH(38)) u_xr (.a(r_sum[2]), .b(r_carry[2]), .sum(xr[band]));
+    end
 
     for (genvar band = 0; band < 4; band++) begin : g_split
         localparam logic [6:0] TOP = 7'(16 * band);
@@ -139,63 +187,20 @@ module band_clip (
 
     logic               c_valid;
     logic               c_eot;
-    logic [1:0]         c_t0_band;
     logic [3:0]         c_covered;
     logic [3:0]         c_first_line [4];
     logic [4:0]         c_line_count [4];
-    logic [37:0]        c_xl;
-    logic [37:0]        c_xr;
+    logic [37:0]        c_xl [4];
+    logic [37:0]        c_xr [4];
     logic [23:0]        c_dxl;
     logic [23:0]        c_dxr;
-    logic [37:0]        c_l_step;
-    logic [37:0]        c_r_step;
 
-    // stage d: per band edge move of at most 48 lines, pieces held for credits
+    // stage d: pieces held for credits
     logic [133:0] piece [4];
-
-    // band 0 never moves, band 1 moves only to its boundary, bands 2 and 3 add whole bands of 16 lines
-    logic [37:0] xl [4];
-    logic [37:0] xr [4];
-    logic [37:0] whole_l [1:3];
-    logic [37:0] whole_r [1:3];
-    logic [37:0] move_l [1:3];
-    logic [37:0] move_r [1:3];
-
-    assign xl[0] = c_xl;
-    assign xr[0] = c_xr;
-
-    for (genvar band = 1; band < 4; band++) begin : g_move
-        logic [1:0] bands_below;
-
-        assign bands_below = 2'(band) - c_t0_band;
-        assign whole_l[band] = (bands_below == 2'd3) ? {{9{c_dxl[23]}}, c_dxl, 5'd0}
-                             : (bands_below == 2'd2) ? {{10{c_dxl[23]}}, c_dxl, 4'd0} : 38'd0;
-        assign whole_r[band] = (bands_below == 2'd3) ? {{9{c_dxr[23]}}, c_dxr, 5'd0}
-                             : (bands_below == 2'd2) ? {{10{c_dxr[23]}}, c_dxr, 4'd0} : 38'd0;
-        assign move_l[band] = (bands_below == 2'd0) ? 38'd0 : c_l_step;
-        assign move_r[band] = (bands_below == 2'd0) ? 38'd0 : c_r_step;
-    end
-
-    band_adder #(.WIDTH(38)) u_xl_band1 (.a(c_xl), .b(move_l[1]), .sum(xl[1]));
-    band_adder #(.WIDTH(38)) u_xr_band1 (.a(c_xr), .b(move_r[1]), .sum(xr[1]));
-
-    for (genvar band = 2; band < 4; band++) begin : g_whole
-        band_adder #(.WIDTH(38)) u_xl (
-            .a  (csa_sum(c_xl, move_l[band], whole_l[band])),
-            .b  (csa_carry(c_xl, move_l[band], whole_l[band])),
-            .sum(xl[band])
-        );
-
-        band_adder #(.WIDTH(38)) u_xr (
-            .a  (csa_sum(c_xr, move_r[band], whole_r[band])),
-            .b  (csa_carry(c_xr, move_r[band], whole_r[band])),
-            .sum(xr[band])
-        );
-    end
 
     for (genvar band = 0; band < 4; band++) begin : g_piece
         assign piece[band] = c_eot ? {1'b1, 133'd0}
-                           : {1'b0, c_first_line[band], c_line_count[band], xl[band], xr[band], c_dxl, c_dxr};
+                           : {1'b0, c_first_line[band], c_line_count[band], c_xl[band], c_xr[band], c_dxl, c_dxr};
     end
 
     logic         d_valid;
@@ -247,21 +252,32 @@ module band_clip (
             b_r_step <= r_step_terms;
 
             c_eot <= b_eot;
-            c_t0_band <= b_t0[5:4];
             c_covered <= covered;
             foreach (c_first_line[index]) c_first_line[index] <= first_line[index];
             foreach (c_line_count[index]) c_line_count[index] <= line_count[index];
-            c_xl <= xl_t0;
-            c_xr <= xr_t0;
+            foreach (c_xl[index]) c_xl[index] <= xl[index];
+            foreach (c_xr[index]) c_xr[index] <= xr[index];
             c_dxl <= b_dxl;
             c_dxr <= b_dxr;
-            c_l_step <= l_step;
-            c_r_step <= r_step;
 
             d_covered <= c_covered;
             foreach (piece_data[index]) piece_data[index] <= piece[index];
         end
     end
+
+`ifndef SYNTHESIS
+    // A simulation that starts from a random state holds random values until reset has acted, so the
+    // checks begin two edges after reset is seen.
+    int unsigned settled = 0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            settled <= 1;
+        end else if (settled != 0 && settled < 3) begin
+            settled <= settled + 1;
+        end
+    end
+`endif
 
     // credits, eight per band
     for (genvar band = 0; band < 4; band++) begin : g_credit
@@ -280,9 +296,13 @@ module band_clip (
             end
         end
 
+`ifndef SYNTHESIS
         always_ff @(posedge clk) begin
-            assert (!(credit_return[band] && count == 4'd8 && !piece_valid[band]));
+            if (settled == 3) begin
+                assert (!(credit_return[band] && count == 4'd8 && !piece_valid[band]));
+            end
         end
+`endif
     end
 
 endmodule

@@ -99,6 +99,20 @@ module band_in #(
     assign tile_done = eot_taken && clear_done && !rasterizers_busy && !swap;
 
     // the credit loop keeps the fifo from overflowing
-    fifo_overflow: assert property (@(posedge clk) !(piece_valid && (fill == 4'd8)));
+`ifndef SYNTHESIS
+    // A simulation that starts from a random state holds random values until reset has acted, which
+    // inside the top can be a clock edge late, so the checks begin two edges after reset is seen.
+    int unsigned settled = 0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            settled <= 1;
+        end else if (settled != 0 && settled < 3) begin
+            settled <= settled + 1;
+        end
+    end
+
+    fifo_overflow: assert property (@(posedge clk) disable iff (settled < 3) !(piece_valid && (fill == 4'd8)));
+`endif
 
 endmodule

@@ -94,9 +94,23 @@ module beam (
     end
 
     // a refill must be served before the beam asks again on the same half
-    refill_overrun_even: assert property (@(posedge clk)
+`ifndef SYNTHESIS
+    // A simulation that starts from a random state holds random values until reset has acted, which
+    // inside the top can be a clock edge late, so the checks begin two edges after reset is seen.
+    int unsigned settled = 0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            settled <= 1;
+        end else if (settled != 0 && settled < 3) begin
+            settled <= settled + 1;
+        end
+    end
+
+    refill_overrun_even: assert property (@(posedge clk) disable iff (settled < 3)
         !(word_entered && !refill_odd && request_even && !grant_even));
-    refill_overrun_odd: assert property (@(posedge clk)
+    refill_overrun_odd: assert property (@(posedge clk) disable iff (settled < 3)
         !(word_entered && refill_odd && request_odd && !grant_odd));
+`endif
 
 endmodule

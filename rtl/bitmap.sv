@@ -303,9 +303,23 @@ module bitmap #(
     assign capture_se = capture[3];
 
     // the clear owns the render pair, and no write comes in the swap cycle
-    write_while_clearing: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+    // A simulation that starts from a random state holds random values until reset has acted, which
+    // inside the top can be a clock edge late, so the checks begin two edges after reset is seen.
+    int unsigned settled = 0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            settled <= 1;
+        end else if (settled != 0 && settled < 3) begin
+            settled <= settled + 1;
+        end
+    end
+
+    write_while_clearing: assert property (@(posedge clk) disable iff (settled < 3)
         !(clearing && ((|write_even_valid) || (|write_odd_valid))));
-    write_at_swap: assert property (@(posedge clk) disable iff (!rst_n)
+    write_at_swap: assert property (@(posedge clk) disable iff (settled < 3)
         !(swap && ((|write_even_valid) || (|write_odd_valid))));
+`endif
 
 endmodule

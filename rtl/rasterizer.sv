@@ -215,6 +215,20 @@ module rasterizer (
     assign idle = !walk_busy;
     assign busy = walk_busy || clamp_valid || span_valid || rest_valid || write_even_valid || write_odd_valid;
 
-    load_while_busy: assert property (@(posedge clk) !(load && walk_busy));
+`ifndef SYNTHESIS
+    // A simulation that starts from a random state holds random values until reset has acted, which
+    // inside the top can be a clock edge late, so the checks begin two edges after reset is seen.
+    int unsigned settled = 0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            settled <= 1;
+        end else if (settled != 0 && settled < 3) begin
+            settled <= settled + 1;
+        end
+    end
+
+    load_while_busy: assert property (@(posedge clk) disable iff (settled < 3) !(load && walk_busy));
+`endif
 
 endmodule
