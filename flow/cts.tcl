@@ -6,15 +6,6 @@ read_mode_sdc func
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# Every switching port gets a buffer of its own beside the pin. The test controls are freed first,
-# because buffer_ports passes over an input that case analysis holds.
-free_test_controls
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
-estimate_parasitics -placement
-repair_design
-hold_test_controls 0
-detailed_placement
-
 # clock tree
 # The tree's default non-default rule doubles the root's spacing, which the pins one track apart on
 # the north edge cannot give, so the tree is built on the default rule.
@@ -22,6 +13,8 @@ repair_clock_inverters
 clock_tree_synthesis -apply_ndr none -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
     -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
     -buf_list $cts_buffers -repair_clock_nets
+# A tree buffer at the top drove six fabric-clock registers 1,100 um away (224 ps of slew at typical).
+repair_clock_nets -max_wire_length $max_wire_length
 set_propagated_clock [all_clocks]
 detailed_placement
 

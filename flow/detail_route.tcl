@@ -11,13 +11,17 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
 detailed_route -output_drc $out/droute_drc.rpt -droute_end_iter $route_iterations -verbose 1
 
-# A diode that repair adds after routing needs another pass of the router.
+# A diode that repair adds after routing needs another pass of the router, and that pass can lengthen
+# other wires past the ratio again, so repair repeats for a few rounds.
 check_antennas -report_file $out/droute_antenna_first.rpt
-if {[ant::antenna_violation_count] > 0} {
+set antenna_round 0
+while {[ant::antenna_violation_count] > 0 && $antenna_round < $antenna_rounds} {
     repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
     check_placement -verbose
     global_connect
     detailed_route -output_drc $out/droute_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    check_antennas -report_file $out/droute_antenna.rpt
+    incr antenna_round
 }
 check_antennas -report_file $out/droute_antenna.rpt
 set antenna_nets [ant::antenna_violation_count]

@@ -74,30 +74,36 @@ for instance in design.each_inst():
     if activ_index is not None and not instance.cell.bbox(activ_index).empty():
         cell_area.insert(instance.bbox())
 cell_area.merge()
-skip = list(macros)
 
-# hardened blocks carry their own fill up to TopMetal1, so only TopMetal2 is filled over them
+# Hardened blocks carry their own fill up to TopMetal1, so only TopMetal2 is filled over them. Their
+# shapes are never read: a keep-out around each outline stands for them, since merging the four
+# partitions' layers took most of an hour at the top.
 block_names = [name for name in globals().get("blocks", "").split() if name]
 block_area = pya.Region()
+blocks = set()
 for instance in design.each_inst():
     if instance.cell.name in block_names:
         block_area.insert(instance.bbox())
+        blocks.add(instance.cell.cell_index())
+block_area.merge()
+block_cells = list(blocks)
+skip = list(macros) + block_cells
 
 # Activ and GatPoly fill go only where no cell lies (macro halos and core margins), since even the
 # row filler cells draw Activ and GatPoly. The squares keep the kit's spacings to the device layers.
-free = outline - cell_area - block_area
-nwell = layer_region(31, 0, [])
-activ_area = free - keep_out(layer_region(1, 0, []), 0.42, 1.2) \
-    - keep_out(layer_region(5, 0, []) + layer_region(6, 0, []), 1.1, 1.2) \
-    - keep_out(layer_region(26, 0, []), 1.0, 1.2) \
+free = outline - cell_area - block_area.sized(um(1.1))
+nwell = layer_region(31, 0, block_cells)
+activ_area = free - keep_out(layer_region(1, 0, block_cells), 0.42, 1.2) \
+    - keep_out(layer_region(5, 0, block_cells) + layer_region(6, 0, block_cells), 1.1, 1.2) \
+    - keep_out(layer_region(26, 0, block_cells), 1.0, 1.2) \
     - (keep_out(nwell, 1.0, 1.2) - nwell.sized(-um(1.0 - 0.6)))
 fill(activ_area, "Activ", 1, [(5.0, 5.0), (2.4, 2.4), (1.2, 1.2)], 1.2)
 print("Activ filled")
 
 # GatPoly fill stays off the Activ fill too: a stripe that crossed a square without the 0.18 um end cap
 # broke GFil.j 497 times in the partition's run.
-gatpoly_blocked = layer_region(1, 0, []) + layer_region(1, FILL_DATATYPE, []) + layer_region(5, 0, []) + layer_region(6, 0, []) \
-    + layer_region(14, 0, []) + layer_region(7, 21, []) + layer_region(28, 0, []) + layer_region(26, 0, [])
+gatpoly_blocked = layer_region(1, 0, block_cells) + layer_region(1, FILL_DATATYPE, block_cells) + layer_region(5, 0, block_cells) + layer_region(6, 0, block_cells) \
+    + layer_region(14, 0, block_cells) + layer_region(7, 21, block_cells) + layer_region(28, 0, block_cells) + layer_region(26, 0, block_cells)
 gatpoly_area = free - keep_out(gatpoly_blocked, 1.1, 1.1) - (keep_out(nwell, 1.1, 1.1) - nwell.sized(-um(1.1 - 0.55)))
 place(gatpoly_area, fill_cell("GatPoly", 5, 5.0, 1.4), 5.0, 1.4, 5.0, 1.1)
 print("GatPoly filled")
@@ -115,10 +121,10 @@ METALS = [
 ]
 METAL_SIZES = [(5.0, 5.0), (5.0, 2.4), (2.4, 5.0), (5.0, 1.0), (1.0, 5.0), (1.0, 1.0)]
 for name, number, spacing, over_macros in METALS:
-    blocked = keep_out(drawn_region(number, [] if over_macros else skip), 0.42, spacing)
+    blocked = keep_out(drawn_region(number, block_cells if over_macros else skip), 0.42, spacing)
     if not over_macros:
         blocked += keep_out(macro_area, 0.42, spacing)
-    fill(outline - blocked - block_area, name, number, METAL_SIZES, spacing)
+    fill(outline - blocked - keep_out(block_area, 0.42, spacing), name, number, METAL_SIZES, spacing)
     print("%s filled" % name)
 
 # A top metal is filled only where the design draws it, since a partition leaves TopMetal2 to the top,
@@ -130,7 +136,7 @@ TOP_METALS = [
 ]
 FULL_ENOUGH = 0.35
 for name, number, (width, height), spacing, keepout in TOP_METALS:
-    drawn = drawn_region(number, [])
+    drawn = drawn_region(number, block_cells)
     if drawn.is_empty():
         print("%s not drawn, not filled" % name)
         continue
@@ -140,7 +146,7 @@ for name, number, (width, height), spacing, keepout in TOP_METALS:
         continue
     area = outline - keep_out(drawn, keepout, spacing)
     if name == "TopMetal1":
-        area -= block_area
+        area -= keep_out(block_area, keepout, spacing)
     place(area, fill_cell(name, number, width, height), width, height, spacing, spacing)
     print("%s filled" % name)
 

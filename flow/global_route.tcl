@@ -90,13 +90,14 @@ global_route -congestion_report_file $out/groute_congestion.rpt -congestion_iter
 
 # repair on the routed estimate, the test controls free for hold as after the tree
 estimate_parasitics -global_routing
-repair_design
+repair_design -max_wire_length $max_wire_length
 hold_test_controls 0
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
-free_test_controls
 repair_timing -hold -hold_margin $route_hold_margin
+free_test_controls
+repair_timing -hold -hold_margin $hold_margin
 hold_test_controls 0
-repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/groute_congestion_incremental.rpt

@@ -1,5 +1,6 @@
 source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/$level/settings.tcl
+source $flow_dir/$level/backend.tcl
 open_stage $out/6_spares.odb {slow fast}
 read_mode_sdc func
 
@@ -8,8 +9,11 @@ set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
-# electrical repair with the test controls free, then setup repair on the legalized placement in func
-repair_design
+# port buffers and electrical repair with the test controls free, since buffer_ports passes over an
+# input that case analysis holds, then setup repair on the legalized placement in func
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+estimate_parasitics -placement
+repair_design -max_wire_length $max_wire_length
 detailed_placement
 hold_test_controls 0
 estimate_parasitics -placement

@@ -1,5 +1,9 @@
-# ports
+# ports and repair in placement
+# Every switching port gets a buffer of its own beside the pin, ahead of the spare cover. A wire over
+# 400 um is buffered by length, since the weak gates that repair left on long nets broke the slew
+# limit once routed (an o21ai_1 over 700 um), and setup repair strung chains of small buffers there.
 set port_buffer sg13g2_buf_2
+set max_wire_length 400
 
 # clock tree: the cells' fanout limit of 8 binds the tree too
 set cts_cluster_size 8
@@ -13,6 +17,7 @@ set hold_margin 0.05
 
 # Repair at global route keeps margins for the routed wires: the first routed partition missed hold by
 # 0.11 ns at an SRAM mask pin and slew by 19% at ten pins, both met on the global-route estimate.
+# That hold margin is for func paths, where the miss was. Shift paths keep the tree's margin.
 set route_hold_margin 0.20
 set route_slew_margin 20
 
@@ -21,6 +26,7 @@ set layer_adjustments {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 20
+set antenna_rounds 3
 
 # decap, counted by area against the cells without decap
 set decap_masters {sg13g2_decap_8 sg13g2_decap_4}

@@ -115,21 +115,19 @@ foreach inst [$block getInsts] {
 }
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
-# The core grid's TopMetal1 straps begin at the lowest row above the bands, so that row's lower rail
-# gets no via, and a row left out only moves the fault to the next one. A hard blockage keeps cells
-# off that row instead, so the rail carries no current.
+# Above the bands the core grid's TopMetal1 straps stop 13 um (VDD) and 18 um (VSS) over their edge,
+# so a row whose lower rail lies lower gets no via on it. The rows there begin one row above the bands'
+# halo, where the lowest has its VDD rail at the bottom, above the straps' ends. A hard blockage on the
+# lowest row did not keep the clock tree's buffers off.
 set band_top 0
 foreach inst [$block getInsts] {
     if {[$inst getMaster] eq $band} { set band_top [expr {max($band_top, [[$inst getBBox] yMax])}] }
 }
-set lowest {}
+set lowest_row [expr {$band_top + $halo + [$site getHeight]}]
 foreach row [$block getRows] {
     set bottom [[$row getBBox] yMin]
-    if {$bottom < $band_top} continue
-    if {![llength $lowest] || $bottom < $lowest} { set lowest $bottom }
+    if {$bottom >= $band_top && $bottom < $lowest_row} { odb::dbRow_destroy $row }
 }
-set die [$block getDieArea]
-odb::dbBlockage_create $block [$die xMin] $lowest [$die xMax] [expr {$lowest + [$site getHeight]}]
 
 # tie cells, one per load
 repair_tie_fanout sg13g2_tiehi/L_HI
