@@ -342,6 +342,28 @@ and ``mbist_ctrl`` keeps 20 copies of the BIST data bit (one register across
 the north strip missed setup by 0.53 ns after the top's clock tree). A later
 RTL change needs a reason from a report, a review or a failing test.
 
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - ``band_clip`` sums each band's edge move with the move to t0 in stage c,
+       with the move decoded a stage earlier, so stage d holds only the
+       end-of-tile select (latency and credits unchanged)
+     - the top's signoff run missed setup by 3.457 ns from stage d's adders to
+       the band-side piece registers up to 4 mm away
+   * - ``band_cfg`` keeps its clock gates open during reset
+     - the top's gate-level runs from random start states read non-zero OFFSET
+       registers after reset, because a band reset register that starts low
+       gives no falling edge and those registers are clocked only through the
+       gates
+   * - the simulation checks in ``beam``, ``bitmap``, ``band_in``,
+       ``rasterizer`` and ``band_clip`` begin two clock edges after reset is
+       seen (no netlist change)
+     - the same runs stopped in those checks before reset had acted
+
 The flow takes this outline from ``fixed_core`` in the partition's settings.
 The gap between the north macros grows to 384.6 um and the logic band between
 the macro rows to 838.3 um.

@@ -109,6 +109,25 @@ module band_clip (
     logic [1:0][37:0]   b_r_t0;
     logic [1:0][37:0]   b_l_step;
     logic [1:0][37:0]   b_r_step;
+    logic [1:3]         b_move_on;
+    logic [2:3]         b_whole_16;
+    logic [2:3]         b_whole_32;
+
+    // each band's move, decoded from the first band that the piece covers a stage early
+    logic [1:3]         move_on;
+    logic [2:3]         whole_16;
+    logic [2:3]         whole_32;
+
+    for (genvar band = 1; band < 4; band++) begin : g_decode
+        logic [1:0] bands_below;
+
+        assign bands_below = 2'(band) - a_t0[5:4];
+        assign move_on[band] = bands_below != 2'd0;
+        if (band > 1) begin : g_whole
+            assign whole_16[band] = bands_below == 2'd2;
+            assign whole_32[band] = bands_below == 2'd3;
+        end
+    end
 
     // stage c: each band's edges and the band split
     // The band moves are summed here with the move to t0, so that stage d holds no adder ahead of the
@@ -125,16 +144,13 @@ module band_clip (
     logic [37:0]  whole_r [2:3];
 
     for (genvar band = 1; band < 4; band++) begin : g_move
-        logic [1:0] bands_below;
-
-        assign bands_below = 2'(band) - b_t0[5:4];
-        assign move_l[band] = (bands_below == 2'd0) ? '0 : b_l_step;
-        assign move_r[band] = (bands_below == 2'd0) ? '0 : b_r_step;
+        assign move_l[band] = b_move_on[band] ? b_l_step : '0;
+        assign move_r[band] = b_move_on[band] ? b_r_step : '0;
         if (band > 1) begin : g_whole
-            assign whole_l[band] = (bands_below == 2'd3) ? {{9{b_dxl[23]}}, b_dxl, 5'd0}
-                                 : (bands_below == 2'd2) ? {{10{b_dxl[23]}}, b_dxl, 4'd0} : 38'd0;
-            assign whole_r[band] = (bands_below == 2'd3) ? {{9{b_dxr[23]}}, b_dxr, 5'd0}
-                                 : (bands_below == 2'd2) ? {{10{b_dxr[23]}}, b_dxr, 4'd0} : 38'd0;
+            assign whole_l[band] = b_whole_32[band] ? {{9{b_dxl[23]}}, b_dxl, 5'd0}
+                                 : b_whole_16[band] ? {{10{b_dxl[23]}}, b_dxl, 4'd0} : 38'd0;
+            assign whole_r[band] = b_whole_32[band] ? {{9{b_dxr[23]}}, b_dxr, 5'd0}
+                                 : b_whole_16[band] ? {{10{b_dxr[23]}}, b_dxr, 4'd0} : 38'd0;
         end
     end
 
@@ -250,6 +266,9 @@ module band_clip (
             b_r_t0 <= r_t0_terms;
             b_l_step <= l_step_terms;
             b_r_step <= r_step_terms;
+            b_move_on <= move_on;
+            b_whole_16 <= whole_16;
+            b_whole_32 <= whole_32;
 
             c_eot <= b_eot;
             c_covered <= covered;
