@@ -11,6 +11,11 @@ synth = "build/ledge_rip/synth.v"
 odb = "build/ledge_rip/$stage.odb"
 gds = "build/ledge_rip/final.gds"
 
+# The kit's extra rules are left out of a release above 10,000 cells, and over the top's 14 mm2 they
+# would add hours to every run.
+[decks]
+extra_rules = false
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ledge_rip.func.sdc"]

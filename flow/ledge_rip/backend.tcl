@@ -25,16 +25,20 @@ set route_slew_margin 20
 
 # global route
 # The top's clip and expander logic under the cell memories overflowed Metal3 and Metal5 by 64 at the
-# partition's adjustments, so Metal3 keeps more of its tracks here.
-set layer_adjustments {Metal2 0.65 Metal3 0.35 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# partition's adjustments, so Metal3 keeps more of its tracks here. With the clip's band moves in
+# stage c, its bins filled to 71% after the tree, and global route had not cleared the overflow after
+# 90 extra iterations, so Metal2 and Metal3 keep more again. Spreading the logic at a placement
+# density of 0.45 cost 1 ns of setup in the clip.
+set layer_adjustments {Metal2 0.50 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 20
 set antenna_rounds 3
 
-# decap, counted by area against the cells without decap
+# decap, counted by area against the cells without decap, with room for the diodes and hold cells
+# that repair adds after it (3.80% routed at 0.04)
 set decap_masters {sg13g2_decap_8 sg13g2_decap_4}
-set decap_area_share 0.04
+set decap_area_share 0.045
 
 # detailed route
 set route_threads 8
