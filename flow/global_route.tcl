@@ -88,16 +88,23 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -congestion_report_file $out/groute_congestion.rpt -congestion_iterations 100 -verbose
 
-# repair on the routed estimate, the test controls free for hold as after the tree
+# Repair on the routed estimate, hold last: with the slew repair after it, two SRAM data pins of the
+# partition missed hold by 0.12 ns once routed.
 estimate_parasitics -global_routing
 repair_design -max_wire_length $max_wire_length
 hold_test_controls 0
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_slew_margin
+
+# The route margin is for func paths. The scan flops' shift-data checks are timed in func too, so they
+# are left out of that pass, and shift paths take the tree's margin with the test controls free.
+set scan_flops [get_lib_cells */sg13g2_sdfrbpq*]
+set_disable_timing $scan_flops -from CLK -to SCD
 repair_timing -hold -hold_margin $route_hold_margin
+unset_disable_timing $scan_flops -from CLK -to SCD
 free_test_controls
 repair_timing -hold -hold_margin $hold_margin
 hold_test_controls 0
-repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/groute_congestion_incremental.rpt
