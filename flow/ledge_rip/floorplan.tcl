@@ -116,18 +116,32 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Above the bands the core grid's TopMetal1 straps stop 13 um (VDD) and 18 um (VSS) over their edge,
-# so a row whose lower rail lies lower gets no via on it. The rows there begin one row above the bands'
-# halo, where the lowest has its VDD rail at the bottom, above the straps' ends. A hard blockage on the
-# lowest row did not keep the clock tree's buffers off.
+# so the lowest row there gets no via on its lower (VSS) rail. That row is filled with fixed filler
+# cells, which draw no current: a hard blockage did not keep the clock tree's buffers off it, and
+# with the row taken out insert_decap stopped on the gap ("bad optional access").
 set band_top 0
 foreach inst [$block getInsts] {
     if {[$inst getMaster] eq $band} { set band_top [expr {max($band_top, [[$inst getBBox] yMax])}] }
 }
 set lowest_row [expr {$band_top + $halo + [$site getHeight]}]
+set fillers 0
 foreach row [$block getRows] {
-    set bottom [[$row getBBox] yMin]
-    if {$bottom >= $band_top && $bottom < $lowest_row} { odb::dbRow_destroy $row }
+    set box [$row getBBox]
+    if {[$box yMin] < $band_top || [$box yMin] >= $lowest_row} continue
+    set x [$box xMin]
+    foreach name {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {
+        set master [$db findMaster $name]
+        while {$x + [$master getWidth] <= [$box xMax]} {
+            set filler [odb::dbInst_create $block $master "row_filler_$fillers"]
+            $filler setOrient [$row getOrient]
+            $filler setLocation $x [$box yMin]
+            $filler setPlacementStatus FIRM
+            set x [expr {$x + [$master getWidth]}]
+            incr fillers
+        }
+    }
 }
+puts "fillers on the lowest row above the bands: $fillers"
 
 # tie cells, one per load
 repair_tie_fanout sg13g2_tiehi/L_HI
