@@ -77,8 +77,38 @@ foreach name $decap_masters {
     set master [$db findMaster $name]
     lappend decap_cells $name [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+# insert_decap refuses to run beside spacer cells, so the fixed decap cells that keep a row clear
+# (row_decap_*, from the floorplan) come out around it and go back wherever their place is still free.
+set row_decaps {}
+foreach inst [$block getInsts] {
+    if {![string match row_decap_* [$inst getName]]} continue
+    lappend row_decaps [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+    odb::dbInst_destroy $inst
+}
 analyze_power_grid -net VDD
 insert_decap -target_cap [expr {$decap_area_share * $cell_area}] -cells $decap_cells
+set row_ys [lsort -unique [lmap row_decap $row_decaps { lindex $row_decap 4 }]]
+set taken {}
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$box yMin] in $row_ys} { lappend taken [list [$box xMin] [$box xMax] [$box yMin]] }
+}
+set restored 0
+foreach row_decap $row_decaps {
+    lassign $row_decap name master orient x y
+    set width [[$db findMaster $master] getWidth]
+    set free 1
+    foreach span $taken {
+        if {[lindex $span 2] == $y && [lindex $span 0] < $x + $width && [lindex $span 1] > $x} { set free 0; break }
+    }
+    if {!$free} continue
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    incr restored
+}
+puts "row decap cells put back: $restored of [llength $row_decaps]"
 global_connect
 check_placement -verbose
 

@@ -116,9 +116,10 @@ foreach inst [$block getInsts] {
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # Above the bands the core grid's TopMetal1 straps stop 13 um (VDD) and 18 um (VSS) over their edge,
-# so the lowest row there gets no via on its lower (VSS) rail. That row is filled with fixed filler
-# cells, which draw no current: a hard blockage did not keep the clock tree's buffers off it, and
-# with the row taken out insert_decap stopped on the gap ("bad optional access").
+# so the lowest row there gets no via on its lower (VSS) rail. That row is filled with fixed decap
+# cells, which draw no more than leakage: a hard blockage did not keep the clock tree's buffers off
+# it, with the row taken out insert_decap stopped on the gap ("bad optional access"), and it refuses
+# to run beside filler cells (DPL-0054). A row end shorter than the smallest decap stays empty.
 set band_top 0
 foreach inst [$block getInsts] {
     if {[$inst getMaster] eq $band} { set band_top [expr {max($band_top, [[$inst getBBox] yMax])}] }
@@ -129,10 +130,10 @@ foreach row [$block getRows] {
     set box [$row getBBox]
     if {[$box yMin] < $band_top || [$box yMin] >= $lowest_row} continue
     set x [$box xMin]
-    foreach name {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1} {
+    foreach name {sg13g2_decap_8 sg13g2_decap_4} {
         set master [$db findMaster $name]
         while {$x + [$master getWidth] <= [$box xMax]} {
-            set filler [odb::dbInst_create $block $master "row_filler_$fillers"]
+            set filler [odb::dbInst_create $block $master "row_decap_$fillers"]
             $filler setOrient [$row getOrient]
             $filler setLocation $x [$box yMin]
             $filler setPlacementStatus FIRM
@@ -141,7 +142,7 @@ foreach row [$block getRows] {
         }
     }
 }
-puts "fillers on the lowest row above the bands: $fillers"
+puts "decap cells on the lowest row above the bands: $fillers"
 
 # tie cells, one per load
 repair_tie_fanout sg13g2_tiehi/L_HI
