@@ -14,6 +14,17 @@ set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [$site getHeight]
 
+# insert_decap refuses to run beside spacer cells, the kit's decap cells among them, and the placer
+# keeps the cells that it saw first, so the fixed decap cells that keep a row clear (row_decap_*, from
+# the floorplan) come out ahead of any placement here and go back after insert_decap wherever their
+# place is still free.
+set row_decaps {}
+foreach inst [$block getInsts] {
+    if {![string match row_decap_* [$inst getName]]} continue
+    lappend row_decaps [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+    odb::dbInst_destroy $inst
+}
+
 # The top sees this block through an abstract without antenna values, so a long wire at the top
 # into one of its inputs goes unchecked there. Each input gets a diode next to its pin.
 set diode_master [$db findMaster $antenna_diode]
@@ -76,14 +87,6 @@ set decap_cells {}
 foreach name $decap_masters {
     set master [$db findMaster $name]
     lappend decap_cells $name [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-}
-# insert_decap refuses to run beside spacer cells, so the fixed decap cells that keep a row clear
-# (row_decap_*, from the floorplan) come out around it and go back wherever their place is still free.
-set row_decaps {}
-foreach inst [$block getInsts] {
-    if {![string match row_decap_* [$inst getName]]} continue
-    lappend row_decaps [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
-    odb::dbInst_destroy $inst
 }
 analyze_power_grid -net VDD
 insert_decap -target_cap [expr {$decap_area_share * $cell_area}] -cells $decap_cells
