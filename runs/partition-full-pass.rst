@@ -163,3 +163,79 @@ density rule except two:
   the Activ fill; that change has not been through a run yet.
 
 The run wrote its figures to ``runs/signoff.csv`` (``--record``).
+
+Pass 5: flow fixes and the RTL changes after the freeze
+-------------------------------------------------------
+
+The partition was built again from synthesis with the changes that pass 4
+called for. Port buffers now come in placement, ahead of the spare cover;
+``repair_design`` buffers any wire over 400 um, after the tree as well
+(``repair_clock_nets``); the route hold margin of 0.20 ns holds in func
+only; and antenna repair after routing may repeat for three rounds. The RTL
+changed in ``band_cfg`` (clock gates open during reset) and in the simulation
+checks, for the top's gate-level runs (``doc/plan.rst``, Partition outline).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ns)
+     - Hold WNS (ns)
+     - Other
+   * - placement
+     - +0.385
+     -
+     - 32,226 cells, 50.7% of the core, 5 spare groups added for repair
+       buffers
+   * - clock tree and repair
+     - +0.241
+     - +0.041 fast
+     - 2,222 clock buffers, 35,865 cells
+   * - global route
+     - -0.018
+     - -0.044 slow, -0.015 fast
+     - overflow 0 after 7 extra iterations, decap 4.50%, 43,853 cells
+   * - detailed route
+     - +0.265 (router estimate)
+     - -0.105 slow (router estimate)
+     - 0 markers and 0 antenna nets after the first pass, so no repair round
+       ran
+   * - extracted (views)
+     - +0.385
+     - -0.117 slow, -0.051 fast
+     - mean clock arrival 2.000 ns slow, 0.913 ns fast
+
+Antenna and slew, open after pass 4, were met: no net breaks the antenna
+rule, and no pin is over the slew limit. Hold was not. Global route's hold
+repair had run ahead of the second ``repair_design`` (20% slew and
+capacitance margins), which buffered 22 long wires after it, and two SRAM
+data pins were short of hold from then on (``u_sram_nw`` ``A_DIN[42]``, from
+``u_bitmap/g_port[0].port_data``, the SRAM's hold time being 0.97 ns at slow).
+Hold repair now comes last at global route, and the func margin no longer
+applies to the scan flops' shift-data checks, which are timed in func too and
+had taken a delay cell on 4,827 scan links in this pass's first try
+(``flow/global_route.tcl``). Those two changes came after this run.
+
+``make check-final`` on the routed database: utilization 60.8% against 56%
+(open), decap 4.04%, 284 spare gates in 71 groups (0.70% of 40,633 cells),
+every cell within 143.8 um of a group, chains of 500 and 501 flops, pins,
+layers and macros as planned. The fill took 36 minutes.
+
+The whole ``signoff run signoff/ledge_band.toml --record -j 6`` on this GDS
+passed 24 checks, among them equivalence, RTL, bench, gate-level simulation
+(24 of 24, the random start states included), crossings, grid, routing, LVS,
+IR drop, power (43.96 mW), coverage and mutants (survivors within the bars).
+Setup slack is +0.137 ns. It failed:
+
+* ``slack``: hold -0.048 ns at slow and -0.033 ns at fast, the two SRAM data
+  pins above, in every mode;
+* ``drc``: ``TM2.c`` only, the TopMetal2 density that the partition may not
+  draw (listed as a fault of the check for a partition; signoff 1.6d still
+  applies it). The GatPoly fill change cleared all 497 ``GFil.j`` markers,
+  and every other rule and density passed (3,016 s, with the extra rules);
+* ``antenna`` and ``electrical``, only because their pending rows from pass 4
+  were still listed while nothing failed under them; the rows are removed.
+
+The run wrote its figures to ``runs/signoff.csv``. Scan shift passes through
+all 12 chains of the routed netlist, with resets inactive and asserted
+(``make BAND_ODB=build/ledge_band/final.odb scan-shift-band``).
