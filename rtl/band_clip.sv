@@ -284,20 +284,6 @@ module band_clip (
         end
     end
 
-`ifndef SYNTHESIS
-    // A simulation that starts from a random state holds random values until reset has acted, so the
-    // checks begin two edges after reset is seen.
-    int unsigned settled = 0;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            settled <= 1;
-        end else if (settled != 0 && settled < 3) begin
-            settled <= settled + 1;
-        end
-    end
-`endif
-
     // credits, eight per band
     for (genvar band = 0; band < 4; band++) begin : g_credit
         logic [3:0] count;
@@ -314,14 +300,26 @@ module band_clip (
                 credit_ok[band] <= count_next != 4'd0;
             end
         end
+    end
 
 `ifndef SYNTHESIS
-        always_ff @(posedge clk) begin
-            if (settled == 3) begin
-                assert (!(credit_return[band] && count == 4'd8 && !piece_valid[band]));
-            end
+    // A simulation that starts from a random state holds random values until reset has acted, so the
+    // checks begin two edges after reset is seen.
+    int unsigned settled = 0;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            settled <= 1;
+        end else if (settled != 0 && settled < 3) begin
+            settled <= settled + 1;
         end
-`endif
     end
+
+    // a band never returns more credits than it was given
+    for (genvar band = 0; band < 4; band++) begin : g_credit_check
+        credit_overflow: assert property (@(posedge clk) disable iff (settled < 3)
+            !(credit_return[band] && g_credit[band].count == 4'd8 && !piece_valid[band]));
+    end
+`endif
 
 endmodule
