@@ -138,9 +138,10 @@ unset_disable_timing $scan_flops -from CLK -to SCD
 free_test_controls
 repair_timing -hold -hold_margin $hold_margin
 hold_test_controls 0
-global_route -start_incremental
+# The repaired design is routed again in full: at the top the incremental route after repair ran
+# for over 45 minutes in its maze router, where the first full route had taken two.
 detailed_placement
-global_route -end_incremental -congestion_report_file $out/groute_congestion_incremental.rpt
+global_route -congestion_report_file $out/groute_congestion_repaired.rpt -congestion_iterations 100
 
 # antennas
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
