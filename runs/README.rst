@@ -165,3 +165,36 @@ is in the file named in the last column.
      - 36,789 at global route
      -
      - ``top-full-pass.rst``
+   * - partition pass 5, flow fixes and RTL after the freeze
+     - ``ledge_band``
+     - GDS with fill, signoff run with ``--record``
+     - +0.137 (signoff)
+     - 0
+     - -0.048 (signoff, slow)
+     - 0
+     - 0 router markers; 0 antenna nets; DRC only ``TM2.c``
+     - 40,633 logic
+     - 816,330 (signoff)
+     - ``partition-full-pass.rst``
+   * - top pass 2, trials
+     - ``ledge_rip``
+     - global route
+     - -0.131 (after repair)
+     -
+     - met
+     - 0 at adjustments 0.50 and 0.25
+     -
+     - 39,060 after the tree
+     -
+     - ``top-full-pass.rst``
+   * - top pass 2
+     - ``ledge_rip``
+     - global route, repair; the route after repair did not finish
+     - -0.015 (at repair)
+     -
+     - +0.053 (at repair)
+     - 0 before repair
+     -
+     - 41,369 after the tree
+     -
+     - ``top-full-pass.rst``

@@ -239,3 +239,9 @@ Setup slack is +0.137 ns. It failed:
 The run wrote its figures to ``runs/signoff.csv``. Scan shift passes through
 all 12 chains of the routed netlist, with resets inactive and asserted
 (``make BAND_ODB=build/ledge_band/final.odb scan-shift-band``).
+
+The mutant survivors of this run are the partition's ones already listed in
+``runs/mutants.rst`` (``sram_512x64.sv:19``, ``beam.sv:76``,
+``band_mbist.sv:48``, ``band_sweep.sv:34``, ``band_mbist.sv:79``,
+``band_mbist.sv:172``, ``band_mbist.sv:63``); no better test was written for
+them in this pass.

@@ -136,3 +136,81 @@ propagated clocks, every mode at slow and fast::
 No endpoint inside the bands fails in any of these; the 70 setup misses at
 the slow corner are the top's clip paths that signoff reports too. Hold
 through the band ports is met (worst 0.481 ns at slow into ``u_band1``).
+
+Pass 2: the clip in stage c, synthesis for 5 ns, the row above the bands
+------------------------------------------------------------------------
+
+The pass-1 path that failed signoff by 3.457 ns ran from ``c_t0_band`` through
+the stage-d band-move adders to ``piece_data`` beside band 3, 4 mm away. Its
+report showed two causes. ABC, given the whole 8.333 ns period, had built the
+38-bit adders as ripple chains (7.7 ns for ``b_l_t0`` to ``c_xl`` at
+placement, before any wire), and setup repair had then strung 47
+``sg13g2_buf_1`` cells in series over the 4 mm wire. The fixes:
+
+* ``band_clip`` sums each band's move with the move to t0 in stage c, with the
+  move decoded in stage b, so stage d is only the end-of-tile select ahead of
+  the wire (``doc/plan.rst`` lists the change and its reason);
+* the top is mapped for 5 ns (``ABC_PERIOD_PS``, Makefile);
+* ``repair_design`` buffers wires over 400 um before setup repair.
+
+The first placement with these met the clip's paths at placement (+0.01 ns)
+and reached -0.161 ns after the tree, but its global route still had overflow
+after 90 of 100 extra iterations, with the clip's 100 um bins at up to 71%
+after the tree (pass 1: 53%). The trials that followed, each stopped once its
+report was read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Result
+     - Decision
+   * - placement density 0.45
+     - setup -0.98 ns at placement on the clip's stage c
+     - back to 0.60
+   * - adjustments Metal2 0.50 and Metal3 0.25 (were 0.65 and 0.35), on the
+       first trial's clock-tree database
+     - overflow 0 after 19 extra iterations; setup -0.870 ns before repair
+       and -0.131 ns after, on ``c_xr``
+     - kept
+
+The row above the bands had its lower VSS rail without a via (pass 1: 2.58%
+drop at a clock buffer there). The core grid's TopMetal1 straps end 13 um
+(VDD) and 18 um (VSS) above the bands, measured on the grid, so no rail below
+those ends gets a via. With that row removed, ``insert_decap`` stopped with
+``bad optional access`` (it ran once the row was put back); filled with fixed
+filler cells, it refused with ``DPL-0054``, since it will not run beside
+spacer cells, and the kit's decap cells are spacers too. The row now holds
+fixed decap cells, which draw only leakage; global route takes them out
+before its first legalization and puts them back after ``insert_decap``
+wherever their place is free.
+
+The fill no longer reads the partitions' shapes, only a keep-out around each.
+On pass 1's routed top it took 36 minutes; pass 1 had stopped it unfinished.
+
+The final run of this pass (committed flow, on the partition's pass-5 views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ns)
+     - Hold WNS fast (ns)
+     - Other
+   * - placement
+     - +0.021
+     -
+     - 39,232 cells; 2,438 fixed decap cells on the row above the bands
+   * - clock tree and repair
+     - -0.067
+     - +0.042
+     - 1,121 clock buffers, 41,369 cells
+   * - global route, after repair
+     - -0.015 (estimate at repair)
+     - +0.053 (shift, at repair)
+     - overflow 0 after 18 extra iterations; setup -1.035 ns before repair;
+       265 hold cells for func, 16 for shift
+
+Its incremental global route after repair was still in the maze router after
+45 minutes on one core, so the run was stopped, and global route now routes
+the repaired design again in full.

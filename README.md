@@ -18,33 +18,34 @@ input and output gaps in the middle of the north and south edges.
 ## Status
 
 The design is not signed off. The RTL is frozen (`doc/plan.rst`, Partition
-outline) with the partition's outline at 1,972.80 by 1,236.06 um. Both levels
-go from RTL to a routed database and a GDS with fill through `make`. The
-partition's whole `signoff run` passes timing in every mode and corner,
-equivalence, gate-level simulation, crossings, IR drop, LVS, power and
-mutants, and leaves open six antenna nets, one net over the slew limit and
-497 GatPoly fill markers in its GDS (every density minimum but TopMetal2's is
-met; the partition may not draw TopMetal2). The top is routed but misses setup by 3.46 ns
-on the paths from the clip logic to the band-side piece registers up to 4 mm
-away, and its IR drop, slew and antenna are open; its DRC and LVS have not
-run, because its GDS with fill was not ready in time. Every open item is
-listed in `signoff/pending` with its figure and cause, and the runs are in
-`runs/`.
+outline) with the partition's outline at 1,972.80 by 1,236.06 um; the changes
+made after the freeze are listed there with their reasons. The partition goes
+from RTL to a GDS with fill and its hand-off views through `make`. Its whole
+`signoff run` (pass 5) passes 24 checks, among them equivalence, gate-level
+simulation, LVS, antenna, electrical, IR drop, power and mutants, with setup
+at +0.137 ns. It fails hold by 0.048 ns at two SRAM data pins, and DRC only
+on the TopMetal2 density that the partition may not draw. The top was routed
+in pass 1, where it missed setup by 3.46 ns on the clip's last stage. Pass 2
+changed the clip's RTL and the top's synthesis and met that path within
+0.015 ns after repair at global route, but its routing did not finish in
+this session, so the top has no GDS and no signoff run of pass 2. Every open
+item is listed in `signoff/pending` with its figure and cause, and the runs
+are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.180 ns, hold +0.104 ns (signoff, pass 4) | `runs/partition-full-pass.rst` |
-| Top timing, routed | setup and hold met | setup -3.457 ns (signoff, clip output stage) | `runs/top-full-pass.rst` |
+| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.137 ns, hold -0.048 ns at two SRAM data pins (signoff, pass 5) | `runs/partition-full-pass.rst` |
+| Top timing, routed | setup and hold met | setup -3.457 ns (signoff, pass 1); -0.015 ns after repair at global route (pass 2, estimate) | `runs/top-full-pass.rst` |
 | Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
-| Partition outline | 1.6:1 at 56% | core 1,953.60 by 1,220.94 um (1.600:1), 59.8% routed | `make check-final`, pass 4 |
-| Channels between partitions | at most 40 um | 40 um | `make LEVEL=ledge_rip check-final` |
-| Decap | at least 4% of cell area | 4.06% (partition) | `make check-final`, pass 4 |
-| Spare cells | about 1%, every cell within 150 um | partition 0.71%, 236 um (11 port buffers); top 1.14% | `make check-final` |
-| IR drop | 0.6% partition, 1.0% top | partition 0.05%; top 2.58% (VSS) | signoff runs, `runs/ir-drop.txt` |
-| DRC, LVS, antenna | clean | partition: LVS clean, DRC 497 GatPoly fill markers and TopMetal2 density, 6 antenna nets; top not run | `runs/partition-full-pass.rst` |
+| Partition outline | 1.6:1 at 56% | core 1,953.60 by 1,220.94 um (1.600:1), 60.8% routed | `make check-final`, pass 5 |
+| Channels between partitions | at most 40 um | 40 um | `make LEVEL=ledge_rip check-final`, pass 1 |
+| Decap | at least 4% of cell area | 4.04% (partition, pass 5); top 3.80% (pass 1) | `make check-final` |
+| Spare cells | about 1%, every cell within 150 um | partition 0.70%, 143.8 um (pass 5); top 1.14%, 1,251.8 um (pass 1) | `make check-final` |
+| IR drop | 0.6% partition, 1.0% top | partition met (signoff, pass 5); top 2.58% (VSS, pass 1) | signoff runs, `runs/ir-drop.txt` |
+| DRC, LVS, antenna | clean | partition: LVS and antenna clean, DRC only TopMetal2 density; top not run | `runs/partition-full-pass.rst` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs |
-| CI (`make ci`) | passes | 12 passed, 0 failed in 1,577 s | fresh clone, empty HOME |
+| CI (`make ci`) | passes | 12 passed, 0 failed | fresh clone, empty HOME, commit 'Global route: route the repaired design again in full' |
 
 ## Layout of the repository
 
