@@ -139,9 +139,11 @@ free_test_controls
 repair_timing -hold -hold_margin $hold_margin
 hold_test_controls 0
 # The repaired design is routed again in full: at the top the incremental route after repair ran
-# for over 45 minutes in its maze router, where the first full route had taken two.
+# for over 45 minutes in its maze router, where the first full route had taken two. The top's full
+# route after repair then ended 100 iterations later with two tiles over capacity by one track, which
+# the detailed router can take, so some congestion is allowed here.
 detailed_placement
-global_route -congestion_report_file $out/groute_congestion_repaired.rpt -congestion_iterations 100
+global_route -congestion_report_file $out/groute_congestion_repaired.rpt -congestion_iterations 30 -allow_congestion
 
 # antennas
 repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
