@@ -214,3 +214,11 @@ The final run of this pass (committed flow, on the partition's pass-5 views):
 Its incremental global route after repair was still in the maze router after
 45 minutes on one core, so the run was stopped, and global route now routes
 the repaired design again in full.
+
+The full route after repair then ran its 100 extra iterations (24 minutes)
+and stopped with ``GRT-0116``: two tiles near x 3,384 um, y 1,330 and
+1,458 um, each one horizontal track over its capacity of 24, overflow 2 in
+all. The route after repair now runs at most 30 extra iterations and leaves
+such a remainder to the detailed router (``-allow_congestion``); the first
+route, ahead of repair, must still clear its overflow. The run was started
+again from global route with that change.
