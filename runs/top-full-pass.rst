@@ -222,3 +222,11 @@ all. The route after repair now runs at most 30 extra iterations and leaves
 such a remainder to the detailed router (``-allow_congestion``); the first
 route, ahead of repair, must still clear its overflow. The run was started
 again from global route with that change.
+
+In that run the route after repair ended with the allowed remainder, and
+antenna repair then inserted 17 diodes; its own incremental route of the
+changed nets was again in the maze router 20 minutes later, at the end of
+the session, so the top of pass 2 has no routed database yet. Both long
+incremental routes started from a design with overflow left in it, so the
+next step is to clear the two congested tiles near x 3,384 um (above band
+1, y 1,330 and 1,458 um) before repair, rather than to allow them.
