@@ -189,11 +189,11 @@ is in the file named in the last column.
      - ``top-full-pass.rst``
    * - top pass 2
      - ``ledge_rip``
-     - global route, repair; the route after repair did not finish
+     - global route, repair; stopped in antenna repair (``GRT-0232``)
      - -0.015 (at repair)
      -
      - +0.053 (at repair)
-     - 0 before repair
+     - 0 before repair, 2 after
      -
      - 41,369 after the tree
      -

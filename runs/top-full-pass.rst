@@ -224,9 +224,10 @@ route, ahead of repair, must still clear its overflow. The run was started
 again from global route with that change.
 
 In that run the route after repair ended with the allowed remainder, and
-antenna repair then inserted 17 diodes; its own incremental route of the
-changed nets was again in the maze router 20 minutes later, at the end of
-the session, so the top of pass 2 has no routed database yet. Both long
-incremental routes started from a design with overflow left in it, so the
-next step is to clear the two congested tiles near x 3,384 um (above band
-1, y 1,330 and 1,458 um) before repair, rather than to allow them.
+antenna repair inserted 17 diodes; its own route of the changed nets then
+stopped with ``GRT-0232`` (routing congestion too high), so the top of pass 2
+has no routed database. The remainder of two tracks is not enough for the
+incremental routes that follow repair, so the next step is to clear the two
+congested tiles near x 3,384 um (above band 1, y 1,330 and 1,458 um) before
+repair, for instance with less Metal3 adjustment there or padding on the
+cells around them, rather than to allow them.

@@ -27,8 +27,9 @@ at +0.137 ns. It fails hold by 0.048 ns at two SRAM data pins, and DRC only
 on the TopMetal2 density that the partition may not draw. The top was routed
 in pass 1, where it missed setup by 3.46 ns on the clip's last stage. Pass 2
 changed the clip's RTL and the top's synthesis and met that path within
-0.015 ns after repair at global route, but its routing did not finish in
-this session, so the top has no GDS and no signoff run of pass 2. Every open
+0.015 ns after repair at global route, but its global route then stopped on
+two congested tiles (overflow 2) in the routes that follow repair, so the
+top has no routed database, GDS or signoff run of pass 2. Every open
 item is listed in `signoff/pending` with its figure and cause, and the runs
 are in `runs/`.
 
