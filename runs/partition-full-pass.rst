@@ -245,3 +245,37 @@ The mutant survivors of this run are the partition's ones already listed in
 ``band_mbist.sv:48``, ``band_sweep.sv:34``, ``band_mbist.sv:79``,
 ``band_mbist.sv:172``, ``band_mbist.sv:63``); no better test was written for
 them in this pass.
+
+Pass 6: hold repair last
+------------------------
+
+The partition was built again with the committed flow of this pass (hold
+repair after every other repair at global route, without the func margin on
+the scan flops' shift-data checks), in a build folder of its own beside the
+checkout's, while the top used pass 5's views. It repeated pass 5 exactly up
+to the clock tree (35,865 cells, same slack). At global route hold repair
+added 180 delay cells for func and 16 for shift, and the flow's own
+extraction for the timing views then gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+   * - slow
+     - +0.267
+     - +0.104
+   * - typical
+     - +1.948
+     - +0.070
+   * - fast
+     - +2.310
+     - +0.030
+
+Hold is met at every corner there, where pass 5 had -0.117 ns at slow from
+the same extraction. ``scripts/check_floorplan.tcl`` on its routed database:
+utilization 58.0% against 56% (pass 5: 60.8%), decap 4.40%, 36,515 cells,
+every cell within 143.4 um of a spare group. Detailed routing left 0
+markers and 0 antenna nets. No signoff run has been made on pass 6; its GDS
+with fill was being written at the end of the session.
