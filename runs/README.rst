@@ -198,3 +198,14 @@ is in the file named in the last column.
      - 41,369 after the tree
      -
      - ``top-full-pass.rst``
+   * - partition pass 6, hold repair last
+     - ``ledge_band``
+     - timing views; GDS with fill being written; no signoff run
+     - +0.267 (extracted)
+     - 0
+     - +0.030 (extracted, fast)
+     - 0
+     - 0 router markers; 0 antenna nets
+     - 36,515
+     -
+     - ``partition-full-pass.rst``
