@@ -46,7 +46,7 @@ are in `runs/`.
 | IR drop | 0.6% partition, 1.0% top | partition met (signoff, pass 5); top 2.58% (VSS, pass 1) | signoff runs, `runs/ir-drop.txt` |
 | DRC, LVS, antenna | clean | partition: LVS and antenna clean, DRC only TopMetal2 density; top not run | `runs/partition-full-pass.rst` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs |
-| CI (`make ci`) | passes | 12 passed, 0 failed | fresh clone, empty HOME, commit 'Global route: route the repaired design again in full' |
+| CI (`make ci`) | passes | 12 passed, 0 failed, steps 1,077 s | fresh clone, empty HOME, commit 'Global route: route the repaired design again in full' |
 
 ## Layout of the repository
 
