@@ -28,8 +28,10 @@ set route_slew_margin 20
 # partition's adjustments, so Metal3 keeps more of its tracks here. With the clip's band moves in
 # stage c, its bins filled to 71% after the tree, and global route had not cleared the overflow after
 # 90 extra iterations, so Metal2 and Metal3 keep more again. Spreading the logic at a placement
-# density of 0.45 cost 1 ns of setup in the clip.
-set layer_adjustments {Metal2 0.50 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# density of 0.45 cost 1 ns of setup in the clip. At Metal3 0.25 and Metal5 0.15 the route after
+# repair still left two tiles one horizontal track over, where the broadcast to the bands crosses
+# the clip, and the antenna repair's route then stopped (GRT-0232); the horizontal layers keep more.
+set layer_adjustments {Metal2 0.50 Metal3 0.15 Metal4 0.15 Metal5 0.10 TopMetal1 0.15}
 set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 20
