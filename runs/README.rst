@@ -209,3 +209,14 @@ is in the file named in the last column.
      - 36,515
      -
      - ``partition-full-pass.rst``
+   * - top pass 2, more horizontal tracks
+     - ``ledge_rip``
+     - global route; detailed route started
+     - -0.474 (estimate)
+     - -3.208
+     - +0.042 (fast)
+     - 0
+     -
+     - 46,073
+     -
+     - ``top-full-pass.rst``

@@ -231,3 +231,27 @@ incremental routes that follow repair, so the next step is to clear the two
 congested tiles near x 3,384 um (above band 1, y 1,330 and 1,458 um) before
 repair, for instance with less Metal3 adjustment there or padding on the
 cells around them, rather than to allow them.
+
+Global route was then run again on the same clock-tree database, with the
+horizontal layers keeping more tracks (Metal3 adjustment 0.15, Metal5 0.10;
+placement and the tree do not read these):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - first route
+     - overflow 0 after 8 extra iterations (was 18)
+   * - setup repair
+     - -1.0 ns to 0.000 ns at the estimate
+   * - hold repair
+     - 195 delay cells for func, 19 for shift
+   * - route after repair, antenna repair
+     - finished; 6 diodes, no net left over the ratio
+   * - end of global route (estimate)
+     - setup -0.474 ns at slow (TNS -3.208 ns), hold +0.042 ns at fast;
+       46,073 cells; decap 8.73% of the cells, the row above the bands
+       included
+
+Detailed routing of this database started at the end of the session.

@@ -26,17 +26,18 @@ simulation, LVS, antenna, electrical, IR drop, power and mutants, with setup
 at +0.137 ns. It fails hold by 0.048 ns at two SRAM data pins, and DRC only
 on the TopMetal2 density that the partition may not draw. The top was routed
 in pass 1, where it missed setup by 3.46 ns on the clip's last stage. Pass 2
-changed the clip's RTL and the top's synthesis and met that path within
-0.015 ns after repair at global route, but its global route then stopped on
-two congested tiles (overflow 2) in the routes that follow repair, so the
-top has no routed database, GDS or signoff run of pass 2. Every open
+changed the clip's RTL and the top's synthesis and met that path after
+repair at global route. Its global route first stopped on two congested
+tiles in the routes that follow repair, and with more horizontal tracks it
+finished at -0.474 ns (estimate at slow). Its detailed routing started at the
+end of the session, so the top has no GDS or signoff run of pass 2. Every open
 item is listed in `signoff/pending` with its figure and cause, and the runs
 are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.137 ns, hold -0.048 ns at two SRAM data pins (signoff, pass 5) | `runs/partition-full-pass.rst` |
-| Top timing, routed | setup and hold met | setup -3.457 ns (signoff, pass 1); -0.015 ns after repair at global route (pass 2, estimate) | `runs/top-full-pass.rst` |
+| Top timing, routed | setup and hold met | setup -3.457 ns (signoff, pass 1); -0.474 ns at the end of global route (pass 2, estimate) | `runs/top-full-pass.rst` |
 | Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
 | Partition outline | 1.6:1 at 56% | core 1,953.60 by 1,220.94 um (1.600:1), 60.8% routed | `make check-final`, pass 5 |
