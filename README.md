@@ -24,7 +24,9 @@ from RTL to a GDS with fill and its hand-off views through `make`. Its whole
 `signoff run` (pass 5) passes 24 checks, among them equivalence, gate-level
 simulation, LVS, antenna, electrical, IR drop, power and mutants, with setup
 at +0.137 ns. It fails hold by 0.048 ns at two SRAM data pins, and DRC only
-on the TopMetal2 density that the partition may not draw. The top was routed
+on the TopMetal2 density that the partition may not draw. A rebuild with hold
+repair last (pass 6) met hold in the flow's own extraction (+0.030 ns at
+fast) at 58.0% utilization; signoff has not run on it yet. The top was routed
 in pass 1, where it missed setup by 3.46 ns on the clip's last stage. Pass 2
 changed the clip's RTL and the top's synthesis and met that path after
 repair at global route. Its global route first stopped on two congested
