@@ -200,7 +200,7 @@ is in the file named in the last column.
      - ``top-full-pass.rst``
    * - partition pass 6, hold repair last
      - ``ledge_band``
-     - timing views; GDS with fill being written; no signoff run
+     - GDS with fill and timing views; no signoff run
      - +0.267 (extracted)
      - 0
      - +0.030 (extracted, fast)

@@ -277,5 +277,5 @@ Hold is met at every corner there, where pass 5 had -0.117 ns at slow from
 the same extraction. ``scripts/check_floorplan.tcl`` on its routed database:
 utilization 58.0% against 56% (pass 5: 60.8%), decap 4.40%, 36,515 cells,
 every cell within 143.4 um of a spare group. Detailed routing left 0
-markers and 0 antenna nets. No signoff run has been made on pass 6; its GDS
-with fill was being written at the end of the session.
+markers and 0 antenna nets. Its GDS with fill was written at the end of the session;
+no signoff run has been made on pass 6.
