@@ -364,9 +364,35 @@ Changes after the freeze:
        seen (no netlist change)
      - the same runs stopped in those checks before reset had acted
 
+The first full pass's outline filled to 58.0% once routed (pass 6): repair
+buffers for long wires and hold, decap at 4.4% and port diodes came to
+782,039 um2 of cells, 44,228 um2 more than the area it was sized from. The
+outline is therefore taken again from that routed area, by the same formula:
+
+.. math::
+
+   A_{core} = \frac{782{,}039 + 600{,}410}{0.56} = 2{,}468{,}659\ \mathrm{um^2},
+   \qquad H = 1{,}242.1\ \mathrm{um}, \qquad W = 1{,}987.4\ \mathrm{um}
+
+.. list-table:: Partition outline from the routed pass 6
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - core width
+     - 1,989.60 um (4,145 sites)
+   * - core height
+     - 1,243.62 um (329 rows)
+   * - core area
+     - 2,474,307 um2, 55.9% full at pass 6's routed area, 1.600:1
+   * - die width and height
+     - 2,008.80 by 1,258.74 um (margins as above)
+   * - die area
+     - 2,528,557 um2
+
 The flow takes this outline from ``fixed_core`` in the partition's settings.
-The gap between the north macros grows to 384.6 um and the logic band between
-the macro rows to 838.3 um.
+The gap between the north macros grows to 420.6 um. The top's die follows from
+the partition's abstract, four partitions and three 40 um channels.
 
 From the planning estimate alone, the core would be about 1,730 by 1,080 um
 *(estimate)*, rounded in the

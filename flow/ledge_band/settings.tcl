@@ -5,9 +5,9 @@ set decap_share 0.04
 set core_margin_x 9.6
 set core_margin_y 7.56
 
-# The outline is fixed at RTL freeze from the first full pass: 737,811 um2 of cells with decap after
-# global route and 600,410 um2 of macros at 56% and 1.6:1, rounded to whole sites and rows.
-set fixed_core {1953.60 1220.94}
+# The outline is re-derived from the routed pass 6: 782,039 um2 of cells with decap and 600,410 um2
+# of macros at 56% and 1.6:1, rounded to whole sites and rows (the first pass's outline routed at 58.0%).
+set fixed_core {1989.60 1243.62}
 
 # macros
 set macro_halo 10.0
