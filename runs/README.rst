@@ -200,14 +200,14 @@ is in the file named in the last column.
      - ``top-full-pass.rst``
    * - partition pass 6, hold repair last
      - ``ledge_band``
-     - GDS with fill and timing views; no signoff run
-     - +0.267 (extracted)
+     - GDS with fill and timing views; whole signoff run with ``--record``: 26 pass, DRC open on TM2.c only
+     - +0.005 (signoff)
      - 0
-     - +0.030 (extracted, fast)
+     - +0.035 (signoff, fast)
      - 0
-     - 0 router markers; 0 antenna nets
+     - 0 router markers; signoff DRC: TM2.c only
      - 36,515
-     -
+     - 749,070 (signoff)
      - ``partition-full-pass.rst``
    * - top pass 2, more horizontal tracks
      - ``ledge_rip``

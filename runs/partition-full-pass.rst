@@ -277,5 +277,46 @@ Hold is met at every corner there, where pass 5 had -0.117 ns at slow from
 the same extraction. ``scripts/check_floorplan.tcl`` on its routed database:
 utilization 58.0% against 56% (pass 5: 60.8%), decap 4.40%, 36,515 cells,
 every cell within 143.4 um of a spare group. Detailed routing left 0
-markers and 0 antenna nets. Its GDS with fill was written at the end of the session;
-no signoff run has been made on pass 6.
+markers and 0 antenna nets. Its GDS with fill was written at the end of the session.
+
+The next session pointed the checkout's build folder at that build folder, so
+that ``make`` found every stage up to date, and ran ``signoff run
+signoff/ledge_band.toml --record -j 6`` on it (73 minutes, 69 of them in
+DRC)::
+
+    FAIL  slack        57 of 58 items passed, 518 s
+            fail pending/*: nothing fails under the pending row ledge_band:slack: remove the row
+    OPEN  drc          3 of 4 items passed, 4131 s
+            fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' ...
+    SIGNOFF FAIL ledge_band (not signed off): 26 passed; failed: slack; open: drc; ...
+
+The only failure was the stale pending row, which is removed. Every other
+check passed, among them equivalence, gate-level simulation, LVS, antenna,
+electrical, IR drop, power, coverage and mutants, and DRC failed only TM2.c,
+the 'tool:' row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (signoff)
+     - Pass 5
+     - Pass 6
+   * - setup WNS, slow (ns)
+     - +0.137
+     - +0.005
+   * - hold WNS, fast (ns)
+     - -0.048
+     - +0.035
+   * - cell area (um2)
+     - 816,335
+     - 749,070
+   * - wire length (um)
+     - 2,399,440
+     - 2,331,220
+   * - power (mW)
+     - 43.96
+     - 43.82
+
+Setup is met by 5 ps on one path, from ``u_gather/u_arbiter_odd/priority_mask[3]``
+to ``read_odd_address[3]``, where a ``sg13g2_nand4_1`` drives 67 fF with a
+1.22 ns slew. The next path has +0.250 ns. Hold at slow is +0.205 ns.

@@ -18,35 +18,31 @@ input and output gaps in the middle of the north and south edges.
 ## Status
 
 The design is not signed off. The RTL is frozen (`doc/plan.rst`, Partition
-outline) with the partition's outline at 1,972.80 by 1,236.06 um; the changes
-made after the freeze are listed there with their reasons. The partition goes
-from RTL to a GDS with fill and its hand-off views through `make`. Its whole
-`signoff run` (pass 5) passes 24 checks, among them equivalence, gate-level
-simulation, LVS, antenna, electrical, IR drop, power and mutants, with setup
-at +0.137 ns. It fails hold by 0.048 ns at two SRAM data pins, and DRC only
-on the TopMetal2 density that the partition may not draw. A rebuild with hold
-repair last (pass 6) met hold in the flow's own extraction (+0.030 ns at
-fast) at 58.0% utilization; signoff has not run on it yet. The top was routed
-in pass 1, where it missed setup by 3.46 ns on the clip's last stage. Pass 2
-changed the clip's RTL and the top's synthesis and met that path after
-repair at global route. Its global route first stopped on two congested
-tiles in the routes that follow repair, and with more horizontal tracks it
-finished at -0.474 ns (estimate at slow). Its detailed routing started at the
-end of the session, so the top has no GDS or signoff run of pass 2. Every open
-item is listed in `signoff/pending` with its figure and cause, and the runs
-are in `runs/`.
+outline); the changes made after the freeze are listed there with their
+reasons. The partition goes from RTL to a GDS with fill and its hand-off views
+through `make`. Its whole `signoff run` on pass 6 passes 26 checks, among them
+equivalence, gate-level simulation, LVS, antenna, electrical, IR drop, power
+and mutants, with setup at +0.005 ns and hold at +0.035 ns. DRC fails only on
+the TopMetal2 density that the partition may not draw (a 'tool:' row). Pass 6
+routed at 58.0% utilization on the first pass's outline, so the outline was
+derived again from its routed area (core 1,989.60 by 1,243.62 um); pass 7 is
+built on it. The top was routed in pass 1, where it missed setup by 3.46 ns
+on the clip's last stage. Pass 2 changed the clip's RTL and the top's
+synthesis; pass 3, on the partition's pass-6 views, is being routed. Every
+open item is listed in `signoff/pending` with its figure and cause, and the
+runs are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.137 ns, hold -0.048 ns at two SRAM data pins (signoff, pass 5) | `runs/partition-full-pass.rst` |
+| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.005 ns, hold +0.035 ns (signoff, pass 6) | `runs/partition-full-pass.rst` |
 | Top timing, routed | setup and hold met | setup -3.457 ns (signoff, pass 1); -0.474 ns at the end of global route (pass 2, estimate) | `runs/top-full-pass.rst` |
 | Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
-| Partition outline | 1.6:1 at 56% | core 1,953.60 by 1,220.94 um (1.600:1), 60.8% routed | `make check-final`, pass 5 |
+| Partition outline | 1.6:1 at 56% | core 1,953.60 by 1,220.94 um (1.600:1), 58.0% routed (pass 6); now 1,989.60 by 1,243.62 um | `make check-final`, pass 6 |
 | Channels between partitions | at most 40 um | 40 um | `make LEVEL=ledge_rip check-final`, pass 1 |
-| Decap | at least 4% of cell area | 4.04% (partition, pass 5); top 3.80% (pass 1) | `make check-final` |
-| Spare cells | about 1%, every cell within 150 um | partition 0.70%, 143.8 um (pass 5); top 1.14%, 1,251.8 um (pass 1) | `make check-final` |
-| IR drop | 0.6% partition, 1.0% top | partition met (signoff, pass 5); top 2.58% (VSS, pass 1) | signoff runs, `runs/ir-drop.txt` |
+| Decap | at least 4% of cell area | 4.40% (partition, pass 6); top 3.80% (pass 1) | `make check-final` |
+| Spare cells | about 1%, every cell within 150 um | partition 0.78%, 143.4 um (pass 6); top 1.14%, 1,251.8 um (pass 1) | `make check-final` |
+| IR drop | 0.6% partition, 1.0% top | partition met (signoff, pass 6); top 2.58% (VSS, pass 1) | signoff runs, `runs/ir-drop.txt` |
 | DRC, LVS, antenna | clean | partition: LVS and antenna clean, DRC only TopMetal2 density; top not run | `runs/partition-full-pass.rst` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs |
 | CI (`make ci`) | passes | 12 passed, 0 failed, steps 1,077 s | fresh clone, empty HOME, commit 'Global route: route the repaired design again in full' |
