@@ -37,12 +37,15 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20.0
 
+# the kit's behavioural core behind a read fault that the bench plants in its BIST runs
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/memory_fault.sv", "tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 # the f-theta table of the top, which the top's bench simulates around the partition
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/memory_fault.sv", "tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }

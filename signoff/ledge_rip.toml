@@ -28,11 +28,14 @@ sdc = ["constraints/ledge_rip.shift.sdc"]
 name = "mbist"
 sdc = ["constraints/ledge_rip.mbist.sdc"]
 
+# the kit's behavioural core behind a read fault that the bench plants in its BIST runs
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/memory_fault.sv", "tb/RM_IHPSG13_1P_512x64_c2_bm_bist.sv"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+model = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v", "tb/memory_fault.sv", "tb/RM_IHPSG13_1P_512x32_c2_bm_bist.sv"]
 
 [[macro]]
 name = "ledge_band"

@@ -930,6 +930,7 @@ module ledge_rip_tb;
       bench_fail($sformatf("print at facet %0d, not at one of the rows of one pixel a cycle", facet));
     end
     expect_printed(s, 0);
+
     check_flags("credits");
   endtask
 
@@ -1622,6 +1623,58 @@ module ledge_rip_tb;
     check_flags("reset_jtag");
   endtask
 
+  // stuck bit for the macro models
+  task automatic plant_fault(input string macro_path, input int address, input int bit_index, input bit value);
+    fault_instance = macro_path;
+    fault_address = address;
+    fault_bit = bit_index;
+    fault_value = value;
+    fault_serial = fault_serial + 1;
+  endtask
+
+  // a whole BIST run from a rising start level, its result, and its status after the level falls
+  task automatic bist_run(input logic [4:0] fail_expected, input string what);
+    int started;
+    logic [6:0] tap_status;
+    logic [31:0] status;
+    tap_bist_level(1'b1);
+    started = u_jtag.update_dr_cycle;
+    tap_status = 7'h0;
+    while (!tap_status[0] && core_cycle < started + 60000) begin
+      tap_read_status(tap_status);
+    end
+    if (!tap_status[0]) begin
+      bench_fail($sformatf("%s: MBIST_STATUS.done not set within 60,000 cycles", what));
+    end
+    $display("%s: BIST done after about %0d cycles, status %07b", what, core_cycle - started, tap_status);
+    if (tap_status[5:1] != fail_expected || tap_status[6]) begin
+      bench_fail($sformatf("%s: MBIST_STATUS is %07b, expected done with fail bits %05b", what, tap_status, fail_expected));
+    end
+    ahb_read(REG_STATUS, status);
+    if (!status[STATUS_BIST_ACTIVE]) begin
+      bench_fail($sformatf("%s: STATUS.bist_active is 0 while MBIST_STATUS.done is held", what));
+    end
+    tap_read_status(tap_status);
+    if (tap_status[5:0] != {fail_expected, 1'b1}) begin
+      bench_fail($sformatf("%s: MBIST_STATUS changed to %07b before the start level fell", what, tap_status));
+    end
+    tap_bist_level(1'b0);
+    /* verilator unroll_disable */
+    for (int poll = 0; poll < 40; poll++) begin
+      ahb_read(REG_STATUS, status);
+      if (!status[STATUS_BIST_ACTIVE]) begin
+        break;
+      end
+    end
+    if (status[STATUS_BIST_ACTIVE]) begin
+      bench_fail($sformatf("%s: BIST still active after its start level fell", what));
+    end
+    tap_read_status(tap_status);
+    if (tap_status != 7'h0) begin
+      bench_fail($sformatf("%s: MBIST_STATUS is %07b after the start level fell", what, tap_status));
+    end
+  endtask
+
   // R8 memory BIST through the tap while printing, then a core reset and a reload
   task automatic run_mbist();
     int s;
@@ -1746,6 +1799,18 @@ module ledge_rip_tb;
     end
     tap_bist_level(1'b0);
     check_flags("mbist");
+
+    // stuck bits in band macros and in the top's macros, each reported by the engine that reads them
+    plant_fault("u_band0.u_bitmap.u_sram_nw", 300, 45, 1'b1);
+    bist_run(5'b00010, "bit 45 of word 300 stuck at 1 in band 0's nw macro");
+    plant_fault("u_bitmap.u_sram_ne", 17, 6, 1'b0);
+    bist_run(5'b11110, "bit 6 of word 17 stuck at 0 in the ne macro of every band");
+    plant_fault("u_expander.u_cell_hi", 511, 63, 1'b1);
+    bist_run(5'b00001, "bit 63 of word 511 stuck at 1 in the cell memory");
+    plant_fault("u_sweep_ctrl.u_ftheta", 0, 31, 1'b0);
+    bist_run(5'b00001, "bit 31 of word 0 stuck at 0 in the f-theta table");
+    plant_fault("", 0, 0, 1'b0);
+    bist_run(5'b00000, "no fault");
   endtask
 
   // registers, responses and the interrupt

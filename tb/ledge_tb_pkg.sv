@@ -46,6 +46,14 @@ package ledge_tb_pkg;
   localparam int EXPECT_PRINT = 1;
   localparam int EXPECT_ANY = 2;
 
+  // stuck bit that the macro models put on the reads of one word, in the macros whose instance
+  // path holds fault_instance; a model takes up a change when fault_serial moves
+  string fault_instance = "";
+  int fault_address = 0;
+  int fault_bit = 0;
+  bit fault_value = 1'b0;
+  int fault_serial = 0;
+
   task automatic bench_fail(input string reason);
     $display("BENCH FAIL at %0.3f ns: %s", $realtime, reason);
     $error("%s", reason);
