@@ -429,15 +429,22 @@ def basic_case():
                 Item(end_record(), first_tlast=1),
                 trap_record(3, 61, px8(0), px8(4096), 0, 0),
                 nop_record()]
-    case.tiles_items = [tile_zero, tile_one]
+
+    # every band ends on a long run of pieces that write one odd word a line
+    tile_two = []
+    for index in range(48):
+        word = 2 * ((index * 7) % 32) + 1
+        inset = 4 * (index % 6)
+        tile_two.append(trap_record(64, 0, px8(64 * word + inset), px8(64 * word + 60 - inset), 0, 0))
+    case.tiles_items = [tile_zero, tile_one, tile_two]
     case.ftheta = basic_ftheta(rng)
     case.offsets = basic_offsets(rng)
     case.build()
 
-    assert [tile.dropped_refs for tile in case.tiles] == [1, 0]
+    assert [tile.dropped_refs for tile in case.tiles] == [1, 0, 0]
     assert case.tiles[0].deepest_level == 4
     assert case.tiles[0].load_writes == 512 + 2 + 4
-    case.prints = [(tile, facet, False) for tile in range(2) for facet in range(FACETS)]
+    case.prints = [(tile, facet, False) for tile in range(2) for facet in range(FACETS)] + [(2, 1, False)]
     case.meta = [len(case.tiles[0].traps), len(case.tiles[1].traps), case.tiles[0].dropped_refs,
                  case.tiles[0].load_writes, case.tiles[0].deepest_level,
                  sum(case.spans(0)), sum(case.spans(1)), 0]

@@ -1675,6 +1675,11 @@ module ledge_rip_tb;
     end
   endtask
 
+  // Wait from the last beat of tile 2 to the BIST start. With a wait of more than about 70 cycles
+  // the end-of-tile piece is in every band before the stop, and with less than about 210 the
+  // bands still have odd-word writes left, so 140 sits in the middle.
+  localparam int BACKLOG_WAIT = 140;
+
   // R8 memory BIST through the tap while printing, then a core reset and a reload
   task automatic run_mbist();
     int s;
@@ -1799,6 +1804,35 @@ module ledge_rip_tb;
     end
     tap_bist_level(1'b0);
     check_flags("mbist");
+
+    // BIST starts while every band still has odd-word writes of tile 2 to make, with the end of the
+    // tile already in the band: those writes wait, so no band reports the tile done during the run
+    u_jtag.ir_scan(IR_MBIST_CTRL, captured);
+    stream_tile(2, 0);
+    u_axis.wait_idle(20000);
+    wait_cycles(BACKLOG_WAIT);
+    u_jtag.dr_scan(64'h1, 1, shifted);
+    started = u_jtag.update_dr_cycle;
+    bist_since_reset = 1'b1;
+    u_print.entry_written = 512'h0;
+    /* verilator unroll_disable */
+    for (int poll = 0; poll < 6; poll++) begin
+      wait_cycle(started + 100 + 400 * poll);
+      ahb_read(REG_STATUS, status);
+      if (!status[STATUS_BIST_ACTIVE] || status[7:4] != 4'h0) begin
+        bench_fail($sformatf("STATUS is %08h %0d cycles into a BIST run that stopped unwritten spans of tile 2",
+                             status, core_cycle - started));
+      end
+    end
+    tap_status = 7'h0;
+    while (!tap_status[0] && core_cycle < started + 60000) begin
+      tap_read_status(tap_status);
+    end
+    if (tap_status != 7'h01) begin
+      bench_fail($sformatf("MBIST_STATUS is %07b after the run that stopped tile 2, expected done with no fail", tap_status));
+    end
+    ahb_expect(REG_STATUS, 32'h10F0, 32'h1000, "STATUS at the end of the run that stopped tile 2");
+    tap_bist_level(1'b0);
 
     // stuck bits in band macros and in the top's macros, each reported by the engine that reads them
     plant_fault("u_band0.u_bitmap.u_sram_nw", 300, 45, 1'b1);
