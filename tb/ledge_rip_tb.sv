@@ -931,6 +931,15 @@ module ledge_rip_tb;
     end
     expect_printed(s, 0);
 
+    // beam i of every band one pixel behind beam i - 1, so that the beams of a band cross each word
+    // boundary in consecutive cycles and every refill waits behind the one before; the case's table
+    // varies the step around 1.0, so the crossings fall on even and odd cycles
+    /* verilator unroll_disable */
+    for (int j = 0; j < 64; j++) begin
+      ahb_write(REG_OFFSET + 16'(4 * j), {8'h00, 24'(-1024 * (j % 16))});
+    end
+    print_tile(0, 0, 1'b1, s, d);
+    expect_printed(s, 0);
     check_flags("credits");
   endtask
 
