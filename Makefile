@@ -4,16 +4,12 @@ OUT := $(BUILD)/$(LEVEL)
 KIT_COPY := $(BUILD)/kit
 THREADS := 8
 
-# ABC maps the top for 5 ns of the 8.333 ns period, since its logic lies along an 8 mm die: mapped
-# for the whole period, the clip's 38-bit adders came out as 7.7 ns ripple chains before any wire.
 ifeq ($(LEVEL),ledge_rip)
 DESIGN_JSON ?= design.json
 BLOCKS := ledge_band
-ABC_PERIOD_PS := 5000
 else
 DESIGN_JSON ?= designs/$(LEVEL).json
 BLOCKS :=
-ABC_PERIOD_PS := 8333
 endif
 
 # The top is built on the routed partition's views. BLOCK_VIEW_DIR=views_placed builds it early on
@@ -74,10 +70,10 @@ $(KIT_COPY)/setRC.tcl: $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 
 # synthesis
 $(OUT)/synth.hash: $(DESIGN_JSON) FORCE
-	$(call digest,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc_delay.script,$(LEVEL) $(BLOCKS) $(ABC_PERIOD_PS))
+	$(call digest,$(DESIGN_JSON) $(RTL_FILES) flow/synth.tcl flow/abc_delay.script,$(LEVEL) $(BLOCKS))
 
 $(OUT)/synth.v: $(OUT)/synth.hash
-	RTL_FILES="$(RTL_FILES)" ABC_PERIOD_PS=$(ABC_PERIOD_PS) yosys -c flow/synth.tcl > $(OUT)/synth.log 2>&1 || { tail -20 $(OUT)/synth.log; exit 1; }
+	RTL_FILES="$(RTL_FILES)" yosys -c flow/synth.tcl > $(OUT)/synth.log 2>&1 || { tail -20 $(OUT)/synth.log; exit 1; }
 	grep -B2 -A200 "Number of cells\|cells$$" $(OUT)/synth_stat.rpt | head -120 > $(OUT)/synth_cells.rpt
 
 # floorplan: outline, macros, keep-outs, rows, tracks and pins. It follows the netlist's content, so an

@@ -40,7 +40,7 @@ set file [open $constraints w]
 puts $file "set_driving_cell sg13g2_buf_4"
 puts $file "set_load 6.0"
 close $file
-abc -liberty $cell_lib {*}$dont_use -script $::env(FLOW_DIR)/abc_delay.script -constr $constraints -D $::env(ABC_PERIOD_PS)
+abc -liberty $cell_lib {*}$dont_use -script $::env(FLOW_DIR)/abc_delay.script -constr $constraints
 
 splitnets
 opt_clean -purge

@@ -150,7 +150,12 @@ placement, before any wire), and setup repair had then strung 47
 * ``band_clip`` sums each band's move with the move to t0 in stage c, with the
   move decoded in stage b, so stage d is only the end-of-tile select ahead of
   the wire (``doc/plan.rst`` lists the change and its reason);
-* the top is mapped for 5 ns (``ABC_PERIOD_PS``, Makefile);
+* the top was to be mapped for 5 ns (``ABC_PERIOD_PS``, Makefile). This had
+  no effect, as pass 3 found: Yosys passes ``-D`` only into its own ABC
+  scripts, and the flow's script gives ``map`` no delay target, so the top's
+  netlist came out byte for byte the same at 5, 3 and 2 ns, with a target in
+  the script too. The setting is removed; the clip's change alone made the
+  difference;
 * ``repair_design`` buffers wires over 400 um before setup repair.
 
 The first placement with these met the clip's paths at placement (+0.01 ns)
