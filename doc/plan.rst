@@ -363,6 +363,12 @@ Changes after the freeze:
        ``rasterizer`` and ``band_clip`` begin two clock edges after reset is
        seen (no netlist change)
      - the same runs stopped in those checks before reset had acted
+   * - ``band_clip`` registers each band's edges as carry-save pairs in
+       stage c and runs the carry trees in stage d (latency, credits and
+       outputs unchanged)
+     - the top's routed pass 3 missed setup by 1.018 ns at slow in its own
+       extraction from ``b_r_t0`` through stage c's carry tree to ``c_xr``,
+       which lay 2.6 mm apart
 
 The first full pass's outline filled to 58.0% once routed (pass 6): repair
 buffers for long wires and hold, decap at 4.4% and port diodes came to

@@ -129,15 +129,14 @@ module band_clip (
         end
     end
 
-    // stage c: each band's edges and the band split
-    // The band moves are summed here with the move to t0, so that stage d holds no adder ahead of the
-    // millimetres of wire to the band-side output registers. Band 0 never moves, band 1 moves only to
-    // its boundary, and bands 2 and 3 add whole bands of 16 lines.
+    // stage c: each band's edges as carry-save pairs, and the band split
+    // Band 0 never moves, band 1 moves only to its boundary, and bands 2 and 3 add whole bands of 16
+    // lines.
     logic [3:0]   covered;
     logic [3:0]   first_line [4];
     logic [4:0]   line_count [4];
-    logic [37:0]  xl [4];
-    logic [37:0]  xr [4];
+    logic [1:0][37:0] l_pair [4];
+    logic [1:0][37:0] r_pair [4];
     logic [1:0][37:0] move_l [1:3];
     logic [1:0][37:0] move_r [1:3];
     logic [37:0]  whole_l [2:3];
@@ -154,10 +153,10 @@ module band_clip (
         end
     end
 
-    band_adder #(.WIDTH(38)) u_xl_band0 (.a(b_l_t0[0]), .b(b_l_t0[1]), .sum(xl[0]));
-    band_adder #(.WIDTH(38)) u_xr_band0 (.a(b_r_t0[0]), .b(b_r_t0[1]), .sum(xr[0]));
+    assign l_pair[0] = b_l_t0;
+    assign r_pair[0] = b_r_t0;
 
-    // four terms for band 1, five for bands 2 and 3, reduced to two before the carry tree
+    // four terms for band 1, five for bands 2 and 3, reduced to two for the carry tree of stage d
     for (genvar band = 1; band < 4; band++) begin : g_edge
         logic [37:0] l_sum [3];
         logic [37:0] l_carry [3];
@@ -184,8 +183,8 @@ module band_clip (
             assign r_carry[2] = csa_carry(r_sum[1], r_carry[1], whole_r[band]);
         end
 
-        band_adder #(.WIDTH(38)) u_xl (.a(l_sum[2]), .b(l_carry[2]), .sum(xl[band]));
-        band_adder #(.WIDTH(38)) u_xr (.a(r_sum[2]), .b(r_carry[2]), .sum(xr[band]));
+        assign l_pair[band] = {l_sum[2], l_carry[2]};
+        assign r_pair[band] = {r_sum[2], r_carry[2]};
     end
 
     for (genvar band = 0; band < 4; band++) begin : g_split
@@ -206,17 +205,24 @@ module band_clip (
     logic [3:0]         c_covered;
     logic [3:0]         c_first_line [4];
     logic [4:0]         c_line_count [4];
-    logic [37:0]        c_xl [4];
-    logic [37:0]        c_xr [4];
+    logic [1:0][37:0]   c_l_pair [4];
+    logic [1:0][37:0]   c_r_pair [4];
     logic [23:0]        c_dxl;
     logic [23:0]        c_dxr;
 
-    // stage d: pieces held for credits
+    // stage d: each band's edges from its carry-save pair, and pieces held for credits
+    // The carry trees sit here, not in stage c, so that neither stage carries both an adder and most
+    // of the millimetres between the clip's inputs and band 0 or band 3.
+    logic [37:0]  xl [4];
+    logic [37:0]  xr [4];
     logic [133:0] piece [4];
 
     for (genvar band = 0; band < 4; band++) begin : g_piece
+        band_adder #(.WIDTH(38)) u_xl (.a(c_l_pair[band][1]), .b(c_l_pair[band][0]), .sum(xl[band]));
+        band_adder #(.WIDTH(38)) u_xr (.a(c_r_pair[band][1]), .b(c_r_pair[band][0]), .sum(xr[band]));
+
         assign piece[band] = c_eot ? {1'b1, 133'd0}
-                           : {1'b0, c_first_line[band], c_line_count[band], c_xl[band], c_xr[band], c_dxl, c_dxr};
+                           : {1'b0, c_first_line[band], c_line_count[band], xl[band], xr[band], c_dxl, c_dxr};
     end
 
     logic         d_valid;
@@ -274,8 +280,8 @@ module band_clip (
             c_covered <= covered;
             foreach (c_first_line[index]) c_first_line[index] <= first_line[index];
             foreach (c_line_count[index]) c_line_count[index] <= line_count[index];
-            foreach (c_xl[index]) c_xl[index] <= xl[index];
-            foreach (c_xr[index]) c_xr[index] <= xr[index];
+            foreach (c_l_pair[index]) c_l_pair[index] <= l_pair[index];
+            foreach (c_r_pair[index]) c_r_pair[index] <= r_pair[index];
             c_dxl <= b_dxl;
             c_dxr <= b_dxr;
 
