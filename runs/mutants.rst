@@ -86,8 +86,8 @@ in consecutive cycles and every refill waits behind the one before.
      - 98.4%
 
 Each row after the first bench is one run of ``signoff run
-signoff/NAME.toml --only lock,design,bench,coverage,mutants -j 2`` at the
-commit named. A mutant that is caught, proved equivalent or set aside is
+signoff/NAME.toml --only lock,design,bench,coverage,mutants`` at the commit
+named. A mutant that is caught, proved equivalent or set aside is
 replaced by another draw, so the survivors of the two runs of a level differ
 in part. The figure over all modules stays at 27 of 30 at both levels,
 because the three survivors there are among those listed below in each run.
