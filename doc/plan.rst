@@ -369,6 +369,11 @@ Changes after the freeze:
      - the top's routed pass 3 missed setup by 1.018 ns at slow in its own
        extraction from ``b_r_t0`` through stage c's carry tree to ``c_xr``,
        which lay 2.6 mm apart
+   * - ``band_clip`` registers its stall from the next values of its terms
+       (outputs unchanged cycle for cycle)
+     - the top's signoff run of pass 3 missed setup by 1.16 ns from the
+       credit registers through the stall to the enables of the clip's
+       registers and the band-side piece registers
 
 The first full pass's outline filled to 58.0% once routed (pass 6): repair
 buffers for long wires and hold, decap at 4.4% and port diodes came to

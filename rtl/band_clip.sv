@@ -230,7 +230,24 @@ module band_clip (
     logic [3:0]   credit_ok;
     logic         send;
 
-    assign stall = d_valid & |(d_covered & ~credit_ok);
+    // The stall is registered from the next values of its terms, since it enables every register of
+    // the clip and, through in_ready, the expander's: taken from credit_ok through gates, it missed
+    // setup by 1.16 ns across the top.
+    logic         d_valid_next;
+    logic [3:0]   d_covered_next;
+    logic [3:0]   credit_ok_next;
+
+    assign d_valid_next = advance ? c_valid & |c_covered : d_valid;
+    assign d_covered_next = advance ? c_covered : d_covered;
+
+    always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            stall <= 1'b0;
+        end else begin
+            stall <= d_valid_next & |(d_covered_next & ~credit_ok_next);
+        end
+    end
+
     assign send = d_valid & ~stall;
     assign piece_valid = {4{send}} & d_covered;
 
@@ -241,11 +258,13 @@ module band_clip (
             b_valid <= 1'b0;
             c_valid <= 1'b0;
             d_valid <= 1'b0;
-        end else if (advance) begin
-            a_valid <= in_valid;
-            b_valid <= a_valid;
-            c_valid <= b_valid;
-            d_valid <= c_valid & |c_covered;
+        end else begin
+            if (advance) begin
+                a_valid <= in_valid;
+                b_valid <= a_valid;
+                c_valid <= b_valid;
+            end
+            d_valid <= d_valid_next;
         end
     end
 
@@ -285,9 +304,9 @@ module band_clip (
             c_dxl <= b_dxl;
             c_dxr <= b_dxr;
 
-            d_covered <= c_covered;
             foreach (piece_data[index]) piece_data[index] <= piece[index];
         end
+        d_covered <= d_covered_next;
     end
 
     // credits, eight per band
@@ -303,9 +322,11 @@ module band_clip (
                 credit_ok[band] <= 1'b1;
             end else begin
                 count <= count_next;
-                credit_ok[band] <= count_next != 4'd0;
+                credit_ok[band] <= credit_ok_next[band];
             end
         end
+
+        assign credit_ok_next[band] = count_next != 4'd0;
     end
 
 `ifndef SYNTHESIS
