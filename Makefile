@@ -28,6 +28,13 @@ BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(BLOCK_VIEW_DIR))
 SDC_FILES := $(wildcard constraints/$(LEVEL).*.sdc)
 SETTINGS := flow/common.tcl flow/$(LEVEL)/settings.tcl
 
+# a level with wire figures of its own reads them after the platform's
+WIRE_RC := $(wildcard flow/$(LEVEL)/wire_rc.tcl)
+ifneq ($(WIRE_RC),)
+KIT_COPY := $(BUILD)/kit_$(LEVEL)
+SETTINGS += $(WIRE_RC)
+endif
+
 export LEVEL OUT KIT_COPY BLOCKS BUILD BLOCK_VIEW_DIR
 export FLOW_DIR := flow
 export CONSTRAINTS_DIR := constraints
@@ -64,9 +71,9 @@ ledge_band-synth ledge_band-place ledge_band-views ledge_rip-synth ledge_rip-pla
 	$(MAKE) LEVEL=$(firstword $(subst -, ,$@)) $(lastword $(subst -, ,$@))
 
 # kit files that the tools read at run time
-$(KIT_COPY)/setRC.tcl: $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+$(KIT_COPY)/setRC.tcl: $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl $(WIRE_RC)
 	@mkdir -p $(dir $@)
-	cp $< $@
+	cat $^ > $@
 
 # synthesis
 $(OUT)/synth.hash: $(DESIGN_JSON) FORCE

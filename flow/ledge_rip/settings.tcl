@@ -51,6 +51,23 @@ set macro_places {
     u_sweep_ctrl/u_ftheta/u_macro R0 east_of_centre
 }
 
+# the widest part of an edge segment that no blocked span covers
+proc widest_free {low high blocked} {
+    set pieces [list [list $low $high]]
+    foreach {block_low block_high} $blocked {
+        set next {}
+        foreach piece $pieces {
+            lassign $piece piece_low piece_high
+            if {$block_low > $piece_low} { lappend next [list $piece_low [expr {min($piece_high, $block_low)}]] }
+            if {$block_high < $piece_high} { lappend next [list [expr {max($piece_low, $block_high)}] $piece_high] }
+        }
+        set pieces $next
+    }
+    return [lindex [lsort -decreasing -command {apply {{a b} {
+        expr {([lindex $a 1] - [lindex $a 0]) - ([lindex $b 1] - [lindex $b 0])}
+    }}} $pieces] 0]
+}
+
 # s_axis between the top macros, AHB and JTAG east of them, the rest of the north pins west of them,
 # and each band's modulator bits under that band's own mod_out pins
 proc pin_rules {block} {
@@ -76,23 +93,23 @@ proc pin_rules {block} {
     # output crossing the die missed the func mode's output budget by 1.2 ns after the tree.
     foreach index {0 1 2 3} {
         lassign $band($index) low high
-        set pieces [list [list $low $high]]
-        foreach blocked [list [list $memory_west $memory_east] [list $table_west $table_east]] {
-            lassign $blocked block_low block_high
-            set next {}
-            foreach piece $pieces {
-                lassign $piece piece_low piece_high
-                if {$block_low > $piece_low} { lappend next [list $piece_low [expr {min($piece_high, $block_low)}]] }
-                if {$block_high < $piece_high} { lappend next [list [expr {max($piece_low, $block_high)}] $piece_high] }
-            }
-            set pieces $next
-        }
-        set widest [lindex [lsort -decreasing -command {apply {{a b} {
-            expr {([lindex $a 1] - [lindex $a 0]) - ([lindex $b 1] - [lindex $b 0])}
-        }}} $pieces] 0]
+        set widest [widest_free $low $high [list $memory_west $memory_east $table_west $table_east]]
         for {set chain [expr {12 * $index}]} {$chain < 12 * $index + 12} {incr chain} {
             lappend rules "scan_in\[$chain\]" north {*}$widest "scan_out\[$chain\]" north {*}$widest
         }
+    }
+    # The top's own chains are cut from its flops in slabs by x, so each chain's pins go to its share
+    # of the north edge, clear of the macros: chain 52's output at the west corner, 4.8 mm from its
+    # last flop, missed the func mode's output budget by 0.34 ns.
+    set chains [dict get $::scan_chains clk_core]
+    set width [expr {[$die xMax] - [$die xMin]}]
+    foreach chain $chains {
+        set index [lsearch $chains $chain]
+        set low [expr {[$die xMin] + $index * $width / [llength $chains]}]
+        set high [expr {[$die xMin] + ($index + 1) * $width / [llength $chains]}]
+        set widest [widest_free $low $high [list $memory_west $memory_east $table_west $table_east]]
+        if {![llength $widest]} { set widest [list $memory_east $table_west] }
+        lappend rules "scan_in\[$chain\]" north {*}$widest "scan_out\[$chain\]" north {*}$widest
     }
     lappend rules {s_axis_*} north $memory_east $table_west
     lappend rules {ahb_*} north $table_east [$die xMax]
