@@ -14,7 +14,9 @@ set cts_buffer_distance 80
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # repair after the tree
-set setup_margin 0.0
+# Signoff's slow corner takes 1.12 times the extracted capacitance that the wire figures are fitted
+# to, which costs the top's long paths about 0.15 ns, so its repair keeps a setup margin.
+set setup_margin 0.2
 set hold_margin 0.05
 
 # Repair at global route keeps margins for the routed wires: the first routed partition missed hold by
