@@ -320,3 +320,65 @@ the 'tool:' row.
 Setup is met by 5 ps on one path, from ``u_gather/u_arbiter_odd/priority_mask[3]``
 to ``read_odd_address[3]``, where a ``sg13g2_nand4_1`` drives 67 fF with a
 1.22 ns slew. The next path has +0.250 ns. Hold at slow is +0.205 ns.
+
+Pass 7: the outline from pass 6's routed area
+---------------------------------------------
+
+Pass 6 routed at 58.0% on the outline that the first pass had fixed, so the
+outline was derived again from its routed area (``doc/plan.rst``, Partition
+outline): core 1,989.60 by 1,243.62 um, die 2,008.80 by 1,258.74 um. The
+partition was rebuilt from the floorplan with the committed flow, in a build
+folder of its own (``BUILD=/var/cache/ledge-rip/band7``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ns)
+     - Hold WNS fast (ns)
+     - Other
+   * - placement
+     - +0.251
+     -
+     - 32,050 cells, 48.8% of the core
+   * - global route (estimate)
+     - +0.024
+     - +0.045
+     - 39,601 cells; decap 4.50%
+   * - detailed route
+     -
+     -
+     - 0 router markers, 0 antenna nets
+   * - timing views (flow's extraction, one corner a session)
+     - +0.386
+     - +0.034
+     - typical: +1.762 and +0.091
+   * - signoff
+     - +0.414
+     - +0.059
+     - cell area 745,328 um2, wire 2,295,360 um, 44.21 mW
+
+``scripts/check_floorplan.tcl`` on the routed database passes every target:
+utilization 55.7% against 56%, aspect 1.600:1, decap 4.39%, 272 spare gates
+in 68 groups (0.75% of 36,418 cells), every cell within 144.4 um of a group.
+The scan shift check passes on all 12 chains of its routed netlist, with
+resets inactive and asserted.
+
+The whole signoff run (``--record``, from a second worktree whose build
+folder is this one, so that ``lock`` had nothing to compare)::
+
+    FAIL  gatesim      22 of 24 items passed, 3972 s
+            fail synth/test=mbist: fails from seed1, seed2, seed3, ones: BENCH FAIL at 387967.000 ns:
+            bit 45 of word 300 stuck at 1 in band 0's nw macro: MBIST_STATUS is 0000001, expected
+            done with fail bits 00010
+    OPEN  drc          3 of 4 items passed, 4114 s
+            fail rule/TM2.c: ...
+    SIGNOFF FAIL ledge_band (not signed off): 25 passed; failed: gatesim; open: drc; ...
+
+The gate-level miss is the bench's, not the netlist's: the memory models find
+the macro to fault by its instance path, and in the flattened netlist that
+signoff simulates the partition's names are joined (``u_u_bitmap.u_sram_nw.u_macro``),
+so no fault was planted and BIST rightly passed. The models now match the
+names of the path in order rather than the whole string. The other 25
+checks passed, setup, hold, electrical, antenna, LVS, IR drop, coverage and
+mutants among them; DRC failed only TM2.c, the 'tool:' row.

@@ -18,16 +18,35 @@ module memory_fault #(
   logic [WIDTH-1:0] stuck_value = '0;
   logic [8:0] word_address = 9'd0;
 
-  function automatic bit path_holds(input string name);
-    if (name.len() == 0 || name.len() > path.len()) begin
-      return 1'b0;
-    end
-    for (int start = 0; start + name.len() <= path.len(); start++) begin
+  // The names of fault_instance, separated by dots, must appear in the path in that order. A
+  // flattened netlist joins and escapes the names below a partition (u_u_bitmap.u_sram_nw.u_macro).
+  function automatic int find_from(input string name, input int from);
+    for (int start = from; start + name.len() <= path.len(); start++) begin
       if (path.substr(start, start + name.len() - 1) == name) begin
-        return 1'b1;
+        return start + name.len();
       end
     end
-    return 1'b0;
+    return -1;
+  endfunction
+
+  function automatic bit path_holds(input string names);
+    int position = 0;
+    int first = 0;
+    if (names.len() == 0) begin
+      return 1'b0;
+    end
+    for (int index = 0; index <= names.len(); index++) begin
+      if (index == names.len() || names[index] == ".") begin
+        if (index > first) begin
+          position = find_from(names.substr(first, index - 1), position);
+          if (position < 0) begin
+            return 1'b0;
+          end
+        end
+        first = index + 1;
+      end
+    end
+    return 1'b1;
   endfunction
 
   // the fault is taken up at the first edge after the bench changes it
