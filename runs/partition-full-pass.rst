@@ -379,6 +379,7 @@ The gate-level miss is the bench's, not the netlist's: the memory models find
 the macro to fault by its instance path, and in the flattened netlist that
 signoff simulates the partition's names are joined (``u_u_bitmap.u_sram_nw.u_macro``),
 so no fault was planted and BIST rightly passed. The models now match the
-names of the path in order rather than the whole string. The other 25
+names of the path in order rather than the whole string, and ``signoff run
+--only gatesim`` on the same databases then passed 24 of 24. The other 25
 checks passed, setup, hold, electrical, antenna, LVS, IR drop, coverage and
 mutants among them; DRC failed only TM2.c, the 'tool:' row.
