@@ -260,3 +260,78 @@ placement and the tree do not read these):
        included
 
 Detailed routing of this database started at the end of the session.
+
+Pass 3: the top on the partition's pass-6 views
+-----------------------------------------------
+
+The top was built again from the floorplan with the committed flow on the
+partition's pass-6 views, in the partition's build folder, and routed clean:
+0 router markers and 0 antenna nets, 40,350 logic cells, 4,090 decap cells
+and 1,190 diodes. Global route ended at -0.397 ns (estimate), but the timing
+views, each with one corner loaded on the flow's own extraction, read -1.018 ns
+at slow (TNS -119 ns), and the whole signoff run (``--record``, from a second
+worktree on that build folder) found:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -1.260 ns at slow in func and mbist, 608 of 8,214 endpoints;
+       ``scan_out[52]`` output budget -0.339 ns; hold met (+0.095 ns at fast)
+   * - electrical
+     - 3 SRAM data inputs over the slew limit (0.714 ns against 0.595 ns,
+       ``u_cell_lo`` ``A_DIN[7]``); 11 f-theta outputs over the load limit
+       (101.8 fF against 64 fF, ``A_DOUT[3]``)
+   * - lvs
+     - 12 of 13: the partition inside is not taken as clean, because its own
+       run has DRC open (TM2.c, the 'tool:' row)
+   * - antenna, clocks
+     - pass; their pending rows were stale
+   * - every other check but drc
+     - pass, among them equivalence, the netlist against the RTL, bench,
+       coverage, crossings, grid, routing, macros and power
+
+The setup misses had three causes, each read from the reports:
+
+* The clip's stage c held both the carry trees and 2.6 mm of wire:
+  ``u_xr_band0/b[9]`` at x 2,797 um, its adder cells from x 4,008 to 4,695 um,
+  and ``c_xr[26]`` at x 5,410 um, with the launch clock 0.52 ns later than the
+  capture clock.
+* The stall was formed from ``credit_ok`` through gates and enabled every
+  register of the clip and, through ``in_ready``, the expander's and the
+  band-side piece registers (-1.16 ns).
+* The estimate that repair worked from was optimistic: a fit of each net's
+  extracted capacitance to its routed length on each layer (20,425 nets) gave
+  0.212 fF/um on Metal5, where the platform's figure is 0.086, and 0.207 on
+  Metal3 (0.183); the top's wires are 1,198 mm on Metal5 and 1,837 mm on
+  Metal3. That is also why the f-theta outputs, at 64 fF or less in the
+  estimate, carried 102 fF.
+
+``scan_out[52]`` lies at the die's west corner, 4.8 mm from its chain's last
+flop at x 4,817 um, since the top's own chains had their pins beside the
+other north pins.
+
+Flat timing on pass 3 (``make flat-timing`` with both levels' routed
+netlists and SPEF): setup -1.096 ns at slow in func (512 endpoints, all in the
+top, none in the bands); hold -0.241 ns at slow and -0.159 ns at fast on one
+endpoint, the ``s_axis_tready`` output, whose budget in the flat run is taken
+at the mean arrival of all registers, the bands' included, which signoff's
+run at the top does not see. Shift and mbist read the same hold figure; shift
+meets setup. The six runs took 22 minutes. The scan shift check passes on all
+55 chains of pass 3's routed netlists (both levels), with resets inactive and
+asserted.
+
+Pass 4: the clip's carry trees in stage d, on the pass-7 partition
+------------------------------------------------------------------
+
+The clip's RTL changed (``doc/plan.rst`` lists it): stage c registers each
+band's edges as carry-save pairs and stage d runs the carry trees, so neither
+stage holds both an adder and most of the distance. The top was built on the
+partition's pass-7 views (die 8,174.4 by 1,765.3 um) with the platform's wire
+figures: placement +0.062 ns, after the tree +0.064 ns (pass 3: -0.045), end
+of global route -0.072 ns (estimate), hold +0.043 ns. Its detailed route was
+stopped in its first iteration once pass 3's signoff had shown the stall
+paths and the optimistic estimate, which pass 5 addresses, so pass 4 has no
+routed database.
