@@ -220,7 +220,7 @@ proc chain_step {net scan_out {depth 0}} {
     foreach bterm [$net getBTerms] {
         if {[$bterm getName] eq $scan_out} { return [list NULL 1] }
     }
-    if {$depth < 16} {
+    if {$depth < 64} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
