@@ -1,7 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/$level/settings.tcl
 source $flow_dir/$level/backend.tcl
-open_stage $out/10_droute.odb slow
+open_stage $out/11_eco.odb slow
 
 # fill cells in every gap of the rows
 filler_placement $fill_masters

@@ -29,9 +29,16 @@ $(OUT)/10_droute.hash: $(OUT)/9_groute.odb FORCE
 $(OUT)/10_droute.odb: $(OUT)/10_droute.hash
 	$(call STAGE,flow/detail_route.tcl)
 
+# the nets that the router's last markers name, routed again
+$(OUT)/11_eco.hash: $(OUT)/10_droute.odb FORCE
+	$(call digest,$(OUT)/10_droute.hash flow/eco.tcl $(BACKEND_SETTINGS),)
+
+$(OUT)/11_eco.odb: $(OUT)/11_eco.hash
+	$(call STAGE,flow/eco.tcl)
+
 # fill cells and the final database
-$(OUT)/finish.hash: $(OUT)/10_droute.odb FORCE
-	$(call digest,$(OUT)/10_droute.hash flow/finish.tcl $(BACKEND_SETTINGS),)
+$(OUT)/finish.hash: $(OUT)/11_eco.odb FORCE
+	$(call digest,$(OUT)/11_eco.hash flow/finish.tcl $(BACKEND_SETTINGS),)
 
 $(OUT)/final.odb: $(OUT)/finish.hash
 	$(call STAGE,flow/finish.tcl)
