@@ -281,7 +281,7 @@ foreach inst [$block getInsts] {
         if {![$inst isDoNotTouch]} { incr touchable }
         if {[dict exists $chained [$inst getName]]} { incr touchable }
     } elseif {![regexp {^sg13g2_(fill|decap|antennanp)} [[$inst getMaster] getName]]} {
-        lappend logic [list $x $y]
+        lappend logic [list $x $y [plain_name $inst]]
     }
 }
 set centres {}
@@ -298,16 +298,20 @@ set share [expr {[llength $logic] ? 100.0 * $spares / [llength $logic] : 0}]
 check [expr {$share >= 0.5 && $share <= 2.0}] [format "%d spare gates in %d groups, %.2f%% of %d cells" $spares [dict size $groups] $share [llength $logic]]
 check [expr {$touchable == 0}] "every spare cell dont_touch and off the chains"
 set worst 0
+set farthest ""
 foreach cell $logic {
-    lassign $cell x y
+    lassign $cell x y name
     set best inf
     foreach centre $centres {
         set distance [expr {abs([lindex $centre 0] - $x) + abs([lindex $centre 1] - $y)}]
         if {$distance < $best} { set best $distance }
     }
-    if {$best > $worst} { set worst $best }
+    if {$best > $worst} {
+        set worst $best
+        set farthest [format "%s at (%.1f, %.1f)" $name [um $x] [um $y]]
+    }
 }
-check [expr {[llength $centres] && [um $worst] <= $spare_reach}] [format "farthest cell %.1f um from a spare group (Manhattan), at most %.0f um" [um $worst] $spare_reach]
+check [expr {[llength $centres] && [um $worst] <= $spare_reach}] [format "farthest cell %.1f um from a spare group (Manhattan), at most %.0f um: %s" [um $worst] $spare_reach $farthest]
 
 puts "check_floorplan $level: $failures failures"
 if {$failures} { exit 1 }
