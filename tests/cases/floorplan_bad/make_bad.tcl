@@ -16,9 +16,9 @@ set die [$block getDieArea]
 set x [expr {([$die xMin] + [$die xMax]) / 2000.0}]
 place_pin -pin_name {mod_out[0]} -layer Metal2 -location [list $x [expr {[$die yMax] / 1000.0}]] -pin_size {0.2 0.72} -force_to_die_boundary
 
-# the pin's own input buffer stands between the pin and the first flop
+# the pin's own input buffer and the repair buffers of a long wire stand between the pin and the first flop
 set net [[$block findBTerm {scan_in[0]}] getNet]
-for {set depth 0} {$depth < 4 && $net ne ""} {incr depth} {
+for {set depth 0} {$depth < 64 && $net ne ""} {incr depth} {
     set next ""
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SCD"} {
