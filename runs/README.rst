@@ -220,3 +220,47 @@ is in the file named in the last column.
      - 46,073
      -
      - ``top-full-pass.rst``
+   * - top pass 3, on partition pass 6
+     - ``ledge_rip``
+     - GDS with fill; signoff run (drc stopped unfinished)
+     - -1.260 (signoff)
+     - -243 (signoff)
+     - +0.095 (signoff, fast)
+     - 0
+     - 0 router markers
+     - 40,350 logic cells
+     -
+     - ``top-full-pass.rst``
+   * - partition pass 7, outline from pass 6
+     - ``ledge_band``
+     - GDS with fill and timing views; whole signoff run: 25 pass, gatesim (bench fault model, fixed) and DRC TM2.c
+     - +0.414 (signoff)
+     - 0
+     - +0.059 (signoff, fast)
+     - 0
+     - 0 router markers; signoff DRC: TM2.c only
+     - 36,418
+     - 745,328 (signoff)
+     - ``partition-full-pass.rst``
+   * - top pass 4, clip carry trees in stage d
+     - ``ledge_rip``
+     - global route; detailed route stopped
+     - -0.072 (estimate)
+     - -0.072
+     - +0.043 (fast)
+     - 0
+     -
+     - 46,199
+     -
+     - ``top-full-pass.rst``
+   * - top pass 5, registered stall and fitted wire figures
+     - ``ledge_rip``
+     - GDS with fill; signoff without drc and lvs: 21 pass
+     - -0.474 (signoff)
+     - -1.49 (signoff)
+     - +0.060 (signoff, fast)
+     - 0
+     - 1 router marker
+     - 46,976 after global route
+     - 689,700 (signoff)
+     - ``top-full-pass.rst``

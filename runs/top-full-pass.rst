@@ -335,3 +335,80 @@ of global route -0.072 ns (estimate), hold +0.043 ns. Its detailed route was
 stopped in its first iteration once pass 3's signoff had shown the stall
 paths and the optimistic estimate, which pass 5 addresses, so pass 4 has no
 routed database.
+
+Pass 5: registered stall, the top's own wire figures, scan pins by slab
+-----------------------------------------------------------------------
+
+Pass 5 added the fixes that pass 3's signoff run called for, each listed in
+``doc/plan.rst`` or the commit that made it: the clip's stall is a register
+computed from the next values of its terms; the top reads wire capacitance
+fitted to pass 3's extraction (Metal5 0.212 fF/um, Metal3 0.207 fF/um) after
+the platform's figures; repair after the tree and at global route keeps a
+0.2 ns setup margin for signoff's 1.12 times the capacitance at slow; the top's
+six clk_core chains get their pins on their own share of the north edge. It
+was built from synthesis on the partition's pass-7 views in a build folder of
+its own (``BUILD=/var/cache/ledge-rip/top5``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ns)
+     - Hold WNS fast (ns)
+     - Other
+   * - placement
+     - +0.063
+     -
+     - 40,161 cells
+   * - clock tree and repair
+     - +0.225
+     - +0.044
+     - 1,171 clock buffers
+   * - global route (estimate)
+     - -0.093
+     - +0.040
+     - 46,976 cells
+   * - detailed route
+     -
+     -
+     - 1 router marker (a Metal2 short to VSS), 0 antenna nets after one
+       repair round (45 nets)
+   * - timing views (flow's extraction)
+     - -0.089 (one endpoint)
+     - +0.021
+     - pass 3: -1.018 ns, TNS -119 ns
+   * - signoff, without drc and lvs
+     - -0.474 (12 of 8,772 endpoints, TNS -1.49 ns)
+     - +0.060
+     - 228.65 mW; IR drop 0.70% (VDD) and 0.71% (VSS) against 1.0%
+
+That signoff run (``--only`` every check but drc and lvs, from a worktree on
+the build folder) passed 21 checks, among them equivalence, the netlist
+against the RTL, gate-level simulation 24 of 24, bench, coverage, mutants,
+crossings, antenna, clocks, IR drop and power. Antenna, clocks and IR failed
+only on their stale pending rows, which are removed. Electrical now meets
+every slew and load limit (pass 3: 3 SRAM inputs and 11 f-theta outputs over);
+its one open item is ``port_buffers`` on the 64 ``mod_out`` ports, which the
+partitions' own output buffers drive. The setup misses are in the clip's
+stage b, from ``a_d0[1]`` through the move terms to ``b_r_t0[41]``, where the
+launch clock arrives 0.62 ns after the capture clock and an ``sg13g2_xnor2_1``
+drives 105 fF over a long wire.
+
+The one router marker is removed by the ECO stage now in the flow, tried on a
+copy of this routed database: the net lost its wires, was routed again with
+every other wire in place (about 10 minutes) and left no marker. Pass 5's GDS
+was written before that stage existed, so drc and lvs were not run on it.
+
+``make check-final`` on the routed top: decap 8.06%, channels 40 um, every pin
+on its segment; it fails the chains 48 to 53, which hold 611 or 612 flops
+against about 600 (the clip's carry-save pairs and registered stall added
+about 300 flops), and the spare reach, 200.5 um at ``wire25992`` on the clock
+input's wire north of the logic band (pass 3: 442.7 um). The scan shift check
+stops, as it must, on the stitch's warning line for chain 48. Flat timing:
+setup -0.940 ns at slow in func and mbist (119 endpoints, all in the top),
+hold -0.160 ns on two top outputs read against the mean arrival of all
+registers (22 minutes for the six runs).
+
+The routed top with fill, drawn from pass 5's GDS by ``flow/layout_image.py``:
+
+.. image:: ../doc/images/ledge_rip_routed.png

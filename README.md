@@ -19,31 +19,38 @@ input and output gaps in the middle of the north and south edges.
 
 The design is not signed off. The RTL is frozen (`doc/plan.rst`, Partition
 outline); the changes made after the freeze are listed there with their
-reasons. The partition goes from RTL to a GDS with fill and its hand-off views
-through `make`. Its whole `signoff run` on pass 6 passes 26 checks, among them
-equivalence, gate-level simulation, LVS, antenna, electrical, IR drop, power
-and mutants, with setup at +0.005 ns and hold at +0.035 ns. DRC fails only on
-the TopMetal2 density that the partition may not draw (a 'tool:' row). Pass 6
-routed at 58.0% utilization on the first pass's outline, so the outline was
-derived again from its routed area (core 1,989.60 by 1,243.62 um); pass 7 is
-built on it. The top was routed in pass 1, where it missed setup by 3.46 ns
-on the clip's last stage. Pass 2 changed the clip's RTL and the top's
-synthesis; pass 3, on the partition's pass-6 views, is being routed. Every
-open item is listed in `signoff/pending` with its figure and cause, and the
-runs are in `runs/`.
+reasons. Both levels go from RTL to a GDS with fill and their hand-off views
+through `make`. The partition (pass 7, on an outline derived again from pass
+6's routed area) passes every floorplan target, 55.7% utilization among them,
+and its whole `signoff run` passes 25 checks with setup at +0.414 ns and hold
+at +0.059 ns; DRC fails only on the TopMetal2 density that the partition may
+not draw (a 'tool:' row), and its gate-level BIST fault runs, which failed on
+a bench fault, pass 24 of 24 after the fix. The top (pass 5, on the partition's
+pass-7 views) is routed with fill; its signoff run without DRC and LVS passes
+21 checks, among them IR drop (0.71% against 1.0%) and electrical slew and
+load, and misses setup by 0.474 ns on 12 endpoints in the clip's stage b. Its
+DRC and LVS have not run on pass 5. Every open item is listed in
+`signoff/pending` with its figure and cause, and the runs are in `runs/`.
+
+![routed top](doc/images/ledge_rip_routed.png)
+
+The routed top with fill (8,174.4 by 1,765.3 um, pass 5), drawn the same way:
+the four partitions in a row along the south edge with 40 um channels, and
+the cell memory and f-theta macros in the strip along the north edge above
+the top's logic.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.005 ns, hold +0.035 ns (signoff, pass 6) | `runs/partition-full-pass.rst` |
-| Top timing, routed | setup and hold met | setup -3.457 ns (signoff, pass 1); -0.474 ns at the end of global route (pass 2, estimate) | `runs/top-full-pass.rst` |
+| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.414 ns, hold +0.059 ns (signoff, pass 7) | `runs/partition-full-pass.rst` |
+| Top timing, routed | setup and hold met | setup -0.474 ns on 12 endpoints, hold +0.060 ns (signoff, pass 5) | `runs/top-full-pass.rst` |
 | Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
-| Partition outline | 1.6:1 at 56% | core 1,953.60 by 1,220.94 um (1.600:1), 58.0% routed (pass 6); now 1,989.60 by 1,243.62 um | `make check-final`, pass 6 |
-| Channels between partitions | at most 40 um | 40 um | `make LEVEL=ledge_rip check-final`, pass 1 |
-| Decap | at least 4% of cell area | 4.40% (partition, pass 6); top 3.80% (pass 1) | `make check-final` |
-| Spare cells | about 1%, every cell within 150 um | partition 0.78%, 143.4 um (pass 6); top 1.14%, 1,251.8 um (pass 1) | `make check-final` |
-| IR drop | 0.6% partition, 1.0% top | partition met (signoff, pass 6); top 2.58% (VSS, pass 1) | signoff runs, `runs/ir-drop.txt` |
-| DRC, LVS, antenna | clean | partition: LVS and antenna clean, DRC only TopMetal2 density; top not run | `runs/partition-full-pass.rst` |
+| Partition outline | 1.6:1 at 56% | core 1,989.60 by 1,243.62 um (1.600:1), 55.7% routed | `make check-final`, pass 7 |
+| Channels between partitions | at most 40 um | 40 um | `make LEVEL=ledge_rip check-final`, pass 5 |
+| Decap | at least 4% of cell area | 4.39% (partition, pass 7); top 8.06% (pass 5) | `make check-final` |
+| Spare cells | about 1%, every cell within 150 um | partition 0.75%, 144.4 um (pass 7); top 1.56%, 200.5 um (pass 5) | `make check-final` |
+| IR drop | 0.6% partition, 1.0% top | partition met (signoff, pass 7); top 0.71% (signoff, pass 5) | signoff runs, `runs/ir-drop.txt` |
+| DRC, LVS, antenna | clean | partition: LVS and antenna clean, DRC only TopMetal2 density (pass 7); top: antenna clean, DRC and LVS not run on pass 5 | `runs/partition-full-pass.rst`, `runs/top-full-pass.rst` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs |
 | CI (`make ci`) | passes | 12 passed, 0 failed, steps 1,077 s | fresh clone, empty HOME, commit 'Global route: route the repaired design again in full' |
 
@@ -55,7 +62,7 @@ runs are in `runs/`.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | reference model and the case generator |
 | `tests/cases/` | generated stimulus and expected tiles and prints, and the bad inputs of the own checks |
-| `tb/` | self-checking top-level testbench, twelve runs |
+| `tb/` | self-checking top-level testbench, twelve runs, and the SRAM models that it can plant a stuck bit in |
 | `constraints/` | SDC per level and mode (`func`, `shift`, `mbist`) |
 | `flow/`, `mk/`, `Makefile` | Yosys and OpenROAD scripts, one per stage, driven by make |
 | `scripts/` | floorplan check, scan shift simulation, four-state check, flat timing, CI steps |
@@ -83,7 +90,7 @@ the SDC of each mode. A stage reruns when the content of its inputs changes.
 The stages are synthesis, floorplan, scan flip-flops, power grid, global
 placement, scan stitching, spare cells, placement, clock tree, global route
 with decap, antenna diodes and repair with margins for the routed wires,
-detailed route, and finishing (fill cells, GDS, metal, Activ and GatPoly
+detailed route, an ECO that routes again the nets of any router marker, and finishing (fill cells, GDS, metal, Activ and GatPoly
 fill).
 
 `make signoff` (`scripts/signoff.sh`) takes hours and runs outside CI. It
