@@ -52,7 +52,7 @@ the top's logic.
 | IR drop | 0.6% partition, 1.0% top | partition met (signoff, pass 7); top 0.71% (signoff, pass 5) | signoff runs, `runs/ir-drop.txt` |
 | DRC, LVS, antenna | clean | partition: LVS and antenna clean, DRC only TopMetal2 density (pass 7); top: antenna clean, DRC and LVS not run on pass 5 | `runs/partition-full-pass.rst`, `runs/top-full-pass.rst` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs |
-| CI (`make ci`) | passes | 12 passed, 0 failed, steps 1,077 s | fresh clone, empty HOME, commit 'Global route: route the repaired design again in full' |
+| CI (`make ci`) | passes | 12 passed, 0 failed, steps 1,341 s | fresh clone, empty HOME, commit 'Floorplan check's bad input: follow the scan pin's wire through up to 64 buffers' |
 
 ## Layout of the repository
 
