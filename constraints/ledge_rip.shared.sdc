@@ -31,10 +31,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# stream, modulator bus and core scan chains on clk_core
+# stream, modulator bus and core scan chains on clk_core (the top's seventh core chain is 55, after
+# the fabric's chain 54)
 set core_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast}]
 set core_chains {}
 for {set chain 0} {$chain < 54} {incr chain} { lappend core_chains $chain }
+lappend core_chains 55
 set core_scan_inputs [get_ports [concat scan_en test_mode [lmap chain $core_chains { string cat scan_in\[$chain\] }]]]
 set core_scan_outputs [get_ports [lmap chain $core_chains { string cat scan_out\[$chain\] }]]
 set outside [at_mean_arrival clk_core]

@@ -374,6 +374,12 @@ Changes after the freeze:
      - the top's signoff run of pass 3 missed setup by 1.16 ns from the
        credit registers through the stall to the enables of the clip's
        registers and the band-side piece registers
+   * - ``ledge_rip`` has a seventh ``clk_core`` chain of its own, on
+       ``scan_in``/``scan_out`` [55] (no logic change; the port is tied low
+       until the flow stitches it)
+     - ``make check-final`` on the routed top of pass 5 found its six core
+       chains at 611 or 612 flops against about 600, after the clip's
+       carry-save pairs and registered stall added about 300 flops
 
 The first full pass's outline filled to 58.0% once routed (pass 6): repair
 buffers for long wires and hold, decap at 4.4% and port diodes came to
@@ -661,8 +667,8 @@ inactive, and no reset releases during a capture. Every clock gate takes
        partition's ``scan_in``/``scan_out`` [c]
      - ``clk_core``
      - about 4,600 a partition, about 380 a chain *(estimate)*
-   * - 48 to 53
-     - ``scan_in``/``scan_out`` [53:48]
+   * - 48 to 53, 55
+     - ``scan_in``/``scan_out`` [53:48] and [55]
      - ``clk_core``
      - the top's core flops, at most about 600 a chain
    * - 54

@@ -44,6 +44,9 @@ summary "setup repair"
 free_test_controls
 repair_timing -hold -hold_margin $hold_margin
 hold_test_controls 0
+# The tree's own wire buffers can stand where no logic stood at the spares stage: pass 5's top left
+# one on the clock input's wire 200.5 um from the nearest group, north of the logic band.
+puts "spare groups added after the tree: [cover_repaired_cells [ord::get_db_block] [expr {$spare_reach - 5}]]"
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -138,6 +138,7 @@ unset_disable_timing $scan_flops -from CLK -to SCD
 free_test_controls
 repair_timing -hold -hold_margin $hold_margin
 hold_test_controls 0
+puts "spare groups added after repair at global route: [cover_repaired_cells $block [expr {$spare_reach - 5}]]"
 # The repaired design is routed again in full: at the top the incremental route after repair ran
 # for over 45 minutes in its maze router, where the first full route had taken two. The top's full
 # route after repair then ended 100 iterations later with two tiles over capacity by one track, which

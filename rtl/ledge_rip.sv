@@ -31,8 +31,8 @@ module ledge_rip (
     output logic [63:0] mod_out,
     input  logic        scan_en,
     input  logic        test_mode,
-    input  logic [54:0] scan_in,
-    output logic [54:0] scan_out
+    input  logic [55:0] scan_in,
+    output logic [55:0] scan_out
 );
 
     // resets
@@ -506,10 +506,10 @@ module ledge_rip (
     );
 
     // the top's own chains are stitched after synthesis
-    assign scan_out[54:48] = 7'd0;
+    assign scan_out[55:48] = 8'd0;
 
     logic unused_inputs;
 
-    assign unused_inputs = ^{scan_in[54:48], ahb_hburst, ahb_hprot};
+    assign unused_inputs = ^{scan_in[55:48], ahb_hburst, ahb_hprot};
 
 endmodule

@@ -19,9 +19,9 @@ module ledge_rip_tb;
   logic index_in = 1'b0;
   logic scan_en = 1'b0;
   logic test_mode = 1'b0;
-  logic [54:0] scan_in = 55'h0;
+  logic [55:0] scan_in = 56'h0;
 
-  wire [54:0] scan_out;
+  wire [55:0] scan_out;
   wire [63:0] s_axis_tdata;
   wire s_axis_tvalid;
   wire s_axis_tlast;

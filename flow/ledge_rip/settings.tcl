@@ -26,7 +26,7 @@ set max_routing_layer TopMetal1
 set max_supply_layer TopMetal2
 
 # scan: chains of each clock port, by the scan port bit they use
-set scan_chains {clk_core {48 49 50 51 52 53} clk_fab {54}}
+set scan_chains {clk_core {48 49 50 51 52 53 55} clk_fab {54}}
 set max_chain_length 600
 
 # spares: the plan's staggered grid

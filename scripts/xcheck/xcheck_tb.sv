@@ -29,7 +29,7 @@ module xcheck_tb;
   logic        index_in = 1'b0;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
-  logic [54:0] scan_in = '0;
+  logic [55:0] scan_in = '0;
 
   wire         s_axis_tready;
   wire         ahb_hreadyout;
@@ -39,7 +39,7 @@ module xcheck_tb;
   wire         jtag_tdo;
   wire         jtag_tdo_en;
   wire  [63:0] mod_out;
-  wire  [54:0] scan_out;
+  wire  [55:0] scan_out;
 
   ledge_rip dut (.*);
 
@@ -74,7 +74,7 @@ module xcheck_tb;
     sample("irq", irq, 1);
     sample("jtag_tdo_en", jtag_tdo_en, 1);
     sample("mod_out", mod_out, 64);
-    sample("scan_out[54:0]", 64'(scan_out), 55);
+    sample("scan_out[55:0]", 64'(scan_out), 56);
     if (s_axis_tready === 1'b1)
       ready_seen++;
     if (jtag_tdo_en === 1'b1)
