@@ -29,9 +29,9 @@ $(OUT)/10_droute.hash: $(OUT)/9_groute.odb FORCE
 $(OUT)/10_droute.odb: $(OUT)/10_droute.hash
 	$(call STAGE,flow/detail_route.tcl)
 
-# the nets that the router's last markers name, routed again
+# the nets that the router's last markers name, routed again, and timing repair on the routed wires
 $(OUT)/11_eco.hash: $(OUT)/10_droute.odb FORCE
-	$(call digest,$(OUT)/10_droute.hash flow/eco.tcl $(BACKEND_SETTINGS),)
+	$(call digest,$(OUT)/10_droute.hash flow/eco.tcl flow/eco_timing.tcl $(SDC_FILES) $(BACKEND_SETTINGS),)
 
 $(OUT)/11_eco.odb: $(OUT)/11_eco.hash
 	$(call STAGE,flow/eco.tcl)

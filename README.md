@@ -90,7 +90,11 @@ the SDC of each mode. A stage reruns when the content of its inputs changes.
 The stages are synthesis, floorplan, scan flip-flops, power grid, global
 placement, scan stitching, spare cells, placement, clock tree, global route
 with decap, antenna diodes and repair with margins for the routed wires,
-detailed route, an ECO that routes again the nets of any router marker, and finishing (fill cells, GDS, metal, Activ and GatPoly
+detailed route, an ECO on the routed database (the nets of any router
+marker are routed again; the routed wires are extracted by the kit's rules at
+signoff's capacitance scaling, and where setup or hold misses the level's
+target, repair works on them and only the changed nets are routed again, for
+up to three rounds), and finishing (fill cells, GDS, metal, Activ and GatPoly
 fill).
 
 `make signoff` (`scripts/signoff.sh`) takes hours and runs outside CI. It
