@@ -1,6 +1,7 @@
 source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/$level/settings.tcl
 source $flow_dir/$level/backend.tcl
+source $flow_dir/$level/eco_settings.tcl
 source $flow_dir/eco_timing.tcl
 open_stage $out/10_droute.odb {slow fast}
 set_thread_count $route_threads

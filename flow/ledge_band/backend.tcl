@@ -37,10 +37,3 @@ set route_threads 8
 
 # finishing: plain fill cells only, since decap as fill breaks M1.b
 set fill_masters {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-
-# timing ECO on the routed wires at signoff's capacitance scaling: repair only where slack is negative
-set eco_setup_target 0.0
-set eco_setup_margin 0.1
-set eco_hold_target 0.0
-set eco_hold_margin 0.03
-set eco_rounds 2
