@@ -31,7 +31,7 @@ $(OUT)/10_droute.odb: $(OUT)/10_droute.hash
 
 # the nets that the router's last markers name, routed again, and timing repair on the routed wires
 $(OUT)/11_eco.hash: $(OUT)/10_droute.odb FORCE
-	$(call digest,$(OUT)/10_droute.hash flow/eco.tcl flow/eco_timing.tcl flow/$(LEVEL)/eco_settings.tcl $(SDC_FILES) $(BACKEND_SETTINGS),)
+	$(call digest,$(OUT)/10_droute.hash flow/eco.tcl flow/eco_step.tcl flow/eco_timing.tcl flow/$(LEVEL)/eco_settings.tcl $(SDC_FILES) $(BACKEND_SETTINGS),)
 
 $(OUT)/11_eco.odb: $(OUT)/11_eco.hash
 	$(call STAGE,flow/eco.tcl)
