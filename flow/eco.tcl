@@ -40,13 +40,23 @@ proc eco_step {step tag in_odb args} {
     return [list $result $next]
 }
 
+# A net named by markers again after it was routed again gets its cells at the marker moved
+# (ECO_NUDGE).
+set marker_nets {}
+proc markers_step {tag drc} {
+    global current out marker_nets
+    lassign [eco_step markers $tag $current ECO_DRC=$drc ECO_DRC_OUT=$out/eco_${tag}_drc.rpt \
+        ECO_NUDGE=[lsort -unique $marker_nets]] result current
+    lappend marker_nets {*}[dict get $result nets]
+    if {[llength [dict get $result nets]]} { return $out/eco_${tag}_drc.rpt }
+    return $drc
+}
+
 set current $out/10_droute.odb
 set drc $out/droute_drc.rpt
-set marker_nets {}
 if {[count_markers $drc]} {
-    lassign [eco_step markers markers_0 $current ECO_DRC=$drc ECO_DRC_OUT=$out/eco_markers_0_drc.rpt] result current
-    lappend marker_nets {*}[dict get $result nets]
-    if {[llength [dict get $result nets]]} { set drc $out/eco_markers_0_drc.rpt }
+    set drc [markers_step markers_0 $drc]
+    if {[count_markers $drc]} { set drc [markers_step markers_0b $drc] }
 }
 
 set eco_nets {}
@@ -60,13 +70,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     incr eco_rounds_run
     lappend eco_nets {*}[dict get $result nets]
     lappend eco_cells {*}[dict get $result cells]
-    set drc $out/eco_drc.rpt
+    file copy -force $out/eco_drc.rpt $out/eco_timing_${round}_drc.rpt
+    set drc $out/eco_timing_${round}_drc.rpt
     if {[count_markers $drc]} {
-        file copy -force $drc $out/eco_timing_${round}_drc.rpt
-        lassign [eco_step markers markers_$round $current ECO_DRC=$out/eco_timing_${round}_drc.rpt \
-            ECO_DRC_OUT=$out/eco_markers_${round}_drc.rpt] result current
-        lappend marker_nets {*}[dict get $result nets]
-        if {[llength [dict get $result nets]]} { set drc $out/eco_markers_${round}_drc.rpt }
+        set drc [markers_step markers_$round $drc]
+        if {[count_markers $drc]} { set drc [markers_step markers_${round}b $drc] }
     }
 }
 

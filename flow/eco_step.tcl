@@ -29,11 +29,21 @@ proc write_result {result} {
 switch $step {
     markers {
         # Each signal net that a marker names loses its wires and is routed again, with every
-        # other net's wires in place.
+        # other net's wires in place. A net whose marker came back once already (ECO_NUDGE, pass 6's
+        # top: _18083_ shorted to a VSS via stack between two pins on either side of a rail, four
+        # times) also has the cells at its marker moved along the row by legalisation, with every
+        # other cell locked, and their nets routed again too.
         set nets {}
+        set boxes {}
         set file [open $::env(ECO_DRC)]
+        set names {}
         foreach line [split [read $file] \n] {
-            foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            set found [regexp -all -inline {net:(\S+)} $line]
+            if {[llength $found]} { set names [lmap {- name} $found { set name }] }
+            if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+                foreach name $names { dict lappend boxes $name [list $x0 $y0 $x1 $y1] }
+            }
+            foreach name $names {
                 set net [$block findNet $name]
                 if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
                 dict set nets $name $net
@@ -41,17 +51,71 @@ switch $step {
         }
         close $file
         puts "nets to route again: [dict size $nets] [dict keys $nets]"
+        set nudge [expr {[info exists ::env(ECO_NUDGE)] ? $::env(ECO_NUDGE) : {}}]
+        set moved {}
         if {[dict size $nets]} {
             global_route -start_incremental
+            set dbu [$block getDbUnitsPerMicron]
+            set locked {}
+            dict for {name net} $nets {
+                if {$name ni $nudge || ![dict exists $boxes $name]} continue
+                foreach iterm [$net getITerms] {
+                    set inst [$iterm getInst]
+                    set box [$inst getBBox]
+                    foreach marker [dict get $boxes $name] {
+                        lassign $marker x0 y0 x1 y1
+                        if {[$box xMax] >= $x0 * $dbu && [$box xMin] <= $x1 * $dbu && [$box yMax] >= $y0 * $dbu - 2 * $dbu && [$box yMin] <= $y1 * $dbu + 2 * $dbu} {
+                            dict set moved [$inst getName] $inst
+                        }
+                    }
+                }
+            }
+            if {[dict size $moved]} {
+                set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+                foreach inst [$block getInsts] {
+                    if {[dict exists $moved [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+                    $inst setPlacementStatus LOCKED
+                    lappend locked $inst
+                }
+                # Legalisation may put a cell back where it stood, so the shift grows until it moves.
+                dict for {name inst} $moved {
+                    lassign [$inst getLocation] x y
+                    foreach shift {4 -4 8 -8 16 -16} {
+                        $inst setLocation [expr {$x + $shift * $site_width}] $y
+                        detailed_placement
+                        lassign [$inst getLocation] new_x new_y
+                        if {abs($new_x - $x) >= 2 * $site_width || $new_y != $y} break
+                    }
+                    $inst setPlacementStatus LOCKED
+                    lappend locked $inst
+                    puts "nudged $name from [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] to [expr {double($new_x) / $dbu}] [expr {double($new_y) / $dbu}]"
+                }
+                foreach inst $locked { $inst setPlacementStatus PLACED }
+                check_placement -verbose
+                dict for {name inst} $moved {
+                    foreach iterm [$inst getITerms] {
+                        set net [$iterm getNet]
+                        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+                        dict set nets [$net getName] $net
+                    }
+                }
+            }
             dict for {name net} $nets {
                 set wire [$net getWire]
                 if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+                # one pin connected again, so that the incremental route sees the net as changed
+                set iterms [$net getITerms]
+                if {[llength $iterms]} {
+                    set iterm [lindex $iterms 0]
+                    $iterm disconnect
+                    $iterm connect $net
+                }
             }
             global_route -end_incremental
             detailed_route -output_drc $::env(ECO_DRC_OUT) -droute_end_iter $route_iterations -verbose 1
             write_db $::env(ECO_OUT)
         }
-        write_result [dict create nets [dict keys $nets]]
+        write_result [dict create nets [dict keys $nets] nudged [dict keys $moved]]
     }
     timing {
         lassign [eco_timing $block $eco_setup_target $eco_hold_target $eco_setup_margin $eco_hold_margin] \
