@@ -53,6 +53,7 @@ switch $step {
         puts "nets to route again: [dict size $nets] [dict keys $nets]"
         set nudge [expr {[info exists ::env(ECO_NUDGE)] ? $::env(ECO_NUDGE) : {}}]
         set moved {}
+        set unrouted_before [eco_unrouted_nets $block]
         if {[dict size $nets]} {
             global_route -start_incremental
             set dbu [$block getDbUnitsPerMicron]
@@ -113,6 +114,9 @@ switch $step {
             }
             global_route -end_incremental
             detailed_route -output_drc $::env(ECO_DRC_OUT) -droute_end_iter $route_iterations -verbose 1
+            foreach name [eco_unrouted_nets $block] {
+                if {$name ni $unrouted_before} { error "the markers step left net $name without wires" }
+            }
             write_db $::env(ECO_OUT)
         }
         write_result [dict create nets [dict keys $nets] nudged [dict keys $moved]]

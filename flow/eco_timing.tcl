@@ -62,6 +62,16 @@ proc eco_net_pins {block} {
     return $pins
 }
 
+# signal nets with two or more pins and no wires
+proc eco_unrouted_nets {block} {
+    set names {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [$net getWire] ne "NULL"} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} { lappend names [$net getName] }
+    }
+    return $names
+}
+
 proc eco_cells {block} {
     set cells {}
     foreach inst [$block getInsts] {
@@ -110,12 +120,16 @@ proc eco_timing {block setup_target hold_target setup_margin hold_margin} {
     # keep their extracted parasitics, read again after that estimate. On a routed design repair_timing
     # builds its buffer trees from global routes, and there it stopped (RSZ-0074, a route to one pin
     # of two, with the router's routes loaded or made afresh) or crashed (none loaded), so for repair
-    # the design is taken as placed.
+    # the design is taken as placed. The incremental route starts ahead of repair, since it routes
+    # only the nets that change while it runs: started after repair, it left pass 6's 61 new nets
+    # without wires.
+    set unrouted_before [eco_unrouted_nets $block]
     estimate_parasitics -placement
     eco_read_parasitics routed
     est::set_parasitics_src placement
     rename ::design_is_routed ::eco_design_is_routed
     proc ::design_is_routed {} { return 0 }
+    global_route -start_incremental
     hold_test_controls 0
     set chains [eco_buffer_chains $block]
     puts "ECO timing: [llength $chains] buffers in chains on failing paths removed"
@@ -171,9 +185,8 @@ proc eco_timing {block setup_target hold_target setup_margin hold_margin} {
             }
         }
     }
-    # The router takes the wires as they stand; each changed net loses its wires, and one of its
-    # pins is connected again so that the incremental route sees the net as changed.
-    global_route -start_incremental
+    # Each changed net loses its wires, and one of its pins is connected again so that the
+    # incremental route sees the net as changed.
     foreach name [dict keys $dirty] {
         set net [$block findNet $name]
         if {$net eq "NULL"} continue
@@ -189,5 +202,12 @@ proc eco_timing {block setup_target hold_target setup_margin hold_margin} {
     puts "ECO timing: [llength $changed] cells added or changed, [dict size $moved] moved or changed, [dict size $dirty] nets routed again"
     global_route -end_incremental
     detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    set unrouted {}
+    foreach name [eco_unrouted_nets $block] {
+        if {$name ni $unrouted_before} { lappend unrouted $name }
+    }
+    if {[llength $unrouted]} {
+        error "the ECO route left [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
+    }
     return [list [dict keys $dirty] $changed $before $repaired]
 }
