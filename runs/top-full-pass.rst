@@ -412,3 +412,108 @@ registers (22 minutes for the six runs).
 The routed top with fill, drawn from pass 5's GDS by ``flow/layout_image.py``:
 
 .. image:: ../doc/images/ledge_rip_routed.png
+
+Pass 5 with the first ECO stage: whole signoff run
+--------------------------------------------------
+
+Pass 5's routed database went through the ECO stage as it stood before its
+timing repair existed (the one router short, ``_08730_`` to VSS on Metal2,
+routed again: 0 markers), then finishing and GDS with fill, and the whole
+``signoff run`` was made with ``--record`` (from a worktree on commit 'README:
+CI of this session's last flow and test change passes in a fresh clone (12 of
+12)', build folder ``/var/cache/ledge-rip/top5``). 25 checks passed, among
+them antenna, routing (no short left), clocks, IR drop, power (228.65 mW),
+gate-level simulation 24 of 24, equivalence, crossings and mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - slack
+     - setup -0.474 ns at slow in func and mbist, 12 of 8,772 endpoints,
+       ``u_band_clip/a_d0[1]`` to ``b_r_t0[41]``; hold +0.060 ns
+   * - electrical
+     - 27 of 28: ``port_buffers`` on the 64 ``mod_out`` ports (the 'tool:'
+       row)
+   * - lvs
+     - 12 of 13: the partition inside is not taken as clean, since its own run
+       leaves DRC open on TM2.c
+   * - drc
+     - not complete: the front-end deck was killed by the kernel's
+       out-of-memory killer at rule Cnt.d after 90 minutes (15 GB resident),
+       while the pass-6 runs shared the machine; the other decks finished
+   * - drc, back end
+     - 16,384 ``metal1_pin_Offgrid`` markers, exactly 1,024 inside each of the
+       16 kit SRAMs that lie within the partitions and none in the top's own
+       three; the partition's own run takes the same macros as black boxes
+       and passes (a 'tool:' row). 22 fill-spacing markers (3 M2Fil.c, 10
+       M3Fil.c, 9 M4Fil.c), all a few um inside a partition's edge at
+       x 2,016, 4,066 to 4,111 and 6,109 to 6,163 um
+   * - drc, density
+     - AFil.g: global Activ density 34.35% against at least 35%
+   * - drc, wells
+     - no marker
+   * - levels
+     - the partition's run is not PASS (TM2.c)
+
+The fill-spacing markers lie inside the partitions, where the top's own
+Metal2 to Metal4 wires meet the partition's fill: the partition's abstract
+is written with ``-bloat_occupied_layers``, which blocks a layer only where
+the partition draws it, and the partition's fill is added to the GDS after
+the database, so the top may route across the partition's free tracks there.
+An abstract that blocks each routing layer over the whole partition would
+keep the top's wires out. The Activ shortfall comes from the top's large
+empty rows, which take filler cells (37% Activ each) where fill squares (65%)
+would stand if the rows were cut there. Neither was changed in this session.
+A top DRC run needs about 40 GB in its first hour and must run alone on this
+machine.
+
+The ECO stage: timing repair on the routed wires
+-------------------------------------------------
+
+Pass 5's signoff read -0.474 ns where the flow's own views read -0.089 ns. The
+difference is signoff's corner scaling: it extracts with the kit's rules (the
+same file that the flow uses) and reads the capacitance at 1.12 times at slow
+and 0.88 times at fast (the ``*C_UNIT`` of its SPEF files). The ECO stage
+(``flow/eco.tcl``, ``flow/eco_step.tcl``, ``flow/eco_timing.tcl``) now
+extracts the routed wires the same way and repairs where slack misses the
+level's target (``flow/LEVEL/eco_settings.tcl``). What was met on the way, on
+copies of pass 5's and pass 6's routed tops:
+
+* ``repair_timing`` on a routed design builds its buffer trees from global
+  routes (``design_is_routed`` sets the parasitics source): with the routes
+  that ``global_route -start_incremental`` loads from the wires it stopped with
+  RSZ-0074 ("found route to 1 pins, expected 2", net ``_14222_``), also after
+  a fresh global route, and with none loaded it crashed in
+  ``makeBufferedNetGroute``. Repair now runs with the design taken as placed:
+  the nets that it changes are estimated from placement, the others keep
+  their extracted parasitics.
+* Extraction in the routing session rewrote wires at 29 untouched nets' pins
+  into diagonal segments, and the detailed router then stopped (DRT-1010,
+  "Unsupported non-orthogonal wire"). Extraction runs in a session of its
+  own on a copy of the database.
+* A second incremental route in the session that had routed the markers'
+  nets crashed (signal 11) on pass 6. Each step (markers, each timing round,
+  the report) now runs in an openroad session of its own.
+* With the incremental route started after repair, the new nets of a round
+  got no wires at all: signoff's routing and parasitics checks found 61 on
+  pass 6, and the project's flat timing stopped on them ("61 loaded nets have
+  no parasitics"). The stage's own extraction had read those nets as wireless
+  and reported +0.126 ns on pass 5 and +0.129 ns on pass 6; both figures are
+  void. The incremental route now starts ahead of repair, and each step fails
+  on any net that it leaves without wires.
+* A Metal2 short from ``_18083_`` to a VSS via stack between two pins on
+  either side of a rail came back after each route (pass 6). A net that a
+  marker names a second time now has its cells at the marker moved along the
+  row by legalisation; on a copy the two cells moved 1.92 um and the router
+  left no marker.
+
+Only new and resized cells move (every other cell is locked around
+``detailed_placement``), and only the nets whose pins changed or moved lose
+their wires. One round with every net routed, on a copy of pass 5's routed
+top: setup -0.601 ns to -0.094 ns (TNS -3.749 to -0.097 ns) in the stage's
+extraction, hold +0.021 ns, 29 cells, 113 nets, 0 router markers, about 20
+minutes on eight threads. The stage repeats while slack misses the target,
+up to three rounds at the top. On pass 7's partition it reads setup +0.205
+ns and hold +0.037 ns and changes nothing, so its database is the routed one.
