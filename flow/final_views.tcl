@@ -2,6 +2,32 @@ source $::env(FLOW_DIR)/common.tcl
 source $flow_dir/$level/settings.tcl
 source $flow_dir/$level/backend.tcl
 
+# The abstract blocks each occupied layer over the core only, which left the partition's 9.6 um side
+# margins open to the top's wires; there they met the partition's own fill (22 fill-spacing markers in
+# pass 5's top DRC). Each obstruction is widened to the whole outline.
+proc widen_obstructions {lef} {
+    set file [open $lef]
+    set text [read $file]
+    close $file
+    if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> width height]} { error "no SIZE in $lef" }
+    set out {}
+    set in_obs 0
+    set widened 0
+    foreach line [split $text \n] {
+        if {[regexp {^  OBS} $line]} { set in_obs 1 }
+        if {$in_obs && [regexp {^  END} $line]} { set in_obs 0 }
+        if {$in_obs && [regexp {^(\s+)RECT } $line -> indent]} {
+            set line "${indent}RECT  0 0 $width $height ;"
+            incr widened
+        }
+        lappend out $line
+    }
+    if {!$widened} { error "no obstruction in $lef" }
+    set file [open $lef w]
+    puts -nonewline $file [join $out \n]
+    close $file
+}
+
 # One corner a session: with several loaded, every view takes the slow corner's clock to output.
 set corner $::env(VIEW_CORNER)
 open_stage $out/final.odb $corner
@@ -34,5 +60,6 @@ close $report
 if {$corner eq "fast"} {
     write_verilog -remove_cells [concat $fill_masters $decap_masters] $out/views/$level.v
     write_abstract_lef -bloat_occupied_layers $out/views/$level.lef
+    widen_obstructions $out/views/$level.lef
     file copy -force $out/views/${level}_typ.spef $out/views/$level.spef
 }
