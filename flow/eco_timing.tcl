@@ -129,13 +129,45 @@ proc eco_timing {block setup_target hold_target setup_margin hold_margin} {
     est::set_parasitics_src placement
     rename ::design_is_routed ::eco_design_is_routed
     proc ::design_is_routed {} { return 0 }
-    global_route -start_incremental
-    hold_test_controls 0
+    # A buffer removed while the incremental route runs joins two routed nets, and the router then
+    # stopped, finding no route to the joined pin (GRT-0703, pass 6, also with the nets' wires taken
+    # off first). The chains go before the route starts, their joined nets without wires; the route
+    # takes up only nets that change while it runs, so each joined net is made again as a new net,
+    # and repair's own buffer removal is left out.
     set chains [eco_buffer_chains $block]
     puts "ECO timing: [llength $chains] buffers in chains on failing paths removed"
+    foreach name $chains {
+        foreach iterm [[$block findInst $name] getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+    }
     if {[llength $chains]} { remove_buffers {*}$chains }
+    set joined {}
+    foreach name [eco_unrouted_nets $block] {
+        if {$name ni $unrouted_before} { lappend joined $name }
+    }
+    global_route -start_incremental
+    foreach name $joined {
+        set old [$block findNet $name]
+        set new [odb::dbNet_create $block "eco_joined_$name"]
+        foreach iterm [$old getITerms] {
+            $iterm disconnect
+            $iterm connect $new
+        }
+        foreach bterm [$old getBTerms] {
+            $bterm disconnect
+            $bterm connect $new
+        }
+        odb::dbNet_destroy $old
+        $new rename $name
+    }
+    puts "ECO timing: [llength $joined] joined nets made again"
+    hold_test_controls 0
     if {$setup_wns < $setup_target} {
-        repair_timing -setup -setup_margin $setup_margin -sequence "unbuffer,sizeup,swap,buffer,clone,split"
+        repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer,clone,split"
     }
     if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] < $hold_target} {
         repair_timing -hold -hold_margin $hold_margin

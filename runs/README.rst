@@ -264,3 +264,25 @@ is in the file named in the last column.
      - 46,976 after global route
      - 689,700 (signoff)
      - ``top-full-pass.rst``
+   * - top pass 5 with the first ECO stage (router short routed again), whole run
+     - ``ledge_rip``
+     - GDS with fill; whole signoff run with ``--record``: 25 pass; DRC incomplete (front deck killed out of memory)
+     - -0.474 (signoff)
+     - -1.49 (signoff)
+     - +0.060 (signoff, fast)
+     - 0
+     - 0 router markers; signoff DRC back deck 16,384 (kit SRAMs in the partitions) and 22 fill spacing, density AFil.g
+     - 46,976 after global route
+     - 689,699 (signoff)
+     - ``top-full-pass.rst``
+   * - top pass 6, seventh core chain, spare cover, timing ECO
+     - ``ledge_rip``
+     - ECO, finishing and views; signoff without drc and lvs: 22 pass, routing and parasitics fail (61 ECO nets without wires); no GDS
+     - void (+0.249 with unrouted nets)
+     -
+     - +0.085 (signoff, fast)
+     - 0
+     - 1 router marker (Metal2 short to VSS)
+     - 42,363 placed (signoff)
+     - 684,664 (signoff)
+     - ``top-full-pass.rst``

@@ -517,3 +517,80 @@ extraction, hold +0.021 ns, 29 cells, 113 nets, 0 router markers, about 20
 minutes on eight threads. The stage repeats while slack misses the target,
 up to three rounds at the top. On pass 7's partition it reads setup +0.205
 ns and hold +0.037 ns and changes nothing, so its database is the routed one.
+
+Pass 6: a seventh core chain, spare cover after every repair, the ECO stage
+---------------------------------------------------------------------------
+
+Pass 6 was built from synthesis on the partition's pass-7 views (a copy in
+build folder ``/var/cache/ledge-rip/top6``) with the top's seventh
+``clk_core`` chain (``scan_in``/``scan_out`` [55], ``doc/plan.rst``), spare
+groups added beside cells that the tree's and global route's repair placed
+out of reach, and the ECO stage of commit 'ECO settings in a file of their
+own, so that they do not reach the stages before the ECO' and the one after
+it (each step in a session of its own).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ns)
+     - Hold WNS fast (ns)
+     - Other
+   * - placement
+     - +0.084
+     -
+     - 40,003 cells; 125 spare groups, 33 more after repair
+   * - clock tree and repair
+     - -0.721 (one endpoint)
+     - +0.047
+     - 1,158 clock buffers; 4 spare groups more
+   * - global route (estimate)
+     - -0.687 (TNS -0.764)
+     - +0.055
+     - 46,738 cells; 7 spare groups more; decap 8.48%
+   * - detailed route
+     - -0.756 (estimate)
+     - +0.018
+     - 4 router markers, all one Metal2 short (``_18083_`` to VSS)
+   * - ECO, stage's extraction
+     - -1.096 before, +0.129 after (void, see below)
+     - +0.054
+     - 39 chain buffers removed, 82 cells added or changed, 164 nets
+       routed again; the short came back
+
+The worst path after the tree ran through 34 ``sg13g2_buf_1`` in a row
+(``rebuffer25890`` to ``rebuffer25923``) behind ``_36760_``, from
+``u_band_clip/c_r_pair[153]`` to ``piece_data[322]``; setup repair at the tree
+had met +0.106 ns before hold repair and the final legalisation, and no later
+repair removed the chain. The ECO stage removes such chains on failing paths.
+
+The signoff run on this database without drc and lvs (22 pass) failed
+``routing`` and ``parasitics``: 61 nets had no wires at all, every one a new
+net of the ECO round, and the Metal2 short remained. Its setup figure
+(+0.249 ns) and the stage's own +0.129 ns read those nets without wires and
+are void; its power and IR drop (51.4 mW, 0.64%) leave out the partitions,
+since this build folder held no partition signoff report. ``make check-final``
+passed every target on it: the seven core chains hold 524 or 525 flops, the
+fabric chain 98; 676 spare gates in 169 groups (1.68%), the farthest cell
+141.7 um from a group; decap 8.11%; channels 40 um. The scan shift check
+passed all 56 chains with resets inactive and asserted. Flat timing stopped,
+as it must, on the 61 nets without parasitics.
+
+The ECO stage was corrected from what this build showed (the incremental
+route now starts ahead of repair, each step fails on a net left without
+wires, and a marker that comes back has its cells moved), and its rerun on
+pass 6 then stopped in the router: removing the chain's buffers while the
+incremental route runs joins two routed nets, and the router found no route
+to the joined pin (GRT-0703), also with the chain nets' wires taken off
+first. With the chain removed before the incremental route starts, and each
+joined net made again as a new net while it runs, the round completed on a
+copy of pass 6's routed database (``/var/cache/ledge-rip/ecotest/t12``):
+every net routed, 0 router markers, hold +0.049 ns. But setup in the stage's
+extraction stayed at -0.722 ns on the same path, because repair strung a new
+chain of ``sg13g2_buf_1`` cells there (``rebuffer28283`` to ``rebuffer28301``
+and more) where the old one had been taken out. Why repair builds these
+chains on this path (``u_band_clip/c_r_pair[153]`` to ``piece_data[322]``)
+was not found in this session; keeping ``sg13g2_buf_1`` out of setup repair,
+or a limit on the buffers that one round may add on a path, are the next
+things to try. Pass 6 has no database through the corrected stage, and no
+GDS.
