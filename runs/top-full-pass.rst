@@ -590,7 +590,11 @@ extraction stayed at -0.722 ns on the same path, because repair strung a new
 chain of ``sg13g2_buf_1`` cells there (``rebuffer28283`` to ``rebuffer28301``
 and more) where the old one had been taken out. Why repair builds these
 chains on this path (``u_band_clip/c_r_pair[153]`` to ``piece_data[322]``)
-was not found in this session; keeping ``sg13g2_buf_1`` out of setup repair,
-or a limit on the buffers that one round may add on a path, are the next
-things to try. Pass 6 has no database through the corrected stage, and no
-GDS.
+was not found in this session. With ``sg13g2_buf_1`` kept out of setup
+repair (a trial, not committed) it strung ``sg13g2_buf_2`` cells instead and
+the round ended at -0.653 ns. The chain stands within 30 um of ``_36760_``
+(x 3,919 to 3,930 um, y 1,289 to 1,319 um), so it is delay, not distance,
+and it serves no hold check: the shortest path through it meets hold at fast
+by 2.34 ns. It is the trap that repair strings dozens of buffers on one path
+and then fails on it. Pass 6 has no database through the corrected stage, and
+no GDS.
