@@ -35,8 +35,10 @@ markers at the partitions' edges and global Activ density at 34.35% against
 35%), and its LVS passes all but the partition inside, which its own run does
 not yet sign. The top's pass 6 meets every floorplan target, its seven core
 chains among them, and its scan chains shift; its timing ECO left new nets
-without wires, which signoff found, so its timing figures are void and the
-ECO stage has since been corrected (`runs/top-full-pass.rst`). Every open item
+without wires, which signoff found, so its timing figures are void. The ECO
+stage now routes every net it changes, but its repair still strings a chain
+of buffers on one path of the clip and misses setup there by 0.65 to 0.72 ns
+in trials on a copy (`runs/top-full-pass.rst`). Every open item
 is listed in `signoff/pending` with its figure and cause, and the runs are in
 `runs/`.
 
