@@ -166,8 +166,11 @@ proc eco_timing {block setup_target hold_target setup_margin hold_margin} {
     }
     puts "ECO timing: [llength $joined] joined nets made again"
     hold_test_controls 0
+    # Setup repair here sizes, swaps pins and clones, and adds no buffers: with buffering it strung 30
+    # and more buffers in a row within 30 um on one path of pass 6 (delay that no hold check needed),
+    # which its estimate read as met and the routed wires missed by 0.65 to 0.72 ns.
     if {$setup_wns < $setup_target} {
-        repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,buffer,clone,split"
+        repair_timing -setup -setup_margin $setup_margin -sequence "sizeup,swap,clone"
     }
     if {[sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]] < $hold_target} {
         repair_timing -hold -hold_margin $hold_margin

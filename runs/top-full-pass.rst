@@ -596,5 +596,9 @@ the round ended at -0.653 ns. The chain stands within 30 um of ``_36760_``
 (x 3,919 to 3,930 um, y 1,289 to 1,319 um), so it is delay, not distance,
 and it serves no hold check: the shortest path through it meets hold at fast
 by 2.34 ns. It is the trap that repair strings dozens of buffers on one path
-and then fails on it. Pass 6 has no database through the corrected stage, and
-no GDS.
+and then fails on it. The stage's setup repair therefore now sizes, swaps pins
+and clones, and adds no buffers: on the same copy the round then ended at
+setup +0.106 ns and hold +0.048 ns in the stage's extraction, with 35 cells
+added or changed, 107 nets routed again, every net routed and 0 router
+markers (``/var/cache/ledge-rip/ecotest/t14``). Pass 6 has no database
+through this stage in its build folder, and no GDS; the next build runs it.
