@@ -35,10 +35,11 @@ markers at the partitions' edges and global Activ density at 34.35% against
 35%), and its LVS passes all but the partition inside, which its own run does
 not yet sign. The top's pass 6 meets every floorplan target, its seven core
 chains among them, and its scan chains shift; its timing ECO left new nets
-without wires, which signoff found, so its timing figures are void. The ECO
-stage now routes every net it changes, but its repair still strings a chain
-of buffers on one path of the clip and misses setup there by 0.65 to 0.72 ns
-in trials on a copy (`runs/top-full-pass.rst`). Every open item
+without wires, which signoff found, so its timing figures are void. The
+corrected ECO stage routes every net that it changes and adds no buffers in
+setup repair; on a copy of pass 6's routed top it reached setup +0.106 ns and
+hold +0.048 ns in its own extraction (`runs/top-full-pass.rst`), which no
+signoff run has yet judged. Every open item
 is listed in `signoff/pending` with its figure and cause, and the runs are in
 `runs/`.
 
