@@ -64,7 +64,7 @@ the top's logic.
 | IR drop | 0.6% partition, 1.0% top | partition met (signoff, pass 7); top 0.71% (whole signoff run, pass 5) | signoff runs, `runs/ir-drop.txt` |
 | DRC, LVS, antenna | clean | partition: LVS and antenna clean, DRC only TopMetal2 density (pass 7); top (pass 5): antenna clean, LVS all but the partition inside, DRC incomplete (front deck out of memory; SRAM pins off grid inside the partitions, 22 fill spacing, Activ density 34.35%) | `runs/partition-full-pass.rst`, `runs/top-full-pass.rst` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs |
-| CI (`make ci`) | passes | 12 passed, 0 failed, steps 1,519 s | fresh clone, empty HOME, commit 'ECO settings in a file of their own, so that they do not reach the stages before the ECO' (after the RTL's seventh scan chain) |
+| CI (`make ci`) | passes | 12 passed, 0 failed, steps 1,602 s | fresh clone, empty HOME, commit 'Records: the ECO's new buffer chain on pass 6 is delay, not distance, and serves no hold check'; the commits after it change the ECO's setup repair and the records, which CI does not run |
 
 ## Layout of the repository
 
