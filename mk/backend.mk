@@ -38,7 +38,7 @@ $(OUT)/11_eco.odb: $(OUT)/11_eco.hash
 
 # fill cells and the final database
 $(OUT)/finish.hash: $(OUT)/11_eco.odb FORCE
-	$(call digest,$(OUT)/11_eco.hash flow/finish.tcl $(BACKEND_SETTINGS),)
+	$(call digest,$(OUT)/11_eco.hash flow/finish.tcl $(BACKEND_SETTINGS) $(wildcard flow/$(LEVEL)/finish_settings.tcl),)
 
 $(OUT)/final.odb: $(OUT)/finish.hash
 	$(call STAGE,flow/finish.tcl)
