@@ -33,8 +33,11 @@ $(OUT)/10_droute.odb: $(OUT)/10_droute.hash
 $(OUT)/11_eco.hash: $(OUT)/10_droute.odb FORCE
 	$(call digest,$(OUT)/10_droute.hash flow/eco.tcl flow/eco_step.tcl flow/eco_timing.tcl flow/$(LEVEL)/eco_settings.tcl $(SDC_FILES) $(BACKEND_SETTINGS),)
 
+# a round that changes nothing copies the routed database, whose date the copy keeps: touch it, so
+# that it is newer than its digest and the stage does not run again at the next make
 $(OUT)/11_eco.odb: $(OUT)/11_eco.hash
 	$(call STAGE,flow/eco.tcl)
+	touch $@
 
 # fill cells and the final database
 $(OUT)/finish.hash: $(OUT)/11_eco.odb FORCE
