@@ -286,3 +286,14 @@ is in the file named in the last column.
      - 42,363 placed (signoff)
      - 684,664 (signoff)
      - ``top-full-pass.rst``
+   * - partition pass 8, clean build folder
+     - ``ledge_band``
+     - GDS with fill and timing views; whole signoff run with ``--record``: 27 pass, DRC TM2.c only ('tool:')
+     - +0.413 (signoff)
+     - 0
+     - +0.060 (signoff, fast)
+     - 0
+     - 0 router markers; signoff DRC: TM2.c only
+     - 36,414
+     - 745,557 (signoff)
+     - ``partition-full-pass.rst``

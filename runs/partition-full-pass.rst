@@ -383,3 +383,63 @@ names of the path in order rather than the whole string, and ``signoff run
 --only gatesim`` on the same databases then passed 24 of 24. The other 25
 checks passed, setup, hold, electrical, antenna, LVS, IR drop, coverage and
 mutants among them; DRC failed only TM2.c, the 'tool:' row.
+
+Pass 8: the partition from a clean build folder
+------------------------------------------------
+
+Pass 8 is the partition built from synthesis with ``make LEVEL=ledge_band
+finish final_views layout_image`` in an empty build folder, on commit
+'Finish: the top's long empty row stretches take Activ fill squares, not fill
+cells' (the flow of pass 7 with the spare groups added after each repair and
+the abstract's obstructions over the whole outline). Placement repeated pass
+7's (32,050 cells, +0.251 ns); from the tree on it differs a little.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ns)
+     - Hold WNS fast (ns)
+     - Other
+   * - placement
+     - +0.251
+     -
+     - 32,050 cells, 48.8% of the core
+   * - clock tree and repair
+     - +0.090
+     - +0.036
+     - 2,123 clock buffers, 35,696 cells
+   * - global route (estimate)
+     - +0.080
+     - +0.045
+     - 39,627 cells; decap 4.50%
+   * - detailed route
+     - +0.153 (estimate)
+     - -0.054 (estimate)
+     - 0 router markers, 0 antenna nets; 15 minutes for the first pass
+   * - ECO, stage's extraction
+     - +0.147
+     - +0.036
+     - nothing to repair: the routed database is kept
+   * - timing views (flow's extraction, one corner a session)
+     - +0.385
+     - +0.036
+     - typical: +1.810 and +0.090
+   * - signoff
+     - +0.413
+     - +0.060
+     - cell area 745,557 um2, wire 2,294,750 um, 44.21 mW
+
+The whole ``signoff run signoff/ledge_band.toml -j 6 --record`` (72 minutes):
+``SIGNOFF OPEN``, 27 checks passed, among them equivalence, antenna, LVS,
+electrical, IR drop, gate-level simulation 24 of 24, coverage and mutants;
+DRC fails only TM2.c, the 'tool:' row. ``make LEVEL=ledge_band check-final``
+passes every target: utilization 55.7%, aspect 1.600:1, decap 4.39%, 296
+spare gates in 74 groups (0.81% of 36,414 cells), every cell within 144.4 um
+of a group, 12 chains of 500 or 501 flops. ``make scan-shift-band`` passes
+all 12 chains with resets inactive and asserted.
+
+The ECO stage copies the routed database when it has nothing to repair, and
+the copy kept the routed database's date, so every later ``make`` ran the
+stage again (on this build, once, from the top's call for the partition's
+views). The stage's database is now touched once written.

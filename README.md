@@ -21,10 +21,11 @@ The design is not signed off. The RTL is frozen (`doc/plan.rst`, Partition
 outline); the changes made after the freeze are listed there with their
 reasons, the last a seventh scan chain of the top's own. Both levels go from
 RTL to a GDS with fill and their hand-off views through `make`. The partition
-(pass 7, on an outline derived again from pass 6's routed area) passes every
-floorplan target, 55.7% utilization among them, and its whole `signoff run`
-passes 25 checks with setup at +0.414 ns and hold at +0.059 ns; DRC fails only
-on the TopMetal2 density that the partition may not draw (a 'tool:' row). The
+(pass 8, built from an empty build folder on the outline derived from pass 6's
+routed area) passes every floorplan target, 55.7% utilization among them, and
+its whole `signoff run` with `--record` passes 27 checks with setup at
++0.413 ns and hold at +0.060 ns; DRC fails only on the TopMetal2 density that
+the partition may not draw (a 'tool:' row). The
 top's pass 5 (on the partition's pass-7 views) is routed with fill, and its
 whole `signoff run` with `--record` passes 25 checks, IR drop (0.71% against
 1.0%), antenna, routing and gate-level simulation among them; it misses setup
@@ -52,17 +53,17 @@ the top's logic.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.414 ns, hold +0.059 ns (signoff, pass 7) | `runs/partition-full-pass.rst` |
+| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.413 ns, hold +0.060 ns (whole signoff run, pass 8) | `runs/partition-full-pass.rst` |
 | Top timing, routed | setup and hold met | setup -0.474 ns on 12 endpoints, hold +0.060 ns (whole signoff run, pass 5); pass 6 void (ECO nets without wires) | `runs/top-full-pass.rst` |
 | Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
-| Partition outline | 1.6:1 at 56% | core 1,989.60 by 1,243.62 um (1.600:1), 55.7% routed | `make check-final`, pass 7 |
+| Partition outline | 1.6:1 at 56% | core 1,989.60 by 1,243.62 um (1.600:1), 55.7% routed | `make check-final`, pass 8 |
 | Channels between partitions | at most 40 um | 40 um | `make LEVEL=ledge_rip check-final`, pass 6 |
-| Decap | at least 4% of cell area | 4.39% (partition, pass 7); top 8.11% (pass 6) | `make check-final` |
-| Spare cells | about 1%, every cell within 150 um | partition 0.75%, 144.4 um (pass 7); top 1.68%, 141.7 um (pass 6) | `make check-final` |
-| Scan chains | one domain, at most about 600 flops, every chain shifts | partition 12 chains (pass 7); top 7 core chains of 524 or 525 flops and the fabric chain, 56 chains shift (pass 6) | `make check-final`, `make scan-shift` |
-| IR drop | 0.6% partition, 1.0% top | partition met (signoff, pass 7); top 0.71% (whole signoff run, pass 5) | signoff runs, `runs/ir-drop.txt` |
-| DRC, LVS, antenna | clean | partition: LVS and antenna clean, DRC only TopMetal2 density (pass 7); top (pass 5): antenna clean, LVS all but the partition inside, DRC incomplete (front deck out of memory; SRAM pins off grid inside the partitions, 22 fill spacing, Activ density 34.35%) | `runs/partition-full-pass.rst`, `runs/top-full-pass.rst` |
+| Decap | at least 4% of cell area | 4.39% (partition, pass 8); top 8.11% (pass 6) | `make check-final` |
+| Spare cells | about 1%, every cell within 150 um | partition 0.81%, 144.4 um (pass 8); top 1.68%, 141.7 um (pass 6) | `make check-final` |
+| Scan chains | one domain, at most about 600 flops, every chain shifts | partition 12 chains of 500 or 501 flops, all shift (pass 8); top 7 core chains of 524 or 525 flops and the fabric chain, 56 chains shift (pass 6) | `make check-final`, `make scan-shift` |
+| IR drop | 0.6% partition, 1.0% top | partition met (signoff, pass 8); top 0.71% (whole signoff run, pass 5) | signoff runs, `runs/ir-drop.txt` |
+| DRC, LVS, antenna | clean | partition: LVS and antenna clean, DRC only TopMetal2 density (pass 8); top (pass 5): antenna clean, LVS all but the partition inside, DRC incomplete (front deck out of memory; SRAM pins off grid inside the partitions, 22 fill spacing, Activ density 34.35%) | `runs/partition-full-pass.rst`, `runs/top-full-pass.rst` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs |
 | CI (`make ci`) | passes | 12 passed, 0 failed, steps 1,602 s | fresh clone, empty HOME, commit 'Records: the ECO's new buffer chain on pass 6 is delay, not distance, and serves no hold check'; the commits after it change the ECO's setup repair and the records, which CI does not run |
 
