@@ -297,3 +297,14 @@ is in the file named in the last column.
      - 36,414
      - 745,557 (signoff)
      - ``partition-full-pass.rst``
+   * - top pass 7, corrected ECO and Activ fill in empty rows, clean build folder
+     - ``ledge_rip``
+     - GDS with fill and views; signoff without drc and lvs: 26 checks, all pass but electrical (the 'tool:' row) and levels
+     - +0.247 (signoff)
+     - 0
+     - +0.096 (signoff, fast)
+     - 0
+     - 0 router markers; DRC not yet run
+     - 42,492 placed (signoff)
+     - 687,522 (signoff)
+     - ``top-full-pass.rst``

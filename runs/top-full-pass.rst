@@ -602,3 +602,89 @@ setup +0.106 ns and hold +0.048 ns in the stage's extraction, with 35 cells
 added or changed, 107 nets routed again, every net routed and 0 router
 markers (``/var/cache/ledge-rip/ecotest/t14``). Pass 6 has no database
 through this stage in its build folder, and no GDS; the next build runs it.
+
+Pass 7: the corrected ECO stage and Activ fill in the empty rows, from a clean build folder
+-------------------------------------------------------------------------------------------
+
+Pass 7 is the top built with ``make LEVEL=ledge_rip finish final_views
+layout_image`` in an empty build folder, on the partition's pass-8 views
+(built just before in the same folder), with the ECO stage as corrected after
+pass 6 (setup repair by sizing, pin swaps and cloning, no buffers) and the
+finish stage's new step: fill cells are taken out of every run of abutting
+fill cells 40 um long or more (``flow/ledge_rip/finish_settings.tcl``), so that
+the GDS's Activ fill squares stand there. Commit 'Finish: the top's long empty
+row stretches take Activ fill squares, not fill cells'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ns)
+     - Hold WNS fast (ns)
+     - Other
+   * - placement
+     - +0.053
+     -
+     - 39,997 cells
+   * - clock tree and repair
+     - +0.060
+     - +0.045
+     - 1,157 clock buffers, 41,981 cells (pass 6: -0.721 ns on a rebuffer chain)
+   * - global route (estimate)
+     - +0.082
+     - +0.037
+     - 46,903 cells; decap 8.49%; 197 port and 940 block pin diodes
+   * - detailed route
+     - -0.015 (estimate)
+     - -0.061 (estimate)
+     - 0 router markers, 0 antenna nets; 15 minutes for the first pass
+   * - ECO, stage's extraction
+     - -0.152 before, +0.157 after
+     - -0.018 before, +0.065 after
+     - one round: 40 cells sized up, 15 pin swaps, 4 hold buffers, 149 nets
+       routed again, 0 router markers; no buffer chain to remove
+   * - finish
+     -
+     -
+     - 157,075 fill cells taken out of 599,463 um of rows; 63,966 left
+   * - timing views (flow's extraction, one corner a session)
+     - +0.463
+     - +0.068
+     - typical: +1.911 and +0.153
+   * - signoff, without drc and lvs
+     - +0.247
+     - +0.096
+     - 228.5 mW; IR drop 0.71% (VDD) and 0.73% (VSS) against 1.0%
+
+The build took 1 hour 44 minutes from synthesis to the finished database and
+34 minutes more for the GDS with fill, on eight threads.
+
+The signoff run without drc and lvs (``--only`` 26 checks, every check but
+drc, lvs and mutants, with its own ``--out``, while the GDS was being filled)
+passed equivalence, structure, antenna, routing (0 opens, 0 shorts, 0
+violations), parasitics (every one of 41,104 nets), slack in every mode and
+corner, clocks, crossings, IR drop, power, gate-level simulation 24 of 24,
+bench, coverage and rtl. It failed only on the pending rows of slack,
+routing and parasitics, which asked to be removed, and they are; electrical
+stays open on its 'tool:' row (``port_buffers``) and levels on the
+partition's TM2.c row. The worst setup path is now in ``u_mbist_ctrl``
+(``expected[2]`` to ``fail_top``, +0.247 ns), not in the clip
+(``runs/ledge_rip-route-worst.txt``).
+
+``make LEVEL=ledge_rip check-final`` passes every target: the seven core
+chains hold 524 or 525 flops and the fabric chain 98, 724 spare gates in 181
+groups (1.79% of 40,412 cells), the farthest cell 142.1 um from a group,
+decap 8.09%, channels 40 um. ``make scan-shift`` passes all 12 chains of the
+partition and all 56 of the top, with resets inactive and asserted.
+``make xcheck`` passes (17,546 samples, every control output known).
+
+Flat timing (``make flat-timing`` on both levels' final netlists and the
+views' SPEF): nothing fails inside the bands or through the band ports. At
+the top, setup misses by 0.600 ns at slow in func and mbist on 96 endpoints,
+every one an AXI input register (``u_axis_in/skid_data``, ``beat_data``,
+``beat_last``) fed from ``s_axis_tdata``: the flat run sets the input budget
+at the mean clock arrival of all registers, the bands' included (5.68 ns),
+where the capturing flop's clock arrives at 4.21 ns. Hold misses by 0.241 ns
+at slow and 0.155 ns at fast on the outputs ``s_axis_tready``,
+``scan_out[52]`` and ``scan_out[53]``, read the same way. signoff's top run,
+which sets the budgets from the top's own registers, meets both.
