@@ -299,12 +299,12 @@ is in the file named in the last column.
      - ``partition-full-pass.rst``
    * - top pass 7, corrected ECO and Activ fill in empty rows, clean build folder
      - ``ledge_rip``
-     - GDS with fill and views; signoff without drc and lvs: 26 checks, all pass but electrical (the 'tool:' row) and levels
+     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF OPEN, 26 pass, none fail; open: drc (nested SRAM pins off grid), lvs, electrical, levels
      - +0.247 (signoff)
      - 0
      - +0.096 (signoff, fast)
      - 0
-     - 0 router markers; DRC not yet run
+     - 0 router markers; signoff DRC: 16,384 metal1_pin_Offgrid in the nested SRAMs, every other rule clean
      - 42,492 placed (signoff)
      - 687,522 (signoff)
      - ``top-full-pass.rst``

@@ -688,3 +688,24 @@ where the capturing flop's clock arrives at 4.21 ns. Hold misses by 0.241 ns
 at slow and 0.155 ns at fast on the outputs ``s_axis_tready``,
 ``scan_out[52]`` and ``scan_out[53]``, read the same way. signoff's top run,
 which sets the budgets from the top's own registers, meets both.
+
+The whole ``signoff run signoff/ledge_rip.toml -j 8 --record`` was started
+once the GDS with fill was written, alone on the machine but for one CI run
+in a fresh clone, and took 129 minutes, DRC 100 minutes of them (its
+front-end deck 98 minutes, up to 20 GB resident in one deck and 39 GB in use
+on the machine at the peak)::
+
+    OPEN  drc          3 of 4 items passed, 7721 s
+            fail rule/metal1_pin_Offgrid: 16384 of '3.1 metal1_pin_Offgrid: ...'
+    OPEN  lvs          12 of 13 items passed, 2304 s
+    SIGNOFF OPEN ledge_rip (not signed off): 26 passed; open: drc, lvs, electrical, levels; ...
+
+It is the first top DRC run to reach its end (pass 5's front-end deck was
+killed out of memory). Every rule is clean but ``metal1_pin_Offgrid``, whose
+16,384 markers are as many as pass 5's, which lay 1,024 in each of the 16 kit
+SRAMs nested in the partitions (the 'tool:' row). The global Activ density
+(AFil.g, 34.35% in pass 5) is met with the Activ fill squares in the empty row
+stretches, and pass 5's 22 fill-spacing markers a few um inside the
+partitions' edges are gone with the abstract's obstructions over the whole
+outline. LVS, levels and electrical are open only on their pending rows. The
+run wrote its figures to ``runs/signoff.csv``.

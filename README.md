@@ -29,12 +29,16 @@ the partition may not draw (a 'tool:' row). The
 top's pass 7, built on the partition's pass-8 views in the same build folder,
 is routed with fill after one round of the timing ECO, and meets every
 floorplan target, its seven core chains among them; its scan chains shift.
-Its signoff run without drc and lvs (`--only`, 26 checks) passes all but the
-items below. Setup is met at +0.247 ns and
-hold at +0.096 ns, with IR drop 0.71% and 0.73% against 1.0%, antenna,
-routing, parasitics and gate-level simulation (24 of 24) passing.
-Its whole `signoff run` with `--record`, with DRC and LVS, was still running at
-this commit.
+Its whole `signoff run` with `--record` ends SIGNOFF OPEN: 26 checks pass,
+nothing fails, and four checks are open only on their pending rows. Setup is
+met at +0.247 ns and hold at +0.096 ns in every mode and corner, IR drop is
+0.71% and 0.73% against 1.0%, and antenna, routing, parasitics, equivalence,
+mutants and gate-level simulation (24 of 24) pass. DRC ran to the end at the
+top for the first time: every rule is clean (global Activ density and the
+fill spacing at the partitions' edges included, which pass 5 missed) but the
+16,384 off-grid pin markers of the kit's SRAMs nested in the partitions (a
+'tool:' row). LVS passes 12 of 13 items, all but the partition inside, and
+levels is open, both because the partition's own run is not PASS (TM2.c).
 Electrical stays open only on the `mod_out` port buffers (a 'tool:' row).
 Flat timing across both levels misses setup by 0.600 ns on the AXI input
 registers and hold on three top outputs, where it reads the port budgets at
@@ -62,7 +66,7 @@ the top's logic.
 | Spare cells | about 1%, every cell within 150 um | partition 0.81%, 144.4 um (pass 8); top 1.79%, 142.1 um (pass 7) | `make check-final` |
 | Scan chains | one domain, at most about 600 flops, every chain shifts | partition 12 chains of 500 or 501 flops, all shift (pass 8); top 7 core chains of 524 or 525 flops and the fabric chain of 98, 56 chains shift (pass 7) | `make check-final`, `make scan-shift` |
 | IR drop | 0.6% partition, 1.0% top | partition met (signoff, pass 8); top 0.73% (whole signoff run, pass 7) | signoff runs, `runs/ir-drop.txt` |
-| DRC, LVS, antenna | clean | partition: LVS and antenna clean, DRC only TopMetal2 density (pass 8); top (pass 7): antenna clean (signoff without drc and lvs); DRC and LVS of pass 7 not yet finished; pass 5: LVS all but the partition inside, DRC incomplete (front deck out of memory) | `runs/partition-full-pass.rst`, `runs/top-full-pass.rst` |
+| DRC, LVS, antenna | clean | partition: LVS and antenna clean, DRC only TopMetal2 density (pass 8); top (pass 7, whole run): antenna clean, LVS all but the partition inside, DRC clean but the nested SRAMs' off-grid pins ('tool:') | `runs/partition-full-pass.rst`, `runs/top-full-pass.rst` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs |
 | CI (`make ci`) | passes | 12 passed, 0 failed, 1,390 s in all (`.ci/run`) | fresh clone, empty HOME, commit 'Top pass 7 measured without drc and lvs: slack, routing and parasitics pass, their pending rows removed; worst path, congestion and drop excerpts of this pass', while the top's signoff run shared the machine; the commits after it change records, `README.md` and `signoff/pending` only |
 
