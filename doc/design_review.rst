@@ -5,7 +5,9 @@ The plan was reviewed before design work by working concrete cases through it
 and recomputing its budgets. Each row gives a failing case that was shown, its
 severity, the fix as it now stands in the specification and the plan, and the
 bench run (``test=``) or check that covers it. Rows R1 to R11 come from that
-review, rows S1 to S6 from a second one.
+review, rows S1 to S6 from a second one, and rows T1 to T6 from a review of the
+output strip that the top gained after its first full pass (Top floorplan,
+Output strip in the plan), made on the requirements and the plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -206,3 +208,57 @@ review, rows S1 to S6 from a second one.
        spread) still fits, at 3,330 cycles,
        and the band-ordered tile misses at 5,929; the balanced tile takes
        2,018
+   * - T1
+     - The plan gave a partition's 16 ``mod_out`` pins as packed within about
+       8 um. At a 0.48 um pitch five pins fall under one 2.40 um buffer, a
+       row holds at most four buffers that each cover their pin, and two
+       rows cover only eight of the 16 pins.
+     - serious
+     - The plan now gives the pins as the partition's pin placer spreads
+       them, over about 110 um with at most three under one buffer width,
+       where two rows suffice. The floorplan stops with an error when a pin
+       cannot be covered.
+     - the top's floorplan stage places all 64 buffers, each over its pin
+   * - T2
+     - No spare group reaches the strip. The buffers stand at least 794 um
+       from a channel and 1,300 um from the top's logic band, far beyond
+       150 um.
+     - serious
+     - Placement blockages keep logic out of the strip but for a 40 um
+       window on either side of each partition's buffers, which holds a spare
+       group of its own.
+     - ``make LEVEL=ledge_rip check-final``: farthest cell from a spare group
+   * - T3
+     - The 1.48 ns left for the top's wire and buffer on ``mod_out`` leaves
+       out the top tree's delay to the partitions' clock pins, which spans
+       6 mm. The path fails once that delay exceeds about 1.3 ns.
+     - serious
+     - The top's port budgets count from the mean clock arrival at its own
+       registers, so the tree delay to a partition counts only by its
+       difference from that mean. The plan now says so, and the tree
+       balances the partition clock pins against the top's registers.
+     - sign-off's timing check on every ``mod_out`` port at slow and fast
+   * - T4
+     - With no offset between core and die, the strip's first rail lies half
+       outside the die and gets no via.
+     - serious
+     - None needed: the core starts 7.56 um above the die's south edge, as
+       on every edge of the top. The plan now states the offset.
+     - the top's power grid stage: every strip rail has a via every 60 um
+   * - T5
+     - The decap row's upper VDD rail lies above the strip's TopMetal1 strap
+       ends, so its decap cells could sit on a floating rail.
+     - serious
+     - None needed: the rail runs the die's width and takes vias from the
+       straps in each of the three channels, as the decap row above the
+       partitions does. Decap draws leakage alone.
+     - the floorplan check's rail test, and LVS at the top
+   * - T6
+     - The plan's top die figures (7,200 um wide, straps of 227 um per
+       rail) predate the frozen partition outline, which makes the die
+       8,174 um wide and needs 258 um of TopMetal2 per rail.
+     - minor
+     - The plan now gives the die and the strap width on the frozen
+       outline. Each rail has 572 um of TopMetal2 straps.
+     - sign-off's IR-drop check at the top
+

@@ -102,6 +102,11 @@ foreach {pattern orient corner} $macro_places {
             south_east { set placed [expr {[$box xMax] == [$core xMax] && [$box yMin] == [$core yMin]}] }
             north { set placed [expr {[$box yMax] == [$core yMax]}] }
             south { set placed [expr {[$box yMin] == [$core yMin]}] }
+            above_strip {
+                set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+                set strip [expr {int(ceil(($strip_rows * $row_height + $macro_halo * $dbu) / $row_height)) * $row_height}]
+                set placed [expr {[$box yMin] == [$core yMin] + $strip}]
+            }
             west_of_centre { set placed [expr {[$box yMax] == [$core yMax] && [$box xMax] <= ([$core xMin] + [$core xMax]) / 2}] }
             east_of_centre { set placed [expr {[$box yMax] == [$core yMax] && [$box xMin] >= ([$core xMin] + [$core xMax]) / 2}] }
         }
@@ -191,6 +196,69 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {$rails > 0}] "supply rails on Metal1 ($rails shapes)"
 check [expr {[llength $above] == 0}] "no supply wire or pin above $supply_layer ([llength [lsort -unique $above]] layers)"
+
+# rails: each rail of a row reaches a via to the grid at least every two TopMetal1 strap pitches,
+# but in rows that hold no logic, such as the fixed decap beside a halo
+set rail_gap 120.0
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set core_y0 [$core yMin]
+set rail_vias {}
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        foreach box [$wire getWires] {
+            if {![$box isVia]} continue
+            set via [$box getTechVia]
+            if {$via eq "NULL"} { set via [$box getBlockVia] }
+            if {[[$via getBottomLayer] getName] ne "Metal1"} continue
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set rail [expr {$core_y0 + round(double($y - $core_y0) / $row_height) * $row_height}]
+            dict lappend rail_vias $rail [expr {([$box xMin] + [$box xMax]) / 2}]
+        }
+    }
+}
+set active {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [string match row_decap_* [$inst getName]]} continue
+    if {[regexp {^sg13g2_(fill|decap)} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    dict lappend active [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
+}
+set rail_limit [expr {round($rail_gap * $dbu)}]
+set decap_rows 0
+set unstrapped {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set x0 [$box xMin]
+    set x1 [$box xMax]
+    set used 0
+    if {[dict exists $active [$box yMin]]} {
+        foreach x [dict get $active [$box yMin]] {
+            if {$x >= $x0 && $x <= $x1} { set used 1; break }
+        }
+    }
+    if {!$used} {
+        incr decap_rows
+        continue
+    }
+    foreach rail [list [$box yMin] [$box yMax]] {
+        set xs {}
+        if {[dict exists $rail_vias $rail]} {
+            foreach x [dict get $rail_vias $rail] {
+                if {$x >= $x0 && $x <= $x1} { lappend xs $x }
+            }
+        }
+        set last $x0
+        set gap 0
+        foreach x [lsort -integer $xs] {
+            set gap [expr {max($gap, $x - $last)}]
+            set last $x
+        }
+        set gap [expr {max($gap, $x1 - $last)}]
+        if {$gap > $rail_limit} { lappend unstrapped [format "%s rail at %.2f um: %.1f um without a via" [$row getName] [um $rail] [um $gap]] }
+    }
+}
+check [expr {[llength $unstrapped] == 0}] [format "every row's rails strapped at most %.0f um apart (%d rails over), %d rows without logic left out" $rail_gap [llength $unstrapped] $decap_rows]
+if {[llength $unstrapped]} { puts "  [join [lrange $unstrapped 0 9] {, }]" }
 
 # scan chains: traced from each scan input through the flops' SCD and Q pins
 proc clock_port {iterm} {
@@ -295,7 +363,8 @@ dict for {group points} $groups {
     lappend centres [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }
 set share [expr {[llength $logic] ? 100.0 * $spares / [llength $logic] : 0}]
-check [expr {$share >= 0.5 && $share <= 2.0}] [format "%d spare gates in %d groups, %.2f%% of %d cells" $spares [dict size $groups] $share [llength $logic]]
+lassign $spare_share share_low share_high
+check [expr {$share >= $share_low && $share <= $share_high}] [format "%d spare gates in %d groups, %.2f%% of %d cells, %.2f%% to %.2f%%" $spares [dict size $groups] $share [llength $logic] $share_low $share_high]
 check [expr {$touchable == 0}] "every spare cell dont_touch and off the chains"
 set worst 0
 set farthest ""

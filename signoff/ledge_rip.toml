@@ -98,7 +98,7 @@ reason = "the fabric reset is asserted asynchronously and released by its own sy
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-sources.VDD = [["TopMetal2", 5.0, 67.56], ["TopMetal2", 5.0, 867.56], ["TopMetal2", 5.0, 1747.56],
-               ["TopMetal2", 8169.4, 67.56], ["TopMetal2", 8169.4, 867.56], ["TopMetal2", 8169.4, 1747.56]]
-sources.VSS = [["TopMetal2", 5.0, 27.56], ["TopMetal2", 5.0, 827.56], ["TopMetal2", 5.0, 1707.56],
-               ["TopMetal2", 8169.4, 27.56], ["TopMetal2", 8169.4, 827.56], ["TopMetal2", 8169.4, 1707.56]]
+sources.VDD = [["TopMetal2", 5.0, 75.56], ["TopMetal2", 5.0, 875.56], ["TopMetal2", 5.0, 1755.56],
+               ["TopMetal2", 8169.4, 75.56], ["TopMetal2", 8169.4, 875.56], ["TopMetal2", 8169.4, 1755.56]]
+sources.VSS = [["TopMetal2", 5.0, 35.56], ["TopMetal2", 5.0, 835.56], ["TopMetal2", 5.0, 1715.56],
+               ["TopMetal2", 8169.4, 35.56], ["TopMetal2", 8169.4, 835.56], ["TopMetal2", 8169.4, 1715.56]]

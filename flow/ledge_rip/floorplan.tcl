@@ -50,7 +50,8 @@ foreach inst [$block getInsts] {
 }
 set core_width [expr {ceil((4 * $band_width + 3 * $block_channel) / $site_width) * $site_width}]
 set logic_band [expr {max($min_logic_band, $logic_area / $logic_utilization / $core_width)}]
-set core_height [expr {ceil(($band_height + $block_channel + $logic_band + $sram_height + $macro_halo) / $row_height) * $row_height}]
+set strip [expr {ceil(($strip_rows * $row_height + $macro_halo) / $row_height) * $row_height}]
+set core_height [expr {$strip + ceil(($band_height + $block_channel + $logic_band + $sram_height + $macro_halo) / $row_height) * $row_height}]
 if {[llength $fixed_core]} {
     lassign $fixed_core core_width core_height
 }
@@ -60,6 +61,7 @@ puts $report [format "top cells %d, cell area %.0f um2 after removing ABC buffer
 puts $report [format "logic area with scan flip-flops and %.0f%% decap %.0f um2" [expr {100 * $decap_share}] $logic_area]
 puts $report [format "band %.2f x %.2f um, four in a row with %.0f um channels" $band_width $band_height $block_channel]
 puts $report [format "logic band %.1f um at %.0f%%, macro strip %.2f um" $logic_band [expr {100 * $logic_utilization}] $sram_height]
+puts $report [format "output strip %.2f um, %d rows and the halo" $strip $strip_rows]
 puts $report [format "core %.2f x %.2f um" $core_width $core_height]
 close $report
 
@@ -87,12 +89,12 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 set centre [expr {($core_x0 + $core_x1) / 2}]
 set halo [expr {round($macro_halo * $dbu)}]
 
-# bands west to east along the south edge, all in the orientation they were hardened in
+# bands west to east above the output strip, all in the orientation they were hardened in
 foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $band} continue
     set index [string index [$inst getName] end]
     set x [expr {$core_x0 + $index * ($band_width + $block_channel)}]
-    place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location [list $x [expr {$core_y0 + $strip}]] -orientation R0 -exact
     odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
@@ -120,15 +122,22 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # cells, which draw no more than leakage: a hard blockage did not keep the clock tree's buffers off
 # it, with the row taken out insert_decap stopped on the gap ("bad optional access"), and it refuses
 # to run beside filler cells (DPL-0054). A row end shorter than the smallest decap stays empty.
+# The strip's top row, against the halo under the bands, is filled the same way.
 set band_top 0
+set band_bottom [$core yMax]
 foreach inst [$block getInsts] {
-    if {[$inst getMaster] eq $band} { set band_top [expr {max($band_top, [[$inst getBBox] yMax])}] }
+    if {[$inst getMaster] ne $band} continue
+    set band_top [expr {max($band_top, [[$inst getBBox] yMax])}]
+    set band_bottom [expr {min($band_bottom, [[$inst getBBox] yMin])}]
 }
 set lowest_row [expr {$band_top + $halo + [$site getHeight]}]
+set strip_top [expr {$band_bottom - $halo - [$site getHeight]}]
 set fillers 0
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < $band_top || [$box yMin] >= $lowest_row} continue
+    set above [expr {[$box yMin] >= $band_top && [$box yMin] < $lowest_row}]
+    set below [expr {[$box yMax] <= $band_bottom - $halo && [$box yMax] > $strip_top}]
+    if {!$above && !$below} continue
     set x [$box xMin]
     foreach name {sg13g2_decap_8 sg13g2_decap_4} {
         set master [$db findMaster $name]
@@ -142,7 +151,7 @@ foreach row [$block getRows] {
         }
     }
 }
-puts "decap cells on the lowest row above the bands: $fillers"
+puts "decap cells on the rows beside the bands' halo: $fillers"
 
 # tie cells, one per load
 repair_tie_fanout sg13g2_tiehi/L_HI
@@ -162,12 +171,81 @@ foreach inst [$block getInsts] {
     }
 }
 
-# No row lies under a band, so a port buffer or hold buffer on a modulator bit would sit in a channel
-# and pull the wire sideways under the band. The band's own output buffer drives the pin, and
-# dont_touch keeps buffering off these nets.
-foreach bterm [$block getBTerms] {
-    if {[string match mod_out* [$bterm getName]]} { [$bterm getNet] setDoNotTouch 1 }
+# output buffers: one for each modulator bit in the strip's two lower rows, each over its band
+# pin's x so that the band pin and the port both lie within its width. They are fixed and dont_touch,
+# so buffer_ports and repair leave them as placed.
+set buffer_master [$db findMaster $output_buffer]
+set buffer_width [$buffer_master getWidth]
+set bits {}
+foreach inst [$block getInsts] {
+    if {[$inst getMaster] ne $band} continue
+    set index [string index [$inst getName] end]
+    for {set bit 0} {$bit < 16} {incr bit} {
+        set iterm [$inst findITerm "mod_out\[$bit\]"]
+        set box [$iterm getBBox]
+        lappend bits [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {16 * $index + $bit}] $iterm]
+    }
 }
+set strip_rows_free {}
+set buffer_rows_top 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= $strip_top} {
+        lappend strip_rows_free [list $row [$box xMin]]
+        set buffer_rows_top [expr {max($buffer_rows_top, [$box yMax])}]
+    }
+}
+set strip_rows_free [lsort -integer -index 1 $strip_rows_free]
+set strip_windows {}
+# A buffer is centred on its pin, or packed to the left where the next pin is closer than a buffer
+# width, since pins of a band can stand one track apart.
+set site_dbu [$site getWidth]
+set core_left [$core xMin]
+set bits [lsort -integer -index 0 $bits]
+for {set entry 0} {$entry < [llength $bits]} {incr entry} {
+    lassign [lindex $bits $entry] pin_x port iterm
+    set wanted [expr {$core_left + (($pin_x - $buffer_width / 2 - $core_left) / $site_dbu) * $site_dbu}]
+    set leftmost [expr {$core_left + (($pin_x - $buffer_width - $core_left + $site_dbu - 1) / $site_dbu) * $site_dbu}]
+    set next_x [lindex $bits [expr {$entry + 1}] 0]
+    set crowded [expr {$next_x ne "" && $next_x - $pin_x < $buffer_width}]
+    set best ""
+    for {set index 0} {$index < [llength $strip_rows_free]} {incr index} {
+        lassign [lindex $strip_rows_free $index] row free
+        set x [expr {max($crowded ? $leftmost : $wanted, $free)}]
+        if {$x > $pin_x || $x + $buffer_width < $pin_x} continue
+        if {$best eq "" || abs($x - $wanted) < abs([lindex $best 1] - $wanted)} { set best [list $index $x] }
+    }
+    if {$best eq ""} { error "no room in the output strip for mod_out\[$port\] at [expr {double($pin_x) / $dbu}] um" }
+    lassign $best index x
+    set row [lindex $strip_rows_free $index 0]
+    lset strip_rows_free $index 1 [expr {$x + $buffer_width}]
+
+    set port_net [$iterm getNet]
+    set band_net [odb::dbNet_create $block "mod_out_band_$port"]
+    $iterm disconnect
+    $iterm connect $band_net
+    set buffer [odb::dbInst_create $block $buffer_master "mod_out_buffer_$port"]
+    [$buffer findITerm A] connect $band_net
+    [$buffer findITerm X] connect $port_net
+    $buffer setOrient [$row getOrient]
+    $buffer setLocation $x [[$row getBBox] yMin]
+    $buffer setPlacementStatus FIRM
+    $buffer setDoNotTouch 1
+    dict lappend strip_windows [expr {$port / 16}] $x
+}
+
+# Global placement spread logic all along the strip, which then needed 40 spare groups of its own, so
+# the strip is blocked but for a window around each band's buffers, where their spare group goes.
+set window_margin [expr {round(40 * $dbu)}]
+set free_x [$core xMin]
+foreach band_index [lsort -integer [dict keys $strip_windows]] {
+    set xs [lsort -integer [dict get $strip_windows $band_index]]
+    set low [expr {[lindex $xs 0] - $window_margin}]
+    set high [expr {[lindex $xs end] + $buffer_width + $window_margin}]
+    odb::dbBlockage_create $block $free_x [$core yMin] $low $buffer_rows_top
+    set free_x $high
+}
+odb::dbBlockage_create $block $free_x [$core yMin] [$core xMax] $buffer_rows_top
 
 constrain_pins $block
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks

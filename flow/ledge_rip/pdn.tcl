@@ -8,7 +8,12 @@ add_global_connection -net VDD -pin_pattern {^VDD!$} -power
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+
+# global_connect skips dont_touch cells, so the output buffers are released while it runs
+set output_buffers [lsearch -all -inline -glob [lmap inst [[ord::get_db_block] getInsts] { $inst getName }] mod_out_buffer_*]
+foreach name $output_buffers { [[ord::get_db_block] findInst $name] setDoNotTouch 0 }
 global_connect
+foreach name $output_buffers { [[ord::get_db_block] findInst $name] setDoNotTouch 1 }
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # top logic: Metal1 rails and TopMetal1 straps, under TopMetal2 straps across the whole die
@@ -18,7 +23,13 @@ add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -spacing 5.0 -pitch 60.0 -
 # Each rail's straps carry the whole die's current from the edge taps over 8 mm, so they are 26 um
 # wide: the two rails cover 65% of TopMetal2, under its density limit of 70%. With 20 um straps the
 # drop of the top's own logic alone was 1.6% at the slow corner, most of it along the straps.
-add_pdn_stripe -grid core -layer TopMetal2 -width 26.0 -spacing 14.0 -pitch 80.0 -offset 20.0 -extend_to_boundary
+add_pdn_stripe -grid core -layer TopMetal2 -width 26.0 -spacing 14.0 -pitch 80.0 -offset 28.0 -extend_to_boundary
+
+# The output strip's TopMetal1 straps end 13 um short of the bands, and one wide strap alone cannot
+# reach both rails' straps there, so a thin TopMetal2 pair across the strip joins them. Without it
+# pdngen finds the strip's rails of one net unconnected (PDN-0179). The wide straps start 8 um higher
+# to keep their 5 um spacing from the pair, and the pair stays 5 um clear of the bands' halo.
+add_pdn_stripe -grid core -layer TopMetal2 -width 3.0 -spacing 2.0 -pitch 80.0 -offset 0.5 -starts_with POWER -number_of_straps 2
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

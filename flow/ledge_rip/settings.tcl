@@ -12,6 +12,11 @@ set axis_gap 100.0
 set core_margin_x 9.6
 set core_margin_y 7.56
 set fixed_core {}
+
+# output strip under the bands: two rows of modulator bit buffers, and a row of decap against the
+# bands' halo, whose upper rail the TopMetal1 straps do not reach
+set strip_rows 3
+set output_buffer sg13g2_buf_2
 set aspect_ratio ""
 
 # macros
@@ -34,6 +39,7 @@ set spare_masters {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_1 sg13g2_inv_2}
 set spare_row_pitch 140.0
 set spare_column_pitch 280.0
 set spare_reach 150.0
+set spare_share {1.18 1.48}
 
 # placement
 set place_density 0.60
@@ -42,10 +48,10 @@ set place_density 0.60
 set utilization_basis free
 set utilization_range {0.10 0.60}
 set macro_places {
-    u_band0 R0 south
-    u_band1 R0 south
-    u_band2 R0 south
-    u_band3 R0 south
+    u_band0 R0 above_strip
+    u_band1 R0 above_strip
+    u_band2 R0 above_strip
+    u_band3 R0 above_strip
     u_expander/u_cell_lo/u_macro R0 west_of_centre
     u_expander/u_cell_hi/u_macro R0 west_of_centre
     u_sweep_ctrl/u_ftheta/u_macro R0 east_of_centre

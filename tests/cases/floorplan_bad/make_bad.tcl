@@ -1,6 +1,7 @@
-# Breaks a placed partition in three ways that the floorplan check must catch:
+# Breaks a placed partition in five ways that the floorplan check must catch:
 # a south macro turned to face the die edge, a modulator pin moved to the north edge,
-# and a scan chain cut open at its first flop.
+# a scan chain cut open at its first flop, two gates taken out of every spare group,
+# and the VDD rails' vias taken out over the lower half of the core.
 read_db $::env(ODB)
 set block [ord::get_db_block]
 
@@ -32,5 +33,28 @@ for {set depth 0} {$depth < 64 && $net ne ""} {incr depth} {
     }
     set net $next
 }
+
+foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_(mux2|inv)_} [$inst getName]]} {
+        $inst setDoNotTouch 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { [$iterm getNet] setDoNotTouch 0 }
+        }
+        odb::dbInst_destroy $inst
+    }
+}
+
+set core [$block getCoreArea]
+set half [expr {([$core yMin] + [$core yMax]) / 2}]
+set doomed {}
+foreach wire [[$block findNet VDD] getSWires] {
+    foreach box [$wire getWires] {
+        if {![$box isVia] || [$box yMax] > $half} continue
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        if {[[$via getBottomLayer] getName] eq "Metal1"} { lappend doomed $box }
+    }
+}
+foreach box $doomed { odb::dbSBox_destroy $box }
 
 write_db $::env(BAD_ODB)
