@@ -162,22 +162,26 @@ proc finish_spares {block} {
     }
 }
 
+proc physical_only {inst} {
+    return [regexp {^sg13g2_(fill|decap|antennanp)} [[$inst getMaster] getName]]
+}
+
 # Repair adds buffers where no logic stood at the spares stage: a cell left beyond reach
 # of every group gets a group of its own beside it.
 proc cover_repaired_cells {block reach} {
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {round($reach * $dbu)}]
-    set centres {}
-    set last -1
+    set members {}
     foreach inst [$block getInsts] {
-        if {![regexp {^spare_(\d+)_tie$} [$inst getName] -> group]} continue
+        if {![regexp {^spare_(\d+)_} [$inst getName] -> group]} continue
         set box [$inst getBBox]
-        lappend centres [list [$box xMax] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        set last [expr {max($last, $group)}]
+        dict lappend members $group [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
     }
+    set centres [lmap group [dict keys $members] { group_centre [dict get $members $group] }]
+    set last [tcl::mathfunc::max -1 {*}[dict keys $members]]
     set added 0
     foreach inst [$block getInsts] {
-        if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]]} continue
+        if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]] || [physical_only $inst]} continue
         set box [$inst getBBox]
         set x [expr {([$box xMin] + [$box xMax]) / 2}]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -191,9 +195,26 @@ proc cover_repaired_cells {block reach} {
         if {$covered} continue
         incr last
         create_spare_group $block $last $x $y
-        lappend centres [list $x $y]
+        set points {}
+        foreach member [$block getInsts] {
+            if {![string match spare_${last}_* [$member getName]]} continue
+            set member_box [$member getBBox]
+            lappend points [list [expr {([$member_box xMin] + [$member_box xMax]) / 2}] [expr {([$member_box yMin] + [$member_box yMax]) / 2}]]
+        }
+        lappend centres [group_centre $points]
         incr added
     }
     if {$added} { finish_spares $block }
     return $added
+}
+
+# a group's reach counts from the mean of its cells' centres, as the floorplan check measures it
+proc group_centre {points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
 }

@@ -17,17 +17,21 @@ foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     set halo [expr {round($macro_halo * $dbu)}]
+    set partition [expr {[[$inst getMaster] getName] in $blocks}]
     lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}] $partition]
 }
 
-# a grid point inside a keep-out moves to the nearest free edge of it
+# A grid point inside a keep-out moves to the nearest free edge of it. One over a partition is
+# dropped instead: the partition holds its own groups, and the points moved off its 2 mm width
+# crowded the channels with groups that the reach never needed.
 proc fit_point {x y} {
     global keepouts core_x0 core_y0 core_x1 core_y1 dbu
     set margin [expr {round(5 * $dbu)}]
     foreach keepout $keepouts {
-        lassign $keepout x0 y0 x1 y1
+        lassign $keepout x0 y0 x1 y1 partition
         if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        if {$partition} { return {} }
         set moves {}
         if {$x0 - $margin > $core_x0} { lappend moves [list [expr {$x - $x0 + $margin}] [expr {$x0 - $margin}] $y] }
         if {$x1 + $margin < $core_x1} { lappend moves [list [expr {$x1 + $margin - $x}] [expr {$x1 + $margin}] $y] }
@@ -46,7 +50,9 @@ set row 0
 for {set y [expr {$core_y0 + $row_pitch / 2}]} {$y < $core_y1} {incr y $row_pitch} {
     set start [expr {$core_x0 + $column_pitch / 4 + ($row % 2) * $column_pitch / 2}]
     for {set x $start} {$x < $core_x1} {incr x $column_pitch} {
-        lassign [fit_point $x $y] fitted_x fitted_y
+        set fitted [fit_point $x $y]
+        if {![llength $fitted]} continue
+        lassign $fitted fitted_x fitted_y
         set close 0
         foreach point $points {
             if {abs([lindex $point 0] - $fitted_x) + abs([lindex $point 1] - $fitted_y) < $row_pitch / 2} { set close 1 }
@@ -56,14 +62,15 @@ for {set y [expr {$core_y0 + $row_pitch / 2}]} {$y < $core_y1} {incr y $row_pitc
     incr row
 }
 
-# cells to cover, on a grid of 10 um bins
+# Cells to cover, on a grid of 10 um bins. Decap and fill serve no ECO, and the top's fixed decap
+# rows beside the partitions had drawn a row of groups along each of them.
 set bin [expr {round(10 * $dbu)}]
 set columns [expr {($core_x1 - $core_x0) / $bin + 1}]
 set rows [expr {($core_y1 - $core_y0) / $bin + 1}]
 set occupied [lrepeat [expr {$columns * $rows}] 0]
 set cells 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
+    if {[[$inst getMaster] isBlock] || [physical_only $inst]} continue
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -142,7 +149,7 @@ while {1} {
     lassign [farthest $points] worst where
     if {$worst <= $reach} break
     set point [fit_point {*}$where]
-    if {$point in $points} { error "no spare group can reach the cells at $where" }
+    if {![llength $point] || $point in $points} { error "no spare group can reach the cells at $where" }
     lappend points $point
 }
 

@@ -22,10 +22,13 @@ set scan_chains {clk_core {0 1 2 3 4 5 6 7 8 9 10 11}}
 set max_chain_length 600
 
 # spares: the plan's staggered grid
-set spare_masters {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_1 sg13g2_inv_2}
+# The reach alone needs 0.81% of the cells in groups of four, so a fifth gate brings the share to
+# about 1%.
+set spare_masters {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_1 sg13g2_inv_2 sg13g2_a21oi_1}
 set spare_row_pitch 140.0
 set spare_column_pitch 280.0
 set spare_reach 150.0
+set spare_share {0.85 1.15}
 
 # placement
 set place_density 0.60
