@@ -37,11 +37,22 @@ set ::clock_tree_built 1
 set ::port_drivers 0
 read_mode_sdc func
 
-# parasitics extracted by the platform's rules
+# Parasitics are extracted by the kit's rules and read at signoff's scaling of the capacitance for
+# the corner, as the ECO stage reads them. The unscaled wires made the fast view's clock to output up
+# to 0.04 ns slow, which hides as much hold miss at the top.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 file mkdir $out/views
-write_spef $out/views/${level}_$corner.spef
+write_spef $out/views/${level}_$corner.unscaled.spef
+set file [open $out/views/${level}_$corner.unscaled.spef]
+set text [read $file]
+close $file
+set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} { error "no C_UNIT line in the extracted SPEF" }
+set file [open $out/views/${level}_$corner.spef w]
+puts -nonewline $file $text
+close $file
+file delete $out/views/${level}_$corner.unscaled.spef
 read_spef $out/views/${level}_$corner.spef
 
 # the model carries the tree's own latency, not a source latency

@@ -58,7 +58,7 @@ GDS_CELLS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
 	$(foreach block,$(BLOCKS),$(abspath $(BUILD)/$(block)/final.gds))
 LAYER_MAP := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map
 
-$(OUT)/final.gds: $(OUT)/final.odb flow/stream.py flow/fill.py
+$(OUT)/final.gds: $(OUT)/final.odb flow/stream.py flow/fill.py $(foreach block,$(BLOCKS),$(BUILD)/$(block)/final.gds)
 	klayout -zz -rd def_file=$(OUT)/final.def -rd "lef_files=$(GDS_LEFS)" -rd "gds_files=$(GDS_CELLS)" \
 		-rd layer_map=$(LAYER_MAP) -rd top=$(LEVEL) -rd out_file=$(OUT)/final_unfilled.gds \
 		-r flow/stream.py > $(OUT)/stream.log 2>&1 || { tail -5 $(OUT)/stream.log; exit 1; }
