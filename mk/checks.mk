@@ -11,11 +11,11 @@ BAND_CHAINS ?= $(BUILD)/ledge_band/scan_chains.rpt
 RIP_CHAINS ?= $(BUILD)/ledge_rip/scan_chains.rpt
 
 .PHONY: checks checks-fail checks-database scan-shift scan-shift-band scan-shift-rip scan-shift-fails \
-	xcheck xcheck-fails flat-timing flat-timing-fails
+	xcheck xcheck-fails flat-timing flat-timing-fails flat-timing-reference-fails
 
 checks: scan-shift xcheck flat-timing
 
-checks-fail: scan-shift-fails xcheck-fails flat-timing-fails
+checks-fail: scan-shift-fails xcheck-fails flat-timing-fails flat-timing-reference-fails
 
 # The checks read the databases as they stand and never start the flow, so a netlist is
 # rewritten here when its database is newer, not through a prerequisite that has a flow rule.
@@ -72,36 +72,65 @@ xcheck-fails:
 
 # flat timing of the top with the four bands as logic, one session for each mode and corner.
 # Wires are estimated from placement with ideal clocks until each level's routed SPEF is given
-# (with @corner@ in its path), and then clocks are propagated.
+# (with @corner@ in its path), and then clocks are propagated. The typical corner gives only the
+# budgets' references and the clock insertion figures.
 FLAT_MODES := func shift mbist
 FLAT_CORNERS := slow fast
+FLAT_CLOCK_CORNERS := typ
 RIP_SPEF ?=
 BAND_SPEF ?=
 ifeq ($(RIP_SPEF)$(BAND_SPEF),)
-FLAT_PARASITICS := TOP_SPEF=$(CHECKS)/netlist/ledge_rip.estimated.spef BAND_SPEF=$(CHECKS)/netlist/ledge_band.estimated.spef CLOCK_TREE=0
+FLAT_CLOCK_TREE := 0
+FLAT_PARASITICS := TOP_SPEF=$(CHECKS)/netlist/ledge_rip.estimated.spef BAND_SPEF=$(CHECKS)/netlist/ledge_band.estimated.spef
 else
-FLAT_PARASITICS := TOP_SPEF='$(RIP_SPEF)' BAND_SPEF='$(BAND_SPEF)' CLOCK_TREE=1
+FLAT_CLOCK_TREE := 1
+FLAT_PARASITICS := TOP_SPEF='$(RIP_SPEF)' BAND_SPEF='$(BAND_SPEF)'
 endif
 
-flat_timing = status=0; \
-	for mode in $(3); do for corner in $(4); do \
-		MODE=$$mode CORNER=$$corner REPORT_DIR=$(1)/$$mode.$$corner CONSTRAINTS_DIR=$(2) \
+# A session passes only on its verdict line together with a clk_core reference line, the six
+# clk_core insertion lines once the tree is built (both levels, the top and each band) and, when
+# it times paths, the summary line, each with every figure a number.
+flat_number := -?[0-9]+\.[0-9]{3}
+flat_reference := reference clk_core registers [0-9]+ mean ($(flat_number)|none) pin [^ ]+ arrival ($(flat_number)|none) delays [1-9]
+flat_insertion := insertion clk_core (all|top|u_band[0-3]) registers [1-9][0-9]* min $(flat_number) mean $(flat_number) max $(flat_number) skew $(flat_number)$$
+flat_summary := setup WNS +$(flat_number) TNS +$(flat_number) +hold WNS +$(flat_number) TNS +$(flat_number) +unchecked [0-9]+ +reference faults [0-9]+ +parasitics
+
+flat_timing = for mode in $(3); do for corner in $(4); do \
+		log=$(1)/$$mode.$$corner.log; \
+		MODE=$$mode CORNER=$$corner SCOPE=$(5) REPORT_DIR=$(1)/$$mode.$$corner CONSTRAINTS_DIR=$(2) CLOCK_TREE=$(FLAT_CLOCK_TREE) \
 		TOP_NETLIST=$(CHECKS)/netlist/ledge_rip.v BAND_NETLIST=$(CHECKS)/netlist/ledge_band.v \
 		$(FLAT_PARASITICS) \
-			sta -no_init -no_splash -exit scripts/flat_timing.tcl > $(1)/$$mode.$$corner.log 2>&1; \
-		grep -E '^(FLAT [a-z]|(setup|hold) )' $(1)/$$mode.$$corner.log | grep -v '^FLAT PASS' || { tail -3 $(1)/$$mode.$$corner.log; status=1; }; \
-		grep -q '^FLAT PASS' $(1)/$$mode.$$corner.log || status=1; \
+			sta -no_init -no_splash -exit scripts/flat_timing.tcl > $$log 2>&1; \
+		grep -E '^(FLAT |(setup|hold) )' $$log | grep -Ev '^FLAT (PASS|MEASURED) ' || { tail -3 $$log; status=1; }; \
+		grep -q '^FLAT $(if $(filter clocks,$(5)),MEASURED,PASS) ' $$log || { echo "$$log: no passing verdict"; status=1; }; \
+		grep -Eq '^FLAT [a-z]+ +[a-z]+ +$(flat_reference)' $$log || { echo "$$log: no clk_core reference line"; status=1; }; \
+		$(if $(filter 1,$(FLAT_CLOCK_TREE)),[ "$$(grep -Ec '^FLAT [a-z]+ +[a-z]+ +$(flat_insertion)' $$log)" -eq 6 ],grep -q 'insertion clk_core ideal' $$log) \
+			|| { echo "$$log: clk_core insertion lines missing or unparsed"; status=1; }; \
+		$(if $(filter timing,$(5)),grep -Eq '^FLAT [a-z]+ +[a-z]+ +$(flat_summary)' $$log || { echo "$$log: no summary line"; status=1; };) \
 	done; done
 
 flat-timing: $(CHECKS)/netlist/ledge_rip.v $(CHECKS)/netlist/ledge_band.v
 	@mkdir -p $(CHECKS)/flat_timing
-	@$(call flat_timing,$(CHECKS)/flat_timing,constraints,$(FLAT_MODES),$(FLAT_CORNERS)); exit $$status
+	@status=0; \
+	$(call flat_timing,$(CHECKS)/flat_timing,constraints,$(FLAT_MODES),$(FLAT_CORNERS),timing); \
+	$(call flat_timing,$(CHECKS)/flat_timing,constraints,func,$(FLAT_CLOCK_CORNERS),clocks); \
+	exit $$status
 
 # flat timing must fail in a functional mode whose core clock period is cut by half
 flat-timing-fails: $(CHECKS)/netlist/ledge_rip.v $(CHECKS)/netlist/ledge_band.v
 	@mkdir -p $(CHECKS)/flat_timing_half/constraints
 	python3 tests/cases/flat_timing_half/halve_period.py constraints $(CHECKS)/flat_timing_half/constraints
-	@$(call flat_timing,$(CHECKS)/flat_timing_half,$(CHECKS)/flat_timing_half/constraints,func,slow); \
+	@status=0; $(call flat_timing,$(CHECKS)/flat_timing_half,$(CHECKS)/flat_timing_half/constraints,func,slow,timing); \
 	if [ $$status -eq 0 ]; then echo "flat timing passed a halved clock period"; exit 1; fi
 	grep -q '^FLAT func  slow setup WNS *-' $(CHECKS)/flat_timing_half/func.slow.log
 	grep -q '^setup failing endpoints: [1-9][0-9]* in the bands' $(CHECKS)/flat_timing_half/func.slow.log
+
+# flat timing must fail where the stream and modulator budgets count from a register inside a band
+flat-timing-reference-fails: $(CHECKS)/netlist/ledge_rip.v $(CHECKS)/netlist/ledge_band.v
+	@mkdir -p $(CHECKS)/flat_timing_band_reference/constraints
+	python3 tests/cases/flat_timing_band_reference/band_reference.py constraints $(CHECKS)/flat_timing_band_reference/constraints
+	@status=0; $(call flat_timing,$(CHECKS)/flat_timing_band_reference,$(CHECKS)/flat_timing_band_reference/constraints,func,slow,timing); \
+	if [ $$status -eq 0 ]; then echo "flat timing passed port budgets counted inside a band"; exit 1; fi
+	grep -Eq '^FLAT func  slow reference clk_core .* pin u_band0/[^ ]+ arrival none .*s_axis_tdata.* fault not a register of the top$$' \
+		$(CHECKS)/flat_timing_band_reference/func.slow.log
+	grep -Eq '^FLAT func  slow setup .* reference faults [1-9]' $(CHECKS)/flat_timing_band_reference/func.slow.log
