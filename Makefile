@@ -54,7 +54,7 @@ endef
 
 .PHONY: FORCE synth floorplan scan pdn global_place stitch spares place views check-floorplan \
 	ledge_band-synth ledge_band-place ledge_band-views ledge_rip-synth ledge_rip-place \
-	ci-flow floorplan-check-fails audit-fails clean-level check-final
+	ci-flow floorplan-check-fails audit-fails clean-level check-final handoff
 FORCE:
 
 synth: $(OUT)/synth.v
@@ -164,6 +164,8 @@ floorplan-check-fails: $(OUT)/7_place.odb
 	grep -q 'FAIL macro .*u_sram_sw/u_macro R0' $(OUT)/floorplan_bad_check.log
 	grep -q 'FAIL every signal pin on its edge' $(OUT)/floorplan_bad_check.log
 	grep -q 'FAIL chain 0:' $(OUT)/floorplan_bad_check.log
+	grep -q 'FAIL [0-9]* spare gates in' $(OUT)/floorplan_bad_check.log
+	grep -q "FAIL every row's rails strapped" $(OUT)/floorplan_bad_check.log
 	if ODB=$(OUT)/floorplan_bad.odb FINAL=1 $(OPENROAD) scripts/check_floorplan.tcl > $(OUT)/floorplan_bad_final.log 2>&1; then \
 		echo "check_floorplan passed a block without decap as routed"; exit 1; fi
 	grep -q 'FAIL decap 0.00%' $(OUT)/floorplan_bad_final.log
@@ -214,6 +216,8 @@ placement-image: $(OUT)/7_place.odb
 # clock tree, routing, finishing and the project's own checks
 include mk/backend.mk
 include mk/checks.mk
+include mk/bist.mk
+include mk/handoff.mk
 
 # continuous integration, the README's test command
 .PHONY: ci signoff

@@ -1,0 +1,82 @@
+HANDOFF := $(BUILD)/handoff
+HANDOFF_LEVELS := ledge_band ledge_rip
+HANDOFF_CORNERS := slow typ fast
+HANDOFF_MODES := func shift mbist
+SIGNOFF_REPORTS ?= $(BUILD)/signoff
+
+.PHONY: handoff-gather handoff-fails ir-sum ir-sum-fails
+
+# files of one level as the flow writes them; each mode's SDC sources the shared one beside it
+handoff_sources = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
+	$(BUILD)/$(1)/views/$(1).v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/views/$(1).$(mode).sdc) $(BUILD)/$(1)/views/$(1).shared.sdc
+handoff_blocks_ledge_rip := ledge_band
+
+# the partition first, then the top, whose GDS nests the partition's
+handoff:
+	$(MAKE) LEVEL=ledge_band BLOCK_VIEW_DIR=views finish final_views
+	$(MAKE) LEVEL=ledge_rip BLOCK_VIEW_DIR=views finish final_views
+	$(MAKE) handoff-gather
+
+# The gathering reads the build as it stands and never starts the flow. A view or GDS older
+# than the database it was written from fails, as does a top older than the partition it nests.
+handoff-gather: $(addprefix handoff-gather-,$(HANDOFF_LEVELS))
+
+handoff-gather-%:
+	@rm -rf $(HANDOFF)/$*
+	@status=0; \
+	for file in $(call handoff_sources,$*); do \
+		test -s $$file || { echo "handoff: $$file is missing or empty"; status=1; }; \
+	done; \
+	for file in $(BUILD)/$*/final.gds $(BUILD)/$*/views/final_views.done; do \
+		test $$file -nt $(BUILD)/$*/final.odb || { echo "handoff: $$file is not newer than $(BUILD)/$*/final.odb"; status=1; }; \
+	done; \
+	for block in $(handoff_blocks_$*); do \
+		test $(BUILD)/$*/final.gds -nt $(BUILD)/$$block/final.gds || { echo "handoff: $(BUILD)/$*/final.gds is not newer than $(BUILD)/$$block/final.gds"; status=1; }; \
+	done; \
+	commit=$$(git describe --always --dirty) || { echo "handoff: no commit to name"; status=1; }; \
+	if [ $$status -ne 0 ]; then echo "handoff: $* not gathered"; exit 1; fi; \
+	mkdir -p $(HANDOFF)/$*; \
+	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$*.gds || exit 1; \
+	cp $(filter-out %.gds,$(call handoff_sources,$*)) $(HANDOFF)/$*/ || exit 1; \
+	cd $(HANDOFF)/$* || exit 1; \
+	{ \
+		echo "$* hand-off, written by make handoff-gather from commit $$commit"; \
+		echo "bytes sha256 file"; \
+		for file in $(notdir $(call handoff_sources,$*)); do \
+			name=$$file; [ $$name = final.gds ] && name=$*.gds; \
+			size=$$(stat -c %s $$name) && sum=$$(sha256sum $$name) || exit 1; \
+			echo "$$size $${sum%% *} $$name"; \
+		done; \
+	} > files.txt.new || exit 1; \
+	mv files.txt.new files.txt; \
+	echo "handoff: $(HANDOFF)/$* holds $$(($$(wc -l < files.txt) - 2)) files from commit $$commit"
+
+# the gathering must fail on a build with a view missing and one left empty
+HANDOFF_BAD := $(BUILD)/handoff_bad
+handoff-fails:
+	tests/cases/handoff_missing_view/make_bad.sh $(BUILD) $(HANDOFF_BAD)/build
+	if $(MAKE) --no-print-directory -k BUILD=$(HANDOFF_BAD)/build handoff-gather > $(HANDOFF_BAD)/gather.log 2>&1; then \
+		echo "handoff-gather passed a build without the partition's fast Liberty"; exit 1; fi
+	grep '^handoff:' $(HANDOFF_BAD)/gather.log
+	grep -q '^handoff: .*/ledge_band/views/ledge_band_fast.lib is missing or empty' $(HANDOFF_BAD)/gather.log
+	grep -q '^handoff: .*/ledge_rip/views/ledge_rip.shift.sdc is missing or empty' $(HANDOFF_BAD)/gather.log
+	test ! -e $(HANDOFF_BAD)/build/handoff/ledge_band/files.txt
+
+# static drop of both levels added on each rail, at 1.25 times the peak workload's power
+ir-sum:
+	python3 scripts/ir_sum.py --partition $(SIGNOFF_REPORTS)/ledge_band --top $(SIGNOFF_REPORTS)/ledge_rip
+
+# the sum must fail where the partition misses its share, and on a rail without a figure
+ir-sum-fails:
+	@mkdir -p $(BUILD)
+	if python3 scripts/ir_sum.py --partition tests/cases/ir_sum_over/ledge_band --top tests/cases/ir_sum_over/ledge_rip \
+		> $(BUILD)/ir_sum_over.log 2>&1; then echo "ir_sum passed a drop over the limit"; exit 1; fi
+	cat $(BUILD)/ir_sum_over.log
+	grep -q '^VSS .* FAIL$$' $(BUILD)/ir_sum_over.log
+	if python3 scripts/ir_sum.py --partition tests/cases/ir_sum_missing_rail/ledge_band --top tests/cases/ir_sum_over/ledge_rip \
+		> $(BUILD)/ir_sum_missing_rail.log 2>&1; then echo "ir_sum passed a rail without a figure"; exit 1; fi
+	cat $(BUILD)/ir_sum_missing_rail.log
+	grep -q '^IR SUM FAIL: no drop figure for VSS in the run of ledge_band' $(BUILD)/ir_sum_missing_rail.log
