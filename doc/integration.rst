@@ -1,11 +1,15 @@
 Ledge-RIP integration notes
 ===========================
 
-Ledge-RIP is delivered as the hardened top block ``ledge_rip``, which holds
-four placed instances of the hardened band partition ``ledge_band`` and three
-SRAM macros of its own. The chip connects only to the top's ports. Ports,
-registers and behaviour are given in the interface specification, and the plan
-gives the floorplan, budgets and test structure.
+Ledge-RIP is delivered as the hardened top block ``ledge_rip``. It holds four
+placed instances of the hardened band partition ``ledge_band`` and three SRAM
+macros of its own, and the chip connects only to the top's ports and supply
+taps. Ports, registers and behaviour are specified in the interface
+specification, and the plan gives the floorplan, budgets and test structure.
+These notes give what the chip needs to place, supply, clock, constrain, reset,
+program and test the block.
+
+Every figure names the run that made it, and section Runs lists them.
 
 Views
 -----
@@ -18,10 +22,12 @@ Views
      - Contents
    * - GDS
      - ``ledge_rip``, ``ledge_band``
-     - final layout with metal, Activ and GatPoly fill (``build/LEVEL/final.gds``)
+     - final layout with Activ, Metal1 to Metal5 and TopMetal1 fill
+       (``build/LEVEL/final.gds``)
    * - LEF
      - ``ledge_rip``, ``ledge_band``
-     - abstract with pins, supply pins and obstructions
+     - abstract with signal pins, supply taps and obstructions over the whole
+       outline
    * - Liberty
      - ``ledge_rip``, ``ledge_band``
      - timing model at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
@@ -31,177 +37,833 @@ Views
      - routed gate-level Verilog with scan chains and spare cells
    * - SPEF
      - ``ledge_rip``, ``ledge_band``
-     - parasitics extracted from the routed layout
+     - parasitics extracted from the routed layout, one file per corner
    * - SDC
      - ``ledge_rip``, ``ledge_band``
      - one file per mode: ``func``, ``shift`` and ``mbist``
 
-The macros inside are the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` and
-``RM_IHPSG13_1P_512x32_c2_bm_bist``. Because the top uses routing layers up
-to TopMetal2, the chip routes no signal across the block.
+The 19 macros inside are the kit's ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (two
+at the top, four in each partition) and ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+(one at the top).
+
+Outline
+-------
+
+The outline below is that of top pass 7, read from its abstract and its routed
+DEF. The floorplan is being changed: a strip of rows along the die's south
+edge, under the partitions, will hold the top's own output buffer on each
+``mod_out`` bit. The die then grows by some tens of um in height, the
+partitions and everything above them move up by the strip, and the
+``mod_out`` pins stay under each partition's south gap. The outline and pin
+tables are replaced from the pass that adds the strip.
+
+.. list-table:: Outline (top pass 7)
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die, origin at (0, 0)
+     - 8,174.40 by 1,765.26 um, 14,429,941 um2
+   * - core
+     - 8,155.20 by 1,750.14 um, from (9.60, 7.56) um
+   * - partitions ``u_band0`` to ``u_band3``, west to east, all R0
+     - 2,008.80 by 1,258.74 um each, lower left corners at x 9.60,
+       2,058.40, 4,107.20 and 6,156.00 um, y 7.56 um
+   * - channels between partitions
+     - 40.00 um
+   * - cell memory ``u_expander/u_cell_lo``, ``u_cell_hi``, R0
+     - 784.48 by 191.34 um each, at (2,448.48, 1,566.36) and
+       (3,252.96, 1,566.36) um
+   * - f-theta table ``u_sweep_ctrl/u_ftheta``, R0
+     - 416.64 by 191.34 um, at (4,137.12, 1,566.36) um
+   * - halos
+     - 10 um around each partition and each macro
+
+Pins
+----
+
+Every signal pin is a 0.20 by 0.72 um rectangle on Metal2 at the die edge.
+Positions are the pins' x coordinates on their edge.
+
+.. list-table:: Pins by interface (top pass 7)
+   :header-rows: 1
+
+   * - Prefix
+     - Ports
+     - Dir
+     - Clock
+     - Edge
+     - Layer
+     - Count
+     - Position (x, um)
+   * - ``s_axis_``
+     - ``tdata[63:0]``, ``tvalid``, ``tlast``
+     - in
+     - ``clk_core``
+     - north
+     - Metal2
+     - 66
+     - 4,059.26 to 4,126.94
+   * - ``s_axis_``
+     - ``tready``
+     - out
+     - ``clk_core``
+     - north
+     - Metal2
+     - 1
+     - 4,125.98
+   * - ``ahb_``
+     - ``hsel``, ``hwrite``, ``hready``, ``haddr[15:0]``,
+       ``htrans[1:0]``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``,
+       ``hwdata[31:0]``
+     - in
+     - ``clk_fab``
+     - north
+     - Metal2
+     - 63
+     - 4,566.62 to 4,890.62, with the unread ``htrans[0]``, ``hburst``
+       and ``hprot`` at 8,160.86 to 8,164.22
+   * - ``ahb_``, ``irq``
+     - ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``irq``
+     - out
+     - ``clk_fab``
+     - north
+     - Metal2
+     - 35
+     - 4,580.54 to 4,852.70
+   * - ``jtag_``
+     - ``tck``, ``tms``, ``tdi``, ``trst_n``
+     - in
+     - ``jtag_tck``
+     - north
+     - Metal2
+     - 4
+     - 4,672.70 to 5,155.10
+   * - ``jtag_``
+     - ``tdo``, ``tdo_en``
+     - out
+     - ``jtag_tck``, falling edge
+     - north
+     - Metal2
+     - 2
+     - 4,989.50 and 4,989.98
+   * - clocks, resets
+     - ``clk_core``, ``clk_fab``, ``rst_core_n``, ``rst_fab_n``
+     - in
+     - asynchronous resets
+     - north
+     - Metal2
+     - 4
+     - 2,428.70 to 2,437.34
+   * - ``sos_in``, ``index_in``
+     - start-of-scan, index
+     - in
+     - asynchronous
+     - north
+     - Metal2
+     - 2
+     - 2,437.82 and 2,438.30
+   * - ``scan_en``, ``test_mode``
+     - scan enable, test mode
+     - in
+     - static in each mode
+     - north
+     - Metal2
+     - 2
+     - 2,435.42 and 2,436.38
+   * - ``scan_``
+     - ``scan_in[55:0]``
+     - in
+     - ``clk_core``, chain 54 ``clk_fab``
+     - north
+     - Metal2
+     - 56
+     - each band's chains above that band, the top's chains at 1,167.26
+       to 8,164.70
+   * - ``scan_``
+     - ``scan_out[55:0]``
+     - out
+     - ``clk_core``, chain 54 ``clk_fab``
+     - north
+     - Metal2
+     - 56
+     - each band's chains above that band, the top's chains at 15.26 to
+       7,006.94
+   * - ``mod_``
+     - ``mod_out[63:0]``, bit 16b+i from beam i of band b
+     - out
+     - ``clk_core``
+     - south
+     - Metal2
+     - 64
+     - 16 under each partition's south gap: 1,006.94 to 1,117.82,
+       3,055.58 to 3,166.46, 5,104.70 to 5,215.58, 7,153.34 to 7,264.22
+   * - supply
+     - ``VDD``, ``VSS``
+     - inout
+     -
+     - east, west
+     - TopMetal2
+     - 2
+     - x 0 and 8,174.40 (section Supply)
+
+That is 355 signal pins and 2 supply pins, the abstract's 357. In pass 7 each
+``mod_out`` pin is driven by the output buffer inside its partition, with no
+cell of the top between.
 
 Supply
 ------
 
-The block has one supply rail pair, ``VDD`` and ``VSS``. The macros'
-``VDDARRAY`` is joined to ``VDD`` inside. Each rail enters through six taps on
-TopMetal2, three on the east edge and three on the west edge, and sign-off
-analyses the block's static drop with these six taps as ideal sources. The
-block takes the whole of its drop budget (1.6% at peak power, 1.0% in the top
-grid and 0.6% in a partition), and the chip must deliver the supply to every
-tap with its own drop accounted outside the block. Peak power is about 250 mW,
-about 208 mA per rail at 1.20 V or about 35 mA a tap if the taps share it
-evenly *(estimate)*.
+The block has one rail pair, ``VDD`` and ``VSS``, at 1.20 V. The macros'
+``VDDARRAY`` is joined to ``VDD`` inside. TopMetal2 straps, 26 um wide at an
+80 um pitch, run east to west across the whole die, 22 for each rail. Three
+straps of each rail (the lowest, the middle and the highest) carry a tap of 10
+by 26 um at each of the east and west edges, and sign-off feeds each rail at
+exactly these six taps as ideal sources (the ``[power]`` sources of the top's
+signoff configuration). The abstract also shows every strap end as a 2 um pin
+stub. The chip must connect every tap, and the figures below hold only when
+all six of each rail are fed. The taps follow the straps, so their positions
+change with the output strip.
 
-Clocks and resets
------------------
+The currents are those of the IR-drop check of top pass 7, at the peak
+workload's power: 228.54 mW *(estimate)* in the power window of the bench's
+workload run (431,128 to 465,264 ns), at the typical corner, which is
+190.45 mA per rail at 1.20 V. The check's solver lists the current in every grid segment, and each
+tap's current is the sum over the segments that leave the tap's shape. The six
+taps of each rail add up to the 190.45 mA. The last column scales them to 1.25
+times peak power, where the specification's limit on static drop applies.
 
-.. list-table::
+.. list-table:: Supply taps and their current at the peak workload (top pass 7, estimate)
+   :header-rows: 1
+
+   * - Rail
+     - Edge
+     - Tap centre (x, y um)
+     - Current (mA)
+     - At 1.25 x peak (mA)
+   * - ``VDD``
+     - west
+     - 5.00, 67.56
+     - 30.5
+     - 38.1
+   * - ``VDD``
+     - west
+     - 5.00, 867.56
+     - 39.9
+     - 49.9
+   * - ``VDD``
+     - west
+     - 5.00, 1,747.56
+     - 22.1
+     - 27.7
+   * - ``VDD``
+     - east
+     - 8,169.40, 67.56
+     - 30.6
+     - 38.3
+   * - ``VDD``
+     - east
+     - 8,169.40, 867.56
+     - 39.6
+     - 49.5
+   * - ``VDD``
+     - east
+     - 8,169.40, 1,747.56
+     - 27.7
+     - 34.6
+   * - ``VSS``
+     - west
+     - 5.00, 27.56
+     - 50.3
+     - 62.9
+   * - ``VSS``
+     - west
+     - 5.00, 827.56
+     - 24.7
+     - 30.9
+   * - ``VSS``
+     - west
+     - 5.00, 1,707.56
+     - 22.3
+     - 27.9
+   * - ``VSS``
+     - east
+     - 8,169.40, 27.56
+     - 47.4
+     - 59.2
+   * - ``VSS``
+     - east
+     - 8,169.40, 827.56
+     - 25.6
+     - 32.0
+   * - ``VSS``
+     - east
+     - 8,169.40, 1,707.56
+     - 20.1
+     - 25.1
+   * - each rail
+     -
+     -
+     - 190.45
+     - 238.07
+
+The block takes the whole of the specification's drop budget: 1.6% at peak
+power, shared as 1.0% in the top grid and 0.6% in a partition. Top pass 7
+measured 0.71% on ``VDD`` and 0.73% on ``VSS`` (8.53 and 8.74 mV)
+*(estimate)*, and
+partition pass 8 measured 0.035% and 0.039% inside the partition. The chip
+must bring the supply to every tap with its own drop counted outside the
+block.
+
+Clocks
+------
+
+.. list-table:: Clock ports
    :header-rows: 1
 
    * - Port
      - Function
      - Frequency
    * - ``clk_core``
-     - datapath, memory BIST, scan chains 0 to 53
-     - 120 MHz, 25 MHz in scan shift
+     - datapath, memory BIST, scan chains 0 to 53 and 55
+     - 120 MHz (8.333 ns), 25 MHz in scan shift
    * - ``clk_fab``
      - AHB-Lite slave, scan chain 54
-     - 80 MHz, 25 MHz in scan shift
+     - 80 MHz (12.5 ns), 25 MHz in scan shift
    * - ``jtag_tck``
      - TAP
-     - 20 MHz
-   * - ``rst_core_n``, ``rst_fab_n``
-     - domain resets, active low
-     - asynchronous
-   * - ``jtag_trst_n``
-     - TAP reset, active low
-     - asynchronous
-   * - ``sos_in``, ``index_in``
-     - start-of-scan and index, active high, at least 3 ``clk_core`` cycles
-       wide
-     - asynchronous
+     - 20 MHz (50 ns) in every mode
 
 The three clocks are asynchronous to each other and need no phase relation.
-Each reset is asserted asynchronously and released through a synchronizer in
-its own domain inside the block, and the chip needs no reset synchronizer. Any
-domain may be reset alone, and the specification, section Resets, gives what
-each one clears and what the ports do meanwhile. ``scan_en`` and
-``test_mode`` must be 0 in functional use.
+None is divided inside the block. Each is timed with 0.25 ns setup and 0.05 ns
+hold uncertainty and a 5% derate on cells and nets, early and late. The
+insertion delay from each clock port to the registers of both levels, and the
+skew among those registers, are taken from the flat run, which times the
+partitions as logic rather than through their Liberty views.
 
-Port timing
------------
+.. list-table:: Clock insertion delay and skew (figures from the flat run)
+   :header-rows: 1
 
-The block was timed with the budgets below outside its ports, an
-``sg13g2_buf_4`` driving every input and 20 fF on every output. Setup
-uncertainty is 0.25 ns and hold uncertainty 0.05 ns.
+   * - Clock port
+     - Corner
+     - Insertion delay (ns)
+     - Skew (ns)
+   * - ``clk_core``
+     - slow
+     -
+     -
+   * - ``clk_core``
+     - fast
+     -
+     -
+   * - ``clk_fab``
+     - slow
+     -
+     -
+   * - ``clk_fab``
+     - fast
+     -
+     -
+   * - ``jtag_tck``
+     - slow
+     -
+     -
+   * - ``jtag_tck``
+     - fast
+     -
+     -
 
-.. list-table::
+Port budgets
+------------
+
+Each port is timed against a budget outside the block. The budgets are the
+specification's limits, held in the ``[[timing.port]]`` entries of the top's
+signoff configuration and set in the constraints of each mode, and the plan
+derives what they leave inside. Every input is driven by an ``sg13g2_buf_4``
+and every output carries 20 fF. The minimum delay outside is 0 ns at every
+port: the block meets hold with inputs that change at the reference edge, and
+its outputs change no earlier than that edge, so the hold time of the chip's
+registers at the outputs must come from the chip's own delay.
+
+.. list-table:: Port budgets
    :header-rows: 1
 
    * - Ports
      - Clock
-     - Input delay
-     - Output delay
-   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast``,
-       ``s_axis_tready``
-     - ``clk_core``
-     - 3.7 ns
-     - 3.7 ns
+     - Outside (ns)
+     - Left inside after 0.25 ns uncertainty
+   * - ``s_axis_tdata``, ``s_axis_tvalid``, ``s_axis_tlast`` in,
+       ``s_axis_tready`` out
+     - ``clk_core``, 8.333 ns
+     - 3.7
+     - 4.38 ns, port to or from a register
    * - ``mod_out``
-     - ``clk_core``
-     -
-     - 3.3 ns
+     - ``clk_core``, 8.333 ns
+     - 3.3
+     - 4.78 ns, from the partition's output register
    * - ``ahb_*``, ``irq``
-     - ``clk_fab``
-     - 6.2 ns
-     - 6.2 ns
-   * - ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``, ``jtag_tdo``,
-       ``jtag_tdo_en``
-     - ``jtag_tck``
-     - 20 ns (40%)
-     - 20 ns (40%), ``jtag_tdo`` launched on the falling edge
-   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``
-     - chain clock
-     - 40% of the period
-     - 40% of the period
+     - ``clk_fab``, 12.5 ns
+     - 6.2
+     - 6.05 ns
+   * - ``jtag_tms``, ``jtag_tdi``, ``jtag_trst_n``
+     - ``jtag_tck``, 50 ns
+     - 20 (40%)
+     - 29.75 ns
+   * - ``jtag_tdo``, ``jtag_tdo_en``
+     - ``jtag_tck``, from the falling edge
+     - 20 (40%)
+     - 4.75 ns (25 - 20 - 0.25)
+   * - ``scan_in``, ``scan_out`` of the core chains, ``scan_en``,
+       ``test_mode``, in ``func`` and ``mbist``
+     - ``clk_core``, 8.333 ns
+     - 3.33 (40%)
+     - 4.75 ns
+   * - ``scan_in[54]``, ``scan_out[54]`` in ``func`` and ``mbist``
+     - ``clk_fab``, 12.5 ns
+     - 5.0 (40%)
+     - 7.25 ns
+   * - every port but the TAP's in ``shift``
+     - 40 ns
+     - 16 (40%)
+     - 23.75 ns
    * - ``sos_in``, ``index_in``, ``rst_core_n``, ``rst_fab_n``
-     - none
-     - asynchronous, into two-flop synchronizers
+     - asynchronous
      -
+     - wire to the synchronizer's first stage at most 4.0 ns
+
+The budgets count from the mean clock arrival at the top's own registers of
+the port's clock, at each corner, not from the clock port. The chip's
+registers on the far side of a port must see their clock at that time, or the
+difference comes out of the budget outside. Top pass 7 measured these
+reference points and the spread of the port registers around them:
+
+.. list-table:: Mean clock arrival at the top's registers (top pass 7)
+   :header-rows: 1
+
+   * - Clock
+     - Slow (ns)
+     - Typical (ns)
+     - Fast (ns)
+     - Port registers, largest distance from the mean at slow
+   * - ``clk_core``
+     - 4.560
+     - 2.898
+     - 1.995
+     - 0.123 ns, 146 registers
+   * - ``clk_fab``
+     - 2.016
+     - 1.287
+     - 0.883
+     - 0.237 ns, 82 registers
+   * - ``jtag_tck``
+     - 0.583
+     - 0.368
+     - 0.249
+     - 0.071 ns, 24 registers
+
+The mean over every ``clk_core`` register of both levels is later: the flat
+run on top pass 7 finds 5.68 ns at slow, and against that reference the
+stream inputs miss setup by 0.600 ns and ``s_axis_tready``, ``scan_out[52]``
+and ``scan_out[53]`` miss hold by 0.241 ns. The budgets above hold against
+the top's registers, which are the ones at the ports. Signoff of top pass 7
+meets setup and hold on every path in every mode and corner, the port paths
+included (worst setup +0.247 ns, worst hold +0.096 ns).
+
+Resets
+------
+
+Each domain has its own active-low reset, asserted asynchronously and released
+through a two-flop synchronizer in its own domain inside the block, so the chip
+needs no reset synchronizer. While ``test_mode`` is 1 every reset is held
+inactive inside the block.
+
+.. list-table:: Reset order at power-up
+   :header-rows: 1
+
+   * - Step
+     - Action
+   * - 1
+     - Hold ``rst_core_n``, ``rst_fab_n`` and ``jtag_trst_n`` low with
+       ``test_mode`` and ``scan_en`` at 0 and all three clocks running.
+       ``clk_core`` must run while ``rst_core_n`` is low, because each
+       partition takes the core reset from a register at its pin and
+       enters reset only at a ``clk_core`` edge. The bench holds the resets
+       for 24 ``clk_core`` cycles.
+   * - 2
+     - Release the three in any order. The bench releases ``rst_fab_n``,
+       then ``rst_core_n`` three cycles later, then ``jtag_trst_n``.
+       ``jtag_trst_n`` is asserted at power-up too, because it is the only
+       reset of the ``MBIST_CTRL`` start level.
+   * - 3
+     - Start AHB transfers from the third ``clk_fab`` edge after
+       ``rst_fab_n`` rises.
+   * - 4
+     - Wait until ``FAB_STATUS.core_in_reset`` (or ``MBIST_STATUS`` bit 6)
+       reads 0 before any core register access, which ends with ERROR until
+       then.
+
+Any reset may also be asserted alone, in mid-traffic. What it does is given in
+the interface specification, section Resets, and summarized here:
+
+.. list-table:: Each reset alone
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Leaves
+     - Ports while asserted
+     - After release
+   * - ``rst_core_n``
+     - every core register, both tiles' state, credits, start offsets,
+       flags, ``CTRL``, the facet, the BIST engines
+     - memory contents (the f-theta table among them), the fab registers,
+       the TAP
+     - ``s_axis_tready`` 0, ``mod_out`` 0, AHB core addresses answer ERROR,
+       ``core_in_reset`` 1 at AHB and TAP
+     - ``s_axis_tready`` rises a few cycles later. Each band clears its
+       render tile, and the facet is unknown until the next ``index_in``
+       pulse.
+   * - ``rst_fab_n``
+     - the AHB slave, the fabric end of the handshake, ``irq``
+     - every core register, printing, the stream
+     - ``ahb_hreadyout`` 1, ``ahb_hresp`` OKAY, ``irq`` 0
+     - The first address phase may come at the third ``clk_fab`` edge. A
+       core-register transfer waits until the core end has seen the fabric
+       end idle.
+   * - ``jtag_trst_n``
+     - the TAP (instruction ``IDCODE``), the ``MBIST_CTRL`` start level
+     - the core and fabric domains, but a running BIST ends as its start
+       level falls
+     - ``jtag_tdo_en`` 0
+     - the TAP is in Test-Logic-Reset
+
+Programming
+-----------
+
+After a core reset and before the first tile, the host programs the block over
+AHB-Lite with 32-bit word-aligned transfers, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Register or action
+     - Note
+   * - 1
+     - wait for ``FAB_STATUS.core_in_reset`` = 0
+     - ``ID`` (0x0000, 0x1ED6_E001) reads in the fabric domain at any time
+   * - 2
+     - ``FTHETA[0]`` to ``FTHETA[511]`` (0x0800 to 0x0FFC)
+     - survives a core reset, written again after power-up and after
+       memory BIST
+   * - 3
+     - ``OFFSET[b][i]`` (0x1000 to 0x10FC), the 64 start offsets
+     - cleared by a core reset, used from the next swap
+   * - 4
+     - ``IRQ_ENABLE`` (0x001C)
+     - as required
+   * - 5
+     - ``CTRL.print_enable`` (0x0010)
+     - sampled at each accepted start-of-scan
+   * - 6
+     - stream the tiles, each cell's LOAD records ahead of the REF records
+       that use it
+     - the cell memory is undefined until loaded, and memory BIST
+       overwrites it
+
+Nothing prints until the first ``index_in`` pulse after the core reset has
+made the facet known. A tile prints in the first accepted sweep that starts at
+least 32 cycles after its swap. The rated render time holds for a tile sent in
+band-balanced order, where at every point of the stream the pieces sent so far
+to any two bands differ in number by at most eight, and with at most 1,500
+stream records a tile (records walked in cells are not counted). ``sos_in``
+and ``index_in`` must be high and low for at least three ``clk_core`` cycles
+each.
 
 Scan
 ----
 
-The block has 55 mux-D chains, tested with launch-off-capture. Chain 12b+c is
-chain c of band b (b from 0 to 3, c from 0 to 11), chains 48 to 53 are the
-top's ``clk_core`` chains and chain 54 is its ``clk_fab`` chain. Each chain
-holds one clock domain. The TAP flops and the spare cells are on no chain.
+The block has 56 mux-D chains, tested with launch-off-capture as "Launch and
+Capture in Scan Testing: from Principles to Timing Configuration" describes it
+in section 2.2. Chain 12b+c is chain c of band b, through the partition's
+``scan_in``/``scan_out`` [c]. Each chain holds one clock domain, and the TAP
+flops and spare cells are on no chain. The scan shift simulation passes through
+all 56 chains of top pass 7 and all 12 of partition pass 8, with the resets
+inactive and asserted.
 
-* Shift: ``test_mode`` = 1, ``scan_en`` = 1, ``clk_core`` and ``clk_fab`` at
-  25 MHz.
-* Capture: ``test_mode`` stays 1, ``scan_en`` = 0 and settled before the first
-  capture pulse, then two pulses at the functional period of the chain's clock
-  (launch, then capture).
-* ``test_mode`` holds every asynchronous reset inactive, and ``scan_en`` opens
-  every clock gate for the shift.
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops a chain
+     - Run
+   * - 0 to 47, chain 0 of each band
+     - ``clk_core``
+     - 500
+     - partition pass 8
+   * - 0 to 47, chains 1 to 11 of each band
+     - ``clk_core``
+     - 501
+     - partition pass 8
+   * - 48, 49, 50, 52, 53
+     - ``clk_core``
+     - 524
+     - top pass 7
+   * - 51, 55
+     - ``clk_core``
+     - 525
+     - top pass 7
+   * - 54
+     - ``clk_fab``
+     - 98
+     - top pass 7
+
+The longest chain holds 525 flops, so one load and unload takes 525 shift
+cycles, 21.0 us at 25 MHz.
+
+.. list-table:: Test settings
+   :header-rows: 1
+
+   * - Phase
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - function
+     - 0
+     - 0
+     - ``clk_core`` 120 MHz, ``clk_fab`` 80 MHz
+   * - shift
+     - 1
+     - 1
+     - ``clk_core`` and ``clk_fab`` at 25 MHz
+   * - launch and capture
+     - 1
+     - 0, settled before the launch pulse
+     - two pulses of one domain's clock at its functional period
+       (8.333 ns or 12.5 ns), the first launching and the second capturing
+   * - memory BIST
+     - 0
+     - 0
+     - ``clk_core`` 120 MHz, ``jtag_tck`` 20 MHz
+
+``scan_en`` never switches between launch and capture, so it is held static in
+timing, 1 in ``shift`` and 0 in ``func`` and ``mbist``, as section 3.2 of the
+same reference asks. The ``func`` mode therefore times every launch-to-capture
+path. ``test_mode`` holds every asynchronous reset inactive, and ``scan_en``
+opens every clock gate through its test enable for the shift.
+``clk_core`` and ``clk_fab`` are asynchronous, and the paths between them are
+bounded but not timed as launch and capture, so a capture pulses one domain at
+a time.
 
 Memory BIST
 -----------
 
 Memory BIST runs March C- on all 19 macros at 120 MHz and is controlled through
-the TAP.
+the TAP, which has a 4-bit instruction register and no boundary register.
 
-1. Reset the TAP with ``jtag_trst_n``, or with five TCK cycles at
-   ``jtag_tms`` = 1. ``IDCODE`` (0x1ED6_E001) can be read as a connection
-   check.
-2. Load instruction ``MBIST_CTRL`` (1000) and shift a 1 into its data register.
-   The run starts at Update-DR.
-3. Load ``MBIST_STATUS`` (1001) and read its 7 bits until ``done`` (bit 0)
-   is set. Bit 1 is ``fail`` of the top's macros, bits 5:2 ``fail`` of bands 0
-   to 3.
-   Keep this result, because the bands hold theirs only while the start level
-   is 1.
-4. Load ``MBIST_CTRL`` and shift a 0. The engines leave BIST.
-5. Assert and release ``rst_core_n``, then program the block again (section
-   Programming).
+.. list-table:: TAP instructions
+   :header-rows: 1
 
-While BIST runs the stream is not accepted, sweeps are blank and ``mod_out``
-stays 0. A March C- pass is 5,120 operations on a 512-word macro, about 43 us
-at 120 MHz at one operation a cycle *(estimate)*. BIST overwrites every macro,
-which is why step 5 is required.
+   * - Code
+     - Instruction
+     - Data register
+   * - 0001
+     - ``IDCODE`` (after reset)
+     - 32 bits, 0x1ED6_E001
+   * - 1000
+     - ``MBIST_CTRL``
+     - 1 bit, the start level, taken at Update-DR
+   * - 1001
+     - ``MBIST_STATUS``
+     - 7 bits: 0 ``done``, 1 ``fail`` of the top's macros, 5:2 ``fail`` of
+       bands 0 to 3, 6 ``core_in_reset``
+   * - 1111 and every other code
+     - ``BYPASS``
+     - 1 bit
 
-Stream order
-------------
+``jtag_tdo`` and ``jtag_tdo_en`` change on the falling edge of ``jtag_tck``.
 
-``s_axis_tlast`` on the second beat of a record ends a tile. The rated render
-time (a tile of 1,500 two-word spans a band within one sweep) holds only for a
-tile sent in band-balanced order: at every point of the stream, the pieces sent
-so far to any two bands differ in number by at most eight. A piece is the part
-of a rendered trapezoid, after cell walks and clipping, that falls in one band.
-A tile sent band after band, or sorted by leading x with its artwork spread
-unevenly over the bands, stalls the stream on one band and misses the sweep.
+.. list-table:: BIST sequence
+   :header-rows: 1
 
-The stream itself carries one beat a cycle and a record is two beats, and a
-tile must also arrive in few enough records. Sent entirely from the stream, a
-rated tile needs on average more than three of its spans from each trapezoid.
-Cells walked from the cell memory cost no stream beats.
+   * - Step
+     - Action
+   * - 1
+     - Reset the TAP with ``jtag_trst_n``, or with five TCK cycles at
+       ``jtag_tms`` = 1. Test-Logic-Reset through TMS keeps the start level.
+       ``IDCODE`` can be read as a connection check.
+   * - 2
+     - Load ``MBIST_CTRL`` and shift a 1. The run starts at Update-DR. The
+       stream stops, sweeps are blank and ``mod_out`` stays 0.
+   * - 3
+     - Load ``MBIST_STATUS`` and read it until ``done`` is 1.
+   * - 4
+     - Keep the result, then load ``MBIST_CTRL`` and shift a 0. The engines
+       leave BIST, and the status reads 0 from then on.
+   * - 5
+     - Assert and release ``rst_core_n``, then program the block again
+       (section Programming). A start level still 1 over a core reset starts
+       no run until it has been 0.
 
-Programming
------------
+The result tells which engine read a wrong word: the top's engine covers the
+cell memory and the f-theta table, and each band's engine its four bitmap
+macros. It gives no address or bit. Each engine runs 5,120 March cycles on
+its 512 words, and all run together. The bench's ``test=mbist`` run in top
+pass 7's signoff saw ``done`` about 5,290 ``clk_core`` cycles (44 us) after the
+Update-DR of the start, polling ``MBIST_STATUS`` through the TAP. The same run
+plants stuck bits in a band macro, in every band's ``ne`` macro, in the cell
+memory and in the f-theta table, and the expected ``fail`` bits are reported
+in each case, on the RTL and on the final netlist.
 
-After a reset of the core domain:
+Keep-outs and fill
+------------------
 
-1. Wait until ``FAB_STATUS.core_in_reset`` is 0.
-2. Write the f-theta table (``FTHETA``, 512 entries). It survives a core reset
-   and needs writing again only after memory BIST or a power-up.
-3. Write the 64 start offsets (``OFFSET``). A core reset clears them.
-4. Set ``IRQ_ENABLE`` as required.
-5. Set ``CTRL.print_enable``.
-6. Stream the tiles, with the LOAD records of each cell ahead of the REF
-   records that use it.
+.. list-table:: What the top's GDS holds (top pass 7)
+   :header-rows: 1
 
-Nothing prints until the first ``index_in`` pulse after the reset has made the
-facet known. A tile prints in the first accepted sweep that starts at least 32
-cycles after its swap. Underruns, early start-of-scan pulses, index errors and
-dropped cell references are reported in ``IRQ_STATUS`` and on ``irq``.
+   * - Item
+     - Content
+   * - top cell
+     - ``ledge_rip``, 8,174.40 by 1,765.26 um with its prBoundary
+   * - partitions
+     - four instances of ``ledge_band``, its GDS with fill from partition
+       pass 8
+   * - SRAMs
+     - the kit's layout of the three top macros and the sixteen in the
+       partitions
+   * - fill
+     - Activ, Metal1 to Metal5 and TopMetal1 fill at both levels, with no
+       TopMetal2 or GatPoly fill
+   * - a second top cell
+     - ``ledge_rip_GatPoly_fill_5000x1400``, one GatPoly square that nothing
+       references. The chip takes ``ledge_rip`` as the block's cell.
+
+.. list-table:: Layers and keep-outs
+   :header-rows: 1
+
+   * - Item
+     - Extent
+   * - block outline
+     - The abstract obstructs Metal1 to TopMetal2 over the whole outline, so
+       the chip places and routes nothing over the block.
+   * - top signal routing
+     - Metal2 to TopMetal1 (top pass 7: Metal2 578 mm, Metal3 2,063 mm,
+       Metal4 164 mm, Metal5 1,214 mm, TopMetal1 2 mm, TopMetal2 none),
+       against the signoff limit of TopMetal2
+   * - top supply
+     - Metal1 rails, Metal5 and TopMetal1 straps, TopMetal2 straps across the
+       die
+   * - partitions
+     - Metal1 to Metal5 and TopMetal1, signals and supply
+   * - halos
+     - 10 um around each partition and each macro, inside the block
+   * - block edge
+     - pins on Metal2 and the TopMetal2 straps and taps reach the outline, so
+       the chip's fill keeps the kit's fill spacing from the outline
+
+Density is judged on the top's GDS with fill, which holds the four partitions.
+The partition's own run misses only the global TopMetal2 density, which it may
+not draw, and the top's straps meet it there. The density deck of top pass 7
+passes every rule, the windowed ones included:
+
+.. list-table:: Global density on the top's GDS with fill (top pass 7)
+   :header-rows: 1
+
+   * - Layer
+     - Density
+     - Kit's range
+   * - Activ
+     - 39.65%
+     - 35 to 55%
+   * - GatPoly
+     - 20.19%
+     - at least 15%
+   * - Metal1
+     - 54.00%
+     - 35 to 60%
+   * - Metal2
+     - 47.75%
+     - 35 to 60%
+   * - Metal3
+     - 50.46%
+     - 35 to 60%
+   * - Metal4
+     - 58.89%
+     - 35 to 60%
+   * - Metal5
+     - 44.81%
+     - 35 to 60%
+   * - TopMetal1
+     - 47.28%
+     - 25 to 70%
+   * - TopMetal2
+     - 64.81%
+     - 25 to 70%
+
+The rest of top pass 7's DRC is clean but for 16,384 off-grid Metal1 pin
+markers, as many as pass 5 found 1,024 at a time inside the 16 kit SRAMs
+nested in the partitions. LVS
+passes 12 of 13 items, all but the partition inside, which the top's run does
+not take as clean while the partition's own run is open on its TopMetal2
+density.
+
+Estimates
+---------
+
+These figures rest on an abstract or on a typical-only SRAM model, and are
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Rests on
+     - Why
+   * - peak power 228.54 mW and the tap currents (top pass 7)
+     - the typical corner alone, the kit's typical SRAM Liberty, and each
+       partition as the 44.21 mW of partition pass 8
+     - The power check runs only at the typical corner, so the SRAM access
+       energy is the typical model's. The partitions' power is added per
+       instance through their abstract, and the activity has no glitches.
+   * - top IR drop, 0.71% and 0.73% (top pass 7)
+     - the same power, with each partition's current drawn through its
+       abstract's supply pins
+     - The partition's own grid is not part of the top's solution, and its
+       drop is that of the partition's own run.
+   * - top setup and hold slack on paths into and out of the partitions
+       (top pass 7)
+     - the partitions' Liberty views
+     - Signoff times the top with each partition as its Liberty abstract. The
+       flat run times the same paths through the partitions' netlists.
+   * - antenna at the partitions' inputs (top pass 7)
+     - the partition's abstract
+     - The abstract has no gate areas, so signoff does not check those
+       nets.
+
+Runs
+----
+
+The figures come from these runs and their records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it is
+     - Run record
+   * - top pass 7
+     - ``ledge_rip`` from an empty build folder on the pass-8 partition
+       views, routed with fill, and its whole ``signoff run`` with
+       ``--record`` (SIGNOFF OPEN, 26 checks passed, none failed)
+     - "Top: first full pass", section Pass 7
+   * - partition pass 8
+     - ``ledge_band`` from an empty build folder, routed with fill, and its
+       whole ``signoff run`` with ``--record`` (SIGNOFF OPEN, 27 checks
+       passed)
+     - "Partition: first full pass and the frozen outline", section Pass 8
+   * - flat run
+     - ``make flat-timing`` on both levels' final netlists and extracted
+       SPEF, every mode at the slow and fast corners
+     - "Top: first full pass", section Pass 7, for setup and hold, and the
+       flat timing run's own record for the clock figures

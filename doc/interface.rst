@@ -159,9 +159,9 @@ Top ports
      - scan shift enable, test mode
    * - ``scan_in``, ``scan_out``
      - in, out
-     - 55
+     - 56
      - per chain
-     - chain 12b+c is chain c of band b; 48 to 53 are the top's
+     - chain 12b+c is chain c of band b; 48 to 53 and 55 are the top's
        ``clk_core`` chains, 54 its ``clk_fab`` chain
 
 In the RTL the top's own ``scan_out`` bits are 0 and the band chains pass

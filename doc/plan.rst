@@ -408,6 +408,8 @@ outline is therefore taken again from that routed area, by the same formula:
      - 2,528,557 um2
 
 The flow takes this outline from ``fixed_core`` in the partition's settings.
+The specification holds the frozen outline as a goal of at most 2,530,000 um2
+of die area, which sign-off measures on the partition.
 The gap between the north macros grows to 420.6 um. The top's die follows from
 the partition's abstract, four partitions and three 40 um channels.
 
@@ -484,7 +486,10 @@ The four partitions stand in a row along the south edge, ``u_band0`` to the
 west, with 40 um channels between them. Four partition outlines of
 about 1,748 um and three channels take 4 x 1,748 + 3 x 40 = 7,112 um. With
 about 44 um at each of the east and west edges for the supply taps and the
-straps that join them, the die is about 7,200 um wide *(estimate)*.
+straps that join them, the die is about 7,200 um wide *(estimate)*. On the
+frozen partition outline (2,008.80 by 1,258.74 um) the core is
+4 x 2,008.80 + 3 x 40 = 8,155.20 um wide, and the die, with 9.6 um margins,
+8,174.40 um.
 
 A strip along the north edge, about 550 um tall, holds the top's macros and
 logic. The macro row, 191.34 um tall, holds the cell memory (``u_cell_lo`` and
@@ -492,12 +497,62 @@ logic. The macro row, 191.34 um tall, holds the cell memory (``u_cell_lo`` and
 (416.64 um) east of it, all with their pins facing south. Below the macros a
 logic band of about 320 um holds the top's 14,000 cells *(estimate)*, and a 40
 um channel separates it from the partitions. The die is then about 7,200 by
-1,650 um *(estimate)*.
+1,650 um *(estimate)*. On the frozen partition outline, with a logic band of
+250 um and the output strip below, the core is 1,772.82 um tall and the die
+8,174.40 by 1,787.94 um.
 
 Each band's clip output register and broadcast register are placed beside that
 partition's north gap, where every partition input comes from a register a
-short wire away. ``mod_out`` passes from the partitions' output registers
-straight to the top's south pins, with no logic between.
+short wire away. Each ``mod_out`` bit passes from the partition's output
+register through one buffer of the top's own, in the output strip under the
+partitions, to the top's south pin.
+
+Output strip
+~~~~~~~~~~~~
+
+A block's output port is driven by a buffer of its own level. The partitions
+stand on the south edge, so the top has a strip of rows between the core's
+south edge, 7.56 um above the die's, and the partitions, just deep enough for
+one ``sg13g2_buf_2`` (2.40 by 3.78 um) per ``mod_out`` bit. Each buffer stands
+over its partition pin, so that the partition pin and the top's port both lie
+within the buffer's width, and the port sits straight under the buffer on the
+die edge. The partition's pin placer spreads its 16 ``mod_out`` pins over
+about 110 um of the south gap (x = 997.8 to 1,108.4 um in the partition), and
+at most three of them lie within one buffer width, two of them a single track
+(0.48 um) apart. Two rows of buffers are then enough when the buffers of close
+pins are packed towards the west, each still over its pin. Pins packed at
+0.48 um would put five pins under one buffer width and need four rows, so the
+floorplan places the buffers, fixed and ``dont_touch``, and stops with an
+error when a pin cannot be covered.
+
+Logic is kept out of the strip by placement blockages, which leave a window
+of 40 um on either side of each partition's buffers. The nearest channel is
+about 900 um from a partition's south gap, so each window holds a spare group
+of its own, within reach of its 16 buffers.
+
+The partitions' halo of 10 um comes on top of the buffer rows. The top's
+TopMetal1 straps end about 13 um short of a partition, so the rail of the row
+next to the halo gets no via there. That row holds fixed decap, as the lowest
+row above the partitions does, and the strip is three rows and the halo,
+3 x 3.78 + 10 = 21.34 um, rounded up to 22.68 um (six rows). The die grows by
+the same height. The strip's TopMetal1 straps are too short to reach the wide
+TopMetal2 straps over the partitions, so a thin TopMetal2 pair (3 um each,
+2 um apart) runs along the strip and joins them. The wide straps start 8 um
+higher than before, to keep their 5 um spacing from the pair.
+
+The buffer adds to the ``mod_out`` path. Of the 8.333 ns cycle the
+specification's 3.3 ns lie outside the top and 0.25 ns are setup
+uncertainty. The top counts its port budgets from the mean clock arrival at
+its own registers (Port budgets), so the top's clock tree delay to a
+partition's clock pin counts only by its difference from that mean. The
+partition's own part, from its clock pin through its output register to its
+pin, is at most 3.3 ns, which leaves 8.333 - 3.3 - 0.25 - 3.3 = 1.48 ns for
+the top's wire and buffer and for the partitions' clock arriving later than
+the top's registers. Each buffer is about 20 um of wire from the partition pin
+and 8 um from the port, and an ``sg13g2_buf_2`` into the 20 fF port load takes
+about 0.2 ns at the slow corner *(estimate)*. The tree balances the partition
+clock pins against the top's own registers, and sign-off measures the
+remaining slack on every ``mod_out`` port.
 
 .. list-table:: Top pins by edge
    :header-rows: 1
@@ -508,9 +563,9 @@ straight to the top's south pins, with no logic between.
    * - north
      - ``clk_core``, ``clk_fab``, ``rst_core_n``, ``rst_fab_n`` (4),
        ``s_axis_*`` (67), ``ahb_*`` (97), ``irq``, ``jtag_*`` (6),
-       ``sos_in``, ``index_in``, ``scan_en``, ``test_mode``, ``scan_in`` (55),
-       ``scan_out`` (55)
-     - 289
+       ``sos_in``, ``index_in``, ``scan_en``, ``test_mode``, ``scan_in`` (56),
+       ``scan_out`` (56)
+     - 291
    * - south
      - ``mod_out`` (64), 16 under each partition's own ``mod_out`` pins
      - 64
@@ -521,8 +576,8 @@ straight to the top's south pins, with no logic between.
 The stream pins lie between the cell memory and the f-theta table, where 67
 pins need about 32 um at 0.96 um on two layers. The AHB and JTAG pins lie
 further east. Of the 7,200 um north edge the macros cover about 1,990 um, so
-the 289 pins have about 5,200 um. On the south edge each partition's 16 bits
-take about 8 um under its south gap.
+the 291 pins have about 5,200 um. On the south edge each partition's 16 bits
+lie under its south gap, each under its own output buffer.
 
 Power grid
 ----------
@@ -609,11 +664,12 @@ current ``I`` drawn evenly along a strap set of length ``L`` and total width
 
    V = \frac{\rho\,I\,L}{8\,W}
 
-With 250 mW at 1.20 V (``I`` = 208 mA), ``L`` = 7,200 um and TopMetal2 at
-0.0145 ohm per square, the 12.0 mV share needs ``W`` of at least 227 um per
-rail, summed over its straps, about 14% of the die height for each rail
-*(estimate)*. The straps must be wider than this minimum, because the taps are
-points and the vias add resistance.
+With 250 mW at 1.20 V (``I`` = 208 mA), ``L`` = 8,174 um (the die width on
+the frozen partition outline) and TopMetal2 at 0.0145 ohm per square, the
+12.0 mV share needs ``W`` of at least 258 um per rail, summed over its
+straps, about 14% of the die height for each rail *(estimate)*. The straps
+must be wider than this minimum, because the taps are points and the vias add
+resistance. Each rail has 22 straps of 26 um across the die, 572 um in all.
 
 Spare cells and decap
 ~~~~~~~~~~~~~~~~~~~~~
@@ -622,18 +678,67 @@ Decap is at least 4% of each partition's standard-cell area, 17,140 um2 in the
 estimate above (about 1,350 ``sg13g2_decap_8`` cells), and is placed before
 detailed routing.
 
-Spare groups of four cells sit on a staggered grid fitted to the logic areas:
-rows 140 um apart, groups 280 um apart in a row, alternate rows offset by 140
-um. The group points are then the points (140 a, 140 b) with a + b even, and
-every point of the plane lies within 140 um (Manhattan) of one of them. The
-point midway between two groups of a row, for example, is 140 um from both and
-from the groups of the rows above and below. The largest distance from a cell
-to a group is therefore 140 um in open logic area, within the 150 um limit.
-Each group covers 2 x 140 x 140 = 39,200 um2. The 1,267,500 um2 of logic area
-needs about 32 groups, and the edges of the band and the two gaps add about
-eight, about 40 groups (160 cells) a partition *(estimate)*. That is about 1%
-of 17,000 cells. Spare cells stay off the scan chains. The largest distance to
-a group is measured on the placed design by the project's floorplan check.
+Spare groups sit on a staggered grid fitted to the logic areas: rows 140 um
+apart, groups 280 um apart in a row, alternate rows offset by 140 um. The
+group points are then the points (140 a, 140 b) with a + b even, and every
+point of the plane lies within 140 um (Manhattan) of one of them. The point
+midway between two groups of a row, for example, is 140 um from both and from
+the groups of the rows above and below. The largest distance from a cell to a
+group is therefore 140 um in open logic area, within the 150 um limit. A grid
+point inside a macro's keep-out moves to its nearest free edge, and one over a
+partition is dropped, since the partition holds its own groups. Logic that the
+grid leaves out of reach, and repair buffers placed later, get a group of
+their own. Decap and fill cells need no spare.
+
+Each group covers 2 x 140 x 140 = 39,200 um2 of open logic area. A region
+narrower than the grid needs more: a band of height ``h`` takes ceil(h / 140)
+rows of groups across its width, one every 280 um, and a strip or channel of
+length ``L`` one group per 300 um. The share of cells that the reach needs
+therefore differs by level:
+
+.. list-table:: Spare share needed for the 150 um reach
+   :header-rows: 1
+
+   * - Level
+     - Logic areas
+     - Groups the reach needs
+     - Cells
+     - Share in groups of four
+   * - partition
+     - core of 2,474,307 um2 less four macros with their halos, 1,794,000
+       um2, in one piece around the macros
+     - 46 over the area and about 25 along the macros' edges and the two
+       gaps, about 71 (pass 8 placed 74)
+     - 36,414 (pass 8)
+     - 0.8%
+   * - top
+     - the north band, 8,155 um wide and 481 um from the partitions' halo to
+       the core's edge, whose north edge holds the port buffers; three
+       channels of 1,279 um; the buffers of the output strip
+     - 4 rows of 29 over the north band, 4 in each channel below the north
+       band's reach and one beside each partition's buffers, about 132
+     - about 40,500 (pass 7 and the 64 output buffers)
+     - 1.3%
+
+The specification asks for spare groups at about 1% of the cells, with every
+cell within reach. The target is the larger of 1% and the share that the
+reach needs, held by the floorplan check within 0.15 points of it: 0.85% to
+1.15% in the partition and 1.18% to 1.48% at the top. The partition's groups
+hold a fifth gate (``sg13g2_a21oi_1``), which brings them from 0.8% to about
+1.0%. The top keeps groups of four. Spare cells stay off the scan chains, and
+the floorplan check measures the share and the largest distance to a group on
+the placed and routed design.
+
+Fill and density
+~~~~~~~~~~~~~~~~
+
+Density is judged on the top's GDS with fill, on every layer and over the
+whole die, partitions included. The kit's density rules are global and reach
+TopMetal2, which the partition does not draw, since its top layer is
+TopMetal1. Over a partition the top's own TopMetal2 straps and fill make up
+that layer, so the partition's own sign-off run leaves density out, as the
+specification's partition limits do, and the top's run checks it with the
+partitions in place.
 
 Test
 ----
