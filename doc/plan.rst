@@ -1024,6 +1024,17 @@ the south edge.
 
 Every port is timed with an ``sg13g2_buf_4`` driver and a 20 fF load.
 
+The top's budgets count from the mean clock arrival at the top's own
+registers, as the top's sign-off run reads them, with the partitions and the
+SRAMs as abstracts that hold no registers. The project's flat run of both
+levels counts them from the same reference: it holds the clock at the
+partitions' and the top SRAMs' clock pins while it reads the top's
+constraints, and releases it before any path is timed. Counting the
+partitions' registers too would put the reference 0.92 ns later at the slow
+corner (5.37 ns against 4.45 ns on partition pass 8 and top pass 7), because
+they sit deeper in the tree, and would charge that to the stream and
+modulator ports.
+
 Accumulator
 ~~~~~~~~~~~
 

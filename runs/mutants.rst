@@ -167,3 +167,226 @@ These are left in the runs after it, with the reason:
   ``count``): equivalent. ``count`` is then cleared in IDLE, DRAIN, FINISHED
   and LEAVE instead of in ENTER, and IDLE is the only way into ENTER, so a
   March still starts at word 0.
+
+Macro accesses: refills, table reads and the March order
+--------------------------------------------------------
+
+The last whole sign-off run at each level (the top's pass 7 and the
+partition's pass 8, with the bench of the round above) left the eleven
+survivors listed there. Six of them change only which words a macro is asked
+for, which the ports show late or not at all, and the bench judged the ports
+alone. The macro models in ``tb/`` now count what the macros are asked to do,
+and the bench holds the counts to the rules that the design plan and the
+interface specification give. The RTL and the draw are unchanged.
+
+* The models count the functional accesses of every bitmap macro, by band and
+  word parity, and the reads of the f-theta table. The bench reads the counts
+  through its package, the path by which it already plants memory faults, and
+  judges only the change between two of its own readings.
+* ``test=basic`` ends with a counted print at 2.0 pixels a cycle, in which
+  beams 0, 1, 4, 5 and so on of every band end the sweep one step short of a
+  word boundary inside the line and the other beams leave the line on the
+  right. From just before the start-of-scan until the last refill is served,
+  each band's even and odd reads must equal the refills that its beams'
+  positions give: a beam that enters word v (1 to 62) from inside its line
+  reads word v + 1 (design plan, section Refill), and outside pixels 0 to
+  4,095 no refill is made (design review, R9). No tile waits, so no swap
+  brings prefetch reads into the count.
+* In the same sweep the table is read 30 times in segments 1 to 30, one entry
+  a segment (interface specification, section Step, and the f-theta rate in
+  the design plan, section Peak power).
+* For 256 cycles after that sweep, with nothing to print, render or clear, no
+  bitmap macro is accessed, since a wrapper keeps ``A_MEN`` low when it has no
+  access (design plan, section Peak power).
+* In every BIST run each model checks that a March access goes to the word of
+  the access before or to a neighbour, 511 and 0 meeting between elements,
+  because each March C- element runs up or down through the addresses
+  (interface specification, section Memory BIST).
+
+The survivors and what answers them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 28 42 20
+
+   * - Mutant
+     - Place and change
+     - Why it survived
+     - Answer
+   * - top 12, all
+     - ``core_regs.sv:102``, bit 0 of the core's address left out of the
+       compare for ``RENDER_CYCLES``, so word 9 reads it too
+     - The core loads its address only for a request, and the fabric end
+       raises one only after accepting a core address (words 4 to 8 and
+       0x200 to 0x43F) and holds that address until the request falls.
+       Byte 0x0024 ends with ERROR in the fabric end, so word 9 never
+       reaches the core.
+     - equivalent, no test
+   * - top 30, all
+     - ``bitmap.sv:35``, band 0's ``print_tile_b`` without its reset
+     - The two tiles are alike. After a reset the render tile is cleared
+       before use, and the print tile is read only after a swap, whose
+       prefetch fills the windows. Which tile renders first is not
+       specified.
+     - equivalent at the ports, no test
+   * - top 33, all
+     - ``beam.sv:47``, band 1 beam 2, position bit 22 left out of the range
+       check, so the beam asks for refills at pixels 4,096 to 8,063
+     - The bit is 0 there, and the beam cannot come back into the line
+       within a sweep, which would take 12,288 pixels, more than 4,095 steps
+       of 2.0. The extra reads fill windows that nothing prints.
+     - refill count, ``test=basic``
+   * - top 98, control
+     - ``sweep_ctrl.sv:147``, the segment-31 term of ``between_segments``
+       inverted, so the next facet's candidates are read in segments 0 to 30
+       instead of 31
+     - The reads take only free cycles. Between a sweep's end (4,097 cycles)
+       and the earliest accepted start-of-scan (4,160 cycles) both versions
+       read each candidate several times, so a print starts with the same
+       step.
+     - table read count, ``test=basic``
+   * - top 103, control
+     - ``band_mbist.sv:97``, band 0 goes from RUN to FINISHED instead of
+       LEAVE when the start level falls
+     - Band 0 passes one cycle through its done state and leaves BIST a
+       cycle later. ``MBIST_STATUS.done`` also needs the top's engine, which
+       starts two cycles after the bands and is still running whenever a
+       band is, and the bands run in step, so no cycle has every engine
+       done. A fail bit that falls a cycle later lies within the latency
+       that the specification leaves open.
+     - equivalent at the ports, no test
+   * - top 112, control
+     - ``sweep_ctrl.sv:201``, the segment read's condition inverted, so
+       entry s+1 is read every other cycle through segment s
+     - At the ports it shows only as a write to entry s+1 late in segment s
+       counting in this sweep. The specification does not fix the cycle of
+       that read, so ``test=ahb`` accepts either value.
+     - table read count, ``test=basic``
+   * - partition 11, all
+     - ``sram_512x64.sv:19``, bit 5 of ``A_BIST_ADDR`` of ``u_sram_ne``
+       inverted
+     - Every word still gets the same operations, and the up and down orders
+       are still each other's reverse, so every stuck bit is found and the
+       macro ends all zero.
+     - March order check, ``test=mbist`` and ``test=reset_jtag``
+   * - partition 14, all
+     - ``beam.sv:76``, beam 7's odd refill request held
+     - It re-reads the word that the half holds, and the round-robin arbiter
+       still serves every beam once a round, within the refill budget. The
+       RTL's ``refill_overrun_odd`` assertion fires, but mutants run without
+       assertions.
+     - refill count and idle check, ``test=basic``
+   * - partition 17, all
+     - ``band_mbist.sv:48``, ``armed`` cleared in every cycle with the
+       request high, not only in ENTER
+     - It differs only if ``bist_en`` rises again within the five cycles of
+       LEAVE. ``mbist_ctrl`` passes its own leave and settle guards, ten
+       cycles, before a new start, and the partition is tested only inside
+       the top.
+     - equivalent within the top, no test
+   * - partition 90, control
+     - ``band_sweep.sv:34``, ``position_advance`` (read by every beam, named
+       after beam 0's port) held at 1
+     - Every beam takes one more step after pixel 4,095, the step being 0
+       elsewhere. The next print reloads the position, and a refill that the
+       step asks for goes into a window that the next prefetch fills again.
+     - refill count, ``test=basic``
+   * - partition 104, control
+     - ``band_mbist.sv:79``, the ENTER match inverted in the logic of
+       ``count``
+     - ``count`` is cleared in IDLE, DRAIN, FINISHED and LEAVE instead of
+       ENTER, and RUN keeps its increment. IDLE is the only way into ENTER,
+       so a March starts at word 0, and outside RUN ``count`` drives only the
+       BIST address while ``A_BIST_MEN`` is low.
+     - equivalent, no test
+
+Each answered mutant was also applied by hand to a copy of the RTL outside
+the checkout, limited by a parameter of the copy to the instance that the tool
+names, and the whole bench was run on each copy. The bench passes every run on
+the unchanged RTL, and fails on the copies with the same lines as in the
+tool's own runs below. The copy of mutant 14 also stops at the RTL's
+``refill_overrun_odd`` assertion in ``test=clip``, ``order``, ``swap``,
+``credits`` and ``reset_jtag``. On the unchanged RTL the counted print reads
+324, 332, 340 and 348 even words in bands 0 to 3, and as many odd ones.
+
+After the change, each level was run with ``signoff run signoff/NAME.toml
+--only lock,design,bench,coverage,mutants -j 3``. Every check passed at both
+levels. The tool's line for the mutant check, with its two items as
+``report.json`` gives them, before (the last whole run of each level) and
+after::
+
+    ledge_rip, pass 7 whole run
+    PASS  mutants      2 of 2 items passed, 3154 s
+      all: 90 % (at least 85), 27 of 30 caught (5 others proved equivalent, 1 set aside)
+      control: 85 % (at least 70), 17 of 20 caught (1 others proved equivalent, 2 set aside)
+
+    ledge_rip, this round
+    PASS  mutants      2 of 2 items passed, 1230 s
+      all: 93.333 % (at least 85), 28 of 30 caught (5 others proved equivalent, 1 set aside)
+      control: 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 2 set aside)
+
+    ledge_band, pass 8 whole run
+    PASS  mutants      2 of 2 items passed, 3208 s
+      all: 90 % (at least 85), 27 of 30 caught (3 others proved equivalent, 1 set aside)
+      control: 90 % (at least 70), 18 of 20 caught (0 others proved equivalent, 2 set aside)
+
+    ledge_band, this round
+    PASS  mutants      2 of 2 items passed, 771 s
+      all: 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent, 1 set aside)
+      control: 95 % (at least 70), 19 of 20 caught (0 others proved equivalent, 1 set aside)
+
+and the caught survivors' runs in them::
+
+    33,all,caught,test=basic   BENCH FAIL at 313894.776 ns: band 1 reads 363 even words in the sweep from cycle 33504, its beams enter 332 that need a refill
+    98,control,caught,test=basic   BENCH FAIL at 311719.602 ns: the table is read 509 times in segments 1 to 30 of the sweep from cycle 33504, once a segment expected
+    112,control,caught,test=basic   BENCH FAIL at 314519.826 ns: the table is read 1918 times in segments 1 to 30 of the sweep from cycle 33840, once a segment expected
+    11,all,caught,test=reset_jtag   BENCH FAIL at 119986.598 ns: BIST access to word 0 after word 63 in ledge_rip_tb.dut.u_band0.u_bitmap.u_sram_ne.u_macro
+    14,all,caught,test=basic   BENCH FAIL at 313894.776 ns: band 0 reads 2258 odd words in the sweep from cycle 33504, its beams enter 324 that need a refill
+    90,control,caught,test=basic   BENCH FAIL at 313894.776 ns: band 0 reads 328 even words in the sweep from cycle 33504, its beams enter 324 that need a refill
+
+The partition's control draw also changed in one place. Mutant 99
+(``bitmap.sv:187``, ``A_BIST_MEN`` of ``u_sram_sw`` held at 1) was set aside
+by rule before. It is now caught by the March order check in ``test=mbist``,
+because the macro is accessed at the held address in the guard cycles before
+the next run's first word, so the tool no longer draws mutant 111 in its place.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level and run
+     - All
+     - Control
+     - Lines
+     - Branches
+   * - ``ledge_rip``, pass 7 whole run
+     - 27 of 30 (90.0%)
+     - 17 of 20 (85.0%)
+     - 98.3%
+     - 98.6%
+   * - ``ledge_rip``, this round
+     - 28 of 30 (93.3%)
+     - 19 of 20 (95.0%)
+     - 98.3%
+     - 98.6%
+   * - ``ledge_band``, pass 8 whole run
+     - 27 of 30 (90.0%)
+     - 18 of 20 (90.0%)
+     - 98.2%
+     - 98.4%
+   * - ``ledge_band``, this round
+     - 29 of 30 (96.7%)
+     - 19 of 20 (95.0%)
+     - 98.2%
+     - 98.4%
+
+The counted print adds about one second to ``test=basic``, and the bench
+check took 360 s at the top and 357 s in the partition's run.
+
+Five survivors stay: top 12, 30 and 103 and partition 17 and 104, each
+equivalent at the ports or within the top for the reason in the table. None
+of them was proved by the tool, which gives up after about a minute. Mutant
+112 is caught only through the table's read count. Its effect at the ports, a
+late write to the next segment's entry counting in the current sweep, would
+need the specification to fix the cycle in which that entry is read. Gate-level
+simulation of the changed bench was not run. It belongs to the next whole
+sign-off run, where the models count accesses in the netlists the same way.

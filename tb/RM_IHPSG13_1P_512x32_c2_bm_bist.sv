@@ -55,4 +55,29 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
       .data     (A_DOUT)
   );
 
+  // functional reads of the f-theta table
+  always @(posedge A_CLK) begin
+    if (!A_BIST_EN && A_MEN && !A_WEN && A_REN) begin
+      ledge_tb_pkg::ftheta_reads += 1;
+    end
+  end
+
+  // march elements take the words in address order, up or down, so each access goes to the word
+  // of the one before or to a neighbour, 511 and 0 meeting between elements
+  bit march_seen = 1'b0;
+  logic [8:0] march_address = 9'd0;
+
+  always @(posedge A_BIST_CLK) begin
+    if (!A_BIST_EN) begin
+      march_seen = 1'b0;
+    end else if (A_BIST_MEN && ledge_tb_pkg::judge_macros) begin
+      if (march_seen && A_BIST_ADDR != march_address && A_BIST_ADDR != march_address + 9'd1
+          && A_BIST_ADDR != march_address - 9'd1) begin
+        ledge_tb_pkg::bench_fail($sformatf("BIST access to word %0d after word %0d in %m", A_BIST_ADDR, march_address));
+      end
+      march_seen = 1'b1;
+      march_address = A_BIST_ADDR;
+    end
+  end
+
 endmodule

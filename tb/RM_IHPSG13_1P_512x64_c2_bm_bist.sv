@@ -55,4 +55,40 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
       .data     (A_DOUT)
   );
 
+  // functional accesses by band and word parity
+  int band = -1;
+  int parity = 0;
+
+  initial begin
+    band = ledge_tb_pkg::path_band($sformatf("%m"));
+    parity = ledge_tb_pkg::path_parity($sformatf("%m"));
+  end
+
+  always @(posedge A_CLK) begin
+    if (band >= 0 && !A_BIST_EN && A_MEN) begin
+      ledge_tb_pkg::bitmap_accesses[band] += 1;
+      if (!A_WEN && A_REN) begin
+        ledge_tb_pkg::bitmap_reads[band][parity] += 1;
+      end
+    end
+  end
+
+  // march elements take the words in address order, up or down, so each access goes to the word
+  // of the one before or to a neighbour, 511 and 0 meeting between elements
+  bit march_seen = 1'b0;
+  logic [8:0] march_address = 9'd0;
+
+  always @(posedge A_BIST_CLK) begin
+    if (!A_BIST_EN) begin
+      march_seen = 1'b0;
+    end else if (A_BIST_MEN && ledge_tb_pkg::judge_macros) begin
+      if (march_seen && A_BIST_ADDR != march_address && A_BIST_ADDR != march_address + 9'd1
+          && A_BIST_ADDR != march_address - 9'd1) begin
+        ledge_tb_pkg::bench_fail($sformatf("BIST access to word %0d after word %0d in %m", A_BIST_ADDR, march_address));
+      end
+      march_seen = 1'b1;
+      march_address = A_BIST_ADDR;
+    end
+  end
+
 endmodule

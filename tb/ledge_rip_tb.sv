@@ -400,6 +400,7 @@ module ledge_rip_tb;
     jtag_trst_n = 1'b1;
     wait_core_reset_state(1'b0);
     u_jtag.reset_logic();
+    judge_macros = 1'b1;
   endtask
 
   task automatic forget_core_state();
@@ -863,10 +864,113 @@ module ledge_rip_tb;
     check_flags("workload");
   endtask
 
+  // reads of a printing sweep. After the prefetch a beam that enters word v (1 to 62) of its line
+  // reads word v + 1, and nothing is read for a beam outside pixels 0 to 4,095 or after its last
+  // pixel. The count runs from before the start-of-scan until the last refill is served, so no swap
+  // may come at the end of the sweep.
+  int refills_expected [0:3][0:1];
+  int reads_before [0:3][0:1];
+  int accesses_before [0:3];
+
+  task automatic expect_refills(input int facet);
+    logic [23:0] position;
+    logic [23:0] next;
+    int pixel;
+    int word;
+    int next_pixel;
+    for (int b = 0; b < 4; b++) begin
+      refills_expected[b][0] = 0;
+      refills_expected[b][1] = 0;
+    end
+    /* verilator unroll_disable */
+    for (int j = 0; j < 64; j++) begin
+      position = u_print.shadow_a[j];
+      if (u_print.shadow_b[j] != position) begin
+        bench_fail($sformatf("beam %0d has two possible offsets, so its refills are not known", j));
+      end
+      for (int k = 0; k < SWEEP_PIXELS - 1; k++) begin
+        next = position + {12'h000, u_print.step_of(u_print.ftheta[32 * facet + k / 128])};
+        pixel = int'($signed(position[23:10]));
+        next_pixel = int'($signed(next[23:10]));
+        if (pixel >= 0 && pixel < 4096 && next_pixel / 64 == pixel / 64 + 1 && next_pixel / 64 <= 62) begin
+          word = next_pixel / 64 + 1;
+          refills_expected[j / 16][word % 2] += 1;
+        end
+        position = next;
+      end
+    end
+  endtask
+
+  task automatic check_sweep_reads(input int s, input int facet);
+    int table_from;
+    int table_reads;
+    string parity_name;
+    if (core_cycle >= s) begin
+      bench_fail($sformatf("read counts of the sweep from cycle %0d begin too late, in cycle %0d", s, core_cycle));
+    end
+    for (int b = 0; b < 4; b++) begin
+      reads_before[b][0] = bitmap_reads[b][0];
+      reads_before[b][1] = bitmap_reads[b][1];
+    end
+    expect_refills(facet);
+
+    // segments 1 to 30 read entries 2 to 31, one each
+    wait_cycle(s + 64);
+    table_from = ftheta_reads;
+    wait_cycle(s + 3900);
+    table_reads = ftheta_reads - table_from;
+    if (table_reads != 30) begin
+      bench_fail($sformatf("the table is read %0d times in segments 1 to 30 of the sweep from cycle %0d, once a segment expected",
+                           table_reads, s));
+    end
+
+    wait_cycle(s + SWEEP_END + 64);
+    for (int b = 0; b < 4; b++) begin
+      for (int p = 0; p < 2; p++) begin
+        parity_name = (p == 0) ? "even" : "odd";
+        if (bitmap_reads[b][p] - reads_before[b][p] != refills_expected[b][p]) begin
+          bench_fail($sformatf("band %0d reads %0d %s words in the sweep from cycle %0d, its beams enter %0d that need a refill",
+                               b, bitmap_reads[b][p] - reads_before[b][p], parity_name, s, refills_expected[b][p]));
+        end
+      end
+      accesses_before[b] = bitmap_accesses[b];
+    end
+    $display("sweep from cycle %0d: bitmap reads of bands 0 to 3 (even/odd) %0d/%0d %0d/%0d %0d/%0d %0d/%0d, as the refills need",
+             s, refills_expected[0][0], refills_expected[0][1], refills_expected[1][0], refills_expected[1][1],
+             refills_expected[2][0], refills_expected[2][1], refills_expected[3][0], refills_expected[3][1]);
+
+    // no sweep, swap, clear or piece, so every bitmap macro idles
+    wait_cycles(256);
+    for (int b = 0; b < 4; b++) begin
+      if (bitmap_accesses[b] != accesses_before[b]) begin
+        bench_fail($sformatf("band %0d accesses its bitmap %0d times with nothing to print or render",
+                             b, bitmap_accesses[b] - accesses_before[b]));
+      end
+    end
+  endtask
+
+  // at 2.0 pixels a cycle, beams 0, 1, 4, 5 and so on of each band end their sweep one step short of
+  // a word boundary, and the others leave the line on the right
+  function automatic logic [23:0] refill_offset(input int j);
+    int i;
+    int b;
+    int pixel;
+    i = j % 16;
+    b = j / 16;
+    if (i % 4 < 2) begin
+      pixel = 64 * (8 + 3 * i + 2 * b) + 62 - 2 * (SWEEP_PIXELS - 1);
+    end else begin
+      pixel = 64 * i + 16 * b + 8;
+    end
+    return 24'(pixel * 1024);
+  endfunction
+
   // R9 offsets beyond the line at steps of 2.0 and above (facets 1 and 2); LOAD, REF, END, nesting
   task automatic run_basic();
     int s;
     int d;
+    int hi;
+    int counted_facet;
     load_case("basic");
     power_on();
     configure(7);
@@ -880,6 +984,30 @@ module ledge_rip_tb;
     print_tile(1, 20, 1'b1, s, d);
     expect_printed(s, 1);
     check_flags("basic");
+
+    // R9 reads counted in a print at 2.0 pixels a cycle; the print above left blank_pending, so the
+    // next sweep is blank and its decision swaps tile 0
+    counted_facet = (facet + 2) % 16;
+    for (int e = 32 * counted_facet; e < 32 * counted_facet + 32; e++) begin
+      ahb_write(REG_FTHETA + 16'(4 * e), 32'h0000_0800);
+    end
+    /* verilator unroll_disable */
+    for (int j = 0; j < 64; j++) begin
+      ahb_write(REG_OFFSET + 16'(4 * j), {8'h00, refill_offset(j)});
+    end
+    stream_tile(0, 20);
+    wait_ready(0, 6000, hi);
+    s = next_sos(s);
+    sos_at(s, EXPECT_BLANK);
+    u_print.queue_tile_now(0);
+    s = next_sos(s);
+    sos_at(s, EXPECT_PRINT);
+    if (facet != counted_facet) begin
+      bench_fail($sformatf("counted print at facet %0d, not at %0d", facet, counted_facet));
+    end
+    check_sweep_reads(s, counted_facet);
+    expect_printed(s, 0);
+    check_flags("reads of a print");
   endtask
 
   // R3 a trapezoid placed above the tile by REF, a pad across x = 4,096

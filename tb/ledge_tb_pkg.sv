@@ -54,6 +54,40 @@ package ledge_tb_pkg;
   bit fault_value = 1'b0;
   int fault_serial = 0;
 
+  // accesses that the macro models count, of which the bench judges only differences; the models'
+  // own checks start once the resets have acted
+  bit judge_macros = 1'b0;
+  int bitmap_reads [0:3][0:1];
+  int bitmap_accesses [0:3];
+  int ftheta_reads = 0;
+
+  function automatic int find_text(input string path, input string text);
+    for (int start = 0; start + text.len() <= path.len(); start++) begin
+      if (path.substr(start, start + text.len() - 1) == text) begin
+        return start;
+      end
+    end
+    return -1;
+  endfunction
+
+  // band of a bitmap macro from its instance path, -1 for the top's macros
+  function automatic int path_band(input string path);
+    int at;
+    at = find_text(path, "u_band");
+    if (at < 0 || at + 6 >= path.len() || path[at + 6] < "0" || path[at + 6] > "3") begin
+      return -1;
+    end
+    if (find_text(path, "u_sram_") < 0) begin
+      return -1;
+    end
+    return path[at + 6] - "0";
+  endfunction
+
+  // nw and sw hold even words, ne and se odd words
+  function automatic int path_parity(input string path);
+    return (find_text(path, "u_sram_ne") >= 0 || find_text(path, "u_sram_se") >= 0) ? 1 : 0;
+  endfunction
+
   task automatic bench_fail(input string reason);
     $display("BENCH FAIL at %0.3f ns: %s", $realtime, reason);
     $error("%s", reason);
