@@ -49,33 +49,33 @@ at the top, four in each partition) and ``RM_IHPSG13_1P_512x32_c2_bm_bist``
 Outline
 -------
 
-The outline below is that of top pass 7, read from its abstract and its routed
-DEF. The floorplan is being changed: a strip of rows along the die's south
-edge, under the partitions, will hold the top's own output buffer on each
-``mod_out`` bit. The die then grows by some tens of um in height, the
-partitions and everything above them move up by the strip, and the
-``mod_out`` pins stay under each partition's south gap. The outline and pin
-tables are replaced from the pass that adds the strip.
+The outline below is that of top pass 8, read from its floorplan and routed
+database. Along the die's south edge, under the partitions, an output strip
+of rows holds the top's own ``sg13g2_buf_2`` on each ``mod_out`` bit, each
+over its partition pin with the port under it.
 
-.. list-table:: Outline (top pass 7)
+.. list-table:: Outline (top pass 8)
    :header-rows: 1
 
    * - Item
      - Value
    * - die, origin at (0, 0)
-     - 8,174.40 by 1,765.26 um, 14,429,941 um2
+     - 8,174.40 by 1,787.94 um, 14,615,357 um2
    * - core
-     - 8,155.20 by 1,750.14 um, from (9.60, 7.56) um
+     - 8,155.20 by 1,772.82 um, from (9.60, 7.56) um
+   * - output strip
+     - the core's lowest 22.68 um: two rows of buffers, one row of decap and
+       the partitions' halo
    * - partitions ``u_band0`` to ``u_band3``, west to east, all R0
      - 2,008.80 by 1,258.74 um each, lower left corners at x 9.60,
-       2,058.40, 4,107.20 and 6,156.00 um, y 7.56 um
+       2,058.40, 4,107.20 and 6,156.00 um, y 30.24 um
    * - channels between partitions
      - 40.00 um
    * - cell memory ``u_expander/u_cell_lo``, ``u_cell_hi``, R0
-     - 784.48 by 191.34 um each, at (2,448.48, 1,566.36) and
-       (3,252.96, 1,566.36) um
+     - 784.48 by 191.34 um each, at (2,448.48, 1,589.04) and
+       (3,252.96, 1,589.04) um
    * - f-theta table ``u_sweep_ctrl/u_ftheta``, R0
-     - 416.64 by 191.34 um, at (4,137.12, 1,566.36) um
+     - 416.64 by 191.34 um, at (4,137.12, 1,589.04) um
    * - halos
      - 10 um around each partition and each macro
 
@@ -225,15 +225,17 @@ stub. The chip must connect every tap, and the figures below hold only when
 all six of each rail are fed. The taps follow the straps, so their positions
 change with the output strip.
 
-The currents are those of the IR-drop check of top pass 7, at the peak
-workload's power: 228.54 mW *(estimate)* in the power window of the bench's
-workload run (431,128 to 465,264 ns), at the typical corner, which is
-190.45 mA per rail at 1.20 V. The check's solver lists the current in every grid segment, and each
+The currents are those of the IR-drop check of top pass 8 (the sign-off run
+without drc, lvs, antenna and the bench), at the peak workload's power:
+228.84 mW *(estimate)* in the power window of the bench's workload run
+(431,128 to 465,264 ns), at the typical corner, which is 190.7 mA per rail at
+1.20 V. The check's solver lists the current in every grid segment, and each
 tap's current is the sum over the segments that leave the tap's shape. The six
-taps of each rail add up to the 190.45 mA. The last column scales them to 1.25
-times peak power, where the specification's limit on static drop applies.
+taps of each rail add up to the rail's current. The last column scales them
+to 1.25 times peak power, where the specification's limit on static drop
+applies.
 
-.. list-table:: Supply taps and their current at the peak workload (top pass 7, estimate)
+.. list-table:: Supply taps and their current at the peak workload (top pass 8, estimate)
    :header-rows: 1
 
    * - Rail
@@ -243,77 +245,76 @@ times peak power, where the specification's limit on static drop applies.
      - At 1.25 x peak (mA)
    * - ``VDD``
      - west
-     - 5.00, 67.56
-     - 30.5
-     - 38.1
+     - 5.00, 75.56
+     - 44.0
+     - 55.0
    * - ``VDD``
      - west
-     - 5.00, 867.56
-     - 39.9
-     - 49.9
+     - 5.00, 875.56
+     - 28.6
+     - 35.7
    * - ``VDD``
      - west
-     - 5.00, 1,747.56
-     - 22.1
-     - 27.7
-   * - ``VDD``
-     - east
-     - 8,169.40, 67.56
-     - 30.6
-     - 38.3
+     - 5.00, 1,755.56
+     - 22.3
+     - 27.9
    * - ``VDD``
      - east
-     - 8,169.40, 867.56
-     - 39.6
-     - 49.5
+     - 8,169.40, 75.56
+     - 45.3
+     - 56.6
    * - ``VDD``
      - east
-     - 8,169.40, 1,747.56
-     - 27.7
-     - 34.6
+     - 8,169.40, 875.56
+     - 30.1
+     - 37.6
+   * - ``VDD``
+     - east
+     - 8,169.40, 1,755.56
+     - 20.4
+     - 25.5
    * - ``VSS``
      - west
-     - 5.00, 27.56
-     - 50.3
-     - 62.9
+     - 5.00, 35.56
+     - 59.2
+     - 73.9
    * - ``VSS``
      - west
-     - 5.00, 827.56
-     - 24.7
-     - 30.9
+     - 5.00, 835.56
+     - 19.7
+     - 24.6
    * - ``VSS``
      - west
-     - 5.00, 1,707.56
+     - 5.00, 1,715.56
+     - 22.5
+     - 28.1
+   * - ``VSS``
+     - east
+     - 8,169.40, 35.56
+     - 46.6
+     - 58.3
+   * - ``VSS``
+     - east
+     - 8,169.40, 835.56
      - 22.3
      - 27.9
    * - ``VSS``
      - east
-     - 8,169.40, 27.56
-     - 47.4
-     - 59.2
-   * - ``VSS``
-     - east
-     - 8,169.40, 827.56
-     - 25.6
-     - 32.0
-   * - ``VSS``
-     - east
-     - 8,169.40, 1,707.56
-     - 20.1
-     - 25.1
+     - 8,169.40, 1,715.56
+     - 20.4
+     - 25.4
    * - each rail
      -
      -
-     - 190.45
-     - 238.07
+     - 190.7
+     - 238.4
 
 The block takes the whole of the specification's drop budget: 1.6% at peak
-power, shared as 1.0% in the top grid and 0.6% in a partition. Top pass 7
-measured 0.71% on ``VDD`` and 0.73% on ``VSS`` (8.53 and 8.74 mV)
-*(estimate)*, and
-partition pass 8 measured 0.035% and 0.039% inside the partition. The chip
-must bring the supply to every tap with its own drop counted outside the
-block.
+power, shared as 1.0% in the top grid and 0.6% in a partition. Top pass 8
+measured 1.45% on ``VDD`` and 0.73% on ``VSS`` *(estimate)*; the ``VDD`` figure
+misses the top's share at the output buffers of ``u_band3`` and is open.
+Partition pass 9 measured within its 0.6%. The chip must bring the supply to
+every tap with its own drop counted outside the block.
 
 Clocks
 ------
@@ -341,37 +342,49 @@ insertion delay from each clock port to the registers of both levels, and the
 skew among those registers, are taken from the flat run, which times the
 partitions as logic rather than through their Liberty views.
 
-.. list-table:: Clock insertion delay and skew (figures from the flat run)
+.. list-table:: Clock insertion delay and skew over the registers of both levels (flat run on partition pass 8 and top pass 7)
    :header-rows: 1
 
    * - Clock port
      - Corner
-     - Insertion delay (ns)
+     - Insertion delay min, mean, max (ns)
      - Skew (ns)
    * - ``clk_core``
      - slow
-     -
-     -
+     - 4.248, 5.370, 5.910
+     - 1.661
+   * - ``clk_core``
+     - typical
+     - 2.766, 3.496, 3.848
+     - 1.081
    * - ``clk_core``
      - fast
-     -
-     -
+     - 1.957, 2.461, 2.707
+     - 0.751
    * - ``clk_fab``
      - slow
-     -
-     -
+     - 1.771, 1.945, 2.975
+     - 1.203
+   * - ``clk_fab``
+     - typical
+     - 1.170, 1.286, 1.954
+     - 0.784
    * - ``clk_fab``
      - fast
-     -
-     -
+     - 0.834, 0.917, 1.377
+     - 0.543
    * - ``jtag_tck``
      - slow
-     -
-     -
+     - 0.564, 0.570, 0.639
+     - 0.076
+   * - ``jtag_tck``
+     - typical
+     - 0.362, 0.367, 0.413
+     - 0.051
    * - ``jtag_tck``
      - fast
-     -
-     -
+     - 0.250, 0.254, 0.283
+     - 0.032
 
 Port budgets
 ------------
@@ -461,13 +474,16 @@ reference points and the spread of the port registers around them:
      - 0.249
      - 0.071 ns, 24 registers
 
-The mean over every ``clk_core`` register of both levels is later: the flat
-run on top pass 7 finds 5.68 ns at slow, and against that reference the
-stream inputs miss setup by 0.600 ns and ``s_axis_tready``, ``scan_out[52]``
-and ``scan_out[53]`` miss hold by 0.241 ns. The budgets above hold against
-the top's registers, which are the ones at the ports. Signoff of top pass 7
-meets setup and hold on every path in every mode and corner, the port paths
-included (worst setup +0.247 ns, worst hold +0.096 ns).
+The project's flat run of both levels counts the top's port budgets from the
+same reference as the top's sign-off run, the mean clock arrival at the top's
+own registers, with the partitions' and SRAMs' clock pins held while the
+constraints are read. On partition pass 8 and top pass 7 it meets setup and
+hold in every mode at slow and fast (worst setup +0.376 ns, worst hold
++0.036 ns). Counting the partitions' registers too would put the reference
+0.92 ns later at slow, because they sit deeper in the tree. The ``clk_core``
+figures above show that spread: 4.45 ns mean over the top's registers against
+5.37 ns over both levels at slow. Top pass 8 meets setup and hold in its
+sign-off run without drc (worst setup +0.333 ns, worst hold +0.071 ns).
 
 Resets
 ------

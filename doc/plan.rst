@@ -708,7 +708,7 @@ therefore differs by level:
      - core of 2,474,307 um2 less four macros with their halos, 1,794,000
        um2, in one piece around the macros
      - 46 over the area and about 25 along the macros' edges and the two
-       gaps, about 71 (pass 8 placed 74)
+       gaps, about 71 (pass 9 placed 68)
      - 36,414 (pass 8)
      - 0.8%
    * - top
@@ -725,7 +725,7 @@ cell within reach. The target is the larger of 1% and the share that the
 reach needs, held by the floorplan check within 0.15 points of it: 0.85% to
 1.15% in the partition and 1.18% to 1.48% at the top. The partition's groups
 hold a fifth gate (``sg13g2_a21oi_1``), which brings them from 0.8% to about
-1.0%. The top keeps groups of four. Spare cells stay off the scan chains, and
+1.0% (0.93% on pass 9). The top keeps groups of four. Spare cells stay off the scan chains, and
 the floorplan check measures the share and the largest distance to a group on
 the placed and routed design.
 

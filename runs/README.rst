@@ -308,3 +308,25 @@ is in the file named in the last column.
      - 42,492 placed (signoff)
      - 687,522 (signoff)
      - ``top-full-pass.rst``
+   * - partition pass 9, ``make signoff`` from a clean checkout
+     - ``ledge_band``
+     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF PASS, 28 pass; ``--release`` run: SIGNOFF PASS, 30 pass
+     - +0.396 (signoff)
+     - 0
+     - +0.056 (signoff, fast)
+     - 0
+     - 0 router markers; signoff DRC clean
+     - 36,439
+     - 746,310 (signoff)
+     - ``partition-full-pass.rst``
+   * - top pass 8, output strip, ``make signoff`` from a clean checkout
+     - ``ledge_rip``
+     - ECO and finishing; signoff without drc, lvs, antenna and the bench: 20 pass, IR drop VDD fails (1.45%); whole run not made
+     - +0.333 (signoff)
+     - 0
+     - +0.071 (signoff, fast)
+     - 0
+     - 24 router markers after detailed route, 0 after the ECO
+     - 40,087 logic cells (floorplan check)
+     - 679,390 (signoff)
+     - ``top-full-pass.rst``

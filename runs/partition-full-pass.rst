@@ -443,3 +443,97 @@ The ECO stage copies the routed database when it has nothing to repair, and
 the copy kept the routed database's date, so every later ``make`` ran the
 stage again (on this build, once, from the top's call for the partition's
 views). The stage's database is now touched once written.
+
+Pass 9: a fifth spare gate, and the first SIGNOFF PASS
+------------------------------------------------------
+
+Pass 9 is the partition as built by ``make signoff`` from a clean checkout
+(commit 1c27392) in an empty build folder, in one command that went on to the
+top. Three changes reach the partition. The specification's partition limits
+now leave density out, since the kit's density rules are global and reach
+TopMetal2, which the partition does not draw; density is judged on the top's
+GDS with fill. The spare groups hold a fifth gate (``sg13g2_a21oi_1``),
+because the floorplan check now holds the share within 0.85% to 1.15%, and
+the partition's groups of four gave 0.81%. Decap and fill no longer count as
+cells that a spare group must reach, and the repair cover measures from each
+group's centre, as the check does. The timing views read the extraction at
+signoff's capacitance scaling of their corner (1.12 slow, 1.0 typical, 0.88
+fast), where pass 8's three views shared one unscaled extraction.
+
+The layout is pass 8's but for the spare cells: the same placement slack, the
+same clock tree, and 68 groups in place of 74, one of them added after repair
+(pass 8 added seven, some for decap cells).
+
+.. list-table:: Pass 9 by stage (``make signoff``, eight threads)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ns)
+     - Hold WNS fast (ns)
+     - Other
+   * - placement
+     - +0.251
+     -
+     - 32,118 cells; 67 spare groups of five gates, one added after repair
+   * - clock tree and repair
+     - +0.090
+     - +0.036
+     - 2,123 clock buffers, 35,744 cells
+   * - global route (estimate)
+     - +0.069
+     - +0.045
+     - 39,691 cells; decap 4.50%
+   * - detailed route
+     - +0.204 (estimate)
+     - -0.059 (estimate)
+     - 0 router markers, 0 antenna nets
+   * - ECO, stage's extraction
+     - +0.215
+     - +0.034
+     - nothing to repair: the routed database is kept
+   * - timing views (kit's extraction, scaled, one corner a session)
+     - +0.215
+     - +0.034
+     - typical: +1.710 and +0.088
+   * - signoff
+     - +0.396
+     - +0.056
+     - cell area 746,310 um2, wire 2,295,270 um, 44.21 mW
+
+The partition's whole ``signoff run signoff/ledge_band.toml -j 6 --record``,
+run by ``make signoff`` beside the top's build, took 65 minutes::
+
+    PASS  drc          3 of 3 items passed, 3874 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist (the kit's)
+            note: density was not checked
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS ledge_band: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Every check passed: equivalence, antenna, LVS, electrical, slack in every mode
+and corner, IR drop, gate-level simulation 24 of 24, coverage, mutants, DRC
+and the die-area goal (2,528,557 um2 against at most 2,530,000). The lock
+check is not applicable there, because the clean checkout stood outside the
+project's usual folder; ``signoff run --only lock`` passes on the same limits
+in the project's checkout. ``make LEVEL=ledge_band check-final`` on the
+routed database passes every target: utilization 55.8%, aspect 1.600:1, decap
+4.39%, every row's rails strapped, 340 spare gates in 68 groups (0.93% of
+36,439 cells) and every cell within 142.9 um of a group.
+
+.. list-table:: Partition before and after
+   :header-rows: 1
+
+   * - Figure
+     - Pass 8
+     - Pass 9
+   * - verdict
+     - SIGNOFF OPEN (DRC: TM2.c, 'tool:')
+     - SIGNOFF PASS
+   * - setup, hold (ns)
+     - +0.413, +0.060
+     - +0.396, +0.056
+   * - spare share
+     - 0.81%, 74 groups of four
+     - 0.93%, 68 groups of five
+   * - farthest cell from a group
+     - 144.4 um
+     - 142.9 um

@@ -709,3 +709,143 @@ stretches, and pass 5's 22 fill-spacing markers a few um inside the
 partitions' edges are gone with the abstract's obstructions over the whole
 outline. LVS, levels and electrical are open only on their pending rows. The
 run wrote its figures to ``runs/signoff.csv``.
+
+Pass 8: the output strip, from one ``make signoff``
+---------------------------------------------------
+
+Pass 8 is the top as built by ``make signoff`` from a clean checkout (commit
+1c27392) in an empty build folder, on the partition's pass-9 views, in the
+same command that signed off the partition. The top gains the output strip of
+the plan (Top floorplan, Output strip): the partitions stand 22.68 um higher,
+and under them two rows hold 64 ``sg13g2_buf_2``, fixed and ``dont_touch``,
+each over its partition pin with the port under it, and a row of fixed decap
+lies against the partitions' halo. Placement blockages keep logic out of the
+strip but for a window at each partition's buffers, where a spare group
+stands. The ``dont_touch`` on the ``mod_out`` nets is gone. The strip's
+TopMetal1 straps end 13 um short of the partitions and no wide TopMetal2
+strap covers them, which pdngen reported as unconnected rails::
+
+    [WARNING PDN-0178] Remaining channel (9.6000, 7.3400) - (8164.8000, 18.6000) on TopMetal1 for nets: VDD
+    [ERROR PDN-0179] Unable to repair all channels.
+
+A thin TopMetal2 pair (3 um each, 2 um apart) across the strip joins them, and
+the wide straps start 8 um higher. The spare grid drops its points over the
+partitions, decap and fill need no group, and the repair cover measures from
+a group's centre. Before these, trial placements in a scratch folder showed
+146 groups, 40 of them along the strip's decap row and none needed there.
+
+.. list-table:: Pass 8 by stage (``make signoff``, eight threads)
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS slow (ns)
+     - Hold WNS fast (ns)
+     - Other
+   * - placement
+     - +0.216
+     -
+     - 42,201 cells; 99 spare groups, 32 added after repair along the
+       north edge's port buffers
+   * - clock tree and repair
+     - +0.101
+     - +0.044
+     - 1,148 clock buffers, 44,272 cells, 3 spare groups added
+   * - global route (estimate)
+     - -0.119
+     - +0.036
+     - 48,483 cells; 197 port and 1,004 partition-pin diodes; 3,969 of 4,908
+       row decap cells put back
+   * - detailed route
+     - +0.195 (estimate)
+     - +0.004 (estimate)
+     - 24 router markers at the partitions' north pins of ``u_band1`` and
+       ``u_band3``; 27 antenna nets after the first route, 0 after two
+       repair rounds
+   * - ECO, stage's extraction
+     - -0.443, then +0.153
+     - +0.061, then +0.060
+     - the 25 nets of the markers routed again (0 markers), one timing round:
+       48 cells added or changed, 166 nets routed again
+   * - signoff, without drc, lvs, antenna and the bench
+     - +0.333
+     - +0.071
+     - 228.84 mW; cell area 679,390 um2
+
+The top's whole signoff run did not fit in this session. A run of every check
+but drc, lvs, antenna, bench, coverage, mutants and gatesim, on the same
+database (``--only`` with its own ``--out``), reads::
+
+    PASS  electrical   28 of 28 items passed, 240 s
+    PASS  slack        57 of 57 items passed, 242 s
+    PASS  routing      6 of 6 items passed, 412 s
+    PASS  power        5 of 5 items passed, 467 s
+    FAIL  ir           1 of 2 items passed, 611 s
+            fail drop/VDD: 1.4495 % (at most 1), 17.4 mV at block_diode_812 (7211.28, 11.34)
+    PASS  levels       1 of 1 items passed, 0 s
+
+Electrical now passes with the top's own buffer on every ``mod_out`` port, so
+the 'tool:' row on ``port_buffers`` was wrong in its cause and is closed.
+Levels passes on the partition's SIGNOFF PASS. The goals item erred only
+because the partial run has no bench figures.
+
+The VDD drop fails. Its worst points are the output buffers of ``u_band3``
+(around x = 7,205 um) on the strip's VDD rail; VSS drops 0.73%. The strip's
+VDD rails, TopMetal1 stubs and thin TopMetal2 strap reach the wide straps
+only through the channels, where the TopMetal1 straps start above the strip,
+so the current of a partition's buffers runs about 1,000 um along the strip
+to a channel, and ``u_band3``'s has no channel to its east. The fix is the
+strip's own connection to the wide straps (TopMetal1 straps in the channels
+and at the die's edges carried down through the strip, or a wide VDD strap
+placed over it), judged by the IR check on a placed trial before the next
+build.
+
+The floorplan check on the routed top passes every target but one: spare
+gates 536 in 134 groups (1.34% of 40,087 cells, against 1.18% to 1.48%),
+every cell within 141.9 um of a group, decap 11.74%, channels 40 um, the
+partitions above the strip, eight chains of 524 or 525 flops and the fabric
+chain of 98. Its new rail test fails::
+
+    FAIL every row's rails strapped at most 120 um apart (1 rails over), 964 rows without logic left out
+      ROW_342 rail at 1300.32 um: 4073.0 um without a via
+
+Row 342 is the decap row above the partitions. Global route takes the row
+decap cells out while it places the partition-pin diodes and inserts decap,
+and puts them back where their place is still free; 939 of 4,908 were not,
+because tie cells and two repair buffers (``wire21616``, ``wire23743``) had
+been placed there. Those cells sit on a VSS rail whose nearest via is in a
+channel. Pass 7 had the same window, but no check looked. The first run of
+the test also failed on the strip's decap row, where only antenna diodes
+stood; diodes, decap and fill draw no current, so the test now leaves them
+out, as the spare cover does. The fix is to keep the rows blocked while the
+row decap cells are out.
+
+``make scan-shift`` on both levels' final databases passes all 12 partition
+chains and all 56 top chains, with resets inactive and asserted.
+
+.. list-table:: Top before and after
+   :header-rows: 1
+
+   * - Figure
+     - Pass 7
+     - Pass 8
+   * - die
+     - 8,174.40 by 1,765.26 um
+     - 8,174.40 by 1,787.94 um
+   * - ``mod_out`` driver
+     - the partition's output buffer
+     - the top's ``sg13g2_buf_2``
+   * - electrical
+     - open on ``port_buffers``
+     - pass
+   * - setup, hold (ns)
+     - +0.247, +0.096 (whole run)
+     - +0.333, +0.071 (run without drc, lvs, antenna and bench)
+   * - IR drop VDD, VSS
+     - 0.71%, 0.73%
+     - 1.45% (fails), 0.73%
+   * - spare share
+     - 1.79%, 181 groups
+     - 1.34%, 134 groups
+   * - drc, lvs, antenna
+     - whole run
+     - not run on pass 8

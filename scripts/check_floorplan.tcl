@@ -197,8 +197,9 @@ foreach bterm [$block getBTerms] {
 check [expr {$rails > 0}] "supply rails on Metal1 ($rails shapes)"
 check [expr {[llength $above] == 0}] "no supply wire or pin above $supply_layer ([llength [lsort -unique $above]] layers)"
 
-# rails: each rail of a row reaches a via to the grid at least every two TopMetal1 strap pitches,
-# but in rows that hold no logic, such as the fixed decap beside a halo
+# Rails: each rail of a row reaches a via to the grid at least every two TopMetal1 strap pitches,
+# but in rows that hold no logic, such as the fixed decap beside a halo. Decap, fill and antenna
+# diodes draw no current, and the top places block-pin diodes in its decap rows.
 set rail_gap 120.0
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set core_y0 [$core yMin]
@@ -219,7 +220,7 @@ foreach net_name {VDD VSS} {
 set active {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [string match row_decap_* [$inst getName]]} continue
-    if {[regexp {^sg13g2_(fill|decap)} [[$inst getMaster] getName]]} continue
+    if {[regexp {^sg13g2_(fill|decap|antennanp)} [[$inst getMaster] getName]]} continue
     set box [$inst getBBox]
     dict lappend active [$box yMin] [expr {([$box xMin] + [$box xMax]) / 2}]
 }

@@ -8,67 +8,77 @@ partition (`ledge_band`, placed four times) and prints the bitmap as 64
 modulator bits, one bit per beam per cycle, with a per-facet f-theta step.
 Configuration is AHB-Lite, and memory BIST runs through a JTAG TAP.
 
-![routed partition](doc/images/ledge_band_routed.png)
+![routed top](doc/images/ledge_rip_routed.png)
 
-The routed partition with fill (1,972.8 by 1,236.1 um), drawn by
-`make LEVEL=ledge_band layout_image` (`flow/layout_image.py`) from its GDS:
-the four bitmap macros in the corners, the logic band between them, and the
-input and output gaps in the middle of the north and south edges.
+The routed top with fill (8,174.4 by 1,765.3 um, pass 7, before the output
+strip), drawn by `make LEVEL=ledge_rip layout_image` (`flow/layout_image.py`)
+from its GDS: the four partitions in a row along the south edge with 40 um
+channels, and the cell memory and f-theta macros in the strip along the north
+edge above the top's logic.
 
 ## Status
 
-The design is not signed off. The RTL is frozen (`doc/plan.rst`, Partition
-outline); the changes made after the freeze are listed there with their
-reasons, the last a seventh scan chain of the top's own. Both levels go from
-RTL to a GDS with fill and their hand-off views through `make`. The partition
-(pass 8, built from an empty build folder on the outline derived from pass 6's
-routed area) passes every floorplan target, 55.7% utilization among them, and
-its whole `signoff run` with `--record` passes 27 checks with setup at
-+0.413 ns and hold at +0.060 ns; DRC fails only on the TopMetal2 density that
-the partition may not draw (a 'tool:' row). The
-top's pass 7, built on the partition's pass-8 views in the same build folder,
-is routed with fill after one round of the timing ECO, and meets every
-floorplan target, its seven core chains among them; its scan chains shift.
-Its whole `signoff run` with `--record` ends SIGNOFF OPEN: 26 checks pass,
-nothing fails, and four checks are open only on their pending rows. Setup is
-met at +0.247 ns and hold at +0.096 ns in every mode and corner, IR drop is
-0.71% and 0.73% against 1.0%, and antenna, routing, parasitics, equivalence,
-mutants and gate-level simulation (24 of 24) pass. DRC ran to the end at the
-top for the first time: every rule is clean (global Activ density and the
-fill spacing at the partitions' edges included, which pass 5 missed) but the
-16,384 off-grid pin markers of the kit's SRAMs nested in the partitions (a
-'tool:' row). LVS passes 12 of 13 items, all but the partition inside, and
-levels is open, both because the partition's own run is not PASS (TM2.c).
-Electrical stays open only on the `mod_out` port buffers (a 'tool:' row).
-Flat timing across both levels misses setup by 0.600 ns on the AXI input
-registers and hold on three top outputs, where it reads the port budgets at
-the mean clock arrival of all registers, the bands' included
-(`runs/top-full-pass.rst`). Every open item
-is listed in `signoff/pending` with its figure and cause, and the runs are in
-`runs/`.
+The design is not signed off. The partition is: one `make signoff` from a
+clean checkout of commit 1c27392, in an empty build folder, built it (pass 9)
+and its whole `signoff run` gave SIGNOFF PASS with 28 checks passed, setup
++0.396 ns and hold +0.056 ns; `signoff run --release` on the same build gave
+SIGNOFF PASS too. The same command built the top (pass 8) with its new output
+strip, a buffer of the top's own on every `mod_out` bit under the partitions,
+which closes the electrical `port_buffers` item. The top's whole signoff run
+did not fit in the session: a run without drc, lvs, antenna and the bench
+passes 20 checks, with setup +0.333 ns and hold +0.071 ns, but its IR drop on
+VDD is 1.45% against the 1.0% limit, at the strip's buffers under `u_band3`,
+whose rails reach the wide straps only through the channels. The project's
+floorplan check also fails on the top's decap row above the partitions, where
+tie cells and two repair buffers stand on a rail 4 mm from its nearest via.
+Both stand in `signoff/pending` with their cause and fix, and are the next
+work. DRC, LVS and antenna were not run on top pass 8, so the nested SRAMs'
+off-grid pin markers of pass 7 are not judged again yet; the partition's PASS
+now makes them black boxes at the top. The RTL is frozen (`doc/plan.rst`,
+Partition outline), and no RTL change was made.
 
-![routed top](doc/images/ledge_rip_routed.png)
-
-The routed top with fill (8,174.4 by 1,765.3 um, pass 7), drawn the same way:
-the four partitions in a row along the south edge with 40 um channels, and
-the cell memory and f-theta macros in the strip along the north edge above
-the top's logic.
+Figures below come from commit 1c27392 (`make signoff`, partition pass 9 and
+top pass 8) unless the row names another run; the bench changes after it are
+in the mutants row. The records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.413 ns, hold +0.060 ns (whole signoff run, pass 8) | `runs/partition-full-pass.rst` |
-| Top timing, routed | setup and hold met | setup +0.247 ns, hold +0.096 ns (whole signoff run, pass 7); flat timing across both levels: setup -0.600 ns on 96 AXI input registers, hold -0.241 ns on 3 outputs (port budgets at the mean arrival of all registers) | `runs/top-full-pass.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release`: SIGNOFF PASS, 30 checks | partition pass 9, `runs/partition-full-pass.rst` |
+| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.396 ns, hold +0.056 ns | partition pass 9, whole signoff run |
+| Top timing, routed | setup and hold met | setup +0.333 ns, hold +0.071 ns (signoff without drc, lvs, antenna and bench) | top pass 8, `runs/top-full-pass.rst` |
+| Flat timing, both levels | met in every mode at slow and fast | met: setup +0.376 ns, hold +0.036 ns (budgets from the top's own registers) | partition pass 8 and top pass 7, `runs/flat-timing.rst`; not yet run on pass 9 and 8 |
 | Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
-| Partition outline | 1.6:1 at 56% | core 1,989.60 by 1,243.62 um (1.600:1), 55.7% routed | `make check-final`, pass 8 |
-| Channels between partitions | at most 40 um | 40 um | `make LEVEL=ledge_rip check-final`, pass 7 |
-| Decap | at least 4% of cell area | 4.39% (partition, pass 8); top 8.09% (pass 7) | `make check-final` |
-| Spare cells | about 1%, every cell within 150 um | partition 0.81%, 144.4 um (pass 8); top 1.79%, 142.1 um (pass 7) | `make check-final` |
-| Scan chains | one domain, at most about 600 flops, every chain shifts | partition 12 chains of 500 or 501 flops, all shift (pass 8); top 7 core chains of 524 or 525 flops and the fabric chain of 98, 56 chains shift (pass 7) | `make check-final`, `make scan-shift` |
-| IR drop | 0.6% partition, 1.0% top | partition met (signoff, pass 8); top 0.73% (whole signoff run, pass 7) | signoff runs, `runs/ir-drop.txt` |
-| DRC, LVS, antenna | clean | partition: LVS and antenna clean, DRC only TopMetal2 density (pass 8); top (pass 7, whole run): antenna clean, LVS all but the partition inside, DRC clean but the nested SRAMs' off-grid pins ('tool:') | `runs/partition-full-pass.rst`, `runs/top-full-pass.rst` |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs |
-| CI (`make ci`) | passes | 12 passed, 0 failed, 1,390 s in all (`.ci/run`) | fresh clone, empty HOME, commit 'Top pass 7 measured without drc and lvs: slack, routing and parasitics pass, their pending rows removed; worst path, congestion and drop excerpts of this pass', while the top's signoff run shared the machine; the commits after it change records, `README.md` and `signoff/pending` only |
+| Partition outline | 1.6:1 at 56%, die at most 2,530,000 um2 | core 1,989.60 by 1,243.62 um (1.600:1), 55.8% routed, die 2,528,557 um2 | partition pass 9, `make check-final` and signoff goals |
+| Channels between partitions | at most 40 um | 40 um | top pass 8, `make check-final` |
+| Decap | at least 4% of cell area | partition 4.39%; top 11.74% | pass 9 and 8, `make check-final` |
+| Spare cells | about 1%, or the share the 150 um reach needs; every cell within 150 um | partition 0.93% (0.85% to 1.15%), 142.9 um; top 1.34% (1.18% to 1.48%), 141.9 um | pass 9 and 8, `make check-final` |
+| Scan chains | one domain, at most about 600 flops, every chain shifts | partition 12 chains of 500 or 501 flops; top 7 core chains of 524 or 525 and the fabric chain of 98; all 12 and 56 chains shift | pass 9 and 8, `make check-final`, `make scan-shift` |
+| Memory BIST on the final netlists | passes through the TAP on all 19 SRAMs, fails on a stuck bit | passes, and a stuck bit in each of the 19 SRAMs fails exactly its engine | partition pass 8 and top pass 7, `runs/final-netlist-proofs.rst` |
+| IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition met; top VDD 1.45% (fails), VSS 0.73%; sum of pass 8 and 7 at 1.25 times: 0.93% and 0.96% | partition pass 9; top pass 8 signoff without drc; `make ir-sum` on the earlier passes |
+| DRC, LVS, antenna | clean | partition clean (pass 9); top not run on pass 8 | signoff runs |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels; control mutants 19 of 20 at both levels after the new checks | `runs/mutants.rst` (bench at commit a35e077) |
+| CI (`make ci`) | passes | 13 passed, 0 failed, 1,260 s (`.ci/run`) | fresh clone, empty HOME, commit 907545e |
+
+## Release 1.0
+
+Release 1.0 is not made: the top is not signed off. Closed in this round: the
+partition's sign-off (SIGNOFF PASS, also under `--release`), the top's
+`mod_out` port buffers, the partition's density row (density is judged on the
+top's GDS with fill), flat timing's port budgets, the mutant survivors, the
+spare share at each level, the hand-off views (`make handoff`), the
+integration notes (`doc/integration.rst`), memory BIST and scan shift on the
+final netlists, and the summed IR-drop check. Open: the top's VDD drop in the
+output strip, its decap row above the partitions, its whole signoff run with
+DRC, LVS and antenna, `signoff run --release` at the top, and one `make
+signoff` run to its end.
+
+![routed partition](doc/images/ledge_band_routed.png)
+
+The routed partition with fill (2,008.8 by 1,258.7 um die, pass 9), drawn by
+`make LEVEL=ledge_band layout_image`: the four bitmap macros in the corners, the logic band between
+them, and the input and output gaps in the middle of the north and south
+edges.
 
 ## Layout of the repository
 
@@ -81,7 +91,7 @@ the top's logic.
 | `tb/` | self-checking top-level testbench, twelve runs, and the SRAM models that it can plant a stuck bit in |
 | `constraints/` | SDC per level and mode (`func`, `shift`, `mbist`) |
 | `flow/`, `mk/`, `Makefile` | Yosys and OpenROAD scripts, one per stage, driven by make |
-| `scripts/` | floorplan check, scan shift simulation, four-state check, flat timing, CI steps |
+| `scripts/` | floorplan check, scan shift simulation, memory BIST on the final netlists, four-state check, flat timing, IR-drop sum, CI and signoff steps |
 | `signoff/` | sign-off configuration of both levels, with the specification's limits |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -96,36 +106,36 @@ which judges every result; only its SIGNOFF PASS counts as signed off.
 
     make LEVEL=ledge_band finish final_views   # partition to GDS with fill, and its hand-off views
     make LEVEL=ledge_rip finish final_views    # top, on the partition's routed views
+    make handoff                               # both levels' hand-off views in build/handoff/LEVEL/
     make signoff                               # both levels from a clean checkout, signoff and the own checks
 
 Each level's results are in `build/LEVEL/`: `final.gds` (with fill),
 `final.odb`, and in `views/` the abstract (`LEVEL.lef`), Liberty at slow,
 typical and fast (`LEVEL_slow.lib` and so on, each written in a session with
-only that corner loaded), the routed netlist (`LEVEL.v`), SPEF per corner and
-the SDC of each mode. A stage reruns when the content of its inputs changes.
-The stages are synthesis, floorplan, scan flip-flops, power grid, global
-placement, scan stitching, spare cells, placement, clock tree, global route
-with decap, antenna diodes and repair with margins for the routed wires,
-detailed route, an ECO on the routed database (the nets of any router
-marker are routed again; the routed wires are extracted by the kit's rules at
-signoff's capacitance scaling, and where setup or hold misses the level's
-target, repair works on them and only the changed nets are routed again, for
-up to three rounds), and finishing (fill cells, GDS, metal, Activ and GatPoly
-fill).
+only that corner loaded), the routed netlist (`LEVEL.v`), SPEF per corner at
+signoff's capacitance scaling of that corner, and the SDC of each mode.
+`make handoff` gathers them into `build/handoff/LEVEL/` with a list of their
+sizes and checksums and the commit they were built from. A stage reruns when
+the content of its inputs changes. The stages are synthesis, floorplan, scan
+flip-flops, power grid, global placement, scan stitching, spare cells,
+placement, clock tree, global route with decap, antenna diodes and repair,
+detailed route, an ECO on the routed database, and finishing (fill cells,
+GDS, metal and Activ fill).
 
 `make signoff` (`scripts/signoff.sh`) takes hours and runs outside CI. It
-builds both levels, runs `signoff run` on `ledge_band` and then on
-`ledge_rip`, and then the project's own checks on the final databases: the
+builds the partition, runs `signoff run` on it beside the top's build, then on
+the top, and then the project's own checks on the final databases: the
 floorplan targets that signoff does not measure (`make check-final`: routed
-utilization against 56%, aspect 1.6:1, decap, spare share and reach, channels,
-pin sides and layers), a scan shift simulation through every chain of both
-levels, the four-state reset check, and flat timing across the hierarchy in
-every mode at the slow and fast corners with the extracted SPEF of each
-level. Each own check is also run on a bad input and must fail there. The
-first pixel in the same cycle in all four bands is checked by the bench's
-workload run, which matches all 64 beams at one delay. The IR-drop shares
-(0.6% in the partition, 1.0% at the top) are the specification's limits in
-each level's signoff configuration.
+utilization against 56%, aspect 1.6:1, decap, spare share and reach, rails,
+channels, pin sides and layers), a scan shift simulation through every chain
+of both levels, memory BIST through the TAP on the top's final netlist with
+the four partitions' final netlists in it (`make bist-final`), the four-state
+reset check, flat timing across the hierarchy in every mode at the slow and
+fast corners with each level's extracted SPEF, the two levels' IR drops added
+per rail (`make ir-sum`), and the hand-off views. Each own check is also run
+on a bad input and must fail there. The first pixel in the same cycle in all
+four bands is checked by the bench's workload run, which matches all 64 beams
+at one delay.
 
 The test command, which CI runs, is
 
@@ -134,5 +144,6 @@ The test command, which CI runs, is
 It runs the model's self-tests, `signoff run --only lock,design,bench,coverage,mutants`
 at both levels, the four-state check, the partition through global
 placement with the constraint audit in every mode and through placement with
-the floorplan check (each also shown to fail on a bad input), and `signoff run
---early` at both levels. It closes with a line `N passed, N failed`.
+the floorplan check (each also shown to fail on a bad input), the IR-drop sum
+on its bad inputs, and `signoff run --early` at both levels. It closes with a
+line `N passed, N failed`.
