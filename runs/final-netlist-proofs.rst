@@ -382,6 +382,31 @@ netlists in it, where chain c of partition b is the top's chain 12b + c.
 
 The builds took 72 s and 219 s and each run under 2 s.
 
+Partition pass 9 and top pass 8
+-------------------------------
+
+The same targets ran on the databases that ``make signoff`` built from commit
+1c27392 (partition pass 9, top pass 8 with the output strip), with the
+netlists written from their ``final.odb``. ``make bist-final`` passed: each
+of the 21 runs of ``bist-final-macros`` ended as expected, and the bench's own
+``mbist`` run passed on both final netlists::
+
+    BIST u_band3.u_bitmap.u_sram_se bit 35 of word 159 stuck at 0 PASS
+    BIST no fault after the stuck bits PASS
+    BIST FINAL PASS 21 runs
+    BENCH PASS
+    BIST FINAL PASS bench
+
+``make scan-shift`` passed every chain of both levels::
+
+    SCAN SHIFT PASS 12 chains, resets inactive
+    SCAN SHIFT PASS 12 chains, resets asserted
+    SCAN SHIFT PASS 56 chains, resets inactive
+    SCAN SHIFT PASS 56 chains, resets asserted
+
+The bad inputs (``bist-final-fails``, ``scan-shift-fails``) were not run again
+on these databases; they ran on the earlier pass above.
+
 Not covered
 -----------
 

@@ -799,6 +799,14 @@ and at the die's edges carried down through the strip, or a wide VDD strap
 placed over it), judged by the IR check on a placed trial before the next
 build.
 
+The own sum of both levels' drops (``scripts/ir_sum.py`` on the partition's
+whole run and this run) meets the requirement itself, 2% at 1.25 times the
+peak-workload power, though the top's share does not::
+
+    rail      top %  partition %    sum %   sum mV  at 1.25 %  limit %  result
+    VDD      1.4495       0.0344   1.4839   17.813     1.8549      2.0  PASS
+    VSS      0.7315       0.0386   0.7701    9.243     0.9626      2.0  PASS
+
 The floorplan check on the routed top passes every target but one: spare
 gates 536 in 134 groups (1.34% of 40,087 cells, against 1.18% to 1.48%),
 every cell within 141.9 um of a group, decap 11.74%, channels 40 um, the

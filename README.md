@@ -54,8 +54,8 @@ in the mutants row. The records are in `runs/`.
 | Decap | at least 4% of cell area | partition 4.39%; top 11.74% | pass 9 and 8, `make check-final` |
 | Spare cells | about 1%, or the share the 150 um reach needs; every cell within 150 um | partition 0.93% (0.85% to 1.15%), 142.9 um; top 1.34% (1.18% to 1.48%), 141.9 um | pass 9 and 8, `make check-final` |
 | Scan chains | one domain, at most about 600 flops, every chain shifts | partition 12 chains of 500 or 501 flops; top 7 core chains of 524 or 525 and the fabric chain of 98; all 12 and 56 chains shift | pass 9 and 8, `make check-final`, `make scan-shift` |
-| Memory BIST on the final netlists | passes through the TAP on all 19 SRAMs, fails on a stuck bit | passes, and a stuck bit in each of the 19 SRAMs fails exactly its engine | partition pass 8 and top pass 7, `runs/final-netlist-proofs.rst` |
-| IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition met; top VDD 1.45% (fails), VSS 0.73%; sum of pass 8 and 7 at 1.25 times: 0.93% and 0.96% | partition pass 9; top pass 8 signoff without drc; `make ir-sum` on the earlier passes |
+| Memory BIST on the final netlists | passes through the TAP on all 19 SRAMs, fails on a stuck bit | passes, and a stuck bit in each of the 19 SRAMs fails exactly its engine; the bench's `mbist` run passes on both netlists | partition pass 9 and top pass 8, `make bist-final`, `runs/final-netlist-proofs.rst` |
+| IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition 0.034% and 0.039%; top VDD 1.45% (over its share), VSS 0.73%; both levels summed at 1.25 times peak power: VDD 1.85%, VSS 0.96% against 2% | partition pass 9 and top pass 8 signoff runs, `scripts/ir_sum.py` on them |
 | DRC, LVS, antenna | clean | partition clean (pass 9); top not run on pass 8 | signoff runs |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels; control mutants 19 of 20 at both levels after the new checks | `runs/mutants.rst` (bench at commit a35e077) |
 | CI (`make ci`) | passes | 13 passed, 0 failed, 1,260 s (`.ci/run`) | fresh clone, empty HOME, commit 907545e |
