@@ -10,11 +10,11 @@ Configuration is AHB-Lite, and memory BIST runs through a JTAG TAP.
 
 ![routed top](doc/images/ledge_rip_routed.png)
 
-The routed top with fill (8,174.4 by 1,765.3 um, pass 7, before the output
-strip), drawn by `make LEVEL=ledge_rip layout_image` (`flow/layout_image.py`)
-from its GDS: the four partitions in a row along the south edge with 40 um
-channels, and the cell memory and f-theta macros in the strip along the north
-edge above the top's logic.
+The routed top with fill (8,174.4 by 1,787.9 um, pass 8), drawn by `make
+LEVEL=ledge_rip layout_image` (`flow/layout_image.py`) from its GDS: the four
+partitions in a row above the 22.68 um output strip along the south edge,
+with 40 um channels, and the cell memory and f-theta macros in the strip
+along the north edge above the top's logic.
 
 ## Status
 
