@@ -830,7 +830,7 @@ row decap cells are out.
 The timing views of pass 8, each written in a session with its corner alone
 at signoff's capacitance scaling, read setup +0.153 ns and hold +0.262 ns at
 slow, setup +1.966 ns and hold +0.140 ns at typical, and hold +0.060 ns at
-fast. The GDS with fill took 36 minutes, most of it the metal fill.
+fast. The GDS with fill took 30 minutes, nearly all of it the metal fill.
 
 ``make scan-shift`` on both levels' final databases passes all 12 partition
 chains and all 56 top chains, with resets inactive and asserted.
