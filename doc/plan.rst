@@ -717,6 +717,7 @@ therefore differs by level:
        channels of 1,279 um; the buffers of the output strip
      - 4 rows of 29 over the north band, 4 in each channel below the north
        band's reach and one beside each partition's buffers, about 132
+       (pass 8 placed 134)
      - about 40,500 (pass 7 and the 64 output buffers)
      - 1.3%
 

@@ -519,6 +519,15 @@ routed database passes every target: utilization 55.8%, aspect 1.600:1, decap
 4.39%, every row's rails strapped, 340 spare gates in 68 groups (0.93% of
 36,439 cells) and every cell within 142.9 um of a group.
 
+``signoff run signoff/ledge_band.toml --release -j 4`` on the same build, in a
+checkout of the same commit beside the lock, took 37 minutes and passed every
+release bar, the lock and the record of figures among them::
+
+    PASS  drc          3 of 3 items passed, 1352 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ledge_band: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
 .. list-table:: Partition before and after
    :header-rows: 1
 
