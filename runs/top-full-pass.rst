@@ -771,7 +771,7 @@ a group's centre. Before these, trial placements in a scratch folder showed
      - +0.071
      - 228.84 mW; cell area 679,390 um2
 
-The top's whole signoff run did not fit in this session. A run of every check
+The top's whole signoff run on pass 8 has not been made. A run of every check
 but drc, lvs, antenna, bench, coverage, mutants and gatesim, on the same
 database (``--only`` with its own ``--out``), reads::
 

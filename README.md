@@ -25,7 +25,7 @@ and its whole `signoff run` gave SIGNOFF PASS with 28 checks passed, setup
 SIGNOFF PASS too. The same command built the top (pass 8) with its new output
 strip, a buffer of the top's own on every `mod_out` bit under the partitions,
 which closes the electrical `port_buffers` item. The top's whole signoff run
-did not fit in the session: a run without drc, lvs, antenna and the bench
+on pass 8 has not been made: a run without drc, lvs, antenna and the bench
 passes 20 checks, with setup +0.333 ns and hold +0.071 ns, but its IR drop on
 VDD is 1.45% against the 1.0% limit, at the strip's buffers under `u_band3`,
 whose rails reach the wide straps only through the channels. The project's
