@@ -342,7 +342,7 @@ insertion delay from each clock port to the registers of both levels, and the
 skew among those registers, are taken from the flat run, which times the
 partitions as logic rather than through their Liberty views.
 
-.. list-table:: Clock insertion delay and skew over the registers of both levels (flat run on partition pass 8 and top pass 7)
+.. list-table:: Clock insertion delay and skew over the registers of both levels (flat run on partition pass 9 and top pass 8)
    :header-rows: 1
 
    * - Clock port
@@ -351,40 +351,40 @@ partitions as logic rather than through their Liberty views.
      - Skew (ns)
    * - ``clk_core``
      - slow
-     - 4.248, 5.370, 5.910
-     - 1.661
+     - 4.171, 5.292, 5.879
+     - 1.708
    * - ``clk_core``
      - typical
-     - 2.766, 3.496, 3.848
-     - 1.081
+     - 2.642, 3.361, 3.736
+     - 1.093
    * - ``clk_core``
      - fast
-     - 1.957, 2.461, 2.707
-     - 0.751
+     - 1.815, 2.307, 2.559
+     - 0.743
    * - ``clk_fab``
      - slow
-     - 1.771, 1.945, 2.975
-     - 1.203
+     - 1.828, 1.991, 2.809
+     - 0.981
    * - ``clk_fab``
      - typical
-     - 1.170, 1.286, 1.954
-     - 0.784
+     - 1.164, 1.267, 1.782
+     - 0.618
    * - ``clk_fab``
      - fast
-     - 0.834, 0.917, 1.377
-     - 0.543
+     - 0.797, 0.867, 1.214
+     - 0.418
    * - ``jtag_tck``
      - slow
-     - 0.564, 0.570, 0.639
-     - 0.076
+     - 0.442, 0.447, 0.486
+     - 0.044
    * - ``jtag_tck``
      - typical
-     - 0.362, 0.367, 0.413
-     - 0.051
-   * - ``jtag_tck``
-     - fast
-     - 0.250, 0.254, 0.283
+     - 0.277, 0.283, 0.310
      - 0.032
+   * - ``jtag_tck``
+     - fast
+     - 0.187, 0.192, 0.209
+     - 0.022
 
 Port budgets
 ------------
@@ -477,12 +477,12 @@ reference points and the spread of the port registers around them:
 The project's flat run of both levels counts the top's port budgets from the
 same reference as the top's sign-off run, the mean clock arrival at the top's
 own registers, with the partitions' and SRAMs' clock pins held while the
-constraints are read. On partition pass 8 and top pass 7 it meets setup and
-hold in every mode at slow and fast (worst setup +0.376 ns, worst hold
-+0.036 ns). Counting the partitions' registers too would put the reference
-0.92 ns later at slow, because they sit deeper in the tree. The ``clk_core``
-figures above show that spread: 4.45 ns mean over the top's registers against
-5.37 ns over both levels at slow. Top pass 8 meets setup and hold in its
+constraints are read. On partition pass 9 and top pass 8 it meets setup and
+hold in every mode at slow and fast (worst setup +0.153 ns, worst hold
++0.034 ns). Counting the partitions' registers too would put the reference
+about 0.9 ns later at slow, because they sit deeper in the tree: the mean
+``clk_core`` arrival is 4.40 ns over the top's registers and 5.29 ns over both
+levels at slow. Top pass 8 meets setup and hold in its
 sign-off run without drc (worst setup +0.333 ns, worst hold +0.071 ns).
 
 Resets

@@ -319,3 +319,45 @@ insertion figures. That form serves placed databases. It was run once in
 ``func`` at slow on these final databases, to see it read and report, and
 failed hold by 0.633 ns at the cell memory's data inputs, whose clock the
 routed tree brings about 1.5 ns ahead of the top's flip-flops.
+
+Partition pass 9 and top pass 8
+-------------------------------
+
+The same target ran on the databases that ``make signoff`` built from commit
+1c27392, with each level's views' SPEF (now at signoff's capacitance scaling
+of each corner). Every mode passes at slow and fast, nothing fails inside the
+partitions or through their ports, and the reference is the top's own
+registers::
+
+    FLAT func  slow setup WNS    0.153 TNS     0.000  hold WNS    0.177 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT func  fast setup WNS    2.800 TNS     0.000  hold WNS    0.034 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT shift slow setup WNS    3.218 TNS     0.000  hold WNS    0.177 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT shift fast setup WNS    3.678 TNS     0.000  hold WNS    0.034 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT mbist slow setup WNS    0.153 TNS     0.000  hold WNS    0.177 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT mbist fast setup WNS    2.800 TNS     0.000  hold WNS    0.034 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+
+.. list-table:: Insertion delay min, mean, max and skew (ns), partition pass 9 and top pass 8
+   :header-rows: 1
+
+   * - Clock, registers
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core``, both levels (27,714)
+     - 4.171, 5.292, 5.879, 1.708
+     - 2.642, 3.361, 3.736, 1.093
+     - 1.815, 2.307, 2.559, 0.743
+   * - ``clk_core``, top (3,670)
+     - 4.171, 4.400, 4.754, 0.582
+     - 2.642, 2.789, 3.008, 0.366
+     - 1.815, 1.917, 2.062, 0.247
+   * - ``clk_fab`` (98)
+     - 1.828, 1.991, 2.809, 0.981
+     - 1.164, 1.267, 1.782, 0.618
+     - 0.797, 0.867, 1.214, 0.418
+   * - ``jtag_tck`` (75)
+     - 0.442, 0.447, 0.486, 0.044
+     - 0.277, 0.283, 0.310, 0.032
+     - 0.187, 0.192, 0.209, 0.022
+
+The bad inputs were not run again on these databases.

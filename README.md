@@ -46,7 +46,7 @@ in the mutants row. The records are in `runs/`.
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release`: SIGNOFF PASS, 30 checks | partition pass 9, `runs/partition-full-pass.rst` |
 | Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.396 ns, hold +0.056 ns | partition pass 9, whole signoff run |
 | Top timing, routed | setup and hold met | setup +0.333 ns, hold +0.071 ns (signoff without drc, lvs, antenna and bench) | top pass 8, `runs/top-full-pass.rst` |
-| Flat timing, both levels | met in every mode at slow and fast | met: setup +0.376 ns, hold +0.036 ns (budgets from the top's own registers) | partition pass 8 and top pass 7, `runs/flat-timing.rst`; not yet run on pass 9 and 8 |
+| Flat timing, both levels | met in every mode at slow and fast | met: setup +0.153 ns, hold +0.034 ns (budgets from the top's own registers) | partition pass 9 and top pass 8, `make flat-timing`, `runs/flat-timing.rst` |
 | Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
 | Partition outline | 1.6:1 at 56%, die at most 2,530,000 um2 | core 1,989.60 by 1,243.62 um (1.600:1), 55.8% routed, die 2,528,557 um2 | partition pass 9, `make check-final` and signoff goals |
