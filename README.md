@@ -58,7 +58,7 @@ in the mutants row. The records are in `runs/`.
 | IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition 0.034% and 0.039%; top VDD 1.45% (over its share), VSS 0.73%; both levels summed at 1.25 times peak power: VDD 1.85%, VSS 0.96% against 2% | partition pass 9 and top pass 8 signoff runs, `scripts/ir_sum.py` on them |
 | DRC, LVS, antenna | clean | partition clean (pass 9); top not run on pass 8 | signoff runs |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels; control mutants 19 of 20 at both levels after the new checks | `runs/mutants.rst` (bench at commit a35e077) |
-| CI (`make ci`) | passes | 13 passed, 0 failed, 1,260 s (`.ci/run`) | fresh clone, empty HOME, commit 907545e |
+| CI (`make ci`) | passes | 13 passed, 0 failed, 1,260 s (`.ci/run`) | fresh clone, empty HOME, commit 907545e; the commits after it change records, documents, `signoff/pending` and the floorplan check's rail test only |
 
 ## Release 1.0
 
