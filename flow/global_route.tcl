@@ -14,17 +14,6 @@ set core [$block getCoreArea]
 set site [[lindex [$block getRows] 0] getSite]
 set row_height [$site getHeight]
 
-# insert_decap refuses to run beside spacer cells, the kit's decap cells among them, and the placer
-# keeps the cells that it saw first, so the fixed decap cells that keep a row clear (row_decap_*, from
-# the floorplan) come out ahead of any placement here and go back after insert_decap wherever their
-# place is still free.
-set row_decaps {}
-foreach inst [$block getInsts] {
-    if {![string match row_decap_* [$inst getName]]} continue
-    lappend row_decaps [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
-    odb::dbInst_destroy $inst
-}
-
 # The top sees this block through an abstract without antenna values, so a long wire at the top
 # into one of its inputs goes unchecked there. Each input gets a diode next to its pin.
 set diode_master [$db findMaster $antenna_diode]
@@ -89,6 +78,18 @@ foreach name $decap_masters {
     lappend decap_cells $name [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 analyze_power_grid -net VDD
+# insert_decap refuses to run beside spacer cells, the kit's decap cells among them, so the fixed decap
+# cells that keep a row clear (row_decap_*, from the floorplan) come out just for it, with no placement
+# in between, and go back wherever insert_decap left their place free; what it took of a row's span is
+# filled again with the smallest decap. Pass 8 took them out ahead of the diodes' legalisation, which
+# moved tie cells into the emptied row above the partitions, and repair later put two buffers in its
+# gaps, on a rail that no strap reaches.
+set row_decaps {}
+foreach inst [$block getInsts] {
+    if {![string match row_decap_* [$inst getName]]} continue
+    lappend row_decaps [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
+    odb::dbInst_destroy $inst
+}
 insert_decap -target_cap [expr {$decap_area_share * $cell_area}] -cells $decap_cells
 set row_ys [lsort -unique [lmap row_decap $row_decaps { lindex $row_decap 4 }]]
 set taken {}
@@ -97,6 +98,7 @@ foreach inst [$block getInsts] {
     if {[$box yMin] in $row_ys} { lappend taken [list [$box xMin] [$box xMax] [$box yMin]] }
 }
 set restored 0
+set unrestored {}
 foreach row_decap $row_decaps {
     lassign $row_decap name master orient x y
     set width [[$db findMaster $master] getWidth]
@@ -104,14 +106,35 @@ foreach row_decap $row_decaps {
     foreach span $taken {
         if {[lindex $span 2] == $y && [lindex $span 0] < $x + $width && [lindex $span 1] > $x} { set free 0; break }
     }
-    if {!$free} continue
+    if {!$free} {
+        lappend unrestored [list $orient $x $y $width]
+        continue
+    }
     set inst [odb::dbInst_create $block [$db findMaster $master] $name]
     $inst setOrient $orient
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     incr restored
 }
-puts "row decap cells put back: $restored of [llength $row_decaps]"
+set smallest [$db findMaster [lindex $decap_masters end]]
+set step [$smallest getWidth]
+set refilled 0
+foreach span $unrestored {
+    lassign $span orient x0 y width
+    for {set x $x0} {$x + $step <= $x0 + $width} {incr x $step} {
+        set free 1
+        foreach taken_span $taken {
+            if {[lindex $taken_span 2] == $y && [lindex $taken_span 0] < $x + $step && [lindex $taken_span 1] > $x} { set free 0; break }
+        }
+        if {!$free} continue
+        set inst [odb::dbInst_create $block $smallest "row_decap_refill_$refilled"]
+        $inst setOrient $orient
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+        incr refilled
+    }
+}
+puts "row decap cells put back: $restored of [llength $row_decaps], with $refilled [$smallest getName] in the rest"
 global_connect
 check_placement -verbose
 

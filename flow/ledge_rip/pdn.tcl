@@ -48,6 +48,94 @@ add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
 
 pdngen
 
+# Bridges from the output strip to the channels: pdngen ends each channel's TopMetal1 straps at the
+# rows beside the bands' halo, so the strip's thin TopMetal2 pair reached the wide straps only through
+# Metal1 rails across the channels (pass 8: VDD 17.4 mV, 1.45%, at the strip buffers of u_band3). In
+# each channel every rail's TopMetal1 straps are carried down to its thin strap with a TopMetal2 via,
+# at least 5 um wide, and no closer than 2 um to the other rail's TopMetal1.
+proc strip_bridges {block band_master} {
+    set dbu [$block getDbUnitsPerMicron]
+    set tech [[ord::get_db] getTech]
+    set tm1 [$tech findLayer TopMetal1]
+    set tm2 [$tech findLayer TopMetal2]
+    set bands [lsort -integer -index 0 [lmap inst [lsearch -all -inline -exact -index 1 \
+        [lmap inst [$block getInsts] { list $inst [[$inst getMaster] getName] }] $band_master] {
+        set box [[lindex $inst 0] getBBox]
+        list [$box xMin] [$box xMax] [$box yMin]
+    }]]
+    if {[llength $bands] < 2} { error "strip bridges: [llength $bands] bands" }
+    set band_bottom [lindex $bands 0 2]
+    set min_width [expr {round(5.0 * $dbu)}]
+    set min_space [expr {round(2.0 * $dbu)}]
+    set reach [expr {round(50.0 * $dbu)}]
+    # the via that joins a 5 um TopMetal1 strap to a thin strap, as pdngen made it for the strip's stubs
+    set strip_via ""
+    set shapes {}
+    foreach net_name {VDD VSS} {
+        dict set shapes $net_name tm1 {}
+        set net [$block findNet $net_name]
+        foreach wire [$net getSWires] {
+            foreach box [$wire getWires] {
+                if {[$box isVia]} {
+                    set via [$box getBlockVia]
+                    if {$via ne "NULL" && [string match via6_7_5000_3000_* [$via getName]]} { set strip_via $via }
+                    continue
+                }
+                set layer [$box getTechLayer]
+                if {$layer eq $tm2 && [$box yMax] < $band_bottom} { dict set shapes $net_name thin [list [$box yMin] [$box yMax]] }
+                if {$layer eq $tm1} {
+                    dict set shapes $net_name tm1 [linsert [dict get $shapes $net_name tm1] end [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+                }
+            }
+        }
+    }
+    if {$strip_via eq ""} { error "strip bridges: no 5 by 3 um TopMetal1 to TopMetal2 via in the strip" }
+    set bridges 0
+    for {set index 0} {$index < [llength $bands] - 1} {incr index} {
+        set channel_x0 [lindex $bands $index 1]
+        set channel_x1 [lindex $bands [expr {$index + 1}] 0]
+        set planned {}
+        foreach net_name {VDD VSS} {
+            if {![dict exists $shapes $net_name thin]} { error "strip bridges: no thin $net_name strap in the strip" }
+            lassign [dict get $shapes $net_name thin] thin_y0 thin_y1
+            # the channel's straps of this rail that start near the bands' bottom
+            set x0 {}
+            set x1 {}
+            set top {}
+            foreach strap [dict get $shapes $net_name tm1] {
+                lassign $strap sx0 sy0 sx1 sy1
+                if {$sx0 < $channel_x0 || $sx1 > $channel_x1 || $sy0 > $band_bottom + $reach} continue
+                lappend x0 $sx0
+                lappend x1 $sx1
+                lappend top $sy0
+            }
+            if {$x0 eq ""} { error "strip bridges: no $net_name strap in the channel at [expr {$channel_x0 / $dbu}] um" }
+            set bx0 [tcl::mathfunc::min {*}$x0]
+            set bx1 [expr {max([tcl::mathfunc::max {*}$x1], $bx0 + $min_width)}]
+            set by1 [expr {[tcl::mathfunc::max {*}$top] + $min_width}]
+            dict set planned $net_name [list $bx0 $thin_y0 $bx1 $by1 $thin_y1]
+        }
+        foreach net_name {VDD VSS} other {VSS VDD} {
+            lassign [dict get $planned $net_name] bx0 by0 bx1 by1 thin_y1
+            foreach strap [concat [dict get $shapes $other tm1] [list [lrange [dict get $planned $other] 0 3]]] {
+                lassign $strap sx0 sy0 sx1 sy1
+                if {$sy0 >= $by1 || $sy1 <= $by0} continue
+                if {$sx0 < $bx1 + $min_space && $sx1 > $bx0 - $min_space} {
+                    error "strip bridges: $net_name bridge at [expr {$bx0 / $dbu}] um comes within 2 um of $other TopMetal1 at [lmap c $strap { expr {double($c) / $dbu} }]"
+                }
+            }
+            set wire [lindex [[$block findNet $net_name] getSWires] 0]
+            odb::dbSBox_create $wire $tm1 $bx0 $by0 $bx1 $by1 STRIPE
+            odb::dbSBox_create $wire $strip_via [expr {$bx0 + $min_width / 2}] [expr {($by0 + $thin_y1) / 2}] STRIPE
+            puts [format "strip bridge %s %.2f to %.2f um, %.2f to %.2f um" $net_name \
+                [expr {double($bx0) / $dbu}] [expr {double($bx1) / $dbu}] [expr {double($by0) / $dbu}] [expr {double($by1) / $dbu}]]
+            incr bridges
+        }
+    }
+    return $bridges
+}
+strip_bridges [ord::get_db_block] $block_master
+
 # Supply taps: three TopMetal2 straps of each rail, spread over the height, get a pin at the
 # east and at the west edge. Sign-off takes these points as the supply sources.
 set block [ord::get_db_block]
