@@ -540,6 +540,19 @@ TopMetal2 straps over the partitions, so a thin TopMetal2 pair (3 um each,
 2 um apart) runs along the strip and joins them. The wide straps start 8 um
 higher than before, to keep their 5 um spacing from the pair.
 
+The pair itself reaches the wide straps only in the three channels, and
+pdngen ends each channel's TopMetal1 straps at the rows beside the
+partitions' halo, above the pair. On pass 8 the strip's ``VDD`` therefore
+reached the grid through Metal1 rails across the channels, and sign-off's
+drop was 17.4 mV (1.45%) at the strip buffers of ``u_band3``, against the
+top's share of 1.0%. The pdn stage now carries each channel's TopMetal1
+straps of each rail down to that rail's thin strap, at least 5 um wide and
+joined to it by a TopVia2 array (``strip_bridges`` in the top's pdn script),
+and stops with an error where a bridge would come within 2 um of the other
+rail's straps or of its vias' TopMetal1. Sign-off's drop script, run on pass 8's routed database with
+the six bridges added, read ``VDD`` 0.75% and ``VSS`` 0.73%, at the same
+power as the pass 8 run.
+
 The buffer adds to the ``mod_out`` path. Of the 8.333 ns cycle the
 specification's 3.3 ns lie outside the top and 0.25 ns are setup
 uncertainty. The top counts its port budgets from the mean clock arrival at

@@ -83,13 +83,22 @@ analyze_power_grid -net VDD
 # in between, and go back wherever insert_decap left their place free; what it took of a row's span is
 # filled again with the smallest decap. Pass 8 took them out ahead of the diodes' legalisation, which
 # moved tie cells into the emptied row above the partitions, and repair later put two buffers in its
-# gaps, on a rail that no strap reaches.
+# gaps, on a rail that no strap reaches. The placer keeps the cells that it has seen, so they come out
+# by its own remove_fillers, which takes every spacer cell (no other stands here yet), and a second
+# legalisation, with every cell already legal, lets it forget them before insert_decap.
 set row_decaps {}
+set spacers 0
 foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} { incr spacers }
     if {![string match row_decap_* [$inst getName]]} continue
     lappend row_decaps [list [$inst getName] [[$inst getMaster] getName] [$inst getOrient] {*}[$inst getLocation]]
-    odb::dbInst_destroy $inst
 }
+if {$spacers != [llength $row_decaps]} { error "$spacers spacer cells ahead of insert_decap, [llength $row_decaps] of them row decap cells" }
+remove_fillers
+foreach inst [$block getInsts] {
+    if {[string match row_decap_* [$inst getName]]} { error "remove_fillers left [$inst getName]" }
+}
+detailed_placement
 insert_decap -target_cap [expr {$decap_area_share * $cell_area}] -cells $decap_cells
 set row_ys [lsort -unique [lmap row_decap $row_decaps { lindex $row_decap 4 }]]
 set taken {}

@@ -73,12 +73,18 @@ proc strip_bridges {block band_master} {
     set shapes {}
     foreach net_name {VDD VSS} {
         dict set shapes $net_name tm1 {}
+        dict set shapes $net_name vias {}
         set net [$block findNet $net_name]
         foreach wire [$net getSWires] {
             foreach box [$wire getWires] {
                 if {[$box isVia]} {
                     set via [$box getBlockVia]
-                    if {$via ne "NULL" && [string match via6_7_5000_3000_* [$via getName]]} { set strip_via $via }
+                    if {$via eq "NULL"} continue
+                    if {[string match via6_7_5000_3000_* [$via getName]]} { set strip_via $via }
+                    # a via's TopMetal1 enclosure counts as TopMetal1 of its rail
+                    if {$tm1 in [list [$via getTopLayer] [$via getBottomLayer]]} {
+                        dict set shapes $net_name vias [linsert [dict get $shapes $net_name vias] end [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
+                    }
                     continue
                 }
                 set layer [$box getTechLayer]
@@ -117,7 +123,7 @@ proc strip_bridges {block band_master} {
         }
         foreach net_name {VDD VSS} other {VSS VDD} {
             lassign [dict get $planned $net_name] bx0 by0 bx1 by1 thin_y1
-            foreach strap [concat [dict get $shapes $other tm1] [list [lrange [dict get $planned $other] 0 3]]] {
+            foreach strap [concat [dict get $shapes $other tm1] [dict get $shapes $other vias] [list [lrange [dict get $planned $other] 0 3]]] {
                 lassign $strap sx0 sy0 sx1 sy1
                 if {$sy0 >= $by1 || $sy1 <= $by0} continue
                 if {$sx0 < $bx1 + $min_space && $sx1 > $bx0 - $min_space} {
