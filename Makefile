@@ -218,6 +218,7 @@ include mk/backend.mk
 include mk/checks.mk
 include mk/bist.mk
 include mk/handoff.mk
+include mk/antenna.mk
 
 # continuous integration, the README's test command
 .PHONY: ci signoff

@@ -122,9 +122,11 @@ placement, clock tree, global route with decap, antenna diodes and repair,
 detailed route, an ECO on the routed database, and finishing (fill cells,
 GDS, metal and Activ fill).
 
-`make signoff` (`scripts/signoff.sh`) takes hours and runs outside CI. It
-builds the partition, runs `signoff run` on it beside the top's build, then on
-the top, and then the project's own checks on the final databases: the
+`make signoff` (`scripts/signoff.sh`) takes about five hours on 15 cores and
+runs outside CI. It builds the partition to its routed views, then builds its
+GDS and runs `signoff run` on it beside the top's build, then builds the top's
+GDS and runs `signoff run` on the top beside the project's own checks on the
+final databases: the
 floorplan targets that signoff does not measure (`make check-final`: routed
 utilization against 56%, aspect 1.6:1, decap, spare share and reach, rails,
 channels, pin sides and layers), a scan shift simulation through every chain
