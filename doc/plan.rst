@@ -1049,6 +1049,25 @@ corner (5.37 ns against 4.45 ns on partition pass 8 and top pass 7), because
 they sit deeper in the tree, and would charge that to the stream and
 modulator ports.
 
+The partition's timing views carry the 5% derate in their input checks.
+OpenSTA's ``write_timing_model`` leaves the SDC's derates out: the
+partition's fast view came out byte for byte the same with them set to 1.0.
+Its setup and hold checks at the inputs were therefore optimistic by 5% of
+the partition's clock latency and input path, and the flat run of partition
+pass 10 and top pass 9 found the one miss it left: hold at
+``u_band3/prim_data_q[117]`` from the top's ``band_prim_data[519]``, -0.003 ns
+at the fast corner in every mode, where the top, through the view, read
++0.054 ns. The view writer now times each input twice, with and without the
+derates, from an input arriving at time zero, and moves the input's hold and
+removal checks by the difference of its worst min slack, and its setup and
+recovery checks by that of its worst max slack. On partition pass 10's
+database this moved the 193 hold and 193 setup checks by up to 0.071 ns at the
+fast corner and 0.168 ns at the slow one; the hold check at
+``prim_data[117]`` went from 0.477 to 0.540 ns (rise) and from 0.484 to 0.547
+ns (fall), the value that the partition's own timing with the derates gives
+for that path. The clock-to-output arcs are left as written; flat timing
+found no miss through them.
+
 Accumulator
 ~~~~~~~~~~~
 

@@ -67,6 +67,83 @@ puts $report [format "%s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3
 puts $report [format "mean clock arrival %.3f ns" [mean_clock_arrival clk_core]]
 close $report
 
+# write_timing_model leaves out the SDC's OCV derates: the partition's model came out the same with
+# them set to 1.0. Its input checks were then optimistic by about 5% of the partition's clock latency
+# and input path (63 ps at prim_data[117] at the fast corner), and flat timing of partition pass 10 and
+# top pass 9 found a hold miss of 3 ps at that input, which the top, through the view, read as +0.054
+# ns. Each input's checks in the model move by its worst slack inside the partition without the
+# derates less that with them: hold and removal by the min slacks, setup and recovery by the max ones.
+proc input_slacks {} {
+    set slacks {}
+    foreach port [all_inputs -no_clocks] {
+        set name [get_full_name $port]
+        foreach side {min max} {
+            foreach path [find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+                # the slack inside the partition, from an input arriving at time zero: the port's
+                # input delay counts from a reference pin whose clock the derates move too
+                set start [get_property [lindex [get_property $path points] 0] arrival]
+                set slack [expr {[get_property $path slack] + ($side eq "min" ? -$start : $start)}]
+                if {![dict exists $slacks $name $side] || $slack < [dict get $slacks $name $side]} {
+                    dict set slacks $name $side $slack
+                }
+            }
+        }
+    }
+    return $slacks
+}
+
+proc derate_checks {lib derated underated} {
+    set file [open $lib]
+    set lines [split [read $file] \n]
+    close $file
+    set pin ""
+    set side ""
+    set moved 0
+    set pins 0
+    set out {}
+    foreach line $lines {
+        if {[regexp {^\s*pin\("?([^")]+)"?\)} $line -> pin] || [regexp {^\s*timing\s*\(} $line]} { set side "" }
+        if {[regexp {timing_type\s*:\s*(\w+)} $line -> type]} {
+            set side [expr {[regexp {^(hold|removal)_} $type] ? "min" : [regexp {^(setup|recovery)_} $type] ? "max" : ""}]
+            set shift 0.0
+            if {$side ne "" && [dict exists $derated $pin $side] && [dict exists $underated $pin $side]} {
+                set shift [expr {max(0.0, [dict get $underated $pin $side] - [dict get $derated $pin $side])}]
+                if {$shift > 0} { incr pins }
+            }
+        }
+        if {$side ne "" && $shift > 0 && [regexp {^(\s*values\()(.*)(\);\s*)$} $line -> head body tail]} {
+            set body [regsub -all {[-+]?[0-9]*\.?[0-9]+(?:[eE][-+]?[0-9]+)?} $body "\[format %.5f \[expr {&+$shift}\]\]"]
+            set line "$head[subst -novariables -nobackslashes $body]$tail"
+            incr moved
+        }
+        lappend out $line
+    }
+    set file [open $lib w]
+    puts -nonewline $file [join $out \n]
+    close $file
+    return [list $pins $moved]
+}
+
+set derated [input_slacks]
+set_timing_derate -early -cell_delay 1.0
+set_timing_derate -late -cell_delay 1.0
+set_timing_derate -early -net_delay 1.0
+set_timing_derate -late -net_delay 1.0
+set underated [input_slacks]
+if {![dict size $derated]} { error "no input of $level reaches a check" }
+lassign [derate_checks $out/views/${level}_$corner.lib $derated $underated] pins moved
+set report [open $out/views/final_derate_$corner.rpt w]
+puts $report [format "%s: %d input checks moved for the derates, %d value lines, of %d inputs timed" $corner $pins $moved [dict size $derated]]
+foreach name [lsort [dict keys $derated]] {
+    foreach side {min max} {
+        if {[dict exists $derated $name $side] && [dict exists $underated $name $side]} {
+            puts $report [format "%s %s %.3f %.3f" $name $side [dict get $derated $name $side] [dict get $underated $name $side]]
+        }
+    }
+}
+close $report
+if {$pins == 0} { error "no input check of $level moved for the derates" }
+
 # abstract and netlist are the same at every corner, and come with the last one
 if {$corner eq "fast"} {
     write_verilog -remove_cells [concat $fill_masters $decap_masters] $out/views/$level.v

@@ -20,7 +20,8 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc mk/antenna.mk
 antenna-strict: $(ANTENNA_DIR)/strict.drc
 	klayout -b -r $< -rd input=$(abspath $(BUILD)/$(LEVEL)/final.gds) -rd topcell=$(LEVEL) -rd threads=$(ANTENNA_THREADS) \
 		-rd report=$(abspath $(ANTENNA_DIR)/$(LEVEL).lyrdb) > $(ANTENNA_DIR)/$(LEVEL).log 2>&1 || { tail -5 $(ANTENNA_DIR)/$(LEVEL).log; exit 1; }
-	python3 scripts/antenna_strict.py $(ANTENNA_DIR)/$(LEVEL).lyrdb --log $(ANTENNA_DIR)/$(LEVEL).log | tee $(ANTENNA_DIR)/$(LEVEL).rpt
+	python3 scripts/antenna_strict.py $(ANTENNA_DIR)/$(LEVEL).lyrdb --log $(ANTENNA_DIR)/$(LEVEL).log > $(ANTENNA_DIR)/$(LEVEL).rpt; \
+		status=$$?; cat $(ANTENNA_DIR)/$(LEVEL).rpt; exit $$status
 
 # one gate under a Metal2 plate with no diode must fail
 antenna-strict-fails: $(ANTENNA_DIR)/strict.drc
