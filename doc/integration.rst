@@ -310,10 +310,10 @@ applies.
      - 238.4
 
 The block takes the whole of the specification's drop budget: 1.6% at peak
-power, shared as 1.0% in the top grid and 0.6% in a partition. Top pass 8
-measured 1.45% on ``VDD`` and 0.73% on ``VSS`` *(estimate)*; the ``VDD`` figure
-misses the top's share at the output buffers of ``u_band3`` and is open.
-Partition pass 9 measured within its 0.6%. The chip must bring the supply to
+power, shared as 1.0% in the top grid and 0.6% in a partition. Top pass 9
+measured 0.76% on ``VDD`` and 0.74% on ``VSS`` *(estimate)*, after the output
+strip's thin straps were bridged to the channels' straps (pass 8: 1.45% on
+``VDD`` at the strip's buffers). Partition pass 10 measured within its 0.6%. The chip must bring the supply to
 every tap with its own drop counted outside the block.
 
 Clocks
@@ -342,7 +342,7 @@ insertion delay from each clock port to the registers of both levels, and the
 skew among those registers, are taken from the flat run, which times the
 partitions as logic rather than through their Liberty views.
 
-.. list-table:: Clock insertion delay and skew over the registers of both levels (flat run on partition pass 9 and top pass 8)
+.. list-table:: Clock insertion delay and skew over the registers of both levels (flat run on partition pass 10 and top pass 9)
    :header-rows: 1
 
    * - Clock port
@@ -351,39 +351,39 @@ partitions as logic rather than through their Liberty views.
      - Skew (ns)
    * - ``clk_core``
      - slow
-     - 4.171, 5.292, 5.879
-     - 1.708
+     - 4.228, 5.334, 5.912
+     - 1.684
    * - ``clk_core``
      - typical
-     - 2.642, 3.361, 3.736
-     - 1.093
+     - 2.680, 3.386, 3.754
+     - 1.073
    * - ``clk_core``
      - fast
-     - 1.815, 2.307, 2.559
-     - 0.743
+     - 1.842, 2.325, 2.570
+     - 0.727
    * - ``clk_fab``
      - slow
-     - 1.828, 1.991, 2.809
-     - 0.981
+     - 1.802, 1.986, 2.808
+     - 1.006
    * - ``clk_fab``
      - typical
-     - 1.164, 1.267, 1.782
-     - 0.618
+     - 1.146, 1.266, 1.786
+     - 0.640
    * - ``clk_fab``
      - fast
-     - 0.797, 0.867, 1.214
-     - 0.418
+     - 0.784, 0.868, 1.219
+     - 0.435
    * - ``jtag_tck``
      - slow
-     - 0.442, 0.447, 0.486
+     - 0.443, 0.448, 0.487
      - 0.044
    * - ``jtag_tck``
      - typical
-     - 0.277, 0.283, 0.310
+     - 0.279, 0.283, 0.311
      - 0.032
    * - ``jtag_tck``
      - fast
-     - 0.187, 0.192, 0.209
+     - 0.188, 0.191, 0.209
      - 0.022
 
 Port budgets
@@ -477,13 +477,16 @@ reference points and the spread of the port registers around them:
 The project's flat run of both levels counts the top's port budgets from the
 same reference as the top's sign-off run, the mean clock arrival at the top's
 own registers, with the partitions' and SRAMs' clock pins held while the
-constraints are read. On partition pass 9 and top pass 8 it meets setup and
-hold in every mode at slow and fast (worst setup +0.153 ns, worst hold
-+0.034 ns). Counting the partitions' registers too would put the reference
+constraints are read. On partition pass 10 and top pass 9 it meets setup in
+every mode at slow and fast (worst +0.194 ns) and misses hold by 3 ps at one
+partition input at fast, which the top read through the partition's view as
++0.054 ns: the views carried no derate in their input checks. With the
+corrected views and the top's ECO run again in a scratch folder, hold meets
++0.034 ns in every mode; no pass has been built with them yet. Counting the partitions' registers too would put the reference
 about 0.9 ns later at slow, because they sit deeper in the tree: the mean
-``clk_core`` arrival is 4.40 ns over the top's registers and 5.29 ns over both
-levels at slow. Top pass 8 meets setup and hold in its
-sign-off run without drc (worst setup +0.333 ns, worst hold +0.071 ns).
+``clk_core`` arrival is 4.45 ns over the top's registers and 5.33 ns over both
+levels at slow. Top pass 9 meets setup and hold in its whole sign-off run
+(worst setup +0.316 ns, worst hold +0.083 ns).
 
 Resets
 ------

@@ -361,3 +361,75 @@ registers::
      - 0.187, 0.192, 0.209, 0.022
 
 The bad inputs were not run again on these databases.
+
+Partition pass 10 and top pass 9: one hold miss, and its cause
+---------------------------------------------------------------
+
+``make signoff`` at commit c3bfe78 ran the target on its own build. Setup
+passes everywhere; hold misses by 3 ps at one partition input at the fast
+corner, the same path in every mode::
+
+    FLAT func  slow setup WNS    0.194 TNS     0.000  hold WNS    0.177 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT func  fast setup WNS    2.799 TNS     0.000  hold WNS   -0.003 TNS    -0.003  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT shift fast setup WNS    3.676 TNS     0.000  hold WNS   -0.003 TNS    -0.003  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT mbist fast setup WNS    2.799 TNS     0.000  hold WNS   -0.003 TNS    -0.003  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    hold through band ports: worst -0.003 ns, band_prim_data[519]$_DFFE_PP_/Q to u_band3/prim_data_q[117]$_DFF_P_/D
+
+The top, timing the partition through its fast view, read the same path as
+its worst hold path at +0.054 ns (``views/final_paths_fast.rpt``, the view's
+hold check 0.484 ns for a falling input). The partition's own timing with
+the SDC's 5% derates gives 0.547 ns for that check and without them 0.485
+ns; a fast view written with the derates set to 1.0 was byte for byte the
+same as the one written with them. ``write_timing_model`` leaves the derates
+out, so every input check of the views was optimistic by 5% of the
+partition's clock latency and input path. The fix is in the view writer
+(plan, Port budgets): each input's checks move by the difference of its
+worst slack inside the partition without and with the derates. On partition
+pass 10's database this moved all 193 hold and 193 setup checks, by up to
+0.071 ns at fast and 0.168 ns at slow; ``prim_data[117]`` now reads 0.540 and
+0.547 ns.
+
+To see the fix work before the next build, the partition's views were
+written again with it into a scratch folder, and the top's ECO stage, its
+finishing and its views were run again from pass 9's routed database on
+them (not a pass of its own: scratch, four threads). The ECO now saw the
+path (hold -0.009 ns before repair) and mended it in its one round (48 cells
+added or changed, 151 nets routed again, 0 router markers; setup +0.201 ns,
+hold +0.053 ns). Flat timing on that database and the partition's pass 10:
+
+every mode passes at slow and fast, nothing fails inside the partitions or
+through their ports, and the worst hold is back at pass 8's +0.034 ns::
+
+    FLAT func  slow setup WNS    0.201 TNS     0.000  hold WNS    0.177 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT func  fast setup WNS    2.817 TNS     0.000  hold WNS    0.034 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT shift slow setup WNS    3.215 TNS     0.000  hold WNS    0.177 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT shift fast setup WNS    3.676 TNS     0.000  hold WNS    0.034 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT mbist slow setup WNS    0.201 TNS     0.000  hold WNS    0.177 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT mbist fast setup WNS    2.817 TNS     0.000  hold WNS    0.034 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+
+That database had no GDS and no signoff run; the next build takes the fix
+from the start.
+
+.. list-table:: Insertion delay min, mean, max and skew (ns), partition pass 10 and top pass 9
+   :header-rows: 1
+
+   * - Clock, registers
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core``, both levels (27,714)
+     - 4.228, 5.334, 5.912, 1.684
+     - 2.680, 3.386, 3.754, 1.073
+     - 1.842, 2.325, 2.570, 0.727
+   * - ``clk_core``, top (3,670)
+     - 4.228, 4.450, 4.796, 0.568
+     - 2.680, 2.822, 3.036, 0.356
+     - 1.842, 1.940, 2.082, 0.239
+   * - ``clk_fab`` (98)
+     - 1.802, 1.986, 2.808, 1.006
+     - 1.146, 1.266, 1.786, 0.640
+     - 0.784, 0.868, 1.219, 0.435
+   * - ``jtag_tck`` (75)
+     - 0.443, 0.448, 0.487, 0.044
+     - 0.279, 0.283, 0.311, 0.032
+     - 0.188, 0.191, 0.209, 0.022

@@ -546,3 +546,31 @@ release bar, the lock and the record of figures among them::
    * - farthest cell from a group
      - 144.4 um
      - 142.9 um
+
+Pass 10: ``make signoff`` at commit c3bfe78
+-------------------------------------------
+
+``make signoff`` in a clean checkout of commit c3bfe78 beside the lock, with
+an empty build folder, built the partition again. Its flow differs from pass
+9's only in the global-route script's handling of row decap cells, which
+the partition does not have: its abstract came out byte for byte equal to
+pass 9's, and so did every figure below. Routed views 40 minutes after the
+start (detailed route 0 markers, 0 antenna nets; the ECO had nothing to
+repair), GDS with fill 27 minutes later. The whole signoff run, with the
+lock check applicable this time, took 62 minutes beside the top's build::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  antenna      1 of 1 items passed, 328 s
+    PASS  slack        57 of 57 items passed, 652 s
+    PASS  lvs          10 of 10 items passed, 1057 s
+    PASS  gatesim      24 of 24 items passed, 1451 s
+    PASS  ir           2 of 2 items passed, 1606 s
+    PASS  mutants      2 of 2 items passed, 2415 s
+    PASS  drc          3 of 3 items passed, 3728 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS ledge_band: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Setup +0.396 ns, hold +0.056 ns, 44.21 mW, die 2,528,557 um2. ``make
+LEVEL=ledge_band check-final`` passes every target with pass 9's figures
+(55.8%, 1.600:1, decap 4.39%, 340 spare gates in 68 groups, 0.93%, every
+cell within 142.9 um of a group, every rail strapped).

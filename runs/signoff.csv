@@ -19,16 +19,16 @@ ledge_rip,bench_first_pixel_cycles,6
 ledge_rip,bench_power_from_ns,431128
 ledge_rip,bench_power_to_ns,465264
 ledge_rip,bench_render_cycles,2021
-ledge_rip,cell_area_um2,687522
-ledge_rip,core_area_um2,1.42727e+07
-ledge_rip,die_area_um2,1.44299e+07
+ledge_rip,cell_area_um2,679487
+ledge_rip,core_area_um2,1.44577e+07
+ledge_rip,die_area_um2,1.46153e+07
 ledge_rip,excepted_endpoints,596
 ledge_rip,exceptions,14
-ledge_rip,hold_slack_ns,0.095569
-ledge_rip,max_delays_ns,109.486
+ledge_rip,hold_slack_ns,0.082874
+ledge_rip,max_delays_ns,109.21
 ledge_rip,period_ns,8.333
-ledge_rip,power_mw,228.544
-ledge_rip,setup_slack_ns,0.246563
+ledge_rip,power_mw,228.812
+ledge_rip,setup_slack_ns,0.316072
 ledge_rip,synth_cells,24572
 ledge_rip,timed_endpoints,27520
-ledge_rip,wire_length_um,4.02038e+06
+ledge_rip,wire_length_um,3.99697e+06

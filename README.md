@@ -10,7 +10,7 @@ Configuration is AHB-Lite, and memory BIST runs through a JTAG TAP.
 
 ![routed top](doc/images/ledge_rip_routed.png)
 
-The routed top with fill (8,174.4 by 1,787.9 um, pass 8), drawn by `make
+The routed top with fill (8,174.4 by 1,787.9 um, pass 9), drawn by `make
 LEVEL=ledge_rip layout_image` (`flow/layout_image.py`) from its GDS: the four
 partitions in a row above the 22.68 um output strip along the south edge,
 with 40 um channels, and the cell memory and f-theta macros in the strip
@@ -18,64 +18,65 @@ along the north edge above the top's logic.
 
 ## Status
 
-The design is not signed off. The partition is: one `make signoff` from a
-clean checkout of commit 1c27392, in an empty build folder, built it (pass 9)
-and its whole `signoff run` gave SIGNOFF PASS with 28 checks passed, setup
-+0.396 ns and hold +0.056 ns; `signoff run --release` on the same build gave
-SIGNOFF PASS too. The same command built the top (pass 8) with its new output
-strip, a buffer of the top's own on every `mod_out` bit under the partitions,
-which closes the electrical `port_buffers` item. The top's whole signoff run
-on pass 8 has not been made: a run without drc, lvs, antenna and the bench
-passes 20 checks, with setup +0.333 ns and hold +0.071 ns, but its IR drop on
-VDD is 1.45% against the 1.0% limit, at the strip's buffers under `u_band3`,
-whose rails reach the wide straps only through the channels. The project's
-floorplan check also fails on the top's decap row above the partitions, where
-tie cells and two repair buffers stand on a rail 4 mm from its nearest via.
-Both stand in `signoff/pending` with their cause and fix, and are the next
-work. DRC, LVS and antenna were not run on top pass 8, so the nested SRAMs'
-off-grid pin markers of pass 7 are not judged again yet; the partition's PASS
-now makes them black boxes at the top. The RTL is frozen (`doc/plan.rst`,
-Partition outline), and no RTL change was made.
+The design is not signed off. One `make signoff` from a clean checkout of
+commit c3bfe78, in an empty build folder, ran to its end in 3 hours 57
+minutes. The partition (pass 10, built again with pass 9's figures) gave
+SIGNOFF PASS with 29 checks, the lock check among them. The top (pass 9) gave
+SIGNOFF FAIL with 28 checks passed and two failed: its IR drop passes on both
+rails (VDD 0.76%, VSS 0.74%, against 1.0%) now that the output strip's thin
+straps are bridged to the channels, but the item fails on the pass 8 row
+still left in `signoff/pending` ("nothing fails under the pending row"), now
+removed; and DRC finds two NWell spacing markers (NW.b) in the top's logic,
+where the finish stage took fill cells out of two rows that share an NWell
+and left their ends 0.96 um apart. The nested SRAMs' off-grid pin markers
+are gone, with the partition judged as a black box on its passing run. LVS,
+antenna, electrical, timing (setup +0.316 ns, hold +0.083 ns), levels and the
+goals pass at the top. Of the project's own checks all pass but flat timing,
+which misses hold by 3 ps at one partition input at the fast corner: OpenSTA's
+`write_timing_model` leaves the derates out of the partition's views. The view
+writer now corrects each input's checks (commit 2355b99), and a scratch run of
+the top's ECO on the corrected views passes flat timing in every mode, but no
+pass has been built with it. The kit's antenna deck in its strict form
+(`make antenna-strict`, new) finds three gates over the ratio of 220 in the
+top's GDS. Open rows are in `signoff/pending`; the NW.b fix and the antenna
+diodes are the next work, then one `make signoff` again. The RTL is frozen
+(`doc/plan.rst`, Partition outline), and no RTL change was made.
 
-Figures below come from commit 1c27392 (`make signoff`, partition pass 9 and
-top pass 8) unless the row names another run; the bench changes after it are
-in the mutants row. The records are in `runs/`.
+Figures below come from commit c3bfe78 (`make signoff`, partition pass 10 and
+top pass 9) unless the row names another run. The records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; `--release`: SIGNOFF PASS, 30 checks | partition pass 9, `runs/partition-full-pass.rst` |
-| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.396 ns, hold +0.056 ns | partition pass 9, whole signoff run |
-| Top timing, routed | setup and hold met | setup +0.333 ns, hold +0.071 ns (signoff without drc, lvs, antenna and bench) | top pass 8, `runs/top-full-pass.rst` |
-| Flat timing, both levels | met in every mode at slow and fast | met: setup +0.153 ns, hold +0.034 ns (budgets from the top's own registers) | partition pass 9 and top pass 8, `make flat-timing`, `runs/flat-timing.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (pass 9 under `--release`: SIGNOFF PASS, 30 checks) | partition pass 10, `runs/partition-full-pass.rst` |
+| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.396 ns, hold +0.056 ns | partition pass 10, whole signoff run |
+| Top sign-off and timing, routed | SIGNOFF PASS; setup and hold met | SIGNOFF FAIL: ir (a stale pending row; drop passes) and drc (2 NW.b markers); setup +0.316 ns, hold +0.083 ns | top pass 9, `runs/top-full-pass.rst` |
+| Flat timing, both levels | met in every mode at slow and fast | setup met (+0.194 ns); hold -0.003 ns at one partition input at fast; +0.034 ns in every mode after the top's ECO on the corrected views (scratch run, no GDS) | partition pass 10 and top pass 9, `make flat-timing`, `runs/flat-timing.rst` |
 | Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
-| Partition outline | 1.6:1 at 56%, die at most 2,530,000 um2 | core 1,989.60 by 1,243.62 um (1.600:1), 55.8% routed, die 2,528,557 um2 | partition pass 9, `make check-final` and signoff goals |
-| Channels between partitions | at most 40 um | 40 um | top pass 8, `make check-final` |
-| Decap | at least 4% of cell area | partition 4.39%; top 11.74% | pass 9 and 8, `make check-final` |
-| Spare cells | about 1%, or the share the 150 um reach needs; every cell within 150 um | partition 0.93% (0.85% to 1.15%), 142.9 um; top 1.34% (1.18% to 1.48%), 141.9 um | pass 9 and 8, `make check-final` |
-| Scan chains | one domain, at most about 600 flops, every chain shifts | partition 12 chains of 500 or 501 flops; top 7 core chains of 524 or 525 and the fabric chain of 98; all 12 and 56 chains shift | pass 9 and 8, `make check-final`, `make scan-shift` |
-| Memory BIST on the final netlists | passes through the TAP on all 19 SRAMs, fails on a stuck bit | passes, and a stuck bit in each of the 19 SRAMs fails exactly its engine; the bench's `mbist` run passes on both netlists | partition pass 9 and top pass 8, `make bist-final`, `runs/final-netlist-proofs.rst` |
-| IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition 0.034% and 0.039%; top VDD 1.45% (over its share), VSS 0.73%; both levels summed at 1.25 times peak power: VDD 1.85%, VSS 0.96% against 2% | partition pass 9 and top pass 8 signoff runs, `scripts/ir_sum.py` on them |
-| DRC, LVS, antenna | clean | partition clean (pass 9); top not run on pass 8 | signoff runs |
+| Partition outline | 1.6:1 at 56%, die at most 2,530,000 um2 | core 1,989.60 by 1,243.62 um (1.600:1), 55.8% routed, die 2,528,557 um2 | partition pass 10, `make check-final` and signoff goals |
+| Channels between partitions | at most 40 um | 40 um | top pass 9, `make check-final` |
+| Decap | at least 4% of cell area | partition 4.39%; top 13.49% | pass 10 and 9, `make check-final` |
+| Spare cells | about 1%, or the share the 150 um reach needs; every cell within 150 um | partition 0.93% (0.85% to 1.15%), 142.9 um; top 1.36% (1.18% to 1.48%), 141.9 um | pass 10 and 9, `make check-final` |
+| Scan chains | one domain, at most about 600 flops, every chain shifts | partition 12 chains of 500 or 501 flops; top 7 core chains of 524 or 525 and the fabric chain of 98; all 12 and 56 chains shift | pass 10 and 9, `make check-final`, `make scan-shift` |
+| Memory BIST on the final netlists | passes through the TAP on all 19 SRAMs, fails on a stuck bit | passes, and a stuck bit in each of the 19 SRAMs fails exactly its engine; the bench's `mbist` run passes on both netlists | partition pass 10 and top pass 9, `make bist-final`, `make bist-final-fails` |
+| IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition 0.034% and 0.039%; top VDD 0.76%, VSS 0.74%; summed at 1.25 times peak power: VDD 0.99%, VSS 0.97% against 2% | partition pass 10 and top pass 9 signoff runs, `make ir-sum` |
+| DRC, LVS, antenna | clean | partition clean; top LVS and antenna clean, DRC 2 NW.b markers; strict antenna deck: 3 gates of the top's GDS over a ratio of 220 | signoff runs; `make antenna-strict` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels; control mutants 19 of 20 at both levels after the new checks | `runs/mutants.rst` (bench at commit a35e077) |
 | CI (`make ci`) | passes | 13 passed, 0 failed, 1,260 s (`.ci/run`) | fresh clone, empty HOME, commit 907545e; the commits after it change records, documents, `signoff/pending` and the floorplan check's rail test only |
 
 ## Release 1.0
 
-Release 1.0 is not made: the top is not signed off. Closed in this round: the
-partition's sign-off (SIGNOFF PASS, also under `--release`), the top's
-`mod_out` port buffers, the partition's density row (density is judged on the
-top's GDS with fill), flat timing's port budgets, the mutant survivors, the
-spare share at each level, the hand-off views (`make handoff`), the
-integration notes (`doc/integration.rst`), memory BIST and scan shift on the
-final netlists, and the summed IR-drop check. Open: the top's VDD drop in the
-output strip, its decap row above the partitions, its whole signoff run with
-DRC, LVS and antenna, `signoff run --release` at the top, and one `make
-signoff` run to its end.
+Release 1.0 is not made: the top is not signed off. Closed since the last
+round: the top's VDD drop in the output strip, the logic in its decap row
+above the partitions, the nested SRAMs' off-grid pin markers at the top, and
+one `make signoff` run to its end. Open: the top's two NW.b markers, the
+views' missing derate as a built pass, the strict antenna deck's three gates,
+the top's `signoff run --release`, and one more `make signoff` that passes at
+both levels.
 
 ![routed partition](doc/images/ledge_band_routed.png)
 
-The routed partition with fill (2,008.8 by 1,258.7 um die, pass 9), drawn by
+The routed partition with fill (2,008.8 by 1,258.7 um die, pass 10, the same layout as pass 9), drawn by
 `make LEVEL=ledge_band layout_image`: the four bitmap macros in the corners, the logic band between
 them, and the input and output gaps in the middle of the north and south
 edges.
