@@ -171,6 +171,63 @@ free_test_controls
 repair_timing -hold -hold_margin $hold_margin
 hold_test_controls 0
 puts "spare groups added after repair at global route: [cover_repaired_cells $block [expr {$spare_reach - 5}]]"
+
+# Hold repair puts delay cells on the input ports after their diodes were placed, so a port diode can
+# stand tens of um from the gate that it guards and join it only above Metal3: the kit's antenna deck,
+# counting a diode only from the metal where it joins the gate, found ratios of 270 and 512 at such
+# cells in the top's GDS of pass 9. Every gate on an input port's net gets a diode beside it, and so
+# does an SRAM input on a long net, as one at the top was, with a ratio of 230.
+proc sink_diodes {block diode_master} {
+    set core [$block getCoreArea]
+    set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+    set clock_ports {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+    }
+    set targets {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [set net [$bterm getNet]] eq "NULL"} continue
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $clock_ports} continue
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne [$diode_master getName]} { lappend targets $iterm }
+        }
+    }
+    # SRAM inputs only on nets longer than the wire that repair buffers by length: a diode on every
+    # SRAM input of the partition (1,323 in all) cost its setup 2 ns at global route
+    set long [expr {round($::max_wire_length * [$block getDbUnitsPerMicron])}]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $::sram_masters} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![$iterm isInputSignal] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set xs {}
+            set ys {}
+            foreach other [$net getITerms] {
+                lassign [$other getAvgXY] found x y
+                if {!$found} { lassign [[$other getInst] getLocation] x y }
+                lappend xs $x
+                lappend ys $y
+            }
+            set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            if {$span > $long} { lappend targets $iterm }
+        }
+    }
+    set count 0
+    foreach target $targets {
+        lassign [$target getAvgXY] found x y
+        if {!$found} { lassign [[$target getInst] getLocation] x y }
+        set diode [odb::dbInst_create $block $diode_master "sink_diode_$count"]
+        [$diode findITerm A] connect [$target getNet]
+        $diode setLocation [expr {max([$core xMin], min([$core xMax] - [$diode_master getWidth], $x))}] \
+            [expr {max([$core yMin], min([$core yMax] - $row_height, $y))}]
+        $diode setPlacementStatus PLACED
+        incr count
+    }
+    return $count
+}
+set sink_diodes [sink_diodes $block $diode_master]
+global_connect
+puts "diodes beside the gates of input ports and the SRAM inputs: $sink_diodes"
 # The repaired design is routed again in full: at the top the incremental route after repair ran
 # for over 45 minutes in its maze router, where the first full route had taken two. The top's full
 # route after repair then ended 100 iterations later with two tiles over capacity by one track, which
@@ -197,7 +254,7 @@ foreach inst [$block getInsts] {
     incr decaps
 }
 set report [open $out/groute_summary.rpt w]
-puts $report [format "port diodes %d, block pin diodes %d" $diodes $block_diodes]
+puts $report [format "port diodes %d, block pin diodes %d, diodes beside input gates and SRAM inputs %d" $diodes $block_diodes $sink_diodes]
 puts $report [format "decap cells %d, %.0f um2, %.2f%% of %.0f um2 of cells" $decaps $decap_area [expr {100 * $decap_area / $cell_area}] $cell_area]
 foreach scene {slow fast} {
     puts $report [format "%s setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $scene \
