@@ -63,10 +63,15 @@ wait $band
     step ir-sum-fails make ir-sum-fails
     step handoff-fails make handoff-fails
     step bist-final-fails make $final bist-final-fails
+    step antenna-strict-fails make antenna-strict-fails
 ) &
 checks=$!
-step rip-gds make LEVEL=ledge_rip finish layout_image &&
-    step rip-signoff signoff run signoff/ledge_rip.toml -j 8 --record
+step rip-gds make LEVEL=ledge_rip finish layout_image
+# the kit's antenna deck in its strict form on the top's GDS, which holds the partitions (45 minutes)
+step antenna-strict make LEVEL=ledge_rip antenna-strict &
+antenna=$!
+step rip-signoff signoff run signoff/ledge_rip.toml -j 8 --record
+wait $antenna
 wait $checks
 
 # the two levels' IR drops added against the specification's limit, and the hand-off views
@@ -78,7 +83,7 @@ failed=$(grep -c '^fail ' "$out/results")
 echo "signoff: failed steps: $(grep '^fail ' "$out/results" | cut -d' ' -f2 | tr '\n' ' ')"
 echo "$passed passed, $failed failed"
 # a step that never ran (its level's build failed) counts as a failure too
-expected=19
+expected=21
 if [ $((passed + failed)) -ne "$expected" ]; then
     echo "signoff: $((passed + failed)) of $expected steps ran"
     exit 1

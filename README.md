@@ -38,8 +38,12 @@ writer now corrects each input's checks (commit 2355b99), and a scratch run of
 the top's ECO on the corrected views passes flat timing in every mode, but no
 pass has been built with it. The kit's antenna deck in its strict form
 (`make antenna-strict`, new) finds three gates over the ratio of 220 in the
-top's GDS. Open rows are in `signoff/pending`; the NW.b fix and the antenna
-diodes are the next work, then one `make signoff` again. The RTL is frozen
+top's GDS. Open rows are in `signoff/pending`. Fixes for the NW.b markers
+(fill taken out only where both rows of an NWell pair are empty), the views'
+derate and the antenna diodes are committed after that run, each tried in a
+scratch run of its stage, but no pass has been built with them; the next
+work is one `make signoff` with them, which now also runs the strict antenna
+deck. The RTL is frozen
 (`doc/plan.rst`, Partition outline), and no RTL change was made.
 
 Figures below come from commit c3bfe78 (`make signoff`, partition pass 10 and
@@ -134,8 +138,10 @@ channels, pin sides and layers), a scan shift simulation through every chain
 of both levels, memory BIST through the TAP on the top's final netlist with
 the four partitions' final netlists in it (`make bist-final`), the four-state
 reset check, flat timing across the hierarchy in every mode at the slow and
-fast corners with each level's extracted SPEF, the two levels' IR drops added
-per rail (`make ir-sum`), and the hand-off views. Each own check is also run
+fast corners with each level's extracted SPEF, the kit's antenna deck in a
+strict form on the top's GDS (`make antenna-strict`: a diode counts only from
+the metal where it joins the gate, and a ratio over 220 fails), the two
+levels' IR drops added per rail (`make ir-sum`), and the hand-off views. Each own check is also run
 on a bad input and must fail there. The first pixel in the same cycle in all
 four bands is checked by the bench's workload run, which matches all 64 beams
 at one delay.
