@@ -2,7 +2,7 @@
 # make signoff: every level from its committed sources to GDS and hand-off views, then the
 # signoff command at each level and the project's own checks on the final databases.
 #
-# Order, so that the run fits a working day (about five hours on 15 cores): the partition to its
+# Order, so that the run fits a working day (3 h 57 min on 15 cores at commit c3bfe78): the partition to its
 # routed views; then, side by side, the partition's GDS and signoff run, and the top's build on
 # the partition's views; then the top's GDS and signoff run beside the own checks, which read
 # only the final databases, netlists and extracted parasitics.

@@ -127,7 +127,7 @@ placement, clock tree, global route with decap, antenna diodes and repair,
 detailed route, an ECO on the routed database, and finishing (fill cells,
 GDS, metal and Activ fill).
 
-`make signoff` (`scripts/signoff.sh`) takes about five hours on 15 cores and
+`make signoff` (`scripts/signoff.sh`) takes about four hours on 15 cores and
 runs outside CI. It builds the partition to its routed views, then builds its
 GDS and runs `signoff run` on it beside the top's build, then builds the top's
 GDS and runs `signoff run` on the top beside the project's own checks on the
