@@ -551,7 +551,8 @@ joined to it by a TopVia2 array (``strip_bridges`` in the top's pdn script),
 and stops with an error where a bridge would come within 2 um of the other
 rail's straps or of its vias' TopMetal1. Sign-off's drop script, run on pass 8's routed database with
 the six bridges added, read ``VDD`` 0.75% and ``VSS`` 0.73%, at the same
-power as the pass 8 run.
+power as the pass 8 run; top pass 9, built with them, measured 0.76% and
+0.74% in its signoff run.
 
 The buffer adds to the ``mod_out`` path. Of the 8.333 ns cycle the
 specification's 3.3 ns lie outside the top and 0.25 ns are setup
