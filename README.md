@@ -66,7 +66,7 @@ top pass 9) unless the row names another run. The records are in `runs/`.
 | IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition 0.034% and 0.039%; top VDD 0.76%, VSS 0.74%; summed at 1.25 times peak power: VDD 0.99%, VSS 0.97% against 2% | partition pass 10 and top pass 9 signoff runs, `make ir-sum` |
 | DRC, LVS, antenna | clean | partition clean; top LVS and antenna clean, DRC 2 NW.b markers; strict antenna deck: 3 gates of the top's GDS over a ratio of 220 | signoff runs; `make antenna-strict` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels; control mutants 19 of 20 at both levels after the new checks | `runs/mutants.rst` (bench at commit a35e077) |
-| CI (`make ci`) | passes | 13 passed, 0 failed, 1,260 s (`.ci/run`) | fresh clone, empty HOME, commit 907545e; the commits after it change records, documents, `signoff/pending` and the floorplan check's rail test only |
+| CI (`make ci`) | passes | 13 passed, 0 failed, 1,169 s (`.ci/run`) | fresh clone, empty HOME, commit 0292c5e; the commits after it change the plan only |
 
 ## Release 1.0
 
