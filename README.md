@@ -34,7 +34,7 @@ antenna, electrical, timing (setup +0.316 ns, hold +0.083 ns), levels and the
 goals pass at the top. Of the project's own checks all pass but flat timing,
 which misses hold by 3 ps at one partition input at the fast corner: OpenSTA's
 `write_timing_model` leaves the derates out of the partition's views. The view
-writer now corrects each input's checks (commit 2355b99), and a scratch run of
+writer now corrects each input's checks (commit 8511ab2), and a scratch run of
 the top's ECO on the corrected views passes flat timing in every mode, but no
 pass has been built with it. The kit's antenna deck in its strict form
 (`make antenna-strict`, new) finds three gates over the ratio of 220 in the
