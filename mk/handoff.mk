@@ -4,7 +4,7 @@ HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift mbist
 SIGNOFF_REPORTS ?= $(BUILD)/signoff
 
-.PHONY: handoff-gather handoff-fails ir-sum ir-sum-fails
+.PHONY: handoff-gather handoff-fails ir-sum ir-sum-fails tap-currents tap-currents-fails
 
 # files of one level as the flow writes them; each mode's SDC sources the shared one beside it
 handoff_sources = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).lef \
@@ -80,3 +80,23 @@ ir-sum-fails:
 		> $(BUILD)/ir_sum_missing_rail.log 2>&1; then echo "ir_sum passed a rail without a figure"; exit 1; fi
 	cat $(BUILD)/ir_sum_missing_rail.log
 	grep -q '^IR SUM FAIL: no drop figure for VSS in the run of ledge_band' $(BUILD)/ir_sum_missing_rail.log
+
+# current through each supply tap of the top at the peak workload, from the top's IR check
+TAP_CASE = tests/cases/tap_currents_missing
+tap-currents:
+	@mkdir -p $(BUILD)
+	python3 scripts/tap_currents.py --config signoff/ledge_rip.toml --ir $(SIGNOFF_REPORTS)/ledge_rip/ir \
+		| tee $(BUILD)/tap_currents.txt
+	grep -q '^TAP CURRENTS PASS$$' $(BUILD)/tap_currents.txt
+
+# the report must fail on a tap that no segment leaves, and on a line without its current
+tap-currents-fails:
+	@mkdir -p $(BUILD)
+	if python3 scripts/tap_currents.py --config $(TAP_CASE)/config.toml --ir $(TAP_CASE) \
+		> $(BUILD)/tap_currents_missing.log 2>&1; then echo "tap_currents passed a tap without current"; exit 1; fi
+	cat $(BUILD)/tap_currents_missing.log
+	grep -q '^TAP CURRENTS FAIL: rail VDD: no segment leaves the tap at 5.00, 875.56' $(BUILD)/tap_currents_missing.log
+	if python3 scripts/tap_currents.py --config $(TAP_CASE)/config_vss.toml --ir $(TAP_CASE) \
+		> $(BUILD)/tap_currents_unparsed.log 2>&1; then echo "tap_currents passed an unparsed line"; exit 1; fi
+	cat $(BUILD)/tap_currents_unparsed.log
+	grep -q '^TAP CURRENTS FAIL: .*VSS.current.csv:3: unparsed line' $(BUILD)/tap_currents_unparsed.log

@@ -39,6 +39,7 @@ step band-place make LEVEL=ledge_band place
 step floorplan-check make LEVEL=ledge_band check-floorplan
 step floorplan-check-fails make LEVEL=ledge_band floorplan-check-fails
 step ir-sum-fails make ir-sum-fails
+step tap-currents-fails make tap-currents-fails
 
 # constraints and taps of every level before routing
 step band-early signoff run signoff/ledge_band.toml --early build/ledge_band/7_place.odb -j 14 --out "$out/signoff_band_early"

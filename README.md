@@ -96,7 +96,7 @@ edges.
 | `tb/` | self-checking top-level testbench, twelve runs, and the SRAM models that it can plant a stuck bit in |
 | `constraints/` | SDC per level and mode (`func`, `shift`, `mbist`) |
 | `flow/`, `mk/`, `Makefile` | Yosys and OpenROAD scripts, one per stage, driven by make |
-| `scripts/` | floorplan check, scan shift simulation, memory BIST on the final netlists, four-state check, flat timing, IR-drop sum, CI and signoff steps |
+| `scripts/` | floorplan check, scan shift simulation, memory BIST on the final netlists, four-state check, flat timing, IR-drop sum, supply tap currents, CI and signoff steps |
 | `signoff/` | sign-off configuration of both levels, with the specification's limits |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -113,6 +113,7 @@ which judges every result; only its SIGNOFF PASS counts as signed off.
     make LEVEL=ledge_rip finish final_views    # top, on the partition's routed views
     make handoff                               # both levels' hand-off views in build/handoff/LEVEL/
     make signoff                               # both levels from a clean checkout, signoff and the own checks
+    make tap-currents                          # current through each supply tap, from the top's IR check
 
 Each level's results are in `build/LEVEL/`: `final.gds` (with fill),
 `final.odb`, and in `views/` the abstract (`LEVEL.lef`), Liberty at slow,
@@ -154,5 +155,5 @@ It runs the model's self-tests, `signoff run --only lock,design,bench,coverage,m
 at both levels, the four-state check, the partition through global
 placement with the constraint audit in every mode and through placement with
 the floorplan check (each also shown to fail on a bad input), the IR-drop sum
-on its bad inputs, and `signoff run --early` at both levels. It closes with a
+and the tap-current report on their bad inputs, and `signoff run --early` at both levels. It closes with a
 line `N passed, N failed`.
