@@ -330,3 +330,25 @@ is in the file named in the last column.
      - 40,087 logic cells (floorplan check)
      - 679,390 (signoff)
      - ``top-full-pass.rst``
+   * - partition pass 10, ``make signoff`` at commit c3bfe78 from a clean checkout
+     - ``ledge_band``
+     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF PASS, 29 pass, lock included
+     - +0.396 (signoff)
+     - 0
+     - +0.056 (signoff, fast)
+     - 0
+     - 0 router markers; signoff DRC clean
+     - 37,054 placed (signoff)
+     - 746,310 (signoff)
+     - ``partition-full-pass.rst``
+   * - top pass 9, strip bridges and row decaps, ``make signoff`` at commit c3bfe78
+     - ``ledge_rip``
+     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF FAIL, 28 pass; ir fails on a stale pending row, drc on 2 NW.b markers; flat timing misses hold by 3 ps
+     - +0.316 (signoff)
+     - 0
+     - +0.083 (signoff, fast)
+     - 0
+     - 0 router markers; signoff DRC: NW.b, 2 markers
+     - 42,009 placed (signoff)
+     - 679,487 (signoff)
+     - ``top-full-pass.rst``
