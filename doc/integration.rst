@@ -207,9 +207,10 @@ Positions are the pins' x coordinates on their edge.
      - 2
      - x 0 and 8,174.40 (section Supply)
 
-That is 355 signal pins and 2 supply pins, the abstract's 357. In pass 7 each
-``mod_out`` pin is driven by the output buffer inside its partition, with no
-cell of the top between.
+That is 355 signal pins and 2 supply pins, the abstract's 357. Each
+``mod_out`` pin is driven by the top's own ``sg13g2_buf_2`` in the output
+strip straight above it, which the partition's output register drives through
+the partition's own output buffer.
 
 Supply
 ------

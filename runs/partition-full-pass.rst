@@ -574,3 +574,64 @@ Setup +0.396 ns, hold +0.056 ns, 44.21 mW, die 2,528,557 um2. ``make
 LEVEL=ledge_band check-final`` passes every target with pass 9's figures
 (55.8%, 1.600:1, decap 4.39%, 340 spare gates in 68 groups, 0.93%, every
 cell within 142.9 um of a group, every rail strapped).
+
+Pass 11: ``make signoff`` at commit c6b3ed4
+-------------------------------------------
+
+``make signoff`` in a clean checkout of commit c6b3ed4 beside the lock, with
+an empty build folder, started at 04:40. Against pass 10 the partition's flow
+differs in global route, which now puts a diode beside each gate on an input
+port's net (196 of them), and in the view writer, which moves each input's
+setup and hold checks by the derates that ``write_timing_model`` leaves out.
+Global route read setup +0.037 ns and hold +0.045 ns; detailed route left 0
+markers and 0 antenna nets; the ECO read setup +0.211 ns and hold +0.034 ns
+and had nothing to repair. The abstract came out byte for byte equal to pass
+10's. Routed views 37 minutes after the start, GDS with fill 22 minutes
+later, and the whole signoff run took 47 minutes beside the top's build::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  antenna      1 of 1 items passed, 146 s
+    PASS  slack        57 of 57 items passed, 354 s
+    PASS  lvs          10 of 10 items passed, 1045 s
+    PASS  gatesim      24 of 24 items passed, 1152 s
+    PASS  ir           2 of 2 items passed, 1351 s
+    PASS  mutants      2 of 2 items passed, 2090 s
+    PASS  drc          3 of 3 items passed, 2837 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS ledge_band: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``signoff run signoff/ledge_band.toml --release -j 4`` on the same build and
+checkout, into a folder of its own, took 40 minutes beside the top's build
+and passed every release bar, the record of figures among them::
+
+    PASS  drc          3 of 3 items passed, 2221 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ledge_band: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make LEVEL=ledge_band check-final`` on the routed database passes every
+target: utilization 55.8%, aspect 1.600:1, decap 4.38%, every row's rails
+strapped, 340 spare gates in 68 groups (0.93% of 36,439 cells) and every cell
+within 142.9 um of a group. The scan shift simulation passes through all 12
+chains with the resets inactive and asserted.
+
+.. list-table:: Partition before and after
+   :header-rows: 1
+
+   * - Figure
+     - Pass 10
+     - Pass 11
+   * - verdict
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 29 checks; ``--release`` 30 checks
+   * - setup, hold (ns)
+     - +0.396, +0.056
+     - +0.411, +0.059
+   * - placed cells, cell area (um2)
+     - 37,054, 746,310
+     - 37,248, 747,366
+   * - power (mW), IR drop VDD and VSS
+     - 44.21, 0.034% and 0.039%
+     - 44.22, 0.035% and 0.039%
+   * - wire length (um)
+     - 2,295,270
+     - 2,301,394
