@@ -16,6 +16,19 @@ clock_tree_synthesis -apply_ndr none -sink_clustering_enable -sink_clustering_si
 # A tree buffer at the top drove six fabric-clock registers 1,100 um away (224 ps of slew at typical).
 repair_clock_nets -max_wire_length $max_wire_length
 set_propagated_clock [all_clocks]
+
+# Useful skew: each register listed in late_clock_pins takes its clock through a chain of
+# late_clock_buffers buffers of its own, which the tree builder would not give it.
+foreach pin_name $late_clock_pins {
+    set pin [get_pins -quiet $pin_name]
+    if {[llength $pin] != 1} { error "late clock pin $pin_name: [llength $pin] pins found" }
+    set index [lsearch -exact $late_clock_pins $pin_name]
+    for {set i 0} {$i < $late_clock_buffers} {incr i} {
+        insert_buffer -buffer_cell $late_clock_buffer -load_pins $pin \
+            -buffer_name late_clock_${index}_$i -net_name late_clock_${index}_$i
+    }
+    puts "late clock: $pin_name behind $late_clock_buffers $late_clock_buffer"
+}
 detailed_placement
 
 # Port budgets count from the mean arrival at the registers, so the constraints are read again on the built tree.

@@ -192,9 +192,9 @@ proc sink_diodes {block diode_master} {
             if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne [$diode_master getName]} { lappend targets $iterm }
         }
     }
-    # SRAM inputs only on nets longer than the wire that repair buffers by length: a diode on every
+    # SRAM inputs only on nets that span more than the level's sram_diode_span: a diode on every
     # SRAM input of the partition (1,323 in all) cost its setup 2 ns at global route
-    set long [expr {round($::max_wire_length * [$block getDbUnitsPerMicron])}]
+    set long [expr {round($::sram_diode_span * [$block getDbUnitsPerMicron])}]
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ni $::sram_masters} continue
         foreach iterm [$inst getITerms] {

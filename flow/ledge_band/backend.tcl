@@ -14,6 +14,10 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # repair after the tree
 set setup_margin 0.0
 set hold_margin 0.05
+# no register takes a later clock than the tree gives it
+set late_clock_pins {}
+set late_clock_buffers 0
+set late_clock_buffer sg13g2_buf_2
 
 # Repair at global route keeps margins for the routed wires: the first routed partition missed hold by
 # 0.11 ns at an SRAM mask pin and slew by 19% at ten pins, both met on the global-route estimate.
@@ -27,6 +31,9 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 20
 set antenna_rounds 3
+# SRAM inputs get a diode of their own where their net spans more than this (um), the wire that
+# repair buffers by length
+set sram_diode_span 400
 
 # decap, counted by area against the cells without decap
 set decap_masters {sg13g2_decap_8 sg13g2_decap_4}

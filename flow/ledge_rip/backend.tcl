@@ -18,6 +18,17 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # to, which costs the top's long paths about 0.15 ns, so its repair keeps a setup margin.
 set setup_margin 0.2
 set hold_margin 0.05
+# Useful skew for the top's memory BIST compare. Flat timing of top pass 10 (make signoff at
+# c6b3ed4) missed setup by 0.019 ns at slow in func on u_mbist_ctrl/expected[2] to fail_top: the
+# compare of 160 captured bits with the expected value crosses the cell and f-theta memories (x 3143
+# to 4920 um), and three ECO rounds of sizing, and one with buffering, left it between -0.019 and
+# -0.027 ns. fail_top feeds only itself, the status register and the next flop of its scan chain,
+# all with most of the period to spare, so its clock comes about 0.3 ns later at slow (three
+# sg13g2_buf_2, about 0.1 ns each),
+# given before setup and hold repair. Hold into fail_top is repaired with the rest.
+set late_clock_pins {{u_mbist_ctrl/fail_top$_DFF_PN0_/CLK}}
+set late_clock_buffers 3
+set late_clock_buffer sg13g2_buf_2
 
 # Repair at global route keeps margins for the routed wires: the first routed partition missed hold by
 # 0.11 ns at an SRAM mask pin and slew by 19% at ten pins, both met on the global-route estimate.
@@ -38,6 +49,12 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 5
 set antenna_ratio_margin 20
 set antenna_rounds 3
+# SRAM inputs get a diode of their own where their net spans more than this (um). At 400 um, the
+# strict antenna deck on top pass 10's GDS found gates at 237.4 and 230.5 (against 220) on the
+# f-theta and cell_hi SRAMs' address and control pins, whose nets span less than that; at 150 um a
+# global route of top pass 9's database placed 350 diodes in place of 194, every f-theta address
+# and control pin among them, and read setup -0.096 ns against -0.141 ns.
+set sram_diode_span 150
 
 # decap, counted by area against the cells without decap, with room for the diodes and hold cells
 # that repair adds after it (3.80% routed at 0.04)
