@@ -352,3 +352,25 @@ is in the file named in the last column.
      - 42,009 placed (signoff)
      - 679,487 (signoff)
      - ``top-full-pass.rst``
+   * - partition pass 11, ``make signoff`` at commit c6b3ed4 from a clean checkout
+     - ``ledge_band``
+     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF PASS, 29 pass; ``--release``: SIGNOFF PASS, 30 pass
+     - +0.411 (signoff)
+     - 0
+     - +0.059 (signoff, fast)
+     - 0
+     - 0 router markers; signoff DRC clean
+     - 37,248 placed (signoff)
+     - 747,366 (signoff)
+     - ``partition-full-pass.rst``
+   * - top pass 10, ``make signoff`` at commit c6b3ed4 from a clean checkout
+     - ``ledge_rip``
+     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF PASS, 30 pass; own checks: flat timing misses setup by 0.019 ns, the strict antenna deck finds 3 gates over 220; ``--release`` not run
+     - +0.076 (signoff)
+     - 0
+     - +0.082 (signoff, fast)
+     - 0
+     - 0 router markers; signoff DRC clean
+     - not recorded
+     - 682,612 (signoff)
+     - ``top-full-pass.rst``

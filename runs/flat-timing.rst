@@ -433,3 +433,22 @@ from the start.
      - 0.443, 0.448, 0.487, 0.044
      - 0.279, 0.283, 0.311, 0.032
      - 0.188, 0.191, 0.209, 0.022
+
+Top pass 10 and partition pass 11 (``make signoff`` at commit c6b3ed4)
+-----------------------------------------------------------------------
+
+The flat run on both levels' final netlists and the views' SPEF, as
+``make signoff`` calls it. Hold passes in every mode at both corners, the
+worst +0.034 ns, so the views' derates closed pass 9's partition-input miss.
+Setup misses by 0.019 ns at slow in ``func`` on one top path, the memory
+BIST compare from ``u_mbist_ctrl/expected[2]`` to ``u_mbist_ctrl/fail_top``,
+which the top's ECO had left at the same figure on its own extraction and
+which signoff's top run meets. The path and the trials on it are in
+``top-full-pass.rst``, pass 10. The run's log folder was on a machine that has
+since been replaced, so its lines and its insertion figures are not copied
+here; the table above is still that of partition pass 10 and top pass 9.
+
+The fix for the next pass (commit 7da2fd7) gives ``fail_top`` about 0.3 ns
+of useful skew at slow through three buffers on its clock pin. That adds
+about 0.3 ns to the top's maximum ``clk_core`` insertion at slow, on that one
+register.
