@@ -19,64 +19,62 @@ along the north edge above the top's logic.
 ## Status
 
 The design is not signed off. One `make signoff` from a clean checkout of
-commit c3bfe78, in an empty build folder, ran to its end in 3 hours 57
-minutes. The partition (pass 10, built again with pass 9's figures) gave
-SIGNOFF PASS with 29 checks, the lock check among them. The top (pass 9) gave
-SIGNOFF FAIL with 28 checks passed and two failed: its IR drop passes on both
-rails (VDD 0.76%, VSS 0.74%, against 1.0%) now that the output strip's thin
-straps are bridged to the channels, but the item fails on the pass 8 row
-still left in `signoff/pending` ("nothing fails under the pending row"), now
-removed; and DRC finds two NWell spacing markers (NW.b) in the top's logic,
-where the finish stage took fill cells out of two rows that share an NWell
-and left their ends 0.96 um apart. The nested SRAMs' off-grid pin markers
-are gone, with the partition judged as a black box on its passing run. LVS,
-antenna, electrical, timing (setup +0.316 ns, hold +0.083 ns), levels and the
-goals pass at the top. Of the project's own checks all pass but flat timing,
-which misses hold by 3 ps at one partition input at the fast corner: OpenSTA's
-`write_timing_model` leaves the derates out of the partition's views. The view
-writer now corrects each input's checks (commit 8511ab2), and a scratch run of
-the top's ECO on the corrected views passes flat timing in every mode, but no
-pass has been built with it. The kit's antenna deck in its strict form
-(`make antenna-strict`, new) finds three gates over the ratio of 220 in the
-top's GDS. Open rows are in `signoff/pending`. Fixes for the NW.b markers
-(fill taken out only where both rows of an NWell pair are empty), the views'
-derate and the antenna diodes are committed after that run, each tried in a
-scratch run of its stage, but no pass has been built with them; the next
-work is one `make signoff` with them, which now also runs the strict antenna
-deck. The RTL is frozen
-(`doc/plan.rst`, Partition outline), and no RTL change was made.
+commit c6b3ed4, in an empty build folder, ran to its end in 260 minutes with
+19 steps passed and 2 failed. signoff gave SIGNOFF PASS at both levels: the
+partition (pass 11) with 29 checks and the top (pass 10) with 30, the lock
+check, LVS and DRC among them, with nothing in `signoff/pending`. The
+partition's `signoff run --release` on that build passed 30 checks; the
+top's was not run. Two of the project's own checks fail on the top:
 
-Figures below come from commit c3bfe78 (`make signoff`, partition pass 10 and
-top pass 9) unless the row names another run. The records are in `runs/`.
+- flat timing misses setup by 0.019 ns at slow in `func` on the top's memory
+  BIST compare (`u_mbist_ctrl/expected[2]` to `fail_top`), a path of about
+  4,000 um across the cell and f-theta memories that signoff's own
+  extraction meets; hold passes everywhere (+0.034 ns), the views' derate
+  fix having closed pass 9's partition-input miss;
+- the kit's antenna deck in its strict form (`make antenna-strict`) finds
+  three gates over the ratio of 220 in the top's GDS (257.0, 237.4 and
+  230.5), two of them on the f-theta and cell_hi SRAM inputs.
+
+Both stand in `signoff/pending` as open rows of the own checks. The fixes are
+committed (commit 7da2fd7: useful skew on `fail_top`, about 0.3 ns at slow
+through three buffers on its clock pin; a diode on each top SRAM input whose
+net spans over 150 um), but no pass has been built with them: a `make
+signoff` with them was started and had not finished when this was written.
+The RTL is frozen (`doc/plan.rst`, Partition outline), and no RTL change was
+made.
+
+Figures below come from commit c6b3ed4 (`make signoff`, partition pass 11 and
+top pass 10) unless the row names another run. The records are in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks (pass 9 under `--release`: SIGNOFF PASS, 30 checks) | partition pass 10, `runs/partition-full-pass.rst` |
-| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.396 ns, hold +0.056 ns | partition pass 10, whole signoff run |
-| Top sign-off and timing, routed | SIGNOFF PASS; setup and hold met | SIGNOFF FAIL: ir (a stale pending row; drop passes) and drc (2 NW.b markers); setup +0.316 ns, hold +0.083 ns | top pass 9, `runs/top-full-pass.rst` |
-| Flat timing, both levels | met in every mode at slow and fast | setup met (+0.194 ns); hold -0.003 ns at one partition input at fast; +0.034 ns in every mode after the top's ECO on the corrected views (scratch run, no GDS) | partition pass 10 and top pass 9, `make flat-timing`, `runs/flat-timing.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under `--release`: SIGNOFF PASS, 30 checks | partition pass 11, `runs/partition-full-pass.rst` |
+| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.411 ns, hold +0.059 ns | partition pass 11, whole signoff run |
+| Top sign-off and timing, routed | SIGNOFF PASS; setup and hold met | SIGNOFF PASS, 30 checks; setup +0.076 ns, hold +0.082 ns; `--release` not run | top pass 10, `runs/top-full-pass.rst` |
+| Flat timing, both levels | met in every mode at slow and fast | setup -0.019 ns at slow in `func` on the top's BIST compare; hold met, +0.034 ns | partition pass 11 and top pass 10, `make flat-timing`, `runs/flat-timing.rst` |
 | Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
-| Partition outline | 1.6:1 at 56%, die at most 2,530,000 um2 | core 1,989.60 by 1,243.62 um (1.600:1), 55.8% routed, die 2,528,557 um2 | partition pass 10, `make check-final` and signoff goals |
-| Channels between partitions | at most 40 um | 40 um | top pass 9, `make check-final` |
-| Decap | at least 4% of cell area | partition 4.39%; top 13.49% | pass 10 and 9, `make check-final` |
-| Spare cells | about 1%, or the share the 150 um reach needs; every cell within 150 um | partition 0.93% (0.85% to 1.15%), 142.9 um; top 1.36% (1.18% to 1.48%), 141.9 um | pass 10 and 9, `make check-final` |
-| Scan chains | one domain, at most about 600 flops, every chain shifts | partition 12 chains of 500 or 501 flops; top 7 core chains of 524 or 525 and the fabric chain of 98; all 12 and 56 chains shift | pass 10 and 9, `make check-final`, `make scan-shift` |
-| Memory BIST on the final netlists | passes through the TAP on all 19 SRAMs, fails on a stuck bit | passes, and a stuck bit in each of the 19 SRAMs fails exactly its engine; the bench's `mbist` run passes on both netlists | partition pass 10 and top pass 9, `make bist-final`, `make bist-final-fails` |
-| IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition 0.034% and 0.039%; top VDD 0.76%, VSS 0.74%; summed at 1.25 times peak power: VDD 0.99%, VSS 0.97% against 2% | partition pass 10 and top pass 9 signoff runs, `make ir-sum` |
-| DRC, LVS, antenna | clean | partition clean; top LVS and antenna clean, DRC 2 NW.b markers; strict antenna deck: 3 gates of the top's GDS over a ratio of 220 | signoff runs; `make antenna-strict` |
+| Partition outline | 1.6:1 at 56%, die at most 2,530,000 um2 | core 1,989.60 by 1,243.62 um (1.600:1), 55.8% routed, die 2,528,557 um2 | partition pass 11, `make check-final` and signoff goals |
+| Channels between partitions | at most 40 um | 40 um | top pass 10, `make check-final` |
+| Decap | at least 4% of cell area | partition 4.38%; top 13.45% | pass 11 and 10, `make check-final` |
+| Spare cells | about 1%, or the share the 150 um reach needs; every cell within 150 um | partition 0.93% (0.85% to 1.15%), 142.9 um; top 1.35% (1.18% to 1.48%), 142.8 um | pass 11 and 10, `make check-final` |
+| Scan chains | one domain, at most about 600 flops, every chain shifts | partition 12 chains of 500 or 501 flops; top 7 core chains of 524 or 525 and the fabric chain of 98; all 12 and 56 chains shift | chains as built in pass 10 and 9 (`make check-final`); shift: pass 11 and 10, `make scan-shift` |
+| Memory BIST on the final netlists | passes through the TAP on all 19 SRAMs, fails on a stuck bit | passes, and a stuck bit in each of the 19 SRAMs fails exactly its engine; the bench's `mbist` run passes on both netlists | pass 10 and 9 for the figures; `make bist-final` passed again on pass 11 and 10 |
+| IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition 0.035% and 0.039% (pass 11); top VDD 0.76%, VSS 0.74%, summed at 1.25 times peak power VDD 0.99%, VSS 0.97% against 2% (pass 9; pass 10's signoff and `make ir-sum` passed, their figures were lost with the machine) | partition pass 11, top pass 9 and 10 signoff runs, `make ir-sum` |
+| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: 3 gates of the top's GDS over a ratio of 220 | pass 11 and 10 signoff runs; `make antenna-strict` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels; control mutants 19 of 20 at both levels after the new checks | `runs/mutants.rst` (bench at commit a35e077) |
 | CI (`make ci`) | passes | 13 passed, 0 failed, 1,169 s (`.ci/run`) | fresh clone, empty HOME, commit 0292c5e; the commits after it change the plan only |
 
 ## Release 1.0
 
-Release 1.0 is not made: the top is not signed off. Closed since the last
-round: the top's VDD drop in the output strip, the logic in its decap row
-above the partitions, the nested SRAMs' off-grid pin markers at the top, and
-one `make signoff` run to its end. Open: the top's two NW.b markers, the
-views' missing derate as a built pass, the strict antenna deck's three gates,
-the top's `signoff run --release`, and one more `make signoff` that passes at
-both levels.
+Release 1.0 is not made: the top is not signed off under the project's own
+checks, and its `signoff run --release` has not been run. Closed since the
+last round: the top's two NW.b markers, the views' missing derate (flat hold
+now met), the stale pending rows, SIGNOFF PASS at both levels from one `make
+signoff`, and the partition's `--release` run. Open: flat setup on the
+top's BIST compare (-0.019 ns), the strict antenna deck's three gates, the
+top's `signoff run --release`, and one more `make signoff` with the committed
+fixes that passes every own check.
 
 ![routed partition](doc/images/ledge_band_routed.png)
 
