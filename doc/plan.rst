@@ -380,6 +380,15 @@ Changes after the freeze:
      - ``make check-final`` on the routed top of pass 5 found its six core
        chains at 611 or 612 flops against about 600, after the clip's
        carry-save pairs and registered stall added about 300 flops
+   * - ``mbist_ctrl`` registers the compare of each memory (cell_lo,
+       cell_hi, f-theta) beside its capture flops, and ``fail_top`` takes
+       their OR a cycle later (the fail flag comes one cycle later, still
+       before the done flag; results unchanged)
+     - the flat timing run of top pass 11 missed setup by 0.105 ns at slow
+       from ``expected[2]`` through the single compare of 160 bits across
+       about 2,100 um of the north strip to ``fail_top``, after an ECO with
+       more rounds, one with buffering and a late clock on ``fail_top``
+       had each left it failing
 
 The first full pass's outline filled to 58.0% once routed (pass 6): repair
 buffers for long wires and hold, decap at 4.4% and port diodes came to

@@ -63,9 +63,14 @@ set eco_nets {}
 set eco_cells {}
 set eco_rounds_run 0
 set eco_round_slacks {}
+# each round's starting database with its slacks and markers, for the choice after the last round
+set eco_starts {}
 for {set round 1} {$round <= $eco_rounds} {incr round} {
+    set round_odb $current
+    set round_drc $drc
     lassign [eco_step timing timing_$round $current] result current
     lappend eco_round_slacks [dict get $result before]
+    lappend eco_starts [list $round $round_odb [dict get $result before] $round_drc]
     if {![llength [dict get $result nets]]} break
     incr eco_rounds_run
     lappend eco_nets {*}[dict get $result nets]
@@ -78,6 +83,30 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
 }
 
+# A round can end worse than it began (top pass 11: -0.069 ns before round 3, -0.105 ns after it), so
+# the ECO keeps the database whose worse of setup WNS and hold WNS is the best: the last one unless
+# a round's starting database was better.
+proc worst_slack {slacks} { return [expr {min([lindex $slacks 0], [lindex $slacks 2])}] }
+set kept_round 0
+set final_slacks {}
+if {$eco_rounds_run} {
+    lassign [eco_step report report $current] result -
+    set final_slacks [dict get $result slacks]
+    set best [worst_slack $final_slacks]
+    foreach start $eco_starts {
+        lassign $start round odb slacks round_drc
+        if {[worst_slack $slacks] > $best} {
+            set best [worst_slack $slacks]
+            set kept_round $round
+            set current $odb
+            set drc $round_drc
+        }
+    }
+    if {$kept_round} {
+        # the reports of paths are written again from the kept database
+        lassign [eco_step report report_kept $current] result -
+    }
+}
 file copy -force $current $out/11_eco.odb
 
 # reports
@@ -89,10 +118,15 @@ foreach slacks $eco_round_slacks {
     puts $report [format "timing before repair round %d: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $round {*}$slacks]
 }
 puts $report "timing repair: $eco_rounds_run rounds, [llength [lsort -unique $eco_cells]] cells added or changed, [llength [lsort -unique $eco_nets]] nets routed again"
-puts $report "router DRC markers after [count_markers $drc]"
 if {$eco_rounds_run} {
-    lassign [eco_step report report $out/11_eco.odb] result -
-    puts $report [format "timing after the ECO: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" {*}[dict get $result slacks]]
+    puts $report [format "timing after the last round: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" {*}$final_slacks]
+    if {$kept_round} {
+        puts $report "kept the database from before round $kept_round, whose worse slack was the best: the rounds from it on are undone"
+        puts $report [format "timing after the ECO: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" {*}[dict get $result slacks]]
+    } else {
+        puts $report [format "timing after the ECO: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" {*}$final_slacks]
+    }
 }
+puts $report "router DRC markers after [count_markers $drc]"
 close $report
 foreach tag [glob -nocomplain -directory $out eco_markers_*.odb eco_timing_*.odb] { file delete -force $tag }

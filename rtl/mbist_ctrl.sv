@@ -85,13 +85,17 @@ module mbist_ctrl (
     // compare pipeline, aligned with the capture flops
     logic [2:0] read_pending;
     logic [2:0] expected;
-    logic       mismatch;
+    logic [2:0] mismatch;
+    logic [2:0] compare_fail;
     logic       fail_top;
     logic       own_done;
 
-    assign mismatch = (cell_capture_lo != {64{expected[2]}})
-                    | (cell_capture_hi != {64{expected[2]}})
-                    | (ftheta_capture != {32{expected[2]}});
+    // One compare register for each memory, beside its capture flops; fail_top takes their OR a
+    // cycle later. The single compare across the three memories, about 2,100 um of the north strip,
+    // missed setup by 0.105 ns at slow in the flat timing run and the top's ECO.
+    assign mismatch = {ftheta_capture != {32{expected[2]}},
+                       cell_capture_hi != {64{expected[2]}},
+                       cell_capture_lo != {64{expected[2]}}};
 
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -110,6 +114,7 @@ module mbist_ctrl (
             second_op <= 1'b0;
             march_address <= 9'd0;
             read_pending <= 3'd0;
+            compare_fail <= 3'd0;
             fail_top <= 1'b0;
             own_done <= 1'b0;
             status <= 6'd0;
@@ -127,7 +132,8 @@ module mbist_ctrl (
             read_pending <= {read_pending[1:0], 1'b0};
             guard_count <= guard_done ? guard_count : guard_count + 3'd1;
 
-            if (read_pending[2] && mismatch) begin
+            compare_fail <= {3{read_pending[2]}} & mismatch;
+            if (|compare_fail) begin
                 fail_top <= 1'b1;
             end
 

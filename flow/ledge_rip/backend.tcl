@@ -18,16 +18,13 @@ set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # to, which costs the top's long paths about 0.15 ns, so its repair keeps a setup margin.
 set setup_margin 0.2
 set hold_margin 0.05
-# Useful skew for the top's memory BIST compare. Flat timing of top pass 10 (make signoff at
-# c6b3ed4) missed setup by 0.019 ns at slow in func on u_mbist_ctrl/expected[2] to fail_top: the
-# compare of 160 captured bits with the expected value crosses the cell and f-theta memories (x 3143
-# to 4920 um), and three ECO rounds of sizing, and one with buffering, left it between -0.019 and
-# -0.027 ns. fail_top feeds only itself, the status register and the next flop of its scan chain,
-# all with most of the period to spare, so its clock comes about 0.3 ns later at slow (three
-# sg13g2_buf_2, about 0.1 ns each),
-# given before setup and hold repair. Hold into fail_top is repaired with the rest.
-set late_clock_pins {{u_mbist_ctrl/fail_top$_DFF_PN0_/CLK}}
-set late_clock_buffers 3
+# No register takes a late clock. Top pass 11 (make signoff at 0bbd9b6) gave the memory BIST's
+# fail_top its clock through three sg13g2_buf_2 after the tree, for top pass 10's flat-timing miss of
+# 0.019 ns on u_mbist_ctrl/expected[2] to fail_top; the tree put the register early, the clock came
+# only as late as the launch, and the miss grew to 0.105 ns. The compare is now registered for each
+# memory beside its capture flops (rtl/mbist_ctrl.sv).
+set late_clock_pins {}
+set late_clock_buffers 0
 set late_clock_buffer sg13g2_buf_2
 
 # Repair at global route keeps margins for the routed wires: the first routed partition missed hold by
