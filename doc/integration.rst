@@ -226,17 +226,17 @@ stub. The chip must connect every tap, and the figures below hold only when
 all six of each rail are fed. The taps follow the straps, so their positions
 change with the output strip.
 
-The currents are those of the IR-drop check of top pass 8 (the sign-off run
-without drc, lvs, antenna and the bench), at the peak workload's power:
-228.84 mW *(estimate)* in the power window of the bench's workload run
-(431,128 to 465,264 ns), at the typical corner, which is 190.7 mA per rail at
-1.20 V. The check's solver lists the current in every grid segment, and each
-tap's current is the sum over the segments that leave the tap's shape. The six
-taps of each rail add up to the rail's current. The last column scales them
-to 1.25 times peak power, where the specification's limit on static drop
-applies.
+The currents are those of the IR-drop check of top pass 12 (the whole
+sign-off run of ``make signoff`` at commit 2cc54ae), read by ``make
+tap-currents``, at the peak workload's power: 228.55 mW *(estimate)* in the
+power window of the bench's workload run (431,128 to 465,264 ns), at the
+typical corner, which is 190.5 mA per rail at 1.20 V. The check's solver lists
+the current in every grid segment, and each tap's current is the sum over the
+segments that leave the tap's shape. The six taps of each rail add up to the
+rail's current. The last column scales them to 1.25 times peak power, where
+the specification's limit on static drop applies.
 
-.. list-table:: Supply taps and their current at the peak workload (top pass 8, estimate)
+.. list-table:: Supply taps and their current at the peak workload (top pass 12, estimate)
    :header-rows: 1
 
    * - Rail
@@ -248,7 +248,7 @@ applies.
      - west
      - 5.00, 75.56
      - 44.0
-     - 55.0
+     - 55.1
    * - ``VDD``
      - west
      - 5.00, 875.56
@@ -257,8 +257,8 @@ applies.
    * - ``VDD``
      - west
      - 5.00, 1,755.56
-     - 22.3
-     - 27.9
+     - 22.1
+     - 27.7
    * - ``VDD``
      - east
      - 8,169.40, 75.56
@@ -268,31 +268,31 @@ applies.
      - east
      - 8,169.40, 875.56
      - 30.1
-     - 37.6
+     - 37.7
    * - ``VDD``
      - east
      - 8,169.40, 1,755.56
-     - 20.4
-     - 25.5
+     - 20.2
+     - 25.3
    * - ``VSS``
      - west
      - 5.00, 35.56
      - 59.2
-     - 73.9
+     - 74.0
    * - ``VSS``
      - west
      - 5.00, 835.56
      - 19.7
-     - 24.6
+     - 24.7
    * - ``VSS``
      - west
      - 5.00, 1,715.56
-     - 22.5
-     - 28.1
+     - 22.3
+     - 27.9
    * - ``VSS``
      - east
      - 8,169.40, 35.56
-     - 46.6
+     - 46.7
      - 58.3
    * - ``VSS``
      - east
@@ -302,20 +302,21 @@ applies.
    * - ``VSS``
      - east
      - 8,169.40, 1,715.56
-     - 20.4
-     - 25.4
+     - 20.2
+     - 25.2
    * - each rail
      -
      -
-     - 190.7
-     - 238.4
+     - 190.5
+     - 238.1
 
 The block takes the whole of the specification's drop budget: 1.6% at peak
-power, shared as 1.0% in the top grid and 0.6% in a partition. Top pass 9
-measured 0.76% on ``VDD`` and 0.74% on ``VSS`` *(estimate)*, after the output
-strip's thin straps were bridged to the channels' straps (pass 8: 1.45% on
-``VDD`` at the strip's buffers). Partition pass 10 measured within its 0.6%. The chip must bring the supply to
-every tap with its own drop counted outside the block.
+power, shared as 1.0% in the top grid and 0.6% in a partition. Top pass 12
+measured 0.747% on ``VDD`` and 0.730% on ``VSS`` *(estimate)*, and partition
+pass 13 0.035% and 0.039%; added per rail and scaled by 1.25 (``make
+ir-sum``), the block's drop is 0.978% on ``VDD`` and 0.960% on ``VSS``,
+against the specification's 2%. The chip must bring the supply to every tap
+with its own drop counted outside the block.
 
 Clocks
 ------
@@ -343,7 +344,7 @@ insertion delay from each clock port to the registers of both levels, and the
 skew among those registers, are taken from the flat run, which times the
 partitions as logic rather than through their Liberty views.
 
-.. list-table:: Clock insertion delay and skew over the registers of both levels (flat run on partition pass 10 and top pass 9)
+.. list-table:: Clock insertion delay and skew over the registers of both levels (flat run on partition pass 13 and top pass 12, ``make signoff`` at commit 2cc54ae)
    :header-rows: 1
 
    * - Clock port
@@ -352,40 +353,40 @@ partitions as logic rather than through their Liberty views.
      - Skew (ns)
    * - ``clk_core``
      - slow
-     - 4.228, 5.334, 5.912
-     - 1.684
+     - 4.279, 5.350, 5.903
+     - 1.624
    * - ``clk_core``
      - typical
-     - 2.680, 3.386, 3.754
-     - 1.073
+     - 2.712, 3.393, 3.743
+     - 1.031
    * - ``clk_core``
      - fast
-     - 1.842, 2.325, 2.570
-     - 0.727
+     - 1.862, 2.324, 2.555
+     - 0.693
    * - ``clk_fab``
      - slow
-     - 1.802, 1.986, 2.808
-     - 1.006
+     - 1.991, 2.114, 2.483
+     - 0.492
    * - ``clk_fab``
      - typical
-     - 1.146, 1.266, 1.786
-     - 0.640
+     - 1.255, 1.332, 1.556
+     - 0.301
    * - ``clk_fab``
      - fast
-     - 0.784, 0.868, 1.219
-     - 0.435
+     - 0.849, 0.901, 1.046
+     - 0.197
    * - ``jtag_tck``
      - slow
-     - 0.443, 0.448, 0.487
-     - 0.044
+     - 0.683, 0.693, 0.749
+     - 0.065
    * - ``jtag_tck``
      - typical
-     - 0.279, 0.283, 0.311
-     - 0.032
+     - 0.431, 0.437, 0.477
+     - 0.046
    * - ``jtag_tck``
      - fast
-     - 0.188, 0.191, 0.209
-     - 0.022
+     - 0.292, 0.296, 0.321
+     - 0.029
 
 Port budgets
 ------------
@@ -478,16 +479,14 @@ reference points and the spread of the port registers around them:
 The project's flat run of both levels counts the top's port budgets from the
 same reference as the top's sign-off run, the mean clock arrival at the top's
 own registers, with the partitions' and SRAMs' clock pins held while the
-constraints are read. On partition pass 10 and top pass 9 it meets setup in
-every mode at slow and fast (worst +0.194 ns) and misses hold by 3 ps at one
-partition input at fast, which the top read through the partition's view as
-+0.054 ns: the views carried no derate in their input checks. With the
-corrected views and the top's ECO run again in a scratch folder, hold meets
-+0.034 ns in every mode; no pass has been built with them yet. Counting the partitions' registers too would put the reference
-about 0.9 ns later at slow, because they sit deeper in the tree: the mean
-``clk_core`` arrival is 4.45 ns over the top's registers and 5.33 ns over both
-levels at slow. Top pass 9 meets setup and hold in its whole sign-off run
-(worst setup +0.316 ns, worst hold +0.083 ns).
+constraints are read. On partition pass 13 and top pass 12 (``make signoff``
+at commit 2cc54ae) it meets setup and hold in every mode at slow and fast:
+worst setup +0.051 ns at slow in the top's clip, worst hold +0.034 ns at
+fast, and through the partitions' ports setup +1.159 ns and hold +0.077 ns.
+Counting the partitions' registers too would put the reference about 0.8 ns
+later at slow, because they sit deeper in the tree: the mean ``clk_core``
+arrival is 4.519 ns over the top's registers and 5.350 ns over both levels at
+slow.
 
 Resets
 ------

@@ -374,3 +374,58 @@ is in the file named in the last column.
      - not recorded
      - 682,612 (signoff)
      - ``top-full-pass.rst``
+   * - partition pass 12, ``make signoff`` at commit 0bbd9b6 from a clean checkout
+     - ``ledge_band``
+     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF PASS, 29 pass; ``--release``: SIGNOFF PASS, 30 pass
+     - +0.411 (signoff)
+     - 0
+     - +0.059 (signoff, fast)
+     - 0
+     - 0 router markers; signoff DRC clean
+     - the same as pass 11
+     - 747,370 (signoff)
+     - ``partition-full-pass.rst``
+   * - top pass 11, late clock on ``fail_top``, SRAM diodes over 150 um, ``make signoff`` at commit 0bbd9b6
+     - ``ledge_rip``
+     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF FAIL, 29 pass, slack fails on the BIST compare; own checks: flat timing misses setup by 0.105 ns, the strict antenna deck finds 3 gates over 220
+     - -0.003 (signoff)
+     - -0.003 (signoff)
+     - +0.066 (signoff, fast)
+     - 0
+     - 0 router markers; signoff DRC clean
+     - 49,910 at global route (flow)
+     - 683,500 (signoff)
+     - ``top-full-pass.rst``
+   * - partition pass 13, ``make signoff`` at commit 2cc54ae from a clean checkout
+     - ``ledge_band``
+     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF PASS, 29 pass; ``--release``: SIGNOFF PASS, 30 pass
+     - +0.411 (signoff)
+     - 0
+     - +0.059 (signoff, fast)
+     - 0
+     - 0 router markers; signoff DRC clean
+     - the same as pass 11
+     - 747,370 (signoff)
+     - ``partition-full-pass.rst``
+   * - top pass 12, BIST compare registered per memory, ``make signoff`` at commit 2cc54ae
+     - ``ledge_rip``
+     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF FAIL, 29 pass, electrical fails on one SRAM output's load; own checks: flat timing met, the strict antenna deck finds 3 gates over 220
+     - +0.238 (signoff)
+     - 0
+     - +0.075 (signoff, fast)
+     - 0
+     - 0 router markers after the ECO; signoff DRC clean
+     - 49,601 at global route (flow)
+     - 680,737 (signoff)
+     - ``top-full-pass.rst``
+   * - ECO stage with buffers for pins over their capacitance limit, on a copy of top pass 12's routed database (scratch)
+     - ``ledge_rip``
+     - ECO only; no GDS, no signoff run
+     - +0.052 (ECO's extraction)
+     - 0
+     - +0.053 (ECO's extraction)
+     - 0
+     - 0 markers after the round's route
+     - 
+     - 
+     - ``top-full-pass.rst``

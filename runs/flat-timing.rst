@@ -452,3 +452,69 @@ The fix for the next pass (commit 7da2fd7) gives ``fail_top`` about 0.3 ns
 of useful skew at slow through three buffers on its clock pin. That adds
 about 0.3 ns to the top's maximum ``clk_core`` insertion at slow, on that one
 register.
+
+Top pass 11 and partition pass 12 (``make signoff`` at commit 0bbd9b6)
+-----------------------------------------------------------------------
+
+With three late buffers on ``fail_top``'s clock, the miss grew::
+
+    FLAT func  slow setup WNS   -0.105 TNS    -0.105  hold WNS    0.187 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT func  fast setup WNS    2.755 TNS     0.000  hold WNS    0.032 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT shift slow setup WNS    3.179 TNS     0.000  hold WNS    0.188 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT shift fast setup WNS    3.667 TNS     0.000  hold WNS    0.032 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT mbist slow setup WNS   -0.105 TNS    -0.105  hold WNS    0.187 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT mbist fast setup WNS    2.755 TNS     0.000  hold WNS    0.032 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+
+The top's ECO ended on the same figure, and signoff's own top run missed the
+path by 0.003 ns. Nothing fails inside the partitions or through their ports
+(worst through the ports: setup +1.160 ns, hold +0.048 ns). The path and its
+cause are in ``top-full-pass.rst``, pass 11; the fix (commit 2cc54ae)
+registers the compare for each memory.
+
+Top pass 12 and partition pass 13 (``make signoff`` at commit 2cc54ae)
+-----------------------------------------------------------------------
+
+With the compare registered for each memory (plan, Partition outline), every
+mode passes at slow and fast, and nothing fails inside the partitions or
+through their ports::
+
+    FLAT func  slow setup WNS    0.051 TNS     0.000  hold WNS    0.187 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT func  fast setup WNS    2.806 TNS     0.000  hold WNS    0.034 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT shift slow setup WNS    3.031 TNS     0.000  hold WNS    0.188 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT shift fast setup WNS    3.612 TNS     0.000  hold WNS    0.034 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT mbist slow setup WNS    0.051 TNS     0.000  hold WNS    0.187 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+    FLAT mbist fast setup WNS    2.806 TNS     0.000  hold WNS    0.034 TNS     0.000  unchecked 0  reference faults 0  parasitics routed, propagated clocks
+
+The worst setup path at slow is now in the top's clip,
+``u_band_clip/g_piece[1].u_xr/a[1]`` to ``piece_data[353]`` (+0.051 ns, the
+figure at which the top's ECO ended); neither ``fail_top`` nor the three new
+compare registers is among the 20 worst ``clk_core`` endpoints at slow, which
+reach +0.32 ns. Through the ports the worst setup is +1.159 ns
+(``u_band0/bist_fail`` to the top's ``bist_fail[0]``) and the worst hold
++0.077 ns at fast (``band_prim_data[514]`` to ``u_band3/prim_data_q[112]``).
+The step took 742 s. The typical session printed the reference and insertion
+lines and ended ``timing not checked at this corner``, as it should.
+
+.. list-table:: Insertion delay min, mean, max and skew (ns), partition pass 13 and top pass 12
+   :header-rows: 1
+
+   * - Clock, registers
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk_core``, both levels (27,717)
+     - 4.279, 5.350, 5.903, 1.624
+     - 2.712, 3.393, 3.743, 1.031
+     - 1.862, 2.324, 2.555, 0.693
+   * - ``clk_core``, top (3,673)
+     - 4.279, 4.519, 4.873, 0.594
+     - 2.712, 2.862, 3.076, 0.364
+     - 1.862, 1.962, 2.100, 0.238
+   * - ``clk_fab`` (98)
+     - 1.991, 2.114, 2.483, 0.492
+     - 1.255, 1.332, 1.556, 0.301
+     - 0.849, 0.901, 1.046, 0.197
+   * - ``jtag_tck`` (75)
+     - 0.683, 0.693, 0.749, 0.065
+     - 0.431, 0.437, 0.477, 0.046
+     - 0.292, 0.296, 0.321, 0.029

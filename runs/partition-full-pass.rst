@@ -635,3 +635,58 @@ chains with the resets inactive and asserted.
    * - wire length (um)
      - 2,295,270
      - 2,301,394
+
+Pass 12: ``make signoff`` at commit 0bbd9b6
+-------------------------------------------
+
+``make signoff`` in a clean checkout of commit 0bbd9b6 beside the lock, with
+an empty build folder, started at 19:22 UTC on 22 December (an earlier start
+of the same commit at 18:13 UTC was cut off when its machine was replaced).
+Against pass 11 the partition's flow differs only in a setting that the
+partition does not use (the top's late clock pins) and in the top's SRAM
+diode span; its own span stays at 400 um. Routed views came 1,011 s after
+the start, the GDS with fill 607 s later, and the whole signoff run took
+1,371 s beside the top's build::
+
+    PASS  lvs          10 of 10 items passed, 423 s
+    PASS  gatesim      24 of 24 items passed, 640 s
+    PASS  ir           2 of 2 items passed, 776 s
+    PASS  mutants      2 of 2 items passed, 1076 s
+    PASS  drc          3 of 3 items passed, 1368 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS ledge_band: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``signoff run signoff/ledge_band.toml --release -j 4`` on the same build, into
+a folder of its own, took 19 minutes 38 seconds::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ledge_band: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The record of figures is the same as pass 11's in every digit that it keeps:
+setup +0.41051 ns, hold +0.058717 ns, 747,370 um2 of cells, 2,301,400 um of
+wire, 44.218 mW, die 2,528,557 um2. IR drop: VDD 0.0349% (0.419 mV at
+``clkbuf_6_11_0_clk_core_regs``), VSS 0.0386% (0.463 mV at
+``clkbuf_6_63_0_clk_core_regs``) against 0.6%. ``make LEVEL=ledge_band
+check-final`` passed, and the scan shift simulation passed all 12 chains.
+
+Pass 13: ``make signoff`` at commit 2cc54ae
+-------------------------------------------
+
+``make signoff`` in a clean checkout of commit 2cc54ae beside the lock, with
+an empty build folder, started at 21:17 UTC on 22 December. The commit
+changes the top's RTL and the ECO stage, which now keeps the database of its
+best round; the partition's ECO had no round to run, so the partition is
+built as in pass 12. Routed views after 1,018 s, the GDS with fill 647 s
+later, and the whole signoff run took 1,738 s beside the top's build and a
+CI run::
+
+    PASS  lvs          10 of 10 items passed, 558 s
+    PASS  gatesim      24 of 24 items passed, 767 s
+    PASS  ir           2 of 2 items passed, 872 s
+    PASS  mutants      2 of 2 items passed, 1269 s
+    PASS  drc          3 of 3 items passed, 1735 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS ledge_band: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The record of figures is again pass 11's in every digit (setup +0.411 ns,
+hold +0.059 ns, 44.22 mW).

@@ -19,16 +19,16 @@ ledge_rip,bench_first_pixel_cycles,6
 ledge_rip,bench_power_from_ns,431128
 ledge_rip,bench_power_to_ns,465264
 ledge_rip,bench_render_cycles,2021
-ledge_rip,cell_area_um2,682612
+ledge_rip,cell_area_um2,680737
 ledge_rip,core_area_um2,1.44577e+07
 ledge_rip,die_area_um2,1.46153e+07
 ledge_rip,excepted_endpoints,620
 ledge_rip,exceptions,14
-ledge_rip,hold_slack_ns,0.081519
-ledge_rip,max_delays_ns,109.387
+ledge_rip,hold_slack_ns,0.075468
+ledge_rip,max_delays_ns,109.605
 ledge_rip,period_ns,8.333
-ledge_rip,power_mw,228.516
-ledge_rip,setup_slack_ns,0.076491
-ledge_rip,synth_cells,24572
-ledge_rip,timed_endpoints,27532
-ledge_rip,wire_length_um,3.97969e+06
+ledge_rip,power_mw,228.562
+ledge_rip,setup_slack_ns,0.237861
+ledge_rip,synth_cells,24567
+ledge_rip,timed_endpoints,27556
+ledge_rip,wire_length_um,4.00015e+06

@@ -10,7 +10,7 @@ Configuration is AHB-Lite, and memory BIST runs through a JTAG TAP.
 
 ![routed top](doc/images/ledge_rip_routed.png)
 
-The routed top with fill (8,174.4 by 1,787.9 um, pass 9), drawn by `make
+The routed top with fill (8,174.4 by 1,787.9 um, pass 12), drawn by `make
 LEVEL=ledge_rip layout_image` (`flow/layout_image.py`) from its GDS: the four
 partitions in a row above the 22.68 um output strip along the south edge,
 with 40 um channels, and the cell memory and f-theta macros in the strip
@@ -19,62 +19,64 @@ along the north edge above the top's logic.
 ## Status
 
 The design is not signed off. One `make signoff` from a clean checkout of
-commit c6b3ed4, in an empty build folder, ran to its end in 260 minutes with
-19 steps passed and 2 failed. signoff gave SIGNOFF PASS at both levels: the
-partition (pass 11) with 29 checks and the top (pass 10) with 30, the lock
-check, LVS and DRC among them, with nothing in `signoff/pending`. The
-partition's `signoff run --release` on that build passed 30 checks; the
-top's was not run. Two of the project's own checks fail on the top:
+commit 2cc54ae, in an empty build folder, ran to its end in 122 minutes with
+19 steps passed and 2 failed:
 
-- flat timing misses setup by 0.019 ns at slow in `func` on the top's memory
-  BIST compare (`u_mbist_ctrl/expected[2]` to `fail_top`), a path of about
-  4,000 um across the cell and f-theta memories that signoff's own
-  extraction meets; hold passes everywhere (+0.034 ns), the views' derate
-  fix having closed pass 9's partition-input miss;
+- signoff gave the partition (pass 13) SIGNOFF PASS with 29 checks, and its
+  `signoff run --release` on the same build passed 30;
+- signoff gave the top (pass 12) SIGNOFF FAIL on one item of `electrical`:
+  the f-theta SRAM's `A_DOUT[0]` drives 68.89 fF at slow against its limit
+  of 64 fF, over 250 um of wire to its first buffer. Every timing check
+  passes (setup +0.238 ns, hold +0.075 ns), and so do LVS, DRC and the rest;
 - the kit's antenna deck in its strict form (`make antenna-strict`) finds
-  three gates over the ratio of 220 in the top's GDS (257.0, 237.4 and
-  230.5), two of them on the f-theta and cell_hi SRAM inputs.
+  three gates over the ratio of 220 in the top's GDS (386.9, 358.8 and
+  330.4), all hold delay cells on inputs of partition `u_band1`, whose
+  diodes the router joins only above Metal3.
 
-Both stand in `signoff/pending` as open rows of the own checks. The fixes are
-committed (commit 7da2fd7: useful skew on `fail_top`, about 0.3 ns at slow
-through three buffers on its clock pin; a diode on each top SRAM input whose
-net spans over 150 um), but no pass has been built with them: a `make
-signoff` with them was started and had not finished when this was written.
-The RTL is frozen (`doc/plan.rst`, Partition outline), and no RTL change was
-made.
+Every other own check passes, flat timing among them: the memory BIST
+compare, which missed setup in top passes 10 and 11 (-0.019 and -0.105 ns
+flat, -0.003 ns in signoff's pass 11 run), is now registered for each memory
+(an RTL change with its reason in `doc/plan.rst`, Partition outline), and
+flat timing meets setup by 0.051 ns and hold by 0.034 ns in every mode at
+slow and fast. The strict antenna gates stand in `signoff/pending` as an
+open row of the own check. The load on `A_DOUT[0]` is not listed there,
+since signoff's own check fails on it. The ECO stage now gives a pin that is
+over its capacitance limit on the extracted wires a buffer of its own (commit
+after 2cc54ae); run on a copy of pass 12's routed database, its round put an
+`sg13g2_buf_4` at `A_DOUT[0]`, and the next round read no pin over and setup
++0.052 ns, hold +0.053 ns. No `make signoff` has been run with it.
 
-Figures below come from commit c6b3ed4 (`make signoff`, partition pass 11 and
-top pass 10) unless the row names another run. The records are in `runs/`.
+Figures below come from commit 2cc54ae (`make signoff`, partition pass 13
+and top pass 12) unless the row names another run. The records are in
+`runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under `--release`: SIGNOFF PASS, 30 checks | partition pass 11, `runs/partition-full-pass.rst` |
-| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.411 ns, hold +0.059 ns | partition pass 11, whole signoff run |
-| Top sign-off and timing, routed | SIGNOFF PASS; setup and hold met | SIGNOFF PASS, 30 checks; setup +0.076 ns, hold +0.082 ns; `--release` not run | top pass 10, `runs/top-full-pass.rst` |
-| Flat timing, both levels | met in every mode at slow and fast | setup -0.019 ns at slow in `func` on the top's BIST compare; hold met, +0.034 ns | partition pass 11 and top pass 10, `make flat-timing`, `runs/flat-timing.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under `--release`: SIGNOFF PASS, 30 checks | partition pass 13, `runs/partition-full-pass.rst` |
+| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.411 ns, hold +0.059 ns | partition pass 13, whole signoff run |
+| Top sign-off and timing, routed | SIGNOFF PASS; setup and hold met | SIGNOFF FAIL, 29 checks pass, `electrical` fails on one SRAM output pin (68.89 fF against 64); setup +0.238 ns, hold +0.075 ns; `--release` run on the same build: see `runs/top-full-pass.rst` | top pass 12, `runs/top-full-pass.rst` |
+| Flat timing, both levels | met in every mode at slow and fast | met: setup +0.051 ns, hold +0.034 ns | partition pass 13 and top pass 12, `make flat-timing`, `runs/flat-timing.rst` |
 | Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
-| Partition outline | 1.6:1 at 56%, die at most 2,530,000 um2 | core 1,989.60 by 1,243.62 um (1.600:1), 55.8% routed, die 2,528,557 um2 | partition pass 11, `make check-final` and signoff goals |
-| Channels between partitions | at most 40 um | 40 um | top pass 10, `make check-final` |
-| Decap | at least 4% of cell area | partition 4.38%; top 13.45% | pass 11 and 10, `make check-final` |
-| Spare cells | about 1%, or the share the 150 um reach needs; every cell within 150 um | partition 0.93% (0.85% to 1.15%), 142.9 um; top 1.35% (1.18% to 1.48%), 142.8 um | pass 11 and 10, `make check-final` |
-| Scan chains | one domain, at most about 600 flops, every chain shifts | partition 12 chains of 500 or 501 flops; top 7 core chains of 524 or 525 and the fabric chain of 98; all 12 and 56 chains shift | chains as built in pass 10 and 9 (`make check-final`); shift: pass 11 and 10, `make scan-shift` |
-| Memory BIST on the final netlists | passes through the TAP on all 19 SRAMs, fails on a stuck bit | passes, and a stuck bit in each of the 19 SRAMs fails exactly its engine; the bench's `mbist` run passes on both netlists | pass 10 and 9 for the figures; `make bist-final` passed again on pass 11 and 10 |
-| IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition 0.035% and 0.039% (pass 11); top VDD 0.76%, VSS 0.74%, summed at 1.25 times peak power VDD 0.99%, VSS 0.97% against 2% (pass 9; pass 10's signoff and `make ir-sum` passed, their figures were lost with the machine) | partition pass 11, top pass 9 and 10 signoff runs, `make ir-sum` |
-| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: 3 gates of the top's GDS over a ratio of 220 | pass 11 and 10 signoff runs; `make antenna-strict` |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels; control mutants 19 of 20 at both levels after the new checks | `runs/mutants.rst` (bench at commit a35e077) |
-| CI (`make ci`) | passes | 13 passed, 0 failed, 1,169 s (`.ci/run`) | fresh clone, empty HOME, commit 0292c5e; the commits after it change the plan only |
+| Partition outline | 1.6:1 at 56%, die at most 2,530,000 um2 | core 1,989.60 by 1,243.62 um (1.600:1), 55.8% routed, die 2,528,557 um2 | partition pass 13, `make check-final` and signoff goals |
+| Channels between partitions | at most 40 um | 40 um | top pass 12, `make check-final` |
+| Decap | at least 4% of cell area | partition 4.38% (pass 11, the same layout); top 13.46% | top pass 12, `make check-final` |
+| Spare cells | about 1%, or the share the 150 um reach needs; every cell within 150 um | partition 0.93% (0.85% to 1.15%), 142.9 um; top 1.40% (1.18% to 1.48%), 143.9 um | pass 13 and 12, `make check-final` |
+| Scan chains | one domain, at most about 600 flops, every chain shifts | partition 12 chains of 500 or 501 flops; top 7 core chains of 524 or 525 and the fabric chain of 98; all 12 and 56 chains shift | pass 13 and 12, `make check-final` and `make scan-shift` |
+| Memory BIST on the final netlists | passes through the TAP on all 19 SRAMs, fails on a stuck bit | passes, and a stuck bit in each of the 19 SRAMs fails exactly its engine (21 runs); the bench's `mbist` run passes on both netlists | pass 13 and 12, `make bist-final` |
+| IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition VDD 0.035%, VSS 0.039%; top VDD 0.747%, VSS 0.730%; summed at 1.25 times peak power VDD 0.978%, VSS 0.960% against 2% | pass 13 and 12 signoff runs, `make ir-sum` |
+| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: 3 gates of the top's GDS over a ratio of 220 | pass 13 and 12 signoff runs; `make antenna-strict` |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs of pass 13 and 12; `runs/mutants.rst` for the survivors (bench at commit a35e077) |
+| CI (`make ci`) | passes | 14 passed, 0 failed, 743 s (`.ci/run`) | fresh clone, empty HOME, commit 2cc54ae, beside a `make signoff` |
 
 ## Release 1.0
 
-Release 1.0 is not made: the top is not signed off under the project's own
-checks, and its `signoff run --release` has not been run. Closed since the
-last round: the top's two NW.b markers, the views' missing derate (flat hold
-now met), the stale pending rows, SIGNOFF PASS at both levels from one `make
-signoff`, and the partition's `--release` run. Open: flat setup on the
-top's BIST compare (-0.019 ns), the strict antenna deck's three gates, the
-top's `signoff run --release`, and one more `make signoff` with the committed
-fixes that passes every own check.
+Release 1.0 is not made: the top is not signed off. Closed since the last
+round: flat timing (the BIST compare registered per memory), SIGNOFF PASS
+of the partition under `--release` at the commit of the run. Open: the top's
+`electrical` item on the f-theta SRAM's `A_DOUT[0]` load, the strict
+antenna deck's three gates at the partition's input delay cells, and one
+more `make signoff` that passes at both levels with every own check.
 
 ![routed partition](doc/images/ledge_band_routed.png)
 
