@@ -70,7 +70,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     set round_drc $drc
     lassign [eco_step timing timing_$round $current] result current
     lappend eco_round_slacks [dict get $result before]
-    lappend eco_starts [list $round $round_odb [dict get $result before] $round_drc]
+    lappend eco_starts [list $round $round_odb [dict get $result before] $round_drc [dict get $result electrical]]
     if {![llength [dict get $result nets]]} break
     incr eco_rounds_run
     lappend eco_nets {*}[dict get $result nets]
@@ -84,19 +84,27 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 }
 
 # A round can end worse than it began (top pass 11: -0.069 ns before round 3, -0.105 ns after it), so
-# the ECO keeps the database whose worse of setup WNS and hold WNS is the best: the last one unless
-# a round's starting database was better.
+# the ECO keeps the database with the fewest pins over their capacitance limit and, among
+# those, the best of the worse of setup WNS and hold WNS: the last one unless a round's starting
+# database was better.
 proc worst_slack {slacks} { return [expr {min([lindex $slacks 0], [lindex $slacks 2])}] }
+proc better {electrical slacks best_electrical best} {
+    if {$electrical != $best_electrical} { return [expr {$electrical < $best_electrical}] }
+    return [expr {[worst_slack $slacks] > $best}]
+}
 set kept_round 0
 set final_slacks {}
 if {$eco_rounds_run} {
     lassign [eco_step report report $current] result -
     set final_slacks [dict get $result slacks]
     set best [worst_slack $final_slacks]
+    set best_electrical [dict get $result electrical]
+    set final_electrical $best_electrical
     foreach start $eco_starts {
-        lassign $start round odb slacks round_drc
-        if {[worst_slack $slacks] > $best} {
+        lassign $start round odb slacks round_drc electrical
+        if {[better $electrical $slacks $best_electrical $best]} {
             set best [worst_slack $slacks]
+            set best_electrical $electrical
             set kept_round $round
             set current $odb
             set drc $round_drc
@@ -112,20 +120,17 @@ file copy -force $current $out/11_eco.odb
 # reports
 set report [open $out/eco_summary.rpt w]
 puts $report "nets routed again for the router's markers [llength [lsort -unique $marker_nets]]: [lsort -unique $marker_nets]"
-set round 0
-foreach slacks $eco_round_slacks {
-    incr round
-    puts $report [format "timing before repair round %d: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" $round {*}$slacks]
+foreach start $eco_starts {
+    lassign $start round - slacks - electrical
+    puts $report [format "timing before repair round %d: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns; %d pins over their capacitance limit" $round {*}$slacks $electrical]
 }
 puts $report "timing repair: $eco_rounds_run rounds, [llength [lsort -unique $eco_cells]] cells added or changed, [llength [lsort -unique $eco_nets]] nets routed again"
 if {$eco_rounds_run} {
-    puts $report [format "timing after the last round: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" {*}$final_slacks]
+    puts $report [format "timing after the last round: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns; %d pins over their capacitance limit" {*}$final_slacks $final_electrical]
     if {$kept_round} {
-        puts $report "kept the database from before round $kept_round, whose worse slack was the best: the rounds from it on are undone"
-        puts $report [format "timing after the ECO: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" {*}[dict get $result slacks]]
-    } else {
-        puts $report [format "timing after the ECO: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns" {*}$final_slacks]
+        puts $report "kept the database from before round $kept_round, which was better: the rounds from it on are undone"
     }
+    puts $report [format "timing after the ECO: setup WNS %.3f ns TNS %.3f ns, hold WNS %.3f ns TNS %.3f ns; %d pins over their capacitance limit" {*}[dict get $result slacks] [dict get $result electrical]]
 }
 puts $report "router DRC markers after [count_markers $drc]"
 close $report

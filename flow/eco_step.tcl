@@ -123,16 +123,17 @@ switch $step {
     }
     timing {
         lassign [eco_timing $block $eco_setup_target $eco_hold_target $eco_setup_margin $eco_hold_margin] \
-            nets cells before repaired
+            nets cells before repaired electrical
         if {[llength $nets]} { write_db $::env(ECO_OUT) }
-        write_result [dict create nets $nets cells $cells before $before repaired $repaired]
+        write_result [dict create nets $nets cells $cells before $before repaired $repaired electrical $electrical]
     }
     report {
         eco_parasitics final
         set slacks [eco_slacks]
+        set electrical [eco_electrical]
         report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out/eco_paths.rpt
         report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3 > $out/eco_hold_paths.rpt
-        write_result [dict create slacks $slacks]
+        write_result [dict create slacks $slacks electrical $electrical]
     }
     default { error "unknown ECO step $step" }
 }

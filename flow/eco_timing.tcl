@@ -104,14 +104,58 @@ proc eco_buffer_chains {block} {
 }
 
 # Returns a list: nets routed again, cells added or changed, slacks before, slacks after repair.
+# Driver pins over their capacitance limit, on the extracted wires at signoff's scaling of each
+# corner. Top pass 12's signoff run found the f-theta SRAM's A_DOUT[0] driving 68.89 fF at slow (at
+# most 64) over 250 um of wire to its first buffer, which the estimates of placement and global route
+# had kept under the limit, so repair_design, which estimates the nets that it repairs, left it.
+proc eco_cap_violators {} {
+    with_output_to_variable text { report_check_types -max_capacitance -violators -no_line_splits }
+    set pins {}
+    foreach line [split $text \n] {
+        if {[string match "*VIOLATED*" $line]} { lappend pins [lindex $line 0] }
+    }
+    set pins [lsort -unique $pins]
+    if {[sta::max_capacitance_violation_count] && ![llength $pins]} {
+        error "max capacitance: [sta::max_capacitance_violation_count] violations, but none read from the report"
+    }
+    return $pins
+}
+
+proc eco_electrical {} {
+    return [llength [eco_cap_violators]]
+}
+
+# Each driver pin over its capacitance limit gets a buffer of its own at the pin, which takes over
+# the whole net; legalisation puts it on the nearest free site.
+proc eco_cap_buffers {block} {
+    set count 0
+    foreach name [eco_cap_violators] {
+        set pin [get_pins $name]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {$iterm eq "NULL" || $iterm eq ""} { error "max capacitance: no database pin for $name" }
+        set net [$iterm getNet]
+        lassign [$iterm getAvgXY] ok x y
+        if {!$ok} { error "max capacitance: no place for $name" }
+        set dbu [$block getDbUnitsPerMicron]
+        insert_buffer -buffer_cell $::eco_cap_buffer -net [$net getName] \
+            -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -buffer_name eco_cap_$count -net_name eco_cap_$count
+        puts "ECO electrical: $name ([$net getName]) takes a $::eco_cap_buffer at its pin"
+        incr count
+    }
+    return $count
+}
+
 proc eco_timing {block setup_target hold_target setup_margin hold_margin} {
     global out route_iterations
     eco_parasitics routed
     set before [eco_slacks]
+    set electrical [eco_electrical]
     lassign $before setup_wns - hold_wns -
     puts [format "ECO timing before: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" {*}$before]
-    if {$setup_wns >= $setup_target && $hold_wns >= $hold_target} {
-        return [list {} {} $before $before]
+    puts "ECO electrical before: $electrical pins over their capacitance limit"
+    if {$setup_wns >= $setup_target && $hold_wns >= $hold_target && !$electrical} {
+        return [list {} {} $before $before $electrical]
     }
 
     set pins_before [eco_net_pins $block]
@@ -166,6 +210,7 @@ proc eco_timing {block setup_target hold_target setup_margin hold_margin} {
     }
     puts "ECO timing: [llength $joined] joined nets made again"
     hold_test_controls 0
+    if {$electrical} { eco_cap_buffers $block }
     # Setup repair here sizes, swaps pins and clones, and adds no buffers: with buffering it strung 30
     # and more buffers in a row within 30 um on one path of pass 6 (delay that no hold check needed),
     # which its estimate read as met and the routed wires missed by 0.65 to 0.72 ns.
@@ -244,5 +289,5 @@ proc eco_timing {block setup_target hold_target setup_margin hold_margin} {
     if {[llength $unrouted]} {
         error "the ECO route left [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
     }
-    return [list [dict keys $dirty] $changed $before $repaired]
+    return [list [dict keys $dirty] $changed $before $repaired $electrical]
 }

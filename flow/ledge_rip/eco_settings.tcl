@@ -7,3 +7,5 @@ set eco_setup_margin 0.3
 set eco_hold_target 0.02
 set eco_hold_margin 0.05
 set eco_rounds 3
+# a driver over its capacitance limit on the extracted wires gets this buffer at its pin
+set eco_cap_buffer sg13g2_buf_4
