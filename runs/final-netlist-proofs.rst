@@ -407,6 +407,27 @@ of the 21 runs of ``bist-final-macros`` ended as expected, and the bench's own
 The bad inputs (``bist-final-fails``, ``scan-shift-fails``) were not run again
 on these databases; they ran on the earlier pass above.
 
+Partition pass 13 and top pass 12
+---------------------------------
+
+``make signoff`` at commit 2cc54ae ran the same targets on its own final
+netlists (``build/checks/netlist/ledge_rip.v`` and ``ledge_band.v``, copied
+from the two levels' routed views), with the top's BIST compare registered
+for each memory. ``bist-final`` passed in 398 s: each of the 21 runs set
+exactly the expected fail bit, ``done`` came about 5,285 cycles after the
+start as before the change, and the bench's ``mbist`` run passed on both
+netlists::
+
+    BIST u_sweep_ctrl.u_ftheta bit 19 of word 335 stuck at 0: done 1 after about 5285 cycles, fail bits 00001, expected 00001
+    BIST FINAL PASS 21 runs
+    BENCH PASS
+    BIST FINAL PASS bench
+
+``scan-shift`` passed in 169 s, every chain of both levels with the resets
+inactive and asserted (12 and 56 chains). Both bad inputs ran in the same
+``make signoff`` and failed as they must (``bist-final-fails`` in 167 s,
+``scan-shift-fails`` within ``checks-fail``).
+
 Not covered
 -----------
 

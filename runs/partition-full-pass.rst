@@ -689,4 +689,9 @@ CI run::
     SIGNOFF PASS ledge_band: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 The record of figures is again pass 11's in every digit (setup +0.411 ns,
-hold +0.059 ns, 44.22 mW).
+hold +0.059 ns, 44.22 mW). ``signoff run signoff/ledge_band.toml --release
+-j 4`` on the same build, into a folder of its own, took 17 minutes 9
+seconds::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ledge_band: 30 passed; not applicable: frozen, rebuilt, levels, faults

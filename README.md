@@ -54,7 +54,7 @@ and top pass 12) unless the row names another run. The records are in
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under `--release`: SIGNOFF PASS, 30 checks | partition pass 13, `runs/partition-full-pass.rst` |
 | Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.411 ns, hold +0.059 ns | partition pass 13, whole signoff run |
-| Top sign-off and timing, routed | SIGNOFF PASS; setup and hold met | SIGNOFF FAIL, 29 checks pass, `electrical` fails on one SRAM output pin (68.89 fF against 64); setup +0.238 ns, hold +0.075 ns; `--release` run on the same build: see `runs/top-full-pass.rst` | top pass 12, `runs/top-full-pass.rst` |
+| Top sign-off and timing, routed | SIGNOFF PASS; setup and hold met | SIGNOFF FAIL, 29 checks pass, `electrical` fails on one SRAM output pin (68.89 fF against 64); setup +0.238 ns, hold +0.075 ns; `--release` on the same build: SIGNOFF FAIL on the same item, 30 checks pass | top pass 12, `runs/top-full-pass.rst` |
 | Flat timing, both levels | met in every mode at slow and fast | met: setup +0.051 ns, hold +0.034 ns | partition pass 13 and top pass 12, `make flat-timing`, `runs/flat-timing.rst` |
 | Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
