@@ -429,3 +429,14 @@ is in the file named in the last column.
      - 
      - 
      - ``top-full-pass.rst``
+   * - top pass 12 rebuilt from the ECO stage with commit 933b645, stage by stage (not ``make signoff``)
+     - ``ledge_rip``
+     - GDS with fill and views; whole signoff run without ``--record``: SIGNOFF PASS, 31 pass; own checks not run
+     - +0.250 (signoff)
+     - 0
+     - +0.075 (signoff, fast)
+     - 0
+     - 0 router markers after the ECO; signoff DRC clean
+     - 
+     - 680,750 (signoff)
+     - ``top-full-pass.rst``

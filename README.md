@@ -42,9 +42,11 @@ slow and fast. The strict antenna gates stand in `signoff/pending` as an
 open row of the own check. The load on `A_DOUT[0]` is not listed there,
 since signoff's own check fails on it. The ECO stage now gives a pin that is
 over its capacitance limit on the extracted wires a buffer of its own (commit
-after 2cc54ae); run on a copy of pass 12's routed database, its round put an
-`sg13g2_buf_4` at `A_DOUT[0]`, and the next round read no pin over and setup
-+0.052 ns, hold +0.053 ns. No `make signoff` has been run with it.
+933b645). A copy of pass 12's build rebuilt from the ECO stage with it, stage
+by stage, put an `sg13g2_buf_4` at `A_DOUT[0]`, and signoff's whole top run
+on that database gave SIGNOFF PASS with 31 checks (setup +0.250 ns, hold
++0.075 ns; `runs/top-full-pass.rst`). The own checks were not run on it, and
+no `make signoff` has been run with the fix.
 
 Figures below come from commit 2cc54ae (`make signoff`, partition pass 13
 and top pass 12) unless the row names another run. The records are in
@@ -71,12 +73,14 @@ and top pass 12) unless the row names another run. The records are in
 
 ## Release 1.0
 
-Release 1.0 is not made: the top is not signed off. Closed since the last
-round: flat timing (the BIST compare registered per memory), SIGNOFF PASS
-of the partition under `--release` at the commit of the run. Open: the top's
-`electrical` item on the f-theta SRAM's `A_DOUT[0]` load, the strict
-antenna deck's three gates at the partition's input delay cells, and one
-more `make signoff` that passes at both levels with every own check.
+Release 1.0 is not made: the top is not signed off by a `make signoff`.
+Closed since the last round: flat timing (the BIST compare registered per
+memory), the partition's SIGNOFF PASS under `--release` at commit 2cc54ae,
+and the top's `electrical` item on the f-theta SRAM's `A_DOUT[0]` load in a
+stage-by-stage rebuild with the new ECO stage (SIGNOFF PASS, 31 checks).
+Open: the strict antenna deck's three gates at the partition's input delay
+cells, and one `make signoff` at commit 933b645 or later that passes at both
+levels with every own check, followed by the top's `--release` run.
 
 ![routed partition](doc/images/ledge_band_routed.png)
 
