@@ -69,7 +69,7 @@ and top pass 12) unless the row names another run. The records are in
 | IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition VDD 0.035%, VSS 0.039%; top VDD 0.747%, VSS 0.730%; summed at 1.25 times peak power VDD 0.978%, VSS 0.960% against 2% | pass 13 and 12 signoff runs, `make ir-sum` |
 | DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: 3 gates of the top's GDS over a ratio of 220 | pass 13 and 12 signoff runs; `make antenna-strict` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs of pass 13 and 12; `runs/mutants.rst` for the survivors (bench at commit a35e077) |
-| CI (`make ci`) | passes | 14 passed, 0 failed, 743 s (`.ci/run`) | fresh clone, empty HOME, commit 2cc54ae, beside a `make signoff` |
+| CI (`make ci`) | passes | 14 passed, 0 failed, 743 s (`.ci/run`) | fresh clone, empty HOME, commit 2cc54ae, beside a `make signoff`; the commits after it change the ECO stage, which CI does not reach, and the records |
 
 ## Release 1.0
 
