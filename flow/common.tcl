@@ -162,6 +162,47 @@ proc finish_spares {block} {
     }
 }
 
+# Each input port's net that drives its port buffer alone (every input but a clock's, once
+# buffer_ports has run) is set dont_touch, so that repair puts nothing on it; returns the nets. An
+# input with other loads stays free for repair, and is named. A diode joins a fixed net through
+# connect_fixed.
+proc fixed_input_nets {} {
+    set nets {}
+    set free {}
+    foreach port [all_inputs -no_clocks] {
+        set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+        if {$bterm eq "NULL" || [set net [$bterm getNet]] eq "NULL"} { error "input [get_full_name $port] has no net" }
+        if {[llength [$net getITerms]] != 1} {
+            lappend free [get_full_name $port]
+            continue
+        }
+        $net setDoNotTouch 1
+        lappend nets $net
+    }
+    if {[llength $free]} { puts "inputs left to repair, with more than one load: [join $free]" }
+    if {![llength $nets]} { error "no input port net to keep from repair" }
+    return $nets
+}
+
+proc connect_fixed {iterm net} {
+    set fixed [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm connect $net
+    $net setDoNotTouch $fixed
+}
+
+# An ECO connects one pin of a net again, so that the incremental route sees it as changed.
+proc reconnect_first_pin {net} {
+    set iterms [$net getITerms]
+    if {![llength $iterms]} return
+    set iterm [lindex $iterms 0]
+    set fixed [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    $net setDoNotTouch $fixed
+}
+
 proc physical_only {inst} {
     return [regexp {^sg13g2_(fill|decap|antennanp)} [[$inst getMaster] getName]]
 }

@@ -105,12 +105,7 @@ switch $step {
                 set wire [$net getWire]
                 if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
                 # one pin connected again, so that the incremental route sees the net as changed
-                set iterms [$net getITerms]
-                if {[llength $iterms]} {
-                    set iterm [lindex $iterms 0]
-                    $iterm disconnect
-                    $iterm connect $net
-                }
+                reconnect_first_pin $net
             }
             global_route -end_incremental
             detailed_route -output_drc $::env(ECO_DRC_OUT) -droute_end_iter $route_iterations -verbose 1

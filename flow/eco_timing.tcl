@@ -272,12 +272,7 @@ proc eco_timing {block setup_target hold_target setup_margin hold_margin} {
         if {$net eq "NULL"} continue
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-        set iterms [$net getITerms]
-        if {[llength $iterms]} {
-            set iterm [lindex $iterms 0]
-            $iterm disconnect
-            $iterm connect $net
-        }
+        reconnect_first_pin $net
     }
     puts "ECO timing: [llength $changed] cells added or changed, [dict size $moved] moved or changed, [dict size $dirty] nets routed again"
     global_route -end_incremental

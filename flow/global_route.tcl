@@ -25,7 +25,7 @@ foreach bterm [$block getBTerms] {
     set x [expr {max([$core xMin], min([$core xMax] - [$diode_master getWidth], [$pin_box xMin]))}]
     set y [expr {[$pin_box yMin] > [$core yMax] - $row_height ? [$core yMax] - $row_height : [$core yMin]}]
     set diode [odb::dbInst_create $block $diode_master "port_diode_$diodes"]
-    [$diode findITerm A] connect $net
+    connect_fixed [$diode findITerm A] $net
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     incr diodes
@@ -217,7 +217,7 @@ proc sink_diodes {block diode_master} {
         lassign [$target getAvgXY] found x y
         if {!$found} { lassign [[$target getInst] getLocation] x y }
         set diode [odb::dbInst_create $block $diode_master "sink_diode_$count"]
-        [$diode findITerm A] connect [$target getNet]
+        connect_fixed [$diode findITerm A] [$target getNet]
         $diode setLocation [expr {max([$core xMin], min([$core xMax] - [$diode_master getWidth], $x))}] \
             [expr {max([$core yMin], min([$core yMax] - $row_height, $y))}]
         $diode setPlacementStatus PLACED

@@ -11,7 +11,21 @@ estimate_parasitics -placement
 
 # port buffers and electrical repair with the test controls free, since buffer_ports passes over an
 # input that case analysis holds, then setup repair on the legalized placement in func
-buffer_ports -inputs -outputs -buffer_cell $port_buffer
+if {$input_port_buffer eq $port_buffer} {
+    buffer_ports -inputs -outputs -buffer_cell $port_buffer
+} else {
+    buffer_ports -inputs -buffer_cell $input_port_buffer
+    buffer_ports -outputs -buffer_cell $port_buffer
+}
+# A level with fixed input nets keeps each input port's net to its port buffer and diodes: left to
+# repair, the tree stage's hold repair put delay cells (sg13g2_dlygate4sd3_1, with a small gate) on
+# the partition's input nets, and the top's wire into the pin then brought three of them to antenna
+# ratios of 330 to 387 in the strict deck (top pass 12). Delay for hold goes behind the port buffer,
+# whose output protects the rest of the net.
+if {$input_port_nets_fixed} {
+    set fixed_nets [fixed_input_nets]
+    puts "input port nets kept from repair: [llength $fixed_nets]"
+}
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
 detailed_placement

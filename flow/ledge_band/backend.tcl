@@ -3,6 +3,12 @@
 # 400 um is buffered by length, since the weak gates that repair left on long nets broke the slew
 # limit once routed (an o21ai_1 over 700 um), and setup repair strung chains of small buffers there.
 set port_buffer sg13g2_buf_2
+# An input port's net carries only its port buffer and diodes (input_port_nets_fixed), and hold delay
+# goes behind the buffer. The top's wire into the pin is then loaded on the buffer's gate alone:
+# sg13g2_buf_4 has 2.9 times the gate area of the delay cell that stood there, for ratios of about
+# 135 in place of 387 (top pass 12, strict antenna deck).
+set input_port_buffer sg13g2_buf_4
+set input_port_nets_fixed 1
 set max_wire_length 400
 
 # clock tree: the cells' fanout limit of 8 binds the tree too

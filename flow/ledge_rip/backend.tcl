@@ -3,6 +3,8 @@
 # 400 um is buffered by length, since the weak gates that repair left on long nets broke the slew
 # limit once routed (an o21ai_1 over 700 um), and setup repair strung chains of small buffers there.
 set port_buffer sg13g2_buf_2
+set input_port_buffer sg13g2_buf_2
+set input_port_nets_fixed 0
 set max_wire_length 400
 
 # clock tree: the cells' fanout limit of 8 binds the tree too
