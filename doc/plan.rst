@@ -488,6 +488,22 @@ vertical layers Metal2 and Metal4 (0.48 um pitch), with a pin on every second
 track of each, they take 118 x 0.96 = 113 um of the 140 um gap. The 16
 ``mod_out`` pins take about 8 um of the south gap.
 
+Each input but ``clk_core`` has a port buffer of its own beside the pin
+(``sg13g2_buf_4``), and its net from the pin carries only that buffer and
+antenna diodes: the flow sets it ``dont_touch`` from placement on, so the
+delay that hold repair adds goes behind the buffer. The partition's abstract
+has no gate areas, so the top's wire into a pin is judged only on the top's
+GDS, where the gate that it loads is the first gate on the partition's net.
+Up to top pass 12 that was often a hold delay cell (``sg13g2_dlygate4sd3_1``,
+0.109 um2 of gate in its LEF), and the kit's antenna deck in its strict form
+(a diode counts only from the metal where it joins the gate) found three of
+them at ratios of 330 to 387 against 200, where the top's wire reached
+``u_band1``. The buffer's gate is 0.315 um2, which takes the same wire to
+about 135, and the buffer's output protects the delay cells behind it. Two
+earlier attempts left the delay cells on the net and added diodes beside
+them; legalised in the full input gap, the diodes stood 25 to 55 um away and
+joined the net above Metal3.
+
 Top floorplan
 ~~~~~~~~~~~~~
 

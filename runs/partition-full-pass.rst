@@ -695,3 +695,31 @@ seconds::
 
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS ledge_band: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Pass 14: ``make signoff`` at commit 5823c02
+-------------------------------------------
+
+``make signoff`` in a clean checkout of commit 5823c02 beside the lock, with
+an empty build folder, started at 01:03 UTC on 23 December. The commit adds
+the capacitance check to the ECO stage; the partition's ECO found 0 pins
+over their limit and no slack to repair, so the partition is built as in
+passes 12 and 13. Routed views after 1,229 s, the GDS with fill 657 s later,
+and the whole signoff run took 1,596 s beside the top's build::
+
+    PASS  lvs          10 of 10 items passed, 416 s
+    PASS  gatesim      24 of 24 items passed, 598 s
+    PASS  ir           2 of 2 items passed, 750 s
+    PASS  mutants      2 of 2 items passed, 1069 s
+    PASS  drc          3 of 3 items passed, 1592 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS ledge_band: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+The record of figures is pass 11's in every digit (the partition's rows of
+``signoff.csv`` did not change). ``make LEVEL=ledge_band check-final``
+passed as in pass 13 (55.8% routed, decap 4.38%, 340 spare gates at 0.93%,
+farthest cell 142.9 um), and the scan shift simulation passed all 12 chains.
+``signoff run signoff/ledge_band.toml --release -j 4`` on the same build,
+into a folder of its own, took 17 minutes 42 seconds::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ledge_band: 30 passed; not applicable: frozen, rebuilt, levels, faults
