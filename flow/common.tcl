@@ -54,6 +54,69 @@ proc read_mode_sdc {mode} {
     source $::env(CONSTRAINTS_DIR)/$level.$mode.sdc
 }
 
+# Port budgets count from the register nearest the mean clock arrival (at_mean_arrival), which the
+# constraints choose when they are read: in the flow that is ahead of the parasitics, and with the
+# slow and fast corners together. In top pass 14 the ECO's register stood 0.1 ns ahead of the slow
+# mean once the extracted wires were read, so it read +0.094 ns on an input path (s_axis_tdata[11])
+# where signoff, which reads the wires first and one corner at a time, read +0.054 ns and flat timing
+# -0.041 ns. Called once the parasitics are in, this moves each port delay that has a reference pin
+# by the pin's distance from the mean, its max delays at the slow corner and its min delays at the
+# fast one (with one corner, at that corner): an input's later by that distance, an output's
+# earlier. The constraints' own values are kept, so that a later call moves them from there.
+proc align_port_budgets {} {
+    global out
+    set offsets {}
+    foreach clock [all_clocks] {
+        lassign [::clock_arrival::measure $clock] name pins means
+        if {![dict size $means]} continue
+        switch -- [lsort [dict keys $means]] {
+            {fast slow} { set sides {max slow min fast} }
+            default {
+                if {[dict size $means] != 1} { error "align_port_budgets: corners [dict keys $means]" }
+                set corner [lindex [dict keys $means] 0]
+                set sides [list max $corner min $corner]
+            }
+        }
+        dict for {pin corners} $pins {
+            set offset {}
+            foreach {side corner} $sides {
+                if {![dict exists $corners $corner]} continue
+                dict set offset $side [expr {[dict get $means $corner] - [dict get $corners $corner]}]
+            }
+            dict set offsets $name [sta::get_full_name $pin] $offset
+        }
+    }
+    if {![dict size $offsets]} return
+    set file_name $out/aligned_budgets.sdc
+    write_sdc $file_name
+    set file [open $file_name]
+    set written [string map [list "\\\n" " "] [read $file]]
+    close $file
+    set pattern {^set_(input|output)_delay (-?[0-9.]+) -clock \[get_clocks \{([^\}]+)\}\]( -clock_fall)?( -(min|max))?( -add_delay)?( -reference_pin \[get_pins \{([^\}]+)\}\])? \[get_ports \{([^\}]+)\}\]$}
+    set moved 0
+    set largest 0.0
+    foreach line [split $written \n] {
+        if {![regexp {^set_(input|output)_delay } $line]} continue
+        if {![regexp $pattern $line -> direction value clock fall - side - - reference port]} { error "align_port_budgets: unparsed port delay: $line" }
+        if {$reference eq ""} continue
+        if {![dict exists $offsets $clock $reference]} { error "align_port_budgets: $reference is no register of $clock" }
+        foreach this_side [expr {$side eq "" ? {min max} : $side}] {
+            set key [list $direction $port $clock $fall $this_side $reference]
+            if {![dict exists $::port_budget_base $key]} { dict set ::port_budget_base $key $value }
+            if {![dict exists $offsets $clock $reference $this_side]} { error "align_port_budgets: no $this_side arrival at $reference" }
+            set offset [sta::time_sta_ui [dict get $offsets $clock $reference $this_side]]
+            set base [dict get $::port_budget_base $key]
+            set delay [expr {$direction eq "input" ? $base + $offset : $base - $offset}]
+            set_${direction}_delay $delay -clock [get_clocks $clock] {*}[expr {$fall eq "" ? {} : {-clock_fall}}] -$this_side \
+                -add_delay -reference_pin [get_pins $reference] [get_ports $port]
+            set largest [expr {max($largest, abs($offset))}]
+            incr moved
+        }
+    }
+    puts [format "port budgets aligned to each corner's mean clock arrival: %d delays moved, by up to %.3f ns" $moved $largest]
+}
+set ::port_budget_base {}
+
 proc save_stage {name} {
     global out
     write_db $out/$name.odb

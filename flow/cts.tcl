@@ -35,6 +35,7 @@ detailed_placement
 set ::clock_tree_built 1
 read_mode_sdc func
 estimate_parasitics -placement
+align_port_budgets
 
 set report [open $out/cts_summary.rpt w]
 proc summary {stage} {
@@ -65,6 +66,7 @@ optimize_mirroring
 check_placement -verbose
 global_connect
 estimate_parasitics -placement
+align_port_budgets
 summary "final"
 close $report
 

@@ -32,6 +32,7 @@ save_stage 10_droute
 set ::clock_tree_built 1
 read_mode_sdc func
 estimate_parasitics -global_routing
+align_port_budgets
 set drc_markers 0
 if {[file exists $out/droute_drc.rpt]} {
     set file [open $out/droute_drc.rpt]

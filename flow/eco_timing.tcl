@@ -40,6 +40,7 @@ proc eco_read_parasitics {tag} {
         close $file
         read_spef -corner $corner $out/eco_${tag}_$corner.spef
     }
+    align_port_budgets
 }
 
 proc eco_slacks {} {

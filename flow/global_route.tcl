@@ -156,6 +156,7 @@ global_route -congestion_report_file $out/groute_congestion.rpt -congestion_iter
 # Repair on the routed estimate, hold last: with the slew repair after it, two SRAM data pins of the
 # partition missed hold by 0.12 ns once routed.
 estimate_parasitics -global_routing
+align_port_budgets
 repair_design -max_wire_length $max_wire_length
 hold_test_controls 0
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
@@ -245,6 +246,7 @@ save_stage 9_groute
 
 # reports
 estimate_parasitics -global_routing
+align_port_budgets
 set decap_area 0.0
 set decaps 0
 foreach inst [$block getInsts] {
