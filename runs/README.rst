@@ -440,3 +440,58 @@ is in the file named in the last column.
      - 
      - 680,750 (signoff)
      - ``top-full-pass.rst``
+   * - partition pass 14, ``make signoff`` at commit 5823c02 from a clean checkout
+     - ``ledge_band``
+     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF PASS, 29 pass; ``--release``: SIGNOFF PASS, 30 pass
+     - +0.411 (signoff)
+     - 0
+     - +0.059 (signoff, fast)
+     - 0
+     - 0 router markers; signoff DRC clean
+     - the same as pass 11
+     - 747,370 (signoff)
+     - ``partition-full-pass.rst``
+   * - top pass 13, ECO with the capacitance check, ``make signoff`` at commit 5823c02
+     - ``ledge_rip``
+     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF PASS, 30 pass; own checks: all pass but the strict antenna deck (3 gates over 220)
+     - +0.250 (signoff)
+     - 0
+     - +0.075 (signoff, fast)
+     - 0
+     - 0 router markers after the ECO; signoff DRC clean
+     - 49,601 at global route (flow)
+     - 680,752 (signoff)
+     - ``top-full-pass.rst``
+   * - partition with input nets kept from repair (commit e059275), scratch build, its GDS in place of the partition in top pass 13's GDS
+     - ``ledge_band``
+     - GDS with fill; strict antenna deck on the combined top GDS: 0 gates over 220; no signoff run
+     - +0.112 (ECO's extraction, three rounds)
+     - 0
+     - +0.037 (ECO's extraction)
+     - 0
+     - 0 router markers
+     - 
+     - 
+     - ``top-full-pass.rst``
+   * - partition pass 15, input nets kept from repair, ``make signoff`` at commit e059275
+     - ``ledge_band``
+     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF PASS, 29 pass; ``--release``: SIGNOFF PASS, 30 pass
+     - +0.394 (signoff)
+     - 0
+     - +0.065 (signoff, fast)
+     - 0
+     - 0 router markers; signoff DRC clean
+     - 39,875 at global route (flow)
+     - 748,050 (signoff)
+     - ``partition-full-pass.rst``
+   * - top pass 14, on partition pass 15, ``make signoff`` at commit e059275
+     - ``ledge_rip``
+     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF PASS, 30 pass; own checks: all pass but flat timing (setup -0.041 ns on one input path); the strict antenna deck passes
+     - +0.054 (signoff)
+     - 0
+     - +0.080 (signoff, fast)
+     - 0
+     - 0 router markers after the ECO; signoff DRC clean
+     - 49,675 at global route (flow)
+     - 682,169 (signoff)
+     - ``top-full-pass.rst``

@@ -723,3 +723,66 @@ into a folder of its own, took 17 minutes 42 seconds::
 
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS ledge_band: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Pass 15: ``make signoff`` at commit e059275
+-------------------------------------------
+
+``make signoff`` in a clean checkout of commit e059275 beside the lock, with
+an empty build folder, started at 02:48 UTC on 23 December. The commit keeps
+each input port's net to its port buffer and diodes (``dont_touch`` from
+placement on), makes the input port buffer ``sg13g2_buf_4``, and gives the
+partition's ECO three rounds (``doc/plan.rst``, Partition pins). The
+placement log reads ``input port nets kept from repair: 195`` (every input
+but ``clk_core``). Against pass 14, global route ends with 39,875 cells in
+place of 39,883 and detailed route with 0 markers and 0 nets over the
+antenna rule. The ECO on the extracted wires::
+
+    timing before repair round 1: setup WNS -0.050 ns TNS -0.050 ns, hold WNS 0.037 ns TNS 0.000 ns; 0 pins over their capacitance limit
+    timing before repair round 2: setup WNS -0.024 ns TNS -0.024 ns, hold WNS 0.037 ns TNS 0.000 ns; 0 pins over their capacitance limit
+    timing before repair round 3: setup WNS -0.001 ns TNS -0.001 ns, hold WNS 0.037 ns TNS 0.000 ns; 0 pins over their capacitance limit
+    timing repair: 3 rounds, 3 cells added or changed, 18 nets routed again
+    router DRC markers after 0
+
+Routed views after 2,179 s (beside the end of pass 14's run and a CI run),
+the GDS with fill 626 s later, and the whole signoff run took 1,490 s beside
+the top's build::
+
+    PASS  lvs          10 of 10 items passed, 506 s
+    PASS  ir           2 of 2 items passed, 930 s
+    PASS  gatesim      24 of 24 items passed, 932 s
+    PASS  mutants      2 of 2 items passed, 1177 s
+    PASS  drc          3 of 3 items passed, 1486 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS ledge_band: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+.. list-table:: Partition before and after the input-net change (signoff's record of figures)
+   :header-rows: 1
+
+   * - Figure
+     - Pass 14
+     - Pass 15
+   * - setup slack (ns)
+     - +0.411
+     - +0.394
+   * - hold slack (ns)
+     - +0.059
+     - +0.065
+   * - cell area (um2)
+     - 747,366
+     - 748,050
+   * - wire (um)
+     - 2,301,390
+     - 2,296,360
+   * - power (mW)
+     - 44.218
+     - 44.203
+
+``make LEVEL=ledge_band check-final``: routed utilization 55.8%, decap 4.39%,
+core 1,989.60 by 1,243.62 um (1.600:1), 340 spare gates in 68 groups at
+0.93% of 36,417 cells, farthest cell 142.9 um from a group.
+
+``signoff run signoff/ledge_band.toml --release -j 4`` on the same build,
+into a folder of its own, took 21 minutes 33 seconds beside the top's build::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ledge_band: 30 passed; not applicable: frozen, rebuilt, levels, faults

@@ -10,7 +10,7 @@ Configuration is AHB-Lite, and memory BIST runs through a JTAG TAP.
 
 ![routed top](doc/images/ledge_rip_routed.png)
 
-The routed top with fill (8,174.4 by 1,787.9 um, pass 12), drawn by `make
+The routed top with fill (8,174.4 by 1,787.9 um, pass 14), drawn by `make
 LEVEL=ledge_rip layout_image` (`flow/layout_image.py`) from its GDS: the four
 partitions in a row above the 22.68 um output strip along the south edge,
 with 40 um channels, and the cell memory and f-theta macros in the strip
@@ -18,73 +18,68 @@ along the north edge above the top's logic.
 
 ## Status
 
-The design is not signed off. One `make signoff` from a clean checkout of
-commit 2cc54ae, in an empty build folder, ran to its end in 122 minutes with
-19 steps passed and 2 failed:
+The design is not signed off. The last `make signoff`, from a clean checkout
+of commit e059275 in an empty build folder, ran to its end in 132 minutes
+with 20 steps passed and 1 failed:
 
-- signoff gave the partition (pass 13) SIGNOFF PASS with 29 checks, and its
+- signoff gave the partition (pass 15) SIGNOFF PASS with 29 checks, and its
   `signoff run --release` on the same build passed 30;
-- signoff gave the top (pass 12) SIGNOFF FAIL on one item of `electrical`:
-  the f-theta SRAM's `A_DOUT[0]` drives 68.89 fF at slow against its limit
-  of 64 fF, over 250 um of wire to its first buffer. Every timing check
-  passes (setup +0.238 ns, hold +0.075 ns), and so do LVS, DRC and the rest;
-- the kit's antenna deck in its strict form (`make antenna-strict`) finds
-  three gates over the ratio of 220 in the top's GDS (386.9, 358.8 and
-  330.4), all hold delay cells on inputs of partition `u_band1`, whose
-  diodes the router joins only above Metal3.
+- signoff gave the top (pass 14) SIGNOFF PASS with 30 checks (setup +0.054
+  ns, hold +0.080 ns, DRC and LVS clean);
+- the kit's antenna deck in its strict form (`make antenna-strict`) finds no
+  gate over the ratio of 220 in the top's GDS: the partition's input nets
+  now carry only their port buffer (`sg13g2_buf_4`) and diodes, and the hold
+  delay cells that stood on them (ratios up to 386.9 in the passes before)
+  are behind the buffer (`doc/plan.rst`, Partition pins);
+- flat timing misses setup by 0.041 ns on one top input path,
+  `s_axis_tdata[11]` to `beat_data[11]`, at slow in `func` and `mbist`
+  (signoff reads it at +0.054 ns). The flow had counted the top's port
+  budgets from a register 0.1 ns off the mean clock arrival once the
+  extracted wires were in, since it reads the constraints ahead of the
+  parasitics and with both corners. The fix (commit c67e335) moves each
+  budget to the mean of its corner after the parasitics are read; on a copy
+  of pass 14's routed database the ECO then read that path's miss and
+  repaired it (`runs/top-full-pass.rst`, Pass 14). No `make signoff` has
+  been run with the fix.
 
-Every other own check passes, flat timing among them: the memory BIST
-compare, which missed setup in top passes 10 and 11 (-0.019 and -0.105 ns
-flat, -0.003 ns in signoff's pass 11 run), is now registered for each memory
-(an RTL change with its reason in `doc/plan.rst`, Partition outline), and
-flat timing meets setup by 0.051 ns and hold by 0.034 ns in every mode at
-slow and fast. The strict antenna gates stand in `signoff/pending` as an
-open row of the own check. The load on `A_DOUT[0]` is not listed there,
-since signoff's own check fails on it. The ECO stage now gives a pin that is
-over its capacitance limit on the extracted wires a buffer of its own (commit
-933b645). A copy of pass 12's build rebuilt from the ECO stage with it, stage
-by stage, put an `sg13g2_buf_4` at `A_DOUT[0]`, and signoff's whole top run
-on that database gave SIGNOFF PASS with 31 checks (setup +0.250 ns, hold
-+0.075 ns; `runs/top-full-pass.rst`). The own checks were not run on it, and
-no `make signoff` has been run with the fix.
+Every other own check passes. `signoff/pending` is empty.
 
-Figures below come from commit 2cc54ae (`make signoff`, partition pass 13
-and top pass 12) unless the row names another run. The records are in
+Figures below come from commit e059275 (`make signoff`, partition pass 15
+and top pass 14) unless the row names another run. The records are in
 `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under `--release`: SIGNOFF PASS, 30 checks | partition pass 13, `runs/partition-full-pass.rst` |
-| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.411 ns, hold +0.059 ns | partition pass 13, whole signoff run |
-| Top sign-off and timing, routed | SIGNOFF PASS; setup and hold met | SIGNOFF FAIL, 29 checks pass, `electrical` fails on one SRAM output pin (68.89 fF against 64); setup +0.238 ns, hold +0.075 ns; `--release` on the same build: SIGNOFF FAIL on the same item, 30 checks pass | top pass 12, `runs/top-full-pass.rst` |
-| Flat timing, both levels | met in every mode at slow and fast | met: setup +0.051 ns, hold +0.034 ns | partition pass 13 and top pass 12, `make flat-timing`, `runs/flat-timing.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under `--release`: SIGNOFF PASS, 30 checks | partition pass 15, `runs/partition-full-pass.rst` |
+| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.394 ns, hold +0.065 ns | partition pass 15, whole signoff run |
+| Top sign-off and timing, routed | SIGNOFF PASS; setup and hold met | SIGNOFF PASS, 30 checks; setup +0.054 ns, hold +0.080 ns | top pass 14, `runs/top-full-pass.rst` |
+| Flat timing, both levels | met in every mode at slow and fast | setup -0.041 ns at slow in `func` and `mbist` on `s_axis_tdata[11]`, met in `shift`; hold +0.037 ns | partition pass 15 and top pass 14, `make flat-timing` |
 | Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
-| Partition outline | 1.6:1 at 56%, die at most 2,530,000 um2 | core 1,989.60 by 1,243.62 um (1.600:1), 55.8% routed, die 2,528,557 um2 | partition pass 13, `make check-final` and signoff goals |
-| Channels between partitions | at most 40 um | 40 um | top pass 12, `make check-final` |
-| Decap | at least 4% of cell area | partition 4.38% (pass 11, the same layout); top 13.46% | top pass 12, `make check-final` |
-| Spare cells | about 1%, or the share the 150 um reach needs; every cell within 150 um | partition 0.93% (0.85% to 1.15%), 142.9 um; top 1.40% (1.18% to 1.48%), 143.9 um | pass 13 and 12, `make check-final` |
-| Scan chains | one domain, at most about 600 flops, every chain shifts | partition 12 chains of 500 or 501 flops; top 7 core chains of 524 or 525 and the fabric chain of 98; all 12 and 56 chains shift | pass 13 and 12, `make check-final` and `make scan-shift` |
-| Memory BIST on the final netlists | passes through the TAP on all 19 SRAMs, fails on a stuck bit | passes, and a stuck bit in each of the 19 SRAMs fails exactly its engine (21 runs); the bench's `mbist` run passes on both netlists | pass 13 and 12, `make bist-final` |
-| IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition VDD 0.035%, VSS 0.039%; top VDD 0.747%, VSS 0.730%; summed at 1.25 times peak power VDD 0.978%, VSS 0.960% against 2% | pass 13 and 12 signoff runs, `make ir-sum` |
-| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: 3 gates of the top's GDS over a ratio of 220 | pass 13 and 12 signoff runs; `make antenna-strict` |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs of pass 13 and 12; `runs/mutants.rst` for the survivors (bench at commit a35e077) |
-| CI (`make ci`) | passes | 14 passed, 0 failed, 743 s (`.ci/run`) | fresh clone, empty HOME, commit 2cc54ae, beside a `make signoff`; the commits after it change the ECO stage, which CI does not reach, and the records |
+| Partition outline | 1.6:1 at 56%, die at most 2,530,000 um2 | core 1,989.60 by 1,243.62 um (1.600:1), 55.8% routed, die 2,528,557 um2 | partition pass 15, `make check-final` and signoff goals |
+| Channels between partitions | at most 40 um | 40 um | top pass 14, `make check-final` |
+| Decap | at least 4% of cell area | partition 4.39%; top 13.43% | pass 15 and 14, `make check-final` |
+| Spare cells | about 1%, or the share the 150 um reach needs; every cell within 150 um | partition 0.93% (0.85% to 1.15%), 142.9 um; top 1.38% (1.18% to 1.48%), 143.8 um | pass 15 and 14, `make check-final` |
+| Scan chains | one domain, at most about 600 flops, every chain shifts | partition 12 chains of 500 or 501 flops; top 7 core chains of 524 or 525 and the fabric chain of 98; all 12 and 56 chains shift | pass 15 and 14, `make check-final` and `make scan-shift` |
+| Memory BIST on the final netlists | passes through the TAP on all 19 SRAMs, fails on a stuck bit | passes, and a stuck bit in each of the 19 SRAMs fails exactly its engine (21 runs); the bench's `mbist` run passes on both netlists | pass 15 and 14, `make bist-final` |
+| IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition VDD 0.035%, VSS 0.037%; top VDD 0.772%, VSS 0.745%; summed at 1.25 times peak power VDD 1.008%, VSS 0.978% against 2% | pass 15 and 14 signoff runs, `make ir-sum` |
+| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: no gate of the top's GDS over a ratio of 220 (highest 203.6) | pass 15 and 14 signoff runs; `make antenna-strict` |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs of pass 15 and 14; `runs/mutants.rst` for the survivors (bench at commit a35e077) |
+| CI (`make ci`) | passes | 14 passed, 0 failed, 810 s (`.ci/run`) | fresh clone, empty HOME, commit e059275, beside a `make signoff`; commit c67e335 changes only flow stages that CI does not reach |
 
 ## Release 1.0
 
-Release 1.0 is not made: the top is not signed off by a `make signoff`.
-Closed since the last round: flat timing (the BIST compare registered per
-memory), the partition's SIGNOFF PASS under `--release` at commit 2cc54ae,
-and the top's `electrical` item on the f-theta SRAM's `A_DOUT[0]` load in a
-stage-by-stage rebuild with the new ECO stage (SIGNOFF PASS, 31 checks).
-Open: the strict antenna deck's three gates at the partition's input delay
-cells, and one `make signoff` at commit 933b645 or later that passes at both
-levels with every own check, followed by the top's `--release` run.
+Release 1.0 is not made: flat timing, one of the project's own checks, fails
+in the last `make signoff`. Closed since the last round: the top's SIGNOFF
+PASS from one `make signoff` (top passes 13 and 14), the strict antenna
+deck's gates at the partition's inputs (partition pass 15, top pass 14), and
+the partition's SIGNOFF PASS under `--release` (passes 14 and 15). Open: one
+`make signoff` at commit c67e335 or later in which flat timing passes too,
+followed by the top's `--release` run.
 
 ![routed partition](doc/images/ledge_band_routed.png)
 
-The routed partition with fill (2,008.8 by 1,258.7 um die, pass 10, the same layout as pass 9), drawn by
+The routed partition with fill (2,008.8 by 1,258.7 um die, pass 15), drawn by
 `make LEVEL=ledge_band layout_image`: the four bitmap macros in the corners, the logic band between
 them, and the input and output gaps in the middle of the north and south
 edges.
@@ -132,7 +127,7 @@ placement, clock tree, global route with decap, antenna diodes and repair,
 detailed route, an ECO on the routed database, and finishing (fill cells,
 GDS, metal and Activ fill).
 
-`make signoff` (`scripts/signoff.sh`) takes about four hours on 15 cores and
+`make signoff` (`scripts/signoff.sh`) takes about two hours on 15 cores and
 runs outside CI. It builds the partition to its routed views, then builds its
 GDS and runs `signoff run` on it beside the top's build, then builds the top's
 GDS and runs `signoff run` on the top beside the project's own checks on the
