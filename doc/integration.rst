@@ -50,7 +50,8 @@ Outline
 -------
 
 The outline below is that of top pass 8, read from its floorplan and routed
-database. Along the die's south edge, under the partitions, an output strip
+database; top pass 14's routed DEF has the same die and places every block
+and macro the same. Along the die's south edge, under the partitions, an output strip
 of rows holds the top's own ``sg13g2_buf_2`` on each ``mod_out`` bit, each
 over its partition pin with the port under it.
 
@@ -85,7 +86,7 @@ Pins
 Every signal pin is a 0.20 by 0.72 um rectangle on Metal2 at the die edge.
 Positions are the pins' x coordinates on their edge.
 
-.. list-table:: Pins by interface (top pass 7)
+.. list-table:: Pins by interface (top pass 14)
    :header-rows: 1
 
    * - Prefix
@@ -103,7 +104,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 66
-     - 4,059.26 to 4,126.94
+     - 4,047.74 to 4,126.94
    * - ``s_axis_``
      - ``tready``
      - out
@@ -111,7 +112,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 1
-     - 4,125.98
+     - 4,077.50
    * - ``ahb_``
      - ``hsel``, ``hwrite``, ``hready``, ``haddr[15:0]``,
        ``htrans[1:0]``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``,
@@ -121,7 +122,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 63
-     - 4,566.62 to 4,890.62, with the unread ``htrans[0]``, ``hburst``
+     - 4,567.10 to 4,900.70, with the unread ``htrans[0]``, ``hburst``
        and ``hprot`` at 8,160.86 to 8,164.22
    * - ``ahb_``, ``irq``
      - ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``irq``
@@ -130,7 +131,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 35
-     - 4,580.54 to 4,852.70
+     - 4,635.74 to 4,779.26
    * - ``jtag_``
      - ``tck``, ``tms``, ``tdi``, ``trst_n``
      - in
@@ -138,7 +139,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 4
-     - 4,672.70 to 5,155.10
+     - 4,672.22 to 5,180.06
    * - ``jtag_``
      - ``tdo``, ``tdo_en``
      - out
@@ -146,7 +147,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 2
-     - 4,989.50 and 4,989.98
+     - 5,132.54 and 5,133.02
    * - clocks, resets
      - ``clk_core``, ``clk_fab``, ``rst_core_n``, ``rst_fab_n``
      - in
@@ -154,7 +155,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 4
-     - 2,428.70 to 2,437.34
+     - 2,433.50 to 2,438.30
    * - ``sos_in``, ``index_in``
      - start-of-scan, index
      - in
@@ -162,7 +163,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 2
-     - 2,437.82 and 2,438.30
+     - 2,431.58 and 2,431.10
    * - ``scan_en``, ``test_mode``
      - scan enable, test mode
      - in
@@ -170,7 +171,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 2
-     - 2,435.42 and 2,436.38
+     - 2,436.86 and 2,435.90
    * - ``scan_``
      - ``scan_in[55:0]``
      - in
@@ -196,8 +197,8 @@ Positions are the pins' x coordinates on their edge.
      - south
      - Metal2
      - 64
-     - 16 under each partition's south gap: 1,006.94 to 1,117.82,
-       3,055.58 to 3,166.46, 5,104.70 to 5,215.58, 7,153.34 to 7,264.22
+     - 16 under each partition's south gap: 1,006.94 to 1,117.82, 3,055.58 to 3,166.46,
+       5,104.70 to 5,215.58, 7,153.34 to 7,264.22
    * - supply
      - ``VDD``, ``VSS``
      - inout
@@ -226,17 +227,17 @@ stub. The chip must connect every tap, and the figures below hold only when
 all six of each rail are fed. The taps follow the straps, so their positions
 change with the output strip.
 
-The currents are those of the IR-drop check of top pass 12 (the whole
-sign-off run of ``make signoff`` at commit 2cc54ae), read by ``make
-tap-currents``, at the peak workload's power: 228.55 mW *(estimate)* in the
+The currents are those of the IR-drop check of top pass 14 (the whole
+sign-off run of ``make signoff`` at commit e059275), read by ``make
+tap-currents``, at the peak workload's power: 228.71 mW *(estimate)* in the
 power window of the bench's workload run (431,128 to 465,264 ns), at the
-typical corner, which is 190.5 mA per rail at 1.20 V. The check's solver lists
+typical corner, which is 190.6 mA per rail at 1.20 V. The check's solver lists
 the current in every grid segment, and each tap's current is the sum over the
 segments that leave the tap's shape. The six taps of each rail add up to the
 rail's current. The last column scales them to 1.25 times peak power, where
 the specification's limit on static drop applies.
 
-.. list-table:: Supply taps and their current at the peak workload (top pass 12, estimate)
+.. list-table:: Supply taps and their current at the peak workload (top pass 14, estimate)
    :header-rows: 1
 
    * - Rail
@@ -248,7 +249,7 @@ the specification's limit on static drop applies.
      - west
      - 5.00, 75.56
      - 44.0
-     - 55.1
+     - 55.0
    * - ``VDD``
      - west
      - 5.00, 875.56
@@ -257,8 +258,8 @@ the specification's limit on static drop applies.
    * - ``VDD``
      - west
      - 5.00, 1,755.56
-     - 22.1
-     - 27.7
+     - 22.2
+     - 27.8
    * - ``VDD``
      - east
      - 8,169.40, 75.56
@@ -272,8 +273,8 @@ the specification's limit on static drop applies.
    * - ``VDD``
      - east
      - 8,169.40, 1,755.56
-     - 20.2
-     - 25.3
+     - 20.4
+     - 25.4
    * - ``VSS``
      - west
      - 5.00, 35.56
@@ -287,8 +288,8 @@ the specification's limit on static drop applies.
    * - ``VSS``
      - west
      - 5.00, 1,715.56
-     - 22.3
-     - 27.9
+     - 22.4
+     - 28.0
    * - ``VSS``
      - east
      - 8,169.40, 35.56
@@ -302,19 +303,19 @@ the specification's limit on static drop applies.
    * - ``VSS``
      - east
      - 8,169.40, 1,715.56
-     - 20.2
-     - 25.2
+     - 20.3
+     - 25.3
    * - each rail
      -
      -
-     - 190.5
-     - 238.1
+     - 190.6
+     - 238.2
 
 The block takes the whole of the specification's drop budget: 1.6% at peak
-power, shared as 1.0% in the top grid and 0.6% in a partition. Top pass 12
-measured 0.747% on ``VDD`` and 0.730% on ``VSS`` *(estimate)*, and partition
-pass 13 0.035% and 0.039%; added per rail and scaled by 1.25 (``make
-ir-sum``), the block's drop is 0.978% on ``VDD`` and 0.960% on ``VSS``,
+power, shared as 1.0% in the top grid and 0.6% in a partition. Top pass 14
+measured 0.7715% on ``VDD`` and 0.7452% on ``VSS`` *(estimate)*, and partition
+pass 15 0.0351% and 0.0369%; added per rail and scaled by 1.25 (``make
+ir-sum``), the block's drop is 1.0082% on ``VDD`` and 0.9777% on ``VSS``,
 against the specification's 2%. The chip must bring the supply to every tap
 with its own drop counted outside the block.
 
@@ -344,7 +345,7 @@ insertion delay from each clock port to the registers of both levels, and the
 skew among those registers, are taken from the flat run, which times the
 partitions as logic rather than through their Liberty views.
 
-.. list-table:: Clock insertion delay and skew over the registers of both levels (flat run on partition pass 13 and top pass 12, ``make signoff`` at commit 2cc54ae)
+.. list-table:: Clock insertion delay and skew over the registers of both levels (flat run on partition pass 15 and top pass 14, ``make signoff`` at commit e059275)
    :header-rows: 1
 
    * - Clock port
@@ -353,40 +354,40 @@ partitions as logic rather than through their Liberty views.
      - Skew (ns)
    * - ``clk_core``
      - slow
-     - 4.279, 5.350, 5.903
-     - 1.624
+     - 4.253, 5.337, 5.909
+     - 1.655
    * - ``clk_core``
      - typical
-     - 2.712, 3.393, 3.743
-     - 1.031
+     - 2.702, 3.388, 3.754
+     - 1.052
    * - ``clk_core``
      - fast
-     - 1.862, 2.324, 2.555
-     - 0.693
+     - 1.864, 2.324, 2.570
+     - 0.706
    * - ``clk_fab``
      - slow
-     - 1.991, 2.114, 2.483
-     - 0.492
+     - 1.932, 2.047, 2.387
+     - 0.455
    * - ``clk_fab``
      - typical
-     - 1.255, 1.332, 1.556
-     - 0.301
+     - 1.217, 1.289, 1.504
+     - 0.287
    * - ``clk_fab``
      - fast
-     - 0.849, 0.901, 1.046
-     - 0.197
+     - 0.824, 0.873, 1.020
+     - 0.196
    * - ``jtag_tck``
      - slow
-     - 0.683, 0.693, 0.749
-     - 0.065
+     - 0.665, 0.674, 0.729
+     - 0.064
    * - ``jtag_tck``
      - typical
-     - 0.431, 0.437, 0.477
-     - 0.046
+     - 0.420, 0.425, 0.464
+     - 0.045
    * - ``jtag_tck``
      - fast
-     - 0.292, 0.296, 0.321
-     - 0.029
+     - 0.285, 0.289, 0.313
+     - 0.027
 
 Port budgets
 ------------
@@ -449,43 +450,47 @@ registers at the outputs must come from the chip's own delay.
 The budgets count from the mean clock arrival at the top's own registers of
 the port's clock, at each corner, not from the clock port. The chip's
 registers on the far side of a port must see their clock at that time, or the
-difference comes out of the budget outside. Top pass 7 measured these
-reference points and the spread of the port registers around them:
+difference comes out of the budget outside. The flat run on top pass 14
+measured these reference points over the top's own registers:
 
-.. list-table:: Mean clock arrival at the top's registers (top pass 7)
+.. list-table:: Mean clock arrival at the top's registers (flat run on top pass 14)
    :header-rows: 1
 
    * - Clock
+     - Registers
      - Slow (ns)
      - Typical (ns)
      - Fast (ns)
-     - Port registers, largest distance from the mean at slow
    * - ``clk_core``
-     - 4.560
-     - 2.898
-     - 1.995
-     - 0.123 ns, 146 registers
+     - 3,673
+     - 4.494
+     - 2.850
+     - 1.960
    * - ``clk_fab``
-     - 2.016
-     - 1.287
-     - 0.883
-     - 0.237 ns, 82 registers
+     - 98
+     - 2.047
+     - 1.289
+     - 0.873
    * - ``jtag_tck``
-     - 0.583
-     - 0.368
-     - 0.249
-     - 0.071 ns, 24 registers
+     - 75
+     - 0.674
+     - 0.425
+     - 0.289
+
+Top pass 7 measured the spread of the port registers around these means at
+slow: 0.123 ns over 146 ``clk_core`` registers, 0.237 ns over 82 ``clk_fab``
+registers and 0.071 ns over 24 ``jtag_tck`` registers.
 
 The project's flat run of both levels counts the top's port budgets from the
 same reference as the top's sign-off run, the mean clock arrival at the top's
 own registers, with the partitions' and SRAMs' clock pins held while the
-constraints are read. On partition pass 13 and top pass 12 (``make signoff``
-at commit 2cc54ae) it meets setup and hold in every mode at slow and fast:
-worst setup +0.051 ns at slow in the top's clip, worst hold +0.034 ns at
-fast, and through the partitions' ports setup +1.159 ns and hold +0.077 ns.
-Counting the partitions' registers too would put the reference about 0.8 ns
+constraints are read. On partition pass 15 and top pass 14 (``make signoff``
+at commit e059275) it meets hold in every mode (worst +0.037 ns at fast) but misses setup by
+0.041 ns at slow in ``func`` and ``mbist`` on one top input path
+(``s_axis_tdata[11]`` to ``beat_data[11]``, which signoff reads at +0.054 ns), and through the partitions' ports setup +0.797 ns
+and hold +0.117 ns. Counting the partitions' registers too would put the reference about 0.8 ns
 later at slow, because they sit deeper in the tree: the mean ``clk_core``
-arrival is 4.519 ns over the top's registers and 5.350 ns over both levels at
+arrival is 4.494 ns over the top's registers and 5.337 ns over both levels at
 slow.
 
 Resets
@@ -607,7 +612,7 @@ Capture in Scan Testing: from Principles to Timing Configuration" describes it
 in section 2.2. Chain 12b+c is chain c of band b, through the partition's
 ``scan_in``/``scan_out`` [c]. Each chain holds one clock domain, and the TAP
 flops and spare cells are on no chain. The scan shift simulation passes through
-all 56 chains of top pass 7 and all 12 of partition pass 8, with the resets
+all 56 chains of top pass 14 and all 12 of partition pass 15, with the resets
 inactive and asserted.
 
 .. list-table:: Scan chains
@@ -620,23 +625,23 @@ inactive and asserted.
    * - 0 to 47, chain 0 of each band
      - ``clk_core``
      - 500
-     - partition pass 8
+     - partition pass 15
    * - 0 to 47, chains 1 to 11 of each band
      - ``clk_core``
      - 501
-     - partition pass 8
-   * - 48, 49, 50, 52, 53
+     - partition pass 15
+   * - 48 and 51
      - ``clk_core``
      - 524
-     - top pass 7
-   * - 51, 55
+     - top pass 14
+   * - 49, 50, 52, 53 and 55
      - ``clk_core``
      - 525
-     - top pass 7
+     - top pass 14
    * - 54
      - ``clk_fab``
      - 98
-     - top pass 7
+     - top pass 14
 
 The longest chain holds 525 flops, so one load and unload takes 525 shift
 cycles, 21.0 us at 25 MHz.
@@ -738,16 +743,16 @@ in each case, on the RTL and on the final netlist.
 Keep-outs and fill
 ------------------
 
-.. list-table:: What the top's GDS holds (top pass 7)
+.. list-table:: What the top's GDS holds (top pass 14)
    :header-rows: 1
 
    * - Item
      - Content
    * - top cell
-     - ``ledge_rip``, 8,174.40 by 1,765.26 um with its prBoundary
+     - ``ledge_rip``, 8,174.40 by 1,787.94 um with its prBoundary
    * - partitions
      - four instances of ``ledge_band``, its GDS with fill from partition
-       pass 8
+       pass 15
    * - SRAMs
      - the kit's layout of the three top macros and the sixteen in the
        partitions
@@ -767,9 +772,7 @@ Keep-outs and fill
      - The abstract obstructs Metal1 to TopMetal2 over the whole outline, so
        the chip places and routes nothing over the block.
    * - top signal routing
-     - Metal2 to TopMetal1 (top pass 7: Metal2 578 mm, Metal3 2,063 mm,
-       Metal4 164 mm, Metal5 1,214 mm, TopMetal1 2 mm, TopMetal2 none),
-       against the signoff limit of TopMetal2
+     - Metal2 to TopMetal1, under the signoff limit of TopMetal2
    * - top supply
      - Metal1 rails, Metal5 and TopMetal1 straps, TopMetal2 straps across the
        die
@@ -782,50 +785,47 @@ Keep-outs and fill
        the chip's fill keeps the kit's fill spacing from the outline
 
 Density is judged on the top's GDS with fill, which holds the four partitions.
-The partition's own run misses only the global TopMetal2 density, which it may
-not draw, and the top's straps meet it there. The density deck of top pass 7
-passes every rule, the windowed ones included:
+The partition's own limits run no density rule, since the partition may not
+draw TopMetal2 and the top's straps meet it there. The density deck of top
+pass 14 passes every rule, the windowed ones included:
 
-.. list-table:: Global density on the top's GDS with fill (top pass 7)
+.. list-table:: Global density on the top's GDS with fill (top pass 14)
    :header-rows: 1
 
    * - Layer
      - Density
      - Kit's range
    * - Activ
-     - 39.65%
+     - 39.97%
      - 35 to 55%
    * - GatPoly
-     - 20.19%
+     - 20.17%
      - at least 15%
    * - Metal1
-     - 54.00%
+     - 54.07%
      - 35 to 60%
    * - Metal2
-     - 47.75%
+     - 48.10%
      - 35 to 60%
    * - Metal3
-     - 50.46%
+     - 50.79%
      - 35 to 60%
    * - Metal4
-     - 58.89%
+     - 59.17%
      - 35 to 60%
    * - Metal5
-     - 44.81%
+     - 45.06%
      - 35 to 60%
    * - TopMetal1
-     - 47.28%
+     - 47.24%
      - 25 to 70%
    * - TopMetal2
-     - 64.81%
+     - 64.32%
      - 25 to 70%
 
-The rest of top pass 7's DRC is clean but for 16,384 off-grid Metal1 pin
-markers, as many as pass 5 found 1,024 at a time inside the 16 kit SRAMs
-nested in the partitions. LVS
-passes 12 of 13 items, all but the partition inside, which the top's run does
-not take as clean while the partition's own run is open on its TopMetal2
-density.
+The rest of top pass 14's DRC is clean, and LVS passes 12 of 12 items.
+Both take each partition as a black box, which its own run of partition
+pass 15 passed on the same GDS, and the kit's SRAMs as the kit's.
 
 Estimates
 ---------
@@ -839,26 +839,27 @@ estimates:
    * - Figure
      - Rests on
      - Why
-   * - peak power 228.54 mW and the tap currents (top pass 7)
+   * - peak power 228.71 mW and the tap currents (top pass 14)
      - the typical corner alone, the kit's typical SRAM Liberty, and each
-       partition as the 44.21 mW of partition pass 8
+       partition as the 44.20 mW of partition pass 15
      - The power check runs only at the typical corner, so the SRAM access
        energy is the typical model's. The partitions' power is added per
        instance through their abstract, and the activity has no glitches.
-   * - top IR drop, 0.71% and 0.73% (top pass 7)
+   * - top IR drop, 0.77% and 0.75% (top pass 14)
      - the same power, with each partition's current drawn through its
        abstract's supply pins
      - The partition's own grid is not part of the top's solution, and its
        drop is that of the partition's own run.
    * - top setup and hold slack on paths into and out of the partitions
-       (top pass 7)
+       (top pass 14)
      - the partitions' Liberty views
      - Signoff times the top with each partition as its Liberty abstract. The
        flat run times the same paths through the partitions' netlists.
-   * - antenna at the partitions' inputs (top pass 7)
+   * - antenna at the partitions' inputs (top pass 14)
      - the partition's abstract
-     - The abstract has no gate areas, so signoff does not check those
-       nets.
+     - The abstract has no gate areas, so signoff's antenna check does not
+       see those nets. The project's strict antenna deck reads them on the
+       top's GDS (``make antenna-strict``).
 
 Runs
 ----
@@ -871,18 +872,24 @@ The figures come from these runs and their records:
    * - Run
      - What it is
      - Run record
-   * - top pass 7
-     - ``ledge_rip`` from an empty build folder on the pass-8 partition
-       views, routed with fill, and its whole ``signoff run`` with
-       ``--record`` (SIGNOFF OPEN, 26 checks passed, none failed)
-     - "Top: first full pass", section Pass 7
-   * - partition pass 8
-     - ``ledge_band`` from an empty build folder, routed with fill, and its
-       whole ``signoff run`` with ``--record`` (SIGNOFF OPEN, 27 checks
-       passed)
-     - "Partition: first full pass and the frozen outline", section Pass 8
+   * - top pass 14
+     - ``ledge_rip`` built by ``make signoff`` at commit e059275 from an empty
+       build folder on partition pass 15, routed with fill, and its whole
+       ``signoff run`` with ``--record``
+     - "Top: first full pass", section Pass 14
+   * - partition pass 15
+     - ``ledge_band`` built by the same ``make signoff``, routed with fill,
+       and its whole ``signoff run`` with ``--record``
+     - "Partition: first full pass and the frozen outline", section Pass 15
    * - flat run
-     - ``make flat-timing`` on both levels' final netlists and extracted
-       SPEF, every mode at the slow and fast corners
-     - "Top: first full pass", section Pass 7, for setup and hold, and the
-       flat timing run's own record for the clock figures
+     - ``make flat-timing`` in the same ``make signoff``, on both levels' final
+       netlists and extracted SPEF, every mode at the slow and fast corners,
+       and the clock figures at the typical corner too
+     - "Top: first full pass", section Pass 14
+   * - top pass 8
+     - the outline, unchanged since
+     - "Top: first full pass", section Pass 8
+   * - top pass 7
+     - the spread of the port registers around the mean clock arrival, and
+       the BIST run time of the bench's ``mbist`` run
+     - "Top: first full pass", section Pass 7
