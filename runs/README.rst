@@ -495,3 +495,14 @@ is in the file named in the last column.
      - 49,675 at global route (flow)
      - 682,169 (signoff)
      - ``top-full-pass.rst``
+   * - top pass 14 rebuilt from the ECO stage with the budget alignment of commit c67e335 (scratch, not ``make signoff``)
+     - ``ledge_rip``
+     - ECO, finishing and views; ``make flat-timing``: met in every mode; no GDS, no signoff run
+     - +0.097 (ECO's extraction); flat +0.091
+     - 0
+     - +0.069 (ECO's extraction); flat +0.037
+     - 0
+     - 0 markers after the ECO
+     - 
+     - 
+     - ``top-full-pass.rst``

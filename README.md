@@ -39,8 +39,9 @@ with 20 steps passed and 1 failed:
   parasitics and with both corners. The fix (commit c67e335) moves each
   budget to the mean of its corner after the parasitics are read; on a copy
   of pass 14's routed database the ECO then read that path's miss and
-  repaired it (`runs/top-full-pass.rst`, Pass 14). No `make signoff` has
-  been run with the fix.
+  repaired it, and flat timing on the result met every mode (setup +0.091
+  ns, hold +0.037 ns; `runs/top-full-pass.rst`, Pass 14). No `make signoff`
+  has been run with the fix.
 
 Every other own check passes. `signoff/pending` is empty.
 
