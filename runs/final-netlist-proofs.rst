@@ -428,6 +428,29 @@ inactive and asserted (12 and 56 chains). Both bad inputs ran in the same
 ``make signoff`` and failed as they must (``bist-final-fails`` in 167 s,
 ``scan-shift-fails`` within ``checks-fail``).
 
+Partition pass 15 and top pass 14
+---------------------------------
+
+``make signoff`` at commit e059275 (the partition's input nets kept from
+repair) ran the same targets on its own final netlists, copied from the two
+levels' routed views. ``bist-final`` passed in 386 s (21 runs, each setting
+exactly the expected fail bit, and the bench's ``mbist`` run on both
+netlists), and ``scan-shift`` in 188 s (12 and 56 chains, resets inactive
+and asserted)::
+
+    BIST FINAL PASS 21 runs
+    BIST FINAL PASS macros
+    BENCH PASS
+    BIST FINAL PASS bench
+    SCAN SHIFT PASS 12 chains, resets inactive
+    SCAN SHIFT PASS 12 chains, resets asserted
+    SCAN SHIFT PASS 56 chains, resets inactive
+    SCAN SHIFT PASS 56 chains, resets asserted
+
+The bad inputs ran in the same ``make signoff`` and failed as they must
+(``bist-final-fails`` in 167 s, with ``BIST FINAL FAIL 4 of 21 runs`` on
+its cut netlist; ``scan-shift-fails`` within ``checks-fail``).
+
 Not covered
 -----------
 
