@@ -494,12 +494,14 @@ antenna diodes: the flow sets it ``dont_touch`` from placement on, so the
 delay that hold repair adds goes behind the buffer. The partition's abstract
 has no gate areas, so the top's wire into a pin is judged only on the top's
 GDS, where the gate that it loads is the first gate on the partition's net.
-Up to top pass 12 that was often a hold delay cell (``sg13g2_dlygate4sd3_1``,
+Up to top pass 13 that was often a hold delay cell (``sg13g2_dlygate4sd3_1``,
 0.109 um2 of gate in its LEF), and the kit's antenna deck in its strict form
 (a diode counts only from the metal where it joins the gate) found three of
 them at ratios of 330 to 387 against 200, where the top's wire reached
-``u_band1``. The buffer's gate is 0.315 um2, which takes the same wire to
-about 135, and the buffer's output protects the delay cells behind it. Two
+``u_band1``. The buffer's gate is 0.315 um2, 2.9 times the delay cell's,
+and the buffer's output protects the delay cells behind it: on top pass 14
+the strict deck marks no gate at a partition input, and none anywhere over
+220. Two
 earlier attempts left the delay cells on the net and added diodes beside
 them; legalised in the full input gap, the diodes stood 25 to 55 um away and
 joined the net above Metal3.
@@ -1074,6 +1076,18 @@ partitions' registers too would put the reference 0.92 ns later at the slow
 corner (5.37 ns against 4.45 ns on partition pass 8 and top pass 7), because
 they sit deeper in the tree, and would charge that to the stream and
 modulator ports.
+
+The constraints choose the reference register when they are read (signoff's
+``at_mean_arrival``): signoff reads them on the extracted wires, one corner
+at a time, but the flow reads them ahead of the parasitics and with the slow
+and fast corners together. On top pass 14's extracted wires the flow's
+register stood 0.10 ns ahead of the slow mean, and the ECO passed an input
+path that flat timing then missed by 0.041 ns. So once the parasitics are in
+(clock tree, global route, detailed route, each ECO round) the flow moves
+each port delay by its reference register's distance from that corner's
+mean: max delays at slow, min delays at fast, from the constraints' own
+values (``align_port_budgets`` in ``flow/common.tcl``). Signoff and the flat
+run read the constraints as they are.
 
 The partition's timing views carry the 5% derate in their input checks.
 OpenSTA's ``write_timing_model`` leaves the SDC's derates out: the
