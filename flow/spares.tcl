@@ -68,6 +68,7 @@ set bin [expr {round(10 * $dbu)}]
 set columns [expr {($core_x1 - $core_x0) / $bin + 1}]
 set rows [expr {($core_y1 - $core_y0) / $bin + 1}]
 set occupied [lrepeat [expr {$columns * $rows}] 0]
+set first_cell [lrepeat [expr {$columns * $rows}] {}]
 set cells 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock] || [physical_only $inst]} continue
@@ -78,7 +79,9 @@ foreach inst [$block getInsts] {
 
     # cells that global placement left over a keep-out are moved out by legalization
     if {[fit_point $x $y] ne [list $x $y]} continue
-    lset occupied [expr {(($y - $core_y0) / $bin) * $columns + ($x - $core_x0) / $bin}] 1
+    set index [expr {(($y - $core_y0) / $bin) * $columns + ($x - $core_x0) / $bin}]
+    lset occupied $index 1
+    if {![llength [lindex $first_cell $index]]} { lset first_cell $index [list $x $y] }
 }
 
 proc bin_index {point} {
@@ -119,9 +122,11 @@ proc distances {points} {
     return [transform $grid]
 }
 
-# the occupied bin farthest from a group, in bins, and its centre
+# The occupied bin farthest from a group, in bins, and the centre of its first cell. The bin's own
+# centre can lie in a partition's halo where the bin holds cells in a channel beside it (top, from
+# commit c67e335: a cell at x 6,129.0 um, its bin centred at 6,124.6), and no group is placed there.
 proc farthest {points} {
-    global occupied columns bin core_x0 core_y0
+    global occupied first_cell columns bin core_x0 core_y0
     set grid [distances $points]
     set worst 0
     set where {}
@@ -129,7 +134,7 @@ proc farthest {points} {
     foreach used $occupied distance $grid {
         if {$used && $distance > $worst} {
             set worst $distance
-            set where [list [expr {$core_x0 + ($index % $columns) * $bin + $bin / 2}] [expr {$core_y0 + ($index / $columns) * $bin + $bin / 2}]]
+            set where [lindex $first_cell $index]
         }
         incr index
     }
