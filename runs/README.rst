@@ -486,7 +486,7 @@ is in the file named in the last column.
      - ``partition-full-pass.rst``
    * - top pass 14, on partition pass 15, ``make signoff`` at commit e059275
      - ``ledge_rip``
-     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF PASS, 30 pass; own checks: all pass but flat timing (setup -0.041 ns on one input path); the strict antenna deck passes
+     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF PASS, 30 pass; ``--release``: SIGNOFF PASS, 31 pass; own checks: all pass but flat timing (setup -0.041 ns on one input path); the strict antenna deck passes
      - +0.054 (signoff)
      - 0
      - +0.080 (signoff, fast)

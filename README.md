@@ -25,7 +25,8 @@ with 20 steps passed and 1 failed:
 - signoff gave the partition (pass 15) SIGNOFF PASS with 29 checks, and its
   `signoff run --release` on the same build passed 30;
 - signoff gave the top (pass 14) SIGNOFF PASS with 30 checks (setup +0.054
-  ns, hold +0.080 ns, DRC and LVS clean);
+  ns, hold +0.080 ns, DRC and LVS clean), and its `signoff run --release`
+  on the same build passed 31;
 - the kit's antenna deck in its strict form (`make antenna-strict`) finds no
   gate over the ratio of 220 in the top's GDS: the partition's input nets
   now carry only their port buffer (`sg13g2_buf_4`) and diodes, and the hold
@@ -53,7 +54,7 @@ and top pass 14) unless the row names another run. The records are in
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under `--release`: SIGNOFF PASS, 30 checks | partition pass 15, `runs/partition-full-pass.rst` |
 | Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.394 ns, hold +0.065 ns | partition pass 15, whole signoff run |
-| Top sign-off and timing, routed | SIGNOFF PASS; setup and hold met | SIGNOFF PASS, 30 checks; setup +0.054 ns, hold +0.080 ns | top pass 14, `runs/top-full-pass.rst` |
+| Top sign-off and timing, routed | SIGNOFF PASS; setup and hold met | SIGNOFF PASS, 30 checks; under `--release`: SIGNOFF PASS, 31 checks; setup +0.054 ns, hold +0.080 ns | top pass 14, `runs/top-full-pass.rst` |
 | Flat timing, both levels | met in every mode at slow and fast | setup -0.041 ns at slow in `func` and `mbist` on `s_axis_tdata[11]`, met in `shift`; hold +0.037 ns | partition pass 15 and top pass 14, `make flat-timing` |
 | Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
