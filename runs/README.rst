@@ -506,3 +506,25 @@ is in the file named in the last column.
      - 
      - 
      - ``top-full-pass.rst``
+   * - partition pass 16, port budgets aligned, ``make signoff`` at commit c67e335
+     - ``ledge_band``
+     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF PASS, 29 pass
+     - +0.345 (signoff)
+     - 0
+     - +0.062 (signoff, fast)
+     - 0
+     - 0 router markers; signoff DRC clean
+     - 39,884 at global route (flow)
+     - 748,144 (signoff)
+     - ``partition-full-pass.rst``
+   * - top pass 15, the same ``make signoff``
+     - ``ledge_rip``
+     - stopped in the spare stage (a channel cell out of every group's reach); no GDS, no signoff run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``top-full-pass.rst``

@@ -786,3 +786,30 @@ into a folder of its own, took 21 minutes 33 seconds beside the top's build::
 
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS ledge_band: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Pass 16: ``make signoff`` at commit c67e335
+-------------------------------------------
+
+``make signoff`` in a clean checkout of commit c67e335 (port budgets aligned
+to each corner's mean clock arrival once the parasitics are in), with an
+empty build folder, started at 04:53 UTC on 23 December. The partition's
+flow moved its 502 port delays by up to 0.002 ns after the tree, 0.049 ns
+at global route, 0.072 ns at detailed route and 0.051 ns in the ECO, whose
+rounds read::
+
+    timing before repair round 1: setup WNS -0.108 ns TNS -0.139 ns, hold WNS 0.035 ns TNS 0.000 ns; 0 pins over their capacitance limit
+    timing before repair round 2: setup WNS -0.081 ns TNS -0.085 ns, hold WNS 0.035 ns TNS 0.000 ns; 0 pins over their capacitance limit
+    timing before repair round 3: setup WNS 0.070 ns TNS 0.000 ns, hold WNS 0.035 ns TNS 0.000 ns; 0 pins over their capacitance limit
+    timing repair: 2 rounds, 3 cells added or changed, 18 nets routed again
+    router DRC markers after 0
+
+Routed views after 1,853 s, the GDS with fill 673 s later, and the whole
+signoff run took 1,715 s::
+
+    SIGNOFF PASS ledge_band: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Record of figures: setup +0.345 ns, hold +0.062 ns, 748,144 um2 of cells,
+2,297,420 um of wire, 44.19 mW. The top's build stopped in its spare stage
+(top pass 15 in "Top: first full pass"), so the run has no top GDS and its
+own checks on the final databases failed for want of them; no
+``--release`` run was made on this partition.
