@@ -810,6 +810,6 @@ signoff run took 1,715 s::
 
 Record of figures: setup +0.345 ns, hold +0.062 ns, 748,144 um2 of cells,
 2,297,420 um of wire, 44.19 mW. The top's build stopped in its spare stage
-(top pass 15 in "Top: first full pass"), so the run has no top GDS and its
-own checks on the final databases failed for want of them; no
+(top pass 15 in "Top: first full pass"), so the run has no top GDS. ``make
+LEVEL=ledge_band check-final`` passed; the run was stopped after it, and no
 ``--release`` run was made on this partition.
