@@ -41,10 +41,16 @@ with 20 steps passed and 1 failed:
   budget to the mean of its corner after the parasitics are read; on a copy
   of pass 14's routed database the ECO then read that path's miss and
   repaired it, and flat timing on the result met every mode (setup +0.091
-  ns, hold +0.037 ns; `runs/top-full-pass.rst`, Pass 14). No `make signoff`
-  has been run with the fix.
+  ns, hold +0.037 ns; `runs/top-full-pass.rst`, Pass 14).
 
 Every other own check passes. `signoff/pending` is empty.
+
+A `make signoff` with that fix, at commit c67e335, gave the partition (pass
+16) SIGNOFF PASS with 29 checks, but the top's build stopped in its spare
+stage: a cell in a channel between two partitions lay out of every spare
+group's reach, and the stage put the new group at its bin's centre, which
+fell inside a partition's halo. The fix (commit bc1414e) puts it at the
+bin's first cell. No `make signoff` has been run at bc1414e.
 
 Figures below come from commit e059275 (`make signoff`, partition pass 15
 and top pass 14) unless the row names another run. The records are in
@@ -67,17 +73,18 @@ and top pass 14) unless the row names another run. The records are in
 | IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition VDD 0.035%, VSS 0.037%; top VDD 0.772%, VSS 0.745%; summed at 1.25 times peak power VDD 1.008%, VSS 0.978% against 2% | pass 15 and 14 signoff runs, `make ir-sum` |
 | DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: no gate of the top's GDS over a ratio of 220 (highest 203.6) | pass 15 and 14 signoff runs; `make antenna-strict` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs of pass 15 and 14; `runs/mutants.rst` for the survivors (bench at commit a35e077) |
-| CI (`make ci`) | passes | 14 passed, 0 failed, 810 s (`.ci/run`) | fresh clone, empty HOME, commit e059275, beside a `make signoff`; commit c67e335 changes only flow stages that CI does not reach |
+| CI (`make ci`) | passes | 14 passed, 0 failed, 853 s (`.ci/run`) | fresh clone, empty HOME, commit 6dfc68c (the flow of c67e335), beside a `make signoff`; commit bc1414e changes the spare stage, which CI runs for the partition only |
 
 ## Release 1.0
 
 Release 1.0 is not made: flat timing, one of the project's own checks, fails
-in the last `make signoff`. Closed since the last round: the top's SIGNOFF
+in the last complete `make signoff` (commit e059275). Closed since the last round: the top's SIGNOFF
 PASS from one `make signoff` (top passes 13 and 14), the strict antenna
 deck's gates at the partition's inputs (partition pass 15, top pass 14), and
 the partition's SIGNOFF PASS under `--release` (passes 14 and 15). Open: one
-`make signoff` at commit c67e335 or later in which flat timing passes too,
-followed by the top's `--release` run.
+`make signoff` at commit bc1414e or later that passes at both levels with
+every own check, flat timing included, followed by `--release` at both
+levels on its build.
 
 ![routed partition](doc/images/ledge_band_routed.png)
 
