@@ -73,7 +73,7 @@ and top pass 14) unless the row names another run. The records are in
 | IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition VDD 0.035%, VSS 0.037%; top VDD 0.772%, VSS 0.745%; summed at 1.25 times peak power VDD 1.008%, VSS 0.978% against 2% | pass 15 and 14 signoff runs, `make ir-sum` |
 | DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: no gate of the top's GDS over a ratio of 220 (highest 203.6) | pass 15 and 14 signoff runs; `make antenna-strict` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs of pass 15 and 14; `runs/mutants.rst` for the survivors (bench at commit a35e077) |
-| CI (`make ci`) | passes | 14 passed, 0 failed, 853 s (`.ci/run`) | fresh clone, empty HOME, commit 6dfc68c (the flow of c67e335), beside a `make signoff`; commit bc1414e changes the spare stage, which CI runs for the partition only |
+| CI (`make ci`) | passes | 14 passed, 0 failed, 906 s (`.ci/run`) | fresh clone, empty HOME, commit 853e667 (the flow of bc1414e), beside a scratch top build |
 
 ## Release 1.0
 
