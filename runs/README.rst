@@ -528,3 +528,14 @@ is in the file named in the last column.
      - 
      - 
      - ``top-full-pass.rst``
+   * - top pass 15 rebuilt from the spare stage with commit bc1414e (scratch, not ``make signoff``)
+     - ``ledge_rip``
+     - routed views; ``make flat-timing``: met in every mode; no GDS, no signoff run
+     - +0.131 (ECO's extraction); flat +0.070
+     - 0
+     - +0.057 (ECO's extraction); flat +0.035
+     - 0
+     - 0 markers after the ECO
+     - 49,686 at global route (flow)
+     - 
+     - ``top-full-pass.rst``

@@ -50,7 +50,11 @@ A `make signoff` with that fix, at commit c67e335, gave the partition (pass
 stage: a cell in a channel between two partitions lay out of every spare
 group's reach, and the stage put the new group at its bin's centre, which
 fell inside a partition's halo. The fix (commit bc1414e) puts it at the
-bin's first cell. No `make signoff` has been run at bc1414e.
+bin's first cell. On a copy of that run's build, the top built on from its
+spare stage with the fix reached its routed views with 0 router markers,
+and flat timing on them met every mode (setup +0.070 ns, hold +0.035 ns);
+no GDS or signoff run was made from it. No `make signoff` has been run at
+bc1414e.
 
 Figures below come from commit e059275 (`make signoff`, partition pass 15
 and top pass 14) unless the row names another run. The records are in
