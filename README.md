@@ -18,9 +18,9 @@ along the north edge above the top's logic.
 
 ## Status
 
-The design is not signed off. The last `make signoff`, from a clean checkout
-of commit e059275 in an empty build folder, ran to its end in 132 minutes
-with 20 steps passed and 1 failed:
+The design is not signed off. The last complete `make signoff`, from a clean
+checkout of commit e059275 in an empty build folder, ran to its end in 132
+minutes with 20 steps passed and 1 failed:
 
 - signoff gave the partition (pass 15) SIGNOFF PASS with 29 checks, and its
   `signoff run --release` on the same build passed 30;
@@ -82,10 +82,11 @@ and top pass 14) unless the row names another run. The records are in
 ## Release 1.0
 
 Release 1.0 is not made: flat timing, one of the project's own checks, fails
-in the last complete `make signoff` (commit e059275). Closed since the last round: the top's SIGNOFF
-PASS from one `make signoff` (top passes 13 and 14), the strict antenna
-deck's gates at the partition's inputs (partition pass 15, top pass 14), and
-the partition's SIGNOFF PASS under `--release` (passes 14 and 15). Open: one
+in the last complete `make signoff` (commit e059275). Closed since the last
+round: the top's SIGNOFF PASS from one `make signoff` (top passes 13 and
+14), the strict antenna deck's gates at the partition's inputs (partition
+pass 15, top pass 14), and SIGNOFF PASS under `--release` at both levels on
+that run's build (partition pass 15, 30 checks; top pass 14, 31 checks). Open: one
 `make signoff` at commit bc1414e or later that passes at both levels with
 every own check, flat timing included, followed by `--release` at both
 levels on its build.
