@@ -36,7 +36,9 @@ handoff-gather-%:
 	for block in $(handoff_blocks_$*); do \
 		test $(BUILD)/$*/final.gds -nt $(BUILD)/$$block/final.gds || { echo "handoff: $(BUILD)/$*/final.gds is not newer than $(BUILD)/$$block/final.gds"; status=1; }; \
 	done; \
-	commit=$$(git describe --always --dirty) || { echo "handoff: no commit to name"; status=1; }; \
+	commit=$$(git describe --always) || { echo "handoff: no commit to name"; status=1; }; \
+	changed=$$(git status --porcelain --untracked-files=no | cut -c4- | tr '\n' ' ') || { echo "handoff: no checkout state"; status=1; }; \
+	changed=$${changed% }; [ -n "$$changed" ] && commit="$$commit, with tracked files changed in the checkout: $$changed"; \
 	if [ $$status -ne 0 ]; then echo "handoff: $* not gathered"; exit 1; fi; \
 	mkdir -p $(HANDOFF)/$*; \
 	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$*.gds || exit 1; \
