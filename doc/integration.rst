@@ -50,7 +50,7 @@ Outline
 -------
 
 The outline below is that of top pass 8, read from its floorplan and routed
-database; top pass 14's routed DEF has the same die and places every block
+database; top pass 16's routed DEF has the same die and places every block
 and macro the same. Along the die's south edge, under the partitions, an output strip
 of rows holds the top's own ``sg13g2_buf_2`` on each ``mod_out`` bit, each
 over its partition pin with the port under it.
@@ -86,7 +86,7 @@ Pins
 Every signal pin is a 0.20 by 0.72 um rectangle on Metal2 at the die edge.
 Positions are the pins' x coordinates on their edge.
 
-.. list-table:: Pins by interface (top pass 14)
+.. list-table:: Pins by interface (top pass 16)
    :header-rows: 1
 
    * - Prefix
@@ -104,7 +104,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 66
-     - 4,047.74 to 4,126.94
+     - 4,047.74 to 4,118.30
    * - ``s_axis_``
      - ``tready``
      - out
@@ -112,7 +112,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 1
-     - 4,077.50
+     - 4,070.78
    * - ``ahb_``
      - ``hsel``, ``hwrite``, ``hready``, ``haddr[15:0]``,
        ``htrans[1:0]``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``,
@@ -131,7 +131,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 35
-     - 4,635.74 to 4,779.26
+     - 4,608.38 to 4,797.02
    * - ``jtag_``
      - ``tck``, ``tms``, ``tdi``, ``trst_n``
      - in
@@ -139,7 +139,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 4
-     - 4,672.22 to 5,180.06
+     - 4,612.70 to 5,185.82
    * - ``jtag_``
      - ``tdo``, ``tdo_en``
      - out
@@ -147,7 +147,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 2
-     - 5,132.54 and 5,133.02
+     - 5,146.94 and 5,144.54
    * - clocks, resets
      - ``clk_core``, ``clk_fab``, ``rst_core_n``, ``rst_fab_n``
      - in
@@ -155,7 +155,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 4
-     - 2,433.50 to 2,438.30
+     - 2,432.54 to 2,438.30
    * - ``sos_in``, ``index_in``
      - start-of-scan, index
      - in
@@ -163,7 +163,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 2
-     - 2,431.58 and 2,431.10
+     - 2,432.06 and 2,433.02
    * - ``scan_en``, ``test_mode``
      - scan enable, test mode
      - in
@@ -189,7 +189,7 @@ Positions are the pins' x coordinates on their edge.
      - Metal2
      - 56
      - each band's chains above that band, the top's chains at 15.26 to
-       7,006.94
+       7,007.90
    * - ``mod_``
      - ``mod_out[63:0]``, bit 16b+i from beam i of band b
      - out
@@ -227,17 +227,17 @@ stub. The chip must connect every tap, and the figures below hold only when
 all six of each rail are fed. The taps follow the straps, so their positions
 change with the output strip.
 
-The currents are those of the IR-drop check of top pass 14 (the whole
-sign-off run of ``make signoff`` at commit e059275), read by ``make
-tap-currents``, at the peak workload's power: 228.71 mW *(estimate)* in the
+The currents are those of the IR-drop check of top pass 16 (the whole
+sign-off run of ``make signoff`` at commit c81d645), read by ``make
+tap-currents``, at the peak workload's power: 228.52 mW *(estimate)* in the
 power window of the bench's workload run (431,128 to 465,264 ns), at the
-typical corner, which is 190.6 mA per rail at 1.20 V. The check's solver lists
+typical corner, which is 190.4 mA per rail at 1.20 V. The check's solver lists
 the current in every grid segment, and each tap's current is the sum over the
 segments that leave the tap's shape. The six taps of each rail add up to the
 rail's current. The last column scales them to 1.25 times peak power, where
 the specification's limit on static drop applies.
 
-.. list-table:: Supply taps and their current at the peak workload (top pass 14, estimate)
+.. list-table:: Supply taps and their current at the peak workload (top pass 16, estimate)
    :header-rows: 1
 
    * - Rail
@@ -249,7 +249,7 @@ the specification's limit on static drop applies.
      - west
      - 5.00, 75.56
      - 44.0
-     - 55.0
+     - 55.1
    * - ``VDD``
      - west
      - 5.00, 875.56
@@ -258,8 +258,8 @@ the specification's limit on static drop applies.
    * - ``VDD``
      - west
      - 5.00, 1,755.56
-     - 22.2
-     - 27.8
+     - 22.1
+     - 27.6
    * - ``VDD``
      - east
      - 8,169.40, 75.56
@@ -273,8 +273,8 @@ the specification's limit on static drop applies.
    * - ``VDD``
      - east
      - 8,169.40, 1,755.56
-     - 20.4
-     - 25.4
+     - 20.3
+     - 25.3
    * - ``VSS``
      - west
      - 5.00, 35.56
@@ -288,8 +288,8 @@ the specification's limit on static drop applies.
    * - ``VSS``
      - west
      - 5.00, 1,715.56
-     - 22.4
-     - 28.0
+     - 22.3
+     - 27.8
    * - ``VSS``
      - east
      - 8,169.40, 35.56
@@ -303,19 +303,19 @@ the specification's limit on static drop applies.
    * - ``VSS``
      - east
      - 8,169.40, 1,715.56
-     - 20.3
-     - 25.3
+     - 20.2
+     - 25.2
    * - each rail
      -
      -
-     - 190.6
-     - 238.2
+     - 190.4
+     - 238.0
 
 The block takes the whole of the specification's drop budget: 1.6% at peak
-power, shared as 1.0% in the top grid and 0.6% in a partition. Top pass 14
-measured 0.7715% on ``VDD`` and 0.7452% on ``VSS`` *(estimate)*, and partition
-pass 15 0.0351% and 0.0369%; added per rail and scaled by 1.25 (``make
-ir-sum``), the block's drop is 1.0082% on ``VDD`` and 0.9777% on ``VSS``,
+power, shared as 1.0% in the top grid and 0.6% in a partition. Top pass 16
+measured 0.7360% on ``VDD`` and 0.7234% on ``VSS`` *(estimate)*, and partition
+pass 17 0.0348% and 0.0370%; added per rail and scaled by 1.25 (``make
+ir-sum``), the block's drop is 0.9635% on ``VDD`` and 0.9505% on ``VSS``,
 against the specification's 2%. The chip must bring the supply to every tap
 with its own drop counted outside the block.
 
@@ -345,7 +345,7 @@ insertion delay from each clock port to the registers of both levels, and the
 skew among those registers, are taken from the flat run, which times the
 partitions as logic rather than through their Liberty views.
 
-.. list-table:: Clock insertion delay and skew over the registers of both levels (flat run on partition pass 15 and top pass 14, ``make signoff`` at commit e059275)
+.. list-table:: Clock insertion delay and skew over the registers of both levels (flat run on partition pass 17 and top pass 16, ``make signoff`` at commit c81d645)
    :header-rows: 1
 
    * - Clock port
@@ -354,40 +354,40 @@ partitions as logic rather than through their Liberty views.
      - Skew (ns)
    * - ``clk_core``
      - slow
-     - 4.253, 5.337, 5.909
-     - 1.655
+     - 4.146, 5.291, 5.843
+     - 1.697
    * - ``clk_core``
      - typical
-     - 2.702, 3.388, 3.754
-     - 1.052
+     - 2.631, 3.361, 3.710
+     - 1.079
    * - ``clk_core``
      - fast
-     - 1.864, 2.324, 2.570
-     - 0.706
+     - 1.813, 2.310, 2.542
+     - 0.729
    * - ``clk_fab``
      - slow
-     - 1.932, 2.047, 2.387
-     - 0.455
+     - 1.908, 2.013, 2.375
+     - 0.467
    * - ``clk_fab``
      - typical
-     - 1.217, 1.289, 1.504
-     - 0.287
+     - 1.203, 1.269, 1.500
+     - 0.297
    * - ``clk_fab``
      - fast
-     - 0.824, 0.873, 1.020
-     - 0.196
+     - 0.817, 0.861, 1.020
+     - 0.204
    * - ``jtag_tck``
      - slow
-     - 0.665, 0.674, 0.729
-     - 0.064
+     - 0.698, 0.706, 0.754
+     - 0.057
    * - ``jtag_tck``
      - typical
-     - 0.420, 0.425, 0.464
-     - 0.045
+     - 0.440, 0.446, 0.480
+     - 0.040
    * - ``jtag_tck``
      - fast
-     - 0.285, 0.289, 0.313
-     - 0.027
+     - 0.297, 0.301, 0.323
+     - 0.026
 
 Port budgets
 ------------
@@ -450,10 +450,10 @@ registers at the outputs must come from the chip's own delay.
 The budgets count from the mean clock arrival at the top's own registers of
 the port's clock, at each corner, not from the clock port. The chip's
 registers on the far side of a port must see their clock at that time, or the
-difference comes out of the budget outside. The flat run on top pass 14
+difference comes out of the budget outside. The flat run on top pass 16
 measured these reference points over the top's own registers:
 
-.. list-table:: Mean clock arrival at the top's registers (flat run on top pass 14)
+.. list-table:: Mean clock arrival at the top's registers (flat run on top pass 16)
    :header-rows: 1
 
    * - Clock
@@ -463,19 +463,19 @@ measured these reference points over the top's own registers:
      - Fast (ns)
    * - ``clk_core``
      - 3,673
-     - 4.494
-     - 2.850
-     - 1.960
+     - 4.359
+     - 2.768
+     - 1.908
    * - ``clk_fab``
      - 98
-     - 2.047
-     - 1.289
-     - 0.873
+     - 2.013
+     - 1.269
+     - 0.861
    * - ``jtag_tck``
      - 75
-     - 0.674
-     - 0.425
-     - 0.289
+     - 0.706
+     - 0.446
+     - 0.301
 
 Top pass 7 measured the spread of the port registers around these means at
 slow: 0.123 ns over 146 ``clk_core`` registers, 0.237 ns over 82 ``clk_fab``
@@ -484,13 +484,12 @@ registers and 0.071 ns over 24 ``jtag_tck`` registers.
 The project's flat run of both levels counts the top's port budgets from the
 same reference as the top's sign-off run, the mean clock arrival at the top's
 own registers, with the partitions' and SRAMs' clock pins held while the
-constraints are read. On partition pass 15 and top pass 14 (``make signoff``
-at commit e059275) it meets hold in every mode (worst +0.037 ns at fast) but misses setup by
-0.041 ns at slow in ``func`` and ``mbist`` on one top input path
-(``s_axis_tdata[11]`` to ``beat_data[11]``, which signoff reads at +0.054 ns), and through the partitions' ports setup +0.797 ns
-and hold +0.117 ns. Counting the partitions' registers too would put the reference about 0.8 ns
+constraints are read. On partition pass 17 and top pass 16 (``make signoff``
+at commit c81d645) it meets setup and hold in every mode at slow and fast: worst setup +0.103 ns at slow,
+worst hold +0.022 ns at fast, and through the partitions' ports setup +1.056 ns
+and hold +0.068 ns. Counting the partitions' registers too would put the reference about 0.8 ns
 later at slow, because they sit deeper in the tree: the mean ``clk_core``
-arrival is 4.494 ns over the top's registers and 5.337 ns over both levels at
+arrival is 4.359 ns over the top's registers and 5.291 ns over both levels at
 slow.
 
 Resets
@@ -612,7 +611,7 @@ Capture in Scan Testing: from Principles to Timing Configuration" describes it
 in section 2.2. Chain 12b+c is chain c of band b, through the partition's
 ``scan_in``/``scan_out`` [c]. Each chain holds one clock domain, and the TAP
 flops and spare cells are on no chain. The scan shift simulation passes through
-all 56 chains of top pass 14 and all 12 of partition pass 15, with the resets
+all 56 chains of top pass 16 and all 12 of partition pass 17, with the resets
 inactive and asserted.
 
 .. list-table:: Scan chains
@@ -625,23 +624,23 @@ inactive and asserted.
    * - 0 to 47, chain 0 of each band
      - ``clk_core``
      - 500
-     - partition pass 15
+     - partition pass 17
    * - 0 to 47, chains 1 to 11 of each band
      - ``clk_core``
      - 501
-     - partition pass 15
+     - partition pass 17
    * - 48 and 51
      - ``clk_core``
      - 524
-     - top pass 14
+     - top pass 16
    * - 49, 50, 52, 53 and 55
      - ``clk_core``
      - 525
-     - top pass 14
+     - top pass 16
    * - 54
      - ``clk_fab``
      - 98
-     - top pass 14
+     - top pass 16
 
 The longest chain holds 525 flops, so one load and unload takes 525 shift
 cycles, 21.0 us at 25 MHz.
@@ -743,7 +742,7 @@ in each case, on the RTL and on the final netlist.
 Keep-outs and fill
 ------------------
 
-.. list-table:: What the top's GDS holds (top pass 14)
+.. list-table:: What the top's GDS holds (top pass 16)
    :header-rows: 1
 
    * - Item
@@ -752,7 +751,7 @@ Keep-outs and fill
      - ``ledge_rip``, 8,174.40 by 1,787.94 um with its prBoundary
    * - partitions
      - four instances of ``ledge_band``, its GDS with fill from partition
-       pass 15
+       pass 17
    * - SRAMs
      - the kit's layout of the three top macros and the sixteen in the
        partitions
@@ -787,9 +786,9 @@ Keep-outs and fill
 Density is judged on the top's GDS with fill, which holds the four partitions.
 The partition's own limits run no density rule, since the partition may not
 draw TopMetal2 and the top's straps meet it there. The density deck of top
-pass 14 passes every rule, the windowed ones included:
+pass 16 passes every rule, the windowed ones included:
 
-.. list-table:: Global density on the top's GDS with fill (top pass 14)
+.. list-table:: Global density on the top's GDS with fill (top pass 16)
    :header-rows: 1
 
    * - Layer
@@ -799,33 +798,33 @@ pass 14 passes every rule, the windowed ones included:
      - 39.97%
      - 35 to 55%
    * - GatPoly
-     - 20.17%
+     - 20.18%
      - at least 15%
    * - Metal1
-     - 54.07%
+     - 54.06%
      - 35 to 60%
    * - Metal2
-     - 48.10%
+     - 48.12%
      - 35 to 60%
    * - Metal3
-     - 50.79%
+     - 50.71%
      - 35 to 60%
    * - Metal4
-     - 59.17%
+     - 59.22%
      - 35 to 60%
    * - Metal5
-     - 45.06%
+     - 44.96%
      - 35 to 60%
    * - TopMetal1
-     - 47.24%
+     - 47.23%
      - 25 to 70%
    * - TopMetal2
      - 64.32%
      - 25 to 70%
 
-The rest of top pass 14's DRC is clean, and LVS passes 12 of 12 items.
+The rest of top pass 16's DRC is clean, and LVS passes 12 of 12 items.
 Both take each partition as a black box, which its own run of partition
-pass 15 passed on the same GDS, and the kit's SRAMs as the kit's.
+pass 17 passed on the same GDS, and the kit's SRAMs as the kit's.
 
 Estimates
 ---------
@@ -839,23 +838,23 @@ estimates:
    * - Figure
      - Rests on
      - Why
-   * - peak power 228.71 mW and the tap currents (top pass 14)
+   * - peak power 228.52 mW and the tap currents (top pass 16)
      - the typical corner alone, the kit's typical SRAM Liberty, and each
-       partition as the 44.20 mW of partition pass 15
+       partition as the 44.22 mW of partition pass 17
      - The power check runs only at the typical corner, so the SRAM access
        energy is the typical model's. The partitions' power is added per
        instance through their abstract, and the activity has no glitches.
-   * - top IR drop, 0.77% and 0.75% (top pass 14)
+   * - top IR drop, 0.74% and 0.72% (top pass 16)
      - the same power, with each partition's current drawn through its
        abstract's supply pins
      - The partition's own grid is not part of the top's solution, and its
        drop is that of the partition's own run.
    * - top setup and hold slack on paths into and out of the partitions
-       (top pass 14)
+       (top pass 16)
      - the partitions' Liberty views
      - Signoff times the top with each partition as its Liberty abstract. The
        flat run times the same paths through the partitions' netlists.
-   * - antenna at the partitions' inputs (top pass 14)
+   * - antenna at the partitions' inputs (top pass 16)
      - the partition's abstract
      - The abstract has no gate areas, so signoff's antenna check does not
        see those nets. The project's strict antenna deck reads them on the
@@ -872,20 +871,20 @@ The figures come from these runs and their records:
    * - Run
      - What it is
      - Run record
-   * - top pass 14
-     - ``ledge_rip`` built by ``make signoff`` at commit e059275 from an empty
-       build folder on partition pass 15, routed with fill, and its whole
+   * - top pass 16
+     - ``ledge_rip`` built by ``make signoff`` at commit c81d645 from an empty
+       build folder on partition pass 17, routed with fill, and its whole
        ``signoff run`` with ``--record``
-     - "Top: first full pass", section Pass 14
-   * - partition pass 15
+     - "Top: first full pass", section Pass 16
+   * - partition pass 17
      - ``ledge_band`` built by the same ``make signoff``, routed with fill,
        and its whole ``signoff run`` with ``--record``
-     - "Partition: first full pass and the frozen outline", section Pass 15
+     - "Partition: first full pass and the frozen outline", section Pass 17
    * - flat run
      - ``make flat-timing`` in the same ``make signoff``, on both levels' final
        netlists and extracted SPEF, every mode at the slow and fast corners,
        and the clock figures at the typical corner too
-     - "Top: first full pass", section Pass 14
+     - "Top: first full pass", section Pass 16
    * - top pass 8
      - the outline, unchanged since
      - "Top: first full pass", section Pass 8

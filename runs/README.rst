@@ -539,3 +539,25 @@ is in the file named in the last column.
      - 49,686 at global route (flow)
      - 
      - ``top-full-pass.rst``
+   * - partition pass 17, ``make signoff`` at commit c81d645 (release 1.0)
+     - ``ledge_band``
+     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF PASS, 29 pass; ``--release``: SIGNOFF PASS, 30 pass
+     - +0.406 (signoff)
+     - 0
+     - +0.065 (signoff, fast)
+     - 0
+     - 0 router markers; signoff DRC clean
+     - 39,936 at global route (flow)
+     - 748,865 (signoff)
+     - ``partition-full-pass.rst``
+   * - top pass 16, on partition pass 17, the same ``make signoff`` (release 1.0)
+     - ``ledge_rip``
+     - GDS with fill and views; whole signoff run with ``--record``: SIGNOFF PASS, 30 pass; ``--release``: SIGNOFF PASS, 31 pass; every own check passes, flat timing met (setup +0.103 ns, hold +0.022 ns)
+     - +0.308 (signoff)
+     - 0
+     - +0.071 (signoff, fast)
+     - 0
+     - 0 router markers after the ECO; signoff DRC clean
+     - 49,702 at global route (flow)
+     - 683,305 (signoff)
+     - ``top-full-pass.rst``

@@ -451,6 +451,32 @@ The bad inputs ran in the same ``make signoff`` and failed as they must
 (``bist-final-fails`` in 167 s, with ``BIST FINAL FAIL 4 of 21 runs`` on
 its cut netlist; ``scan-shift-fails`` within ``checks-fail``).
 
+Partition pass 17 and top pass 16
+---------------------------------
+
+``make signoff`` at commit c81d645 (the flow of bc1414e) ran the same
+targets on its own final netlists, copied from the two levels' routed views
+(``build/checks/netlist/ledge_rip.v`` and ``ledge_band.v``). ``bist-final``
+passed in 351 s (21 runs, each setting exactly the expected fail bit, and
+the bench's ``mbist`` run on both netlists), and ``scan-shift`` in 152 s
+(12 and 56 chains, resets inactive and asserted)::
+
+    BIST u_band3.u_bitmap.u_sram_se bit 35 of word 159 stuck at 0 PASS
+    BIST no fault after the stuck bits PASS
+    BIST FINAL PASS 21 runs
+    BIST FINAL PASS macros
+    BENCH PASS
+    BIST FINAL PASS bench
+    SCAN SHIFT PASS 12 chains, resets inactive
+    SCAN SHIFT PASS 12 chains, resets asserted
+    SCAN SHIFT PASS 56 chains, resets inactive
+    SCAN SHIFT PASS 56 chains, resets asserted
+
+The bad inputs ran in the same ``make signoff`` and failed as they must
+(``bist-final-fails`` in 170 s, with ``BIST FINAL FAIL 4 of 21 runs`` on
+its cut netlist; ``scan-shift-fails`` within ``checks-fail``, with ``SCAN
+SHIFT FAIL 2 of 12 chains``). These are the netlists of release 1.0.
+
 Not covered
 -----------
 

@@ -390,3 +390,19 @@ late write to the next segment's entry counting in the current sweep, would
 need the specification to fix the cycle in which that entry is read. Gate-level
 simulation of the changed bench was not run. It belongs to the next whole
 sign-off run, where the models count accesses in the netlists the same way.
+
+The release run
+---------------
+
+The whole signoff runs of ``make signoff`` at commit c81d645 (partition
+pass 17, top pass 16) drew the same mutants and left a subset of the same
+survivors, each listed above with its reason::
+
+    ledge_band all 96.667 % (at least 85), 29 of 30 caught (3 others proved equivalent, 1 set aside)
+    ledge_band control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent, 1 set aside)
+    ledge_rip all 93.333 % (at least 85), 28 of 30 caught (5 others proved equivalent, 1 set aside)
+    ledge_rip control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 2 set aside)
+
+The survivors there are top 12, 30 and 103 and partition 17. Partition
+104 did not survive this time: the tool proved it equivalent, as its row
+above argues.

@@ -813,3 +813,70 @@ Record of figures: setup +0.345 ns, hold +0.062 ns, 748,144 um2 of cells,
 (top pass 15 in "Top: first full pass"), so the run has no top GDS. ``make
 LEVEL=ledge_band check-final`` passed; the run was stopped after it, and no
 ``--release`` run was made on this partition.
+
+Pass 17: ``make signoff`` at commit c81d645
+-------------------------------------------
+
+``make signoff`` in a clean checkout of commit c81d645 (the flow of
+bc1414e: port budgets aligned once the parasitics are in, and spare groups
+placed at a bin's first cell), with an empty build folder, started at 07:01
+UTC on 23 December and ended after 109 minutes with 21 steps passed and
+none failed. The partition's flow moved its 502 port delays by up to 0.002
+ns after the tree, 0.051 ns at global route and 0.083 ns at detailed route.
+Global route ended with 39,936 cells (4.50% decap), and the ECO found
+nothing to repair::
+
+    timing before repair round 1: setup WNS 0.137 ns TNS 0.000 ns, hold WNS 0.040 ns TNS 0.000 ns; 0 pins over their capacitance limit
+    timing repair: 0 rounds, 0 cells added or changed, 0 nets routed again
+    router DRC markers after 0
+
+Routed views after 1,150 s, the GDS with fill 692 s later, and the whole
+signoff run took 1,419 s::
+
+    PASS  lvs          10 of 10 items passed, 608 s
+    PASS  gatesim      24 of 24 items passed, 741 s
+    PASS  ir           2 of 2 items passed, 763 s
+    PASS  mutants      2 of 2 items passed, 1187 s
+    PASS  drc          3 of 3 items passed, 1416 s
+    PASS  goals        1 of 1 items passed, 0 s
+    SIGNOFF PASS ledge_band: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Record of figures: setup +0.406 ns, hold +0.065 ns, 748,865 um2 of cells,
+2,297,840 um of wire, 44.22 mW; IR drop VDD 0.035%, VSS 0.037%. ``make
+LEVEL=ledge_band check-final`` passed: routed utilization 55.9%, core
+1,989.60 by 1,243.62 um (1.600:1), decap 4.39%, 355 spare gates in 71
+groups (0.97% of 36,454 cells, window 0.85% to 1.15%), farthest cell 142.9
+um from a group. The worst paths and the congestion report are in
+``runs/release-excerpts.txt``.
+
+``signoff run signoff/ledge_band.toml --release -j 4`` on the same build,
+into a folder of its own, beside the top's GDS and signoff run, took 16 minutes::
+
+    PASS  drc          3 of 3 items passed, 814 s
+    PASS  ir           2 of 2 items passed, 882 s
+    PASS  mutants      2 of 2 items passed, 976 s
+    PASS  goals        1 of 1 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ledge_band: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table:: Partition, passes 15 and 17
+   :header-rows: 1
+
+   * - Figure
+     - Pass 15 (e059275)
+     - Pass 17 (c81d645)
+   * - signoff verdict
+     - SIGNOFF PASS, 29 checks; ``--release`` 30
+     - SIGNOFF PASS, 29 checks; ``--release`` 30
+   * - setup, hold (ns)
+     - +0.394, +0.065
+     - +0.406, +0.065
+   * - power (mW)
+     - 44.20
+     - 44.22
+   * - cell area (um2)
+     - 748,050
+     - 748,865
+   * - spare share, farthest cell
+     - 0.93%, 142.9 um
+     - 0.97%, 142.9 um

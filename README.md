@@ -10,7 +10,7 @@ Configuration is AHB-Lite, and memory BIST runs through a JTAG TAP.
 
 ![routed top](doc/images/ledge_rip_routed.png)
 
-The routed top with fill (8,174.4 by 1,787.9 um, pass 14), drawn by `make
+The routed top with fill (8,174.4 by 1,787.9 um, top pass 16), drawn by `make
 LEVEL=ledge_rip layout_image` (`flow/layout_image.py`) from its GDS: the four
 partitions in a row above the 22.68 um output strip along the south edge,
 with 40 um channels, and the cell memory and f-theta macros in the strip
@@ -18,85 +18,76 @@ along the north edge above the top's logic.
 
 ## Status
 
-The design is not signed off. The last complete `make signoff`, from a clean
-checkout of commit e059275 in an empty build folder, ran to its end in 132
-minutes with 20 steps passed and 1 failed:
+Release 1.0 is signed off. `make signoff`, from a clean checkout of commit
+c81d645 in an empty build folder, ran to its end in 109 minutes with 21
+steps passed and none failed:
 
-- signoff gave the partition (pass 15) SIGNOFF PASS with 29 checks, and its
+- signoff gave the partition (pass 17) SIGNOFF PASS with 29 checks, and its
   `signoff run --release` on the same build passed 30;
-- signoff gave the top (pass 14) SIGNOFF PASS with 30 checks (setup +0.054
-  ns, hold +0.080 ns, DRC and LVS clean), and its `signoff run --release`
+- signoff gave the top (pass 16) SIGNOFF PASS with 30 checks (setup +0.308
+  ns, hold +0.071 ns, DRC and LVS clean), and its `signoff run --release`
   on the same build passed 31;
-- the kit's antenna deck in its strict form (`make antenna-strict`) finds no
-  gate over the ratio of 220 in the top's GDS: the partition's input nets
-  now carry only their port buffer (`sg13g2_buf_4`) and diodes, and the hold
-  delay cells that stood on them (ratios up to 386.9 in the passes before)
-  are behind the buffer (`doc/plan.rst`, Partition pins);
-- flat timing misses setup by 0.041 ns on one top input path,
-  `s_axis_tdata[11]` to `beat_data[11]`, at slow in `func` and `mbist`
-  (signoff reads it at +0.054 ns). The flow had counted the top's port
-  budgets from a register 0.1 ns off the mean clock arrival once the
-  extracted wires were in, since it reads the constraints ahead of the
-  parasitics and with both corners. The fix (commit c67e335) moves each
-  budget to the mean of its corner after the parasitics are read; on a copy
-  of pass 14's routed database the ECO then read that path's miss and
-  repaired it, and flat timing on the result met every mode (setup +0.091
-  ns, hold +0.037 ns; `runs/top-full-pass.rst`, Pass 14).
+- every own check passed: the floorplan targets of both levels, scan shift
+  through every chain, memory BIST through the TAP on the final netlists,
+  the four-state reset check, flat timing in every mode at slow and fast
+  (setup +0.103 ns, hold +0.022 ns), the strict antenna deck, the IR-drop
+  sum, the hand-off views, and each check's bad input.
 
-Every other own check passes. `signoff/pending` is empty.
-
-A `make signoff` with that fix, at commit c67e335, gave the partition (pass
-16) SIGNOFF PASS with 29 checks, but the top's build stopped in its spare
-stage: a cell in a channel between two partitions lay out of every spare
-group's reach, and the stage put the new group at its bin's centre, which
-fell inside a partition's halo. The fix (commit bc1414e) puts it at the
-bin's first cell. On a copy of that run's build, the top built on from its
-spare stage with the fix reached its routed views with 0 router markers,
-and flat timing on them met every mode (setup +0.070 ns, hold +0.035 ns);
-no GDS or signoff run was made from it. No `make signoff` has been run at
-bc1414e.
-
-Figures below come from commit e059275 (`make signoff`, partition pass 15
-and top pass 14) unless the row names another run. The records are in
-`runs/`.
+`signoff/pending` is empty. Figures below come from that run (partition
+pass 17 and top pass 16) unless the row names another. The records are in
+`runs/`, and short excerpts of its reports (worst paths, congestion, drop,
+antenna) in `runs/release-excerpts.txt`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under `--release`: SIGNOFF PASS, 30 checks | partition pass 15, `runs/partition-full-pass.rst` |
-| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.394 ns, hold +0.065 ns | partition pass 15, whole signoff run |
-| Top sign-off and timing, routed | SIGNOFF PASS; setup and hold met | SIGNOFF PASS, 30 checks; under `--release`: SIGNOFF PASS, 31 checks; setup +0.054 ns, hold +0.080 ns | top pass 14, `runs/top-full-pass.rst` |
-| Flat timing, both levels | met in every mode at slow and fast | setup -0.041 ns at slow in `func` and `mbist` on `s_axis_tdata[11]`, met in `shift`; hold +0.037 ns | partition pass 15 and top pass 14, `make flat-timing` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under `--release`: SIGNOFF PASS, 30 checks | partition pass 17, `runs/partition-full-pass.rst` |
+| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.406 ns, hold +0.065 ns | partition pass 17, whole signoff run |
+| Top sign-off and timing, routed | SIGNOFF PASS; setup and hold met | SIGNOFF PASS, 30 checks; under `--release`: SIGNOFF PASS, 31 checks; setup +0.308 ns, hold +0.071 ns | top pass 16, `runs/top-full-pass.rst` |
+| Flat timing, both levels | met in every mode at slow and fast | setup +0.103 ns, hold +0.022 ns | partition pass 17 and top pass 16, `make flat-timing` |
+| Power at the peak workload | first estimate in the plan: 250 mW, each partition about 45 mW | top 228.52 mW, of which each partition 44.22 mW (typical corner, estimate) | top pass 16 and partition pass 17 signoff runs |
 | Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
-| Partition outline | 1.6:1 at 56%, die at most 2,530,000 um2 | core 1,989.60 by 1,243.62 um (1.600:1), 55.8% routed, die 2,528,557 um2 | partition pass 15, `make check-final` and signoff goals |
-| Channels between partitions | at most 40 um | 40 um | top pass 14, `make check-final` |
-| Decap | at least 4% of cell area | partition 4.39%; top 13.43% | pass 15 and 14, `make check-final` |
-| Spare cells | about 1%, or the share the 150 um reach needs; every cell within 150 um | partition 0.93% (0.85% to 1.15%), 142.9 um; top 1.38% (1.18% to 1.48%), 143.8 um | pass 15 and 14, `make check-final` |
-| Scan chains | one domain, at most about 600 flops, every chain shifts | partition 12 chains of 500 or 501 flops; top 7 core chains of 524 or 525 and the fabric chain of 98; all 12 and 56 chains shift | pass 15 and 14, `make check-final` and `make scan-shift` |
-| Memory BIST on the final netlists | passes through the TAP on all 19 SRAMs, fails on a stuck bit | passes, and a stuck bit in each of the 19 SRAMs fails exactly its engine (21 runs); the bench's `mbist` run passes on both netlists | pass 15 and 14, `make bist-final` |
-| IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition VDD 0.035%, VSS 0.037%; top VDD 0.772%, VSS 0.745%; summed at 1.25 times peak power VDD 1.008%, VSS 0.978% against 2% | pass 15 and 14 signoff runs, `make ir-sum` |
-| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: no gate of the top's GDS over a ratio of 220 (highest 203.6) | pass 15 and 14 signoff runs; `make antenna-strict` |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs of pass 15 and 14; `runs/mutants.rst` for the survivors (bench at commit a35e077) |
-| CI (`make ci`) | passes | 14 passed, 0 failed, 906 s (`.ci/run`) | fresh clone, empty HOME, commit 853e667 (the flow of bc1414e), beside a scratch top build |
+| Partition outline | 1.6:1 at 56%, die at most 2,530,000 um2 | core 1,989.60 by 1,243.62 um (1.600:1), 55.9% routed, die 2,528,557 um2 | partition pass 17, `make check-final` and signoff goals |
+| Channels between partitions | at most 40 um | 40 um | top pass 16, `make check-final` |
+| Decap | at least 4% of cell area | partition 4.39%; top 13.42% | pass 17 and 16, `make check-final` |
+| Spare cells | about 1%, or the share the 150 um reach needs; every cell within 150 um | partition 0.97% (0.85% to 1.15%), 142.9 um; top 1.32% (1.18% to 1.48%), 142.2 um | pass 17 and 16, `make check-final` |
+| Scan chains | one domain, at most about 600 flops, every chain shifts | partition 12 chains of 500 or 501 flops; top 7 core chains of 524 or 525 and the fabric chain of 98; all 12 and 56 chains shift | pass 17 and 16, `make check-final` and `make scan-shift` |
+| Memory BIST on the final netlists | passes through the TAP on all 19 SRAMs, fails on a stuck bit | passes, and a stuck bit in each of the 19 SRAMs fails exactly its engine (21 runs); the bench's `mbist` run passes on both netlists | pass 17 and 16, `make bist-final` |
+| IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition VDD 0.035%, VSS 0.037%; top VDD 0.736%, VSS 0.723%; summed at 1.25 times peak power VDD 0.964%, VSS 0.951% against 2% | pass 17 and 16 signoff runs, `make ir-sum` |
+| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: no gate of the top's GDS over a ratio of 220 (highest 209.7) | pass 17 and 16 signoff runs; `make antenna-strict` |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs of pass 17 and 16; `runs/mutants.rst` for the survivors (bench at commit a35e077) |
+| CI (`make ci`) | passes | 14 passed, 0 failed, 769 s (`.ci/run`) | fresh clone, empty HOME, commit 33d69b9 (the flow of c81d645 with the hand-off list's header), beside the top's `--release` run |
 
 ## Release 1.0
 
-Release 1.0 is not made: flat timing, one of the project's own checks, fails
-in the last complete `make signoff` (commit e059275). Closed since the last
-round: the top's SIGNOFF PASS from one `make signoff` (top passes 13 and
-14), the strict antenna deck's gates at the partition's inputs (partition
-pass 15, top pass 14), and SIGNOFF PASS under `--release` at both levels on
-that run's build (partition pass 15, 30 checks; top pass 14, 31 checks). Open: one
-`make signoff` at commit bc1414e or later that passes at both levels with
-every own check, flat timing included, followed by `--release` at both
-levels on its build.
+Release 1.0 is commit c81d645's design and flow, as built by the `make
+signoff` above; its figures come from that run. The commits after it
+change documents, records and the header of the hand-off list (commit
+33d69b9 names the tracked files changed in the checkout, where the run's
+list said `c81d645-dirty` for the `runs/signoff.csv` that signoff's
+`--record` writes).
+
+Closed: SIGNOFF PASS at both levels from one `make signoff`, with every
+own check passing; `signoff run --release` at both levels on the same
+build; the hand-off views of both levels (`make handoff`); memory BIST and
+scan shift on the final netlists; the IR-drop sum against 2%;
+`doc/integration.rst` from this run.
+
+Open: nothing that the specification's limits or the project's own checks
+judge. Known limits, which no check here measures: the power and tap
+currents rest on the typical corner and the kit's typical-only SRAM model,
+and the top's drop on the partitions' abstracts (`doc/integration.rst`,
+Estimates); the BIST and scan simulations on the final netlists use
+zero-delay cells (`runs/final-netlist-proofs.rst`, Not covered); the
+mutants that signoff's bars let survive are listed with their reasons in
+`runs/mutants.rst`.
 
 ![routed partition](doc/images/ledge_band_routed.png)
 
-The routed partition with fill (2,008.8 by 1,258.7 um die, pass 15), drawn by
-`make LEVEL=ledge_band layout_image`: the four bitmap macros in the corners, the logic band between
-them, and the input and output gaps in the middle of the north and south
-edges.
+The routed partition with fill (2,008.8 by 1,258.7 um die, partition pass
+17), drawn by `make LEVEL=ledge_band layout_image`: the four bitmap macros
+in the corners, the logic band between them, and the input and output gaps
+in the middle of the north and south edges.
 
 ## Layout of the repository
 
