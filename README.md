@@ -65,7 +65,8 @@ signoff` above; its figures come from that run. The commits after it
 change documents, records and the header of the hand-off list (commit
 33d69b9 names the tracked files changed in the checkout, where the run's
 list said `c81d645-dirty` for the `runs/signoff.csv` that signoff's
-`--record` writes).
+`--record` writes). The tag `v1.0` marks the commit that holds these
+records.
 
 Closed: SIGNOFF PASS at both levels from one `make signoff`, with every
 own check passing; `signoff run --release` at both levels on the same
