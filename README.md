@@ -65,8 +65,12 @@ signoff` above; its figures come from that run. The commits after it
 change documents, records and the header of the hand-off list (commit
 33d69b9 names the tracked files changed in the checkout, where the run's
 list said `c81d645-dirty` for the `runs/signoff.csv` that signoff's
-`--record` writes). The tag `v1.0` marks the commit that holds these
-records.
+`--record` writes). The tag `v1.0` marks commit 5282e26, which holds
+these records. A second `make signoff` from a clean checkout of the tag
+passed all 21 steps with the same recorded figures, the same netlists and
+DEF byte for byte, and GDS that differ only in their dates; its hand-off
+lists name `commit v1.0` with no changed file (`runs/top-full-pass.rst`,
+Pass 16 repeated at the tag v1.0).
 
 Closed: SIGNOFF PASS at both levels from one `make signoff`, with every
 own check passing; `signoff run --release` at both levels on the same
