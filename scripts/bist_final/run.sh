@@ -23,14 +23,24 @@ for file in "$cell_models" "${netlists[@]}"; do
     test -s "$file" || fail "no file $file"
 done
 
-# macro models as the top's sign-off configuration names them
-mapfile -t macro_models < <(python3 - signoff/ledge_rip.toml <<'EOF'
+# macro models as the top's sign-off configuration and the files that it includes name them
+config=${BIST_CONFIG:-signoff/ledge_rip.toml}
+mapfile -t macro_models < <(python3 - "$config" <<'EOF'
 import os
 import sys
 import tomllib
 
+
+def macros(path):
+    config = tomllib.load(open(path, "rb"))
+    included = config.get("include", [])
+    for other in [included] if isinstance(included, str) else included:
+        yield from macros(other)
+    yield from config.get("macro", [])
+
+
 models = []
-for macro in tomllib.load(open(sys.argv[1], "rb")).get("macro", []):
+for macro in macros(sys.argv[1]):
     for path in macro.get("model", []):
         path = path.replace("$PDK_ROOT", os.environ["PDK_ROOT"])
         if path not in models:
@@ -38,7 +48,7 @@ for macro in tomllib.load(open(sys.argv[1], "rb")).get("macro", []):
 print("\n".join(models))
 EOF
 )
-test ${#macro_models[@]} -gt 0 || fail "no macro model in signoff/ledge_rip.toml"
+test ${#macro_models[@]} -gt 0 || fail "no macro model in $config"
 
 # the top and the four partitions as routed, with the bench's stuck-bit models
 case $run in

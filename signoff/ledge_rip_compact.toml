@@ -1,0 +1,19 @@
+include = "signoff/ledge_rip.shared.toml"
+
+[files]
+synth = "build/ledge_rip_compact/synth.v"
+odb = "build/ledge_rip_compact/$stage.odb"
+gds = "build/ledge_rip_compact/final.gds"
+
+# the outline's target, for the die after rounding to whole rows
+[[goal]]
+figure = "die_area_um2"
+max = 13200000
+
+# the compact grid's six taps of each rail, three on each of the west and east edges on TopMetal2
+# straps, as the power grid script places them (build/ledge_rip_compact/supply_taps.rpt)
+[power]
+sources.VDD = [["TopMetal2", 5.0, 75.56], ["TopMetal2", 5.0, 875.56], ["TopMetal2", 5.0, 1755.56],
+               ["TopMetal2", 8169.4, 75.56], ["TopMetal2", 8169.4, 875.56], ["TopMetal2", 8169.4, 1755.56]]
+sources.VSS = [["TopMetal2", 5.0, 35.56], ["TopMetal2", 5.0, 835.56], ["TopMetal2", 5.0, 1715.56],
+               ["TopMetal2", 8169.4, 35.56], ["TopMetal2", 8169.4, 835.56], ["TopMetal2", 8169.4, 1715.56]]
