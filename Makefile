@@ -1,13 +1,28 @@
 LEVEL ?= ledge_band
 BUILD ?= build
-OUT := $(BUILD)/$(LEVEL)
 KIT_COPY := $(BUILD)/kit
 THREADS := 8
 
+# The top's outline is tall (release 1.0's, the default until the compact one is signed off) or
+# compact. Each outline has a build folder and a sign-off configuration of its own.
+OUTLINE ?= tall
+ifeq ($(OUTLINE),tall)
+OUTLINE_SUFFIX :=
+else ifeq ($(OUTLINE),compact)
+OUTLINE_SUFFIX := _compact
+else
+$(error OUTLINE=$(OUTLINE): the top's outline is tall or compact)
+endif
+TOP_NAME := ledge_rip$(OUTLINE_SUFFIX)
+TOP_OUT := $(BUILD)/$(TOP_NAME)
+TOP_CONFIG := signoff/$(TOP_NAME).toml
+
 ifeq ($(LEVEL),ledge_rip)
+OUT := $(TOP_OUT)
 DESIGN_JSON ?= design.json
 BLOCKS := ledge_band
 else
+OUT := $(BUILD)/$(LEVEL)
 DESIGN_JSON ?= designs/$(LEVEL).json
 BLOCKS :=
 endif
@@ -27,6 +42,9 @@ RTL_FILES = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(
 BLOCK_VIEWS := $(foreach block,$(BLOCKS),$(BUILD)/$(block)/$(BLOCK_VIEW_DIR))
 SDC_FILES := $(wildcard constraints/$(LEVEL).*.sdc)
 SETTINGS := flow/common.tcl flow/$(LEVEL)/settings.tcl
+ifeq ($(LEVEL),ledge_rip)
+SETTINGS += flow/ledge_rip/outline_$(OUTLINE).tcl
+endif
 
 # a level with wire figures of its own reads them after the platform's
 WIRE_RC := $(wildcard flow/$(LEVEL)/wire_rc.tcl)
@@ -35,7 +53,7 @@ KIT_COPY := $(BUILD)/kit_$(LEVEL)
 SETTINGS += $(WIRE_RC)
 endif
 
-export LEVEL OUT KIT_COPY BLOCKS BUILD BLOCK_VIEW_DIR
+export LEVEL OUT KIT_COPY BLOCKS BUILD BLOCK_VIEW_DIR OUTLINE
 export FLOW_DIR := flow
 export CONSTRAINTS_DIR := constraints
 

@@ -16,12 +16,14 @@ $(ANTENNA_DIR)/strict.drc: $(ANTENNA_DECKS)/antenna.drc mk/antenna.mk
 	echo "logger.info('strict antenna deck finished')" >> $@.new
 	mv -f $@.new $@
 
-# the routed GDS of LEVEL; KLayout reads the report path from the deck's folder, so paths are whole
+# the routed GDS of LEVEL, reported under its build folder's name, so that each outline of the top
+# keeps its own reports; KLayout reads the report path from the deck's folder, so paths are whole
+ANTENNA_RUN := $(ANTENNA_DIR)/$(notdir $(OUT))
 antenna-strict: $(ANTENNA_DIR)/strict.drc
-	klayout -b -r $< -rd input=$(abspath $(BUILD)/$(LEVEL)/final.gds) -rd topcell=$(LEVEL) -rd threads=$(ANTENNA_THREADS) \
-		-rd report=$(abspath $(ANTENNA_DIR)/$(LEVEL).lyrdb) > $(ANTENNA_DIR)/$(LEVEL).log 2>&1 || { tail -5 $(ANTENNA_DIR)/$(LEVEL).log; exit 1; }
-	python3 scripts/antenna_strict.py $(ANTENNA_DIR)/$(LEVEL).lyrdb --log $(ANTENNA_DIR)/$(LEVEL).log > $(ANTENNA_DIR)/$(LEVEL).rpt; \
-		status=$$?; cat $(ANTENNA_DIR)/$(LEVEL).rpt; exit $$status
+	klayout -b -r $< -rd input=$(abspath $(OUT)/final.gds) -rd topcell=$(LEVEL) -rd threads=$(ANTENNA_THREADS) \
+		-rd report=$(abspath $(ANTENNA_RUN).lyrdb) > $(ANTENNA_RUN).log 2>&1 || { tail -5 $(ANTENNA_RUN).log; exit 1; }
+	python3 scripts/antenna_strict.py $(ANTENNA_RUN).lyrdb --log $(ANTENNA_RUN).log > $(ANTENNA_RUN).rpt; \
+		status=$$?; cat $(ANTENNA_RUN).rpt; exit $$status
 
 # one gate under a Metal2 plate with no diode must fail
 antenna-strict-fails: $(ANTENNA_DIR)/strict.drc

@@ -1,8 +1,9 @@
 .PHONY: bist-final bist-final-macros bist-final-bench bist-final-fails
 
 BIST_THREADS := 3
+BIST_CONFIG := $(TOP_CONFIG)
 BIST_NETLISTS := $(CHECKS)/netlist/ledge_rip.v $(CHECKS)/netlist/ledge_band.v
-export BIST_THREADS
+export BIST_THREADS BIST_CONFIG
 
 # memory BIST through the TAP on the top's final netlist with the four partitions' final
 # netlists in it: a stuck bit in each of the 19 macros alone, then the bench's own mbist run

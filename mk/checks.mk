@@ -1,14 +1,17 @@
 BUILD ?= build
-CHECKS := $(BUILD)/checks
+
+# Each outline keeps its own netlists here. A netlist is rewritten only when its database is newer,
+# so one written from the other outline's top could otherwise stand.
+CHECKS := $(BUILD)/checks$(OUTLINE_SUFFIX)
 CHECK_THREADS := 4
 CHECK_OPENROAD := openroad -no_init -no_splash -exit -threads $(CHECK_THREADS)
 CELL_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 
 # databases that the checks read: the placed ones until the final ones exist
 BAND_ODB ?= $(BUILD)/ledge_band/7_place.odb
-RIP_ODB ?= $(BUILD)/ledge_rip/7_place.odb
+RIP_ODB ?= $(TOP_OUT)/7_place.odb
 BAND_CHAINS ?= $(BUILD)/ledge_band/scan_chains.rpt
-RIP_CHAINS ?= $(BUILD)/ledge_rip/scan_chains.rpt
+RIP_CHAINS ?= $(TOP_OUT)/scan_chains.rpt
 
 .PHONY: checks checks-fail checks-database scan-shift scan-shift-band scan-shift-rip scan-shift-fails \
 	xcheck xcheck-fails flat-timing flat-timing-fails flat-timing-reference-fails

@@ -1,4 +1,4 @@
-HANDOFF := $(BUILD)/handoff
+HANDOFF := $(BUILD)/handoff$(OUTLINE_SUFFIX)
 HANDOFF_LEVELS := ledge_band ledge_rip
 HANDOFF_CORNERS := slow typ fast
 HANDOFF_MODES := func shift mbist
@@ -6,13 +6,18 @@ SIGNOFF_REPORTS ?= $(BUILD)/signoff
 
 .PHONY: handoff-gather handoff-fails ir-sum ir-sum-fails tap-currents tap-currents-fails
 
-# files of one level as the flow writes them; each mode's SDC sources the shared one beside it
-handoff_sources = $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/views/$(1).lef \
-	$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib) \
-	$(BUILD)/$(1)/views/$(1).v \
-	$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).spef) \
-	$(foreach mode,$(HANDOFF_MODES),$(BUILD)/$(1)/views/$(1).$(mode).sdc) $(BUILD)/$(1)/views/$(1).shared.sdc
+# build folders, the top's of the chosen outline
+handoff_out_ledge_band := $(BUILD)/ledge_band
+handoff_out_ledge_rip := $(TOP_OUT)
 handoff_blocks_ledge_rip := ledge_band
+handoff_outline_ledge_rip := $(if $(OUTLINE_SUFFIX),$(space)of the $(OUTLINE) outline)
+
+# files of one level as the flow writes them; each mode's SDC sources the shared one beside it
+handoff_sources = $(handoff_out_$(1))/final.gds $(handoff_out_$(1))/views/$(1).lef \
+	$(foreach corner,$(HANDOFF_CORNERS),$(handoff_out_$(1))/views/$(1)_$(corner).lib) \
+	$(handoff_out_$(1))/views/$(1).v \
+	$(foreach corner,$(HANDOFF_CORNERS),$(handoff_out_$(1))/views/$(1)_$(corner).spef) \
+	$(foreach mode,$(HANDOFF_MODES),$(handoff_out_$(1))/views/$(1).$(mode).sdc) $(handoff_out_$(1))/views/$(1).shared.sdc
 
 # the partition first, then the top, whose GDS nests the partition's
 handoff:
@@ -30,22 +35,22 @@ handoff-gather-%:
 	for file in $(call handoff_sources,$*); do \
 		test -s $$file || { echo "handoff: $$file is missing or empty"; status=1; }; \
 	done; \
-	for file in $(BUILD)/$*/final.gds $(BUILD)/$*/views/final_views.done; do \
-		test $$file -nt $(BUILD)/$*/final.odb || { echo "handoff: $$file is not newer than $(BUILD)/$*/final.odb"; status=1; }; \
+	for file in $(handoff_out_$*)/final.gds $(handoff_out_$*)/views/final_views.done; do \
+		test $$file -nt $(handoff_out_$*)/final.odb || { echo "handoff: $$file is not newer than $(handoff_out_$*)/final.odb"; status=1; }; \
 	done; \
 	for block in $(handoff_blocks_$*); do \
-		test $(BUILD)/$*/final.gds -nt $(BUILD)/$$block/final.gds || { echo "handoff: $(BUILD)/$*/final.gds is not newer than $(BUILD)/$$block/final.gds"; status=1; }; \
+		test $(handoff_out_$*)/final.gds -nt $(BUILD)/$$block/final.gds || { echo "handoff: $(handoff_out_$*)/final.gds is not newer than $(BUILD)/$$block/final.gds"; status=1; }; \
 	done; \
 	commit=$$(git describe --always) || { echo "handoff: no commit to name"; status=1; }; \
 	changed=$$(git status --porcelain --untracked-files=no | cut -c4- | tr '\n' ' ') || { echo "handoff: no checkout state"; status=1; }; \
 	changed=$${changed% }; [ -n "$$changed" ] && commit="$$commit, with tracked files changed in the checkout: $$changed"; \
 	if [ $$status -ne 0 ]; then echo "handoff: $* not gathered"; exit 1; fi; \
 	mkdir -p $(HANDOFF)/$*; \
-	cp $(BUILD)/$*/final.gds $(HANDOFF)/$*/$*.gds || exit 1; \
+	cp $(handoff_out_$*)/final.gds $(HANDOFF)/$*/$*.gds || exit 1; \
 	cp $(filter-out %.gds,$(call handoff_sources,$*)) $(HANDOFF)/$*/ || exit 1; \
 	cd $(HANDOFF)/$* || exit 1; \
 	{ \
-		echo "$* hand-off, written by make handoff-gather from commit $$commit"; \
+		echo "$* hand-off$(handoff_outline_$*), written by make handoff-gather from commit $$commit"; \
 		echo "bytes sha256 file"; \
 		for file in $(notdir $(call handoff_sources,$*)); do \
 			name=$$file; [ $$name = final.gds ] && name=$*.gds; \
@@ -57,19 +62,19 @@ handoff-gather-%:
 	echo "handoff: $(HANDOFF)/$* holds $$(($$(wc -l < files.txt) - 2)) files from commit $$commit"
 
 # the gathering must fail on a build with a view missing and one left empty
-HANDOFF_BAD := $(BUILD)/handoff_bad
+HANDOFF_BAD := $(HANDOFF)_bad
 handoff-fails:
-	tests/cases/handoff_missing_view/make_bad.sh $(BUILD) $(HANDOFF_BAD)/build
+	tests/cases/handoff_missing_view/make_bad.sh $(BUILD) $(HANDOFF_BAD)/build $(TOP_NAME)
 	if $(MAKE) --no-print-directory -k BUILD=$(HANDOFF_BAD)/build handoff-gather > $(HANDOFF_BAD)/gather.log 2>&1; then \
 		echo "handoff-gather passed a build without the partition's fast Liberty"; exit 1; fi
 	grep '^handoff:' $(HANDOFF_BAD)/gather.log
 	grep -q '^handoff: .*/ledge_band/views/ledge_band_fast.lib is missing or empty' $(HANDOFF_BAD)/gather.log
-	grep -q '^handoff: .*/ledge_rip/views/ledge_rip.shift.sdc is missing or empty' $(HANDOFF_BAD)/gather.log
-	test ! -e $(HANDOFF_BAD)/build/handoff/ledge_band/files.txt
+	grep -q '^handoff: .*/$(TOP_NAME)/views/ledge_rip.shift.sdc is missing or empty' $(HANDOFF_BAD)/gather.log
+	test ! -e $(HANDOFF_BAD)/build/$(notdir $(HANDOFF))/ledge_band/files.txt
 
 # static drop of both levels added on each rail, at 1.25 times the peak workload's power
 ir-sum:
-	python3 scripts/ir_sum.py --partition $(SIGNOFF_REPORTS)/ledge_band --top $(SIGNOFF_REPORTS)/ledge_rip
+	python3 scripts/ir_sum.py --partition $(SIGNOFF_REPORTS)/ledge_band --top $(SIGNOFF_REPORTS)/$(TOP_NAME)
 
 # the sum must fail where the partition misses its share, and on a rail without a figure
 ir-sum-fails:
@@ -87,9 +92,9 @@ ir-sum-fails:
 TAP_CASE = tests/cases/tap_currents_missing
 tap-currents:
 	@mkdir -p $(BUILD)
-	python3 scripts/tap_currents.py --config signoff/ledge_rip.toml --ir $(SIGNOFF_REPORTS)/ledge_rip/ir \
-		| tee $(BUILD)/tap_currents.txt
-	grep -q '^TAP CURRENTS PASS$$' $(BUILD)/tap_currents.txt
+	python3 scripts/tap_currents.py --config $(TOP_CONFIG) --ir $(SIGNOFF_REPORTS)/$(TOP_NAME)/ir \
+		| tee $(BUILD)/tap_currents$(OUTLINE_SUFFIX).txt
+	grep -q '^TAP CURRENTS PASS$$' $(BUILD)/tap_currents$(OUTLINE_SUFFIX).txt
 
 # the report must fail on a tap that no segment leaves, and on a line without its current
 tap-currents-fails:

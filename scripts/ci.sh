@@ -3,7 +3,21 @@
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/ci
+# the top's outline, with its build folder and sign-off configuration named as make names them
+export OUTLINE=${OUTLINE:-tall}
+case $OUTLINE in
+    tall) suffix= ;;
+    compact) suffix=_compact ;;
+    *)
+        echo "ci: OUTLINE=$OUTLINE: the top's outline is tall or compact"
+        echo "0 passed, 1 failed"
+        exit 1
+        ;;
+esac
+top_out=build/ledge_rip$suffix
+top_config=signoff/ledge_rip$suffix.toml
+
+out=build/ci$suffix
 mkdir -p "$out"
 passed=0
 failed=0
@@ -29,7 +43,7 @@ step() {
 # model, testbench, coverage and mutants at both levels
 step model-selftest python3 -m unittest discover -s model -p 'test_*.py'
 step band-function signoff run signoff/ledge_band.toml --only lock,design,bench,coverage,mutants -j 14 --out "$out/signoff_band_function"
-step rip-function signoff run signoff/ledge_rip.toml --only lock,design,bench,coverage,mutants -j 14 --out "$out/signoff_rip_function"
+step rip-function signoff run "$top_config" --only lock,design,bench,coverage,mutants -j 14 --out "$out/signoff_rip_function"
 step xcheck make xcheck
 
 # the partition through global placement, with the constraint audit in every mode
@@ -44,7 +58,7 @@ step tap-currents-fails make tap-currents-fails
 # constraints and taps of every level before routing
 step band-early signoff run signoff/ledge_band.toml --early build/ledge_band/7_place.odb -j 14 --out "$out/signoff_band_early"
 step rip-synth make LEVEL=ledge_rip synth
-step rip-early signoff run signoff/ledge_rip.toml --early build/ledge_rip/synth.v -j 14 --out "$out/signoff_rip_early"
+step rip-early signoff run "$top_config" --early "$top_out/synth.v" -j 14 --out "$out/signoff_rip_early"
 
 echo "ci: failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"

@@ -2,14 +2,27 @@
 # make signoff: every level from its committed sources to GDS and hand-off views, then the
 # signoff command at each level and the project's own checks on the final databases.
 #
-# Order, so that the run fits a working day (3 h 57 min on 15 cores at commit c3bfe78): the partition to its
-# routed views; then, side by side, the partition's GDS and signoff run, and the top's build on
-# the partition's views; then the top's GDS and signoff run beside the own checks, which read
-# only the final databases, netlists and extracted parasitics.
+# Order, which brought the run to 109 minutes on 15 cores (commit c81d645, partition pass 17 and
+# top pass 16): the partition to its routed views; then, side by side, the partition's GDS and
+# signoff run, and the top's build on the partition's views; then the top's GDS and signoff run
+# beside the own checks, which read only the final databases, netlists and extracted parasitics.
 set -u
 cd "$(dirname "$0")/.."
 
-out=build/signoff_steps
+# the top's outline, with its build folder and sign-off configuration named as make names them
+export OUTLINE=${OUTLINE:-tall}
+case $OUTLINE in
+    tall) suffix= ;;
+    compact) suffix=_compact ;;
+    *)
+        echo "signoff: OUTLINE=$OUTLINE: the top's outline is tall or compact"
+        exit 1
+        ;;
+esac
+top_out=build/ledge_rip$suffix
+top_config=signoff/ledge_rip$suffix.toml
+
+out=build/signoff_steps$suffix
 mkdir -p "$out"
 : >"$out/results"
 
@@ -33,8 +46,8 @@ step() {
     return "$status"
 }
 
-final="BAND_ODB=build/ledge_band/final.odb RIP_ODB=build/ledge_rip/final.odb"
-spef="BAND_SPEF=build/ledge_band/views/ledge_band_@corner@.spef RIP_SPEF=build/ledge_rip/views/ledge_rip_@corner@.spef"
+final="BAND_ODB=build/ledge_band/final.odb RIP_ODB=$top_out/final.odb"
+spef="BAND_SPEF=build/ledge_band/views/ledge_band_@corner@.spef RIP_SPEF=$top_out/views/ledge_rip_@corner@.spef"
 
 # the partition to its routed database and timing views, which is all that the top's build reads
 step band-views make LEVEL=ledge_band final_views
@@ -70,7 +83,7 @@ step rip-gds make LEVEL=ledge_rip finish layout_image
 # the kit's antenna deck in its strict form on the top's GDS, which holds the partitions (45 minutes)
 step antenna-strict make LEVEL=ledge_rip antenna-strict &
 antenna=$!
-step rip-signoff signoff run signoff/ledge_rip.toml -j 8 --record
+step rip-signoff signoff run "$top_config" -j 8 --record
 wait $antenna
 wait $checks
 

@@ -4,16 +4,17 @@
 set -eu
 source=$(realpath "$1")
 bad=$2
+top=${3:-ledge_rip}
 rm -rf "$bad"
 
-for level in ledge_band ledge_rip; do
-    mkdir -p "$bad/$level/views"
-    for file in "$source/$level"/final.* "$source/$level"/views/*; do
-        ln -s "$file" "$bad/$level/${file#"$source/$level/"}"
+for folder in ledge_band "$top"; do
+    mkdir -p "$bad/$folder/views"
+    for file in "$source/$folder"/final.* "$source/$folder"/views/*; do
+        ln -s "$file" "$bad/$folder/${file#"$source/$folder/"}"
     done
 done
 
 rm "$bad/ledge_band/views/ledge_band_fast.lib"
-rm "$bad/ledge_rip/views/ledge_rip.shift.sdc"
-: > "$bad/ledge_rip/views/ledge_rip.shift.sdc"
+rm "$bad/$top/views/ledge_rip.shift.sdc"
+: > "$bad/$top/views/ledge_rip.shift.sdc"
 echo "bad build in $bad: no ledge_band_fast.lib, an empty ledge_rip.shift.sdc"

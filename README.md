@@ -137,6 +137,15 @@ placement, clock tree, global route with decap, antenna diodes and repair,
 detailed route, an ECO on the routed database, and finishing (fill cells,
 GDS, metal and Activ fill).
 
+The top has two outlines, chosen by `OUTLINE`. The default, `tall`, is
+release 1.0's. `OUTLINE=compact` keeps the partitions, pin sides and RTL and
+shortens the north strip. Every goal and script that concerns the top
+follows the variable (`make LEVEL=ledge_rip OUTLINE=compact finish`, `make
+signoff OUTLINE=compact`), and the compact top is built in
+`build/ledge_rip_compact/`, judged by `signoff/ledge_rip_compact.toml` and
+gathered into `build/handoff_compact/`. The partition's build is the same
+for both.
+
 `make signoff` (`scripts/signoff.sh`) takes about two hours on 15 cores and
 runs outside CI. It builds the partition to its routed views, then builds its
 GDS and runs `signoff run` on it beside the top's build, then builds the top's
