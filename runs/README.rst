@@ -561,7 +561,7 @@ is in the file named in the last column.
      - 49,702 at global route (flow)
      - 683,305 (signoff)
      - ``top-full-pass.rst``
-   * - partition pass 17 and top pass 16 repeated, ``make signoff`` at the tag v1.0 (commit 5282e26)
+   * - partition pass 17 and top pass 16 repeated, ``make signoff`` at commit 5282e26, which holds the release records
      - both
      - GDS with fill and views; both signoff runs SIGNOFF PASS (29 and 30) with the same recorded figures; every own check passes; netlists and DEF the same byte for byte as pass 16's
      - +0.406 and +0.308 (signoff)

@@ -60,17 +60,17 @@ antenna) in `runs/release-excerpts.txt`.
 
 ## Release 1.0
 
-Release 1.0 is commit c81d645's design and flow, as built by the `make
-signoff` above; its figures come from that run. The commits after it
-change documents, records and the header of the hand-off list (commit
+Release 1.0 is the design and flow of commit c81d645, as built by the
+`make signoff` above; its figures come from that run. The commits after
+it change documents, records and the header of the hand-off list (commit
 33d69b9 names the tracked files changed in the checkout, where the run's
 list said `c81d645-dirty` for the `runs/signoff.csv` that signoff's
-`--record` writes). The tag `v1.0` marks commit 5282e26, which holds
-these records. A second `make signoff` from a clean checkout of the tag
-passed all 21 steps with the same recorded figures, the same netlists and
-DEF byte for byte, and GDS that differ only in their dates; its hand-off
-lists name `commit v1.0` with no changed file (`runs/top-full-pass.rst`,
-Pass 16 repeated at the tag v1.0).
+`--record` writes). Commit 5282e26 holds the release records. A second
+`make signoff` from a clean checkout of commit 5282e26 passed all 21
+steps with the same recorded figures, the same netlists and DEF byte for
+byte, and GDS that differ only in their dates; its hand-off lists name
+that commit with no changed file (`runs/top-full-pass.rst`, Pass 16
+repeated at commit 5282e26).
 
 Closed: SIGNOFF PASS at both levels from one `make signoff`, with every
 own check passing; `signoff run --release` at both levels on the same
