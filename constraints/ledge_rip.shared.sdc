@@ -110,9 +110,6 @@ set_max_delay -ignore_clock_latency -from [get_clocks jtag_tck] -to [get_clocks 
 set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks jtag_tck] $core_period
 # the three clocks are asynchronous, so crossings have no hold relation
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
-# the three clocks are asynchronous, so crossings have no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
-# the three clocks are asynchronous, so crossings have no hold relation
 set_false_path -hold -from [get_clocks jtag_tck] -to [get_clocks clk_core]
-# the three clocks are asynchronous, so crossings have no hold relation
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks jtag_tck]
