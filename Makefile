@@ -44,6 +44,9 @@ SDC_FILES := $(wildcard constraints/$(LEVEL).*.sdc)
 SETTINGS := flow/common.tcl flow/$(LEVEL)/settings.tcl
 ifeq ($(LEVEL),ledge_rip)
 SETTINGS += flow/ledge_rip/outline_$(OUTLINE).tcl
+ifeq ($(OUTLINE),compact)
+SETTINGS += flow/ledge_rip/regions.tcl
+endif
 endif
 
 # a level with wire figures of its own reads them after the platform's

@@ -5,7 +5,19 @@ read_mode_sdc func
 set_flow_dont_use
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
+# Placement regions, where the level's outline has them, steer global placement alone: they are
+# taken out once it ends, so that legalization, repair buffers, spares and the clock tree may use
+# their rows.
+set regions {}
+if {[llength [info procs placement_regions]]} {
+    set regions [create_placement_regions [ord::get_db_block]]
+}
+set timing_driven [expr {[info exists place_timing_driven] && !$place_timing_driven ? {} : {-timing_driven}}]
+global_placement {*}$timing_driven -density $place_density -pad_left 1 -pad_right 1
+if {[llength $regions]} {
+    report_placement_regions [ord::get_db_block] $out/regions.rpt
+    remove_placement_regions [ord::get_db_block]
+}
 
 # pins move along their edge segment to the placed logic
 constrain_pins [ord::get_db_block]

@@ -95,7 +95,7 @@ foreach {pattern orient corner} $macro_places {
         if {![string match $pattern $name]} continue
         set found 1
         set box [$inst getBBox]
-        switch $corner {
+        switch [lindex $corner 0] {
             north_west { set placed [expr {[$box xMin] == [$core xMin] && [$box yMax] == [$core yMax]}] }
             north_east { set placed [expr {[$box xMax] == [$core xMax] && [$box yMax] == [$core yMax]}] }
             south_west { set placed [expr {[$box xMin] == [$core xMin] && [$box yMin] == [$core yMin]}] }
@@ -109,6 +109,12 @@ foreach {pattern orient corner} $macro_places {
             }
             west_of_centre { set placed [expr {[$box yMax] == [$core yMax] && [$box xMax] <= ([$core xMin] + [$core xMax]) / 2}] }
             east_of_centre { set placed [expr {[$box yMax] == [$core yMax] && [$box xMin] >= ([$core xMin] + [$core xMax]) / 2}] }
+            between_gaps {
+                set halo [expr {round($macro_halo * $dbu)}]
+                set west [lindex [band_gap $block [lindex $corner 1]] 1]
+                set east [lindex [band_gap $block [lindex $corner 2]] 0]
+                set placed [expr {[$box yMax] == [$core yMax] && [$box xMin] - $halo >= $west && [$box xMax] + $halo <= $east}]
+            }
         }
         check [expr {[$inst getOrient] eq $orient && $placed}] "macro $name [$inst getOrient] at $corner (expected $orient)"
     }

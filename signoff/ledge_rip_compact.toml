@@ -13,7 +13,7 @@ max = 13200000
 # the compact grid's six taps of each rail, three on each of the west and east edges on TopMetal2
 # straps, as the power grid script places them (build/ledge_rip_compact/supply_taps.rpt)
 [power]
-sources.VDD = [["TopMetal2", 5.0, 75.56], ["TopMetal2", 5.0, 875.56], ["TopMetal2", 5.0, 1755.56],
-               ["TopMetal2", 8169.4, 75.56], ["TopMetal2", 8169.4, 875.56], ["TopMetal2", 8169.4, 1755.56]]
-sources.VSS = [["TopMetal2", 5.0, 35.56], ["TopMetal2", 5.0, 835.56], ["TopMetal2", 5.0, 1715.56],
-               ["TopMetal2", 8169.4, 35.56], ["TopMetal2", 8169.4, 835.56], ["TopMetal2", 8169.4, 1715.56]]
+sources.VDD = [["TopMetal2", 5.0, 75.56], ["TopMetal2", 5.0, 795.56], ["TopMetal2", 5.0, 1595.56],
+               ["TopMetal2", 8169.4, 75.56], ["TopMetal2", 8169.4, 795.56], ["TopMetal2", 8169.4, 1595.56]]
+sources.VSS = [["TopMetal2", 5.0, 35.56], ["TopMetal2", 5.0, 755.56], ["TopMetal2", 5.0, 1555.56],
+               ["TopMetal2", 8169.4, 35.56], ["TopMetal2", 8169.4, 755.56], ["TopMetal2", 8169.4, 1555.56]]

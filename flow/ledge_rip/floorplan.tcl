@@ -49,7 +49,11 @@ foreach inst [$block getInsts] {
     }
 }
 set core_width [expr {ceil((4 * $band_width + 3 * $block_channel) / $site_width) * $site_width}]
-set logic_band [expr {max($min_logic_band, $logic_area / $logic_utilization / $core_width)}]
+if {[info exists logic_band_depth]} {
+    set logic_band $logic_band_depth
+} else {
+    set logic_band [expr {max($min_logic_band, $logic_area / $logic_utilization / $core_width)}]
+}
 set strip [expr {ceil(($strip_rows * $row_height + $macro_halo) / $row_height) * $row_height}]
 set core_height [expr {$strip + ceil(($band_height + $block_channel + $logic_band + $sram_height + $macro_halo) / $row_height) * $row_height}]
 if {[llength $fixed_core]} {
@@ -60,7 +64,11 @@ set report [open $out/floorplan.rpt w]
 puts $report [format "top cells %d, cell area %.0f um2 after removing ABC buffers" $cells $cell_area]
 puts $report [format "logic area with scan flip-flops and %.0f%% decap %.0f um2" [expr {100 * $decap_share}] $logic_area]
 puts $report [format "band %.2f x %.2f um, four in a row with %.0f um channels" $band_width $band_height $block_channel]
-puts $report [format "logic band %.1f um at %.0f%%, macro strip %.2f um" $logic_band [expr {100 * $logic_utilization}] $sram_height]
+if {[info exists logic_band_depth]} {
+    puts $report [format "logic band %.1f um as the outline sets it, macro strip %.2f um" $logic_band $sram_height]
+} else {
+    puts $report [format "logic band %.1f um at %.0f%%, macro strip %.2f um" $logic_band [expr {100 * $logic_utilization}] $sram_height]
+}
 puts $report [format "output strip %.2f um, %d rows and the halo" $strip $strip_rows]
 puts $report [format "core %.2f x %.2f um" $core_width $core_height]
 close $report
@@ -86,7 +94,6 @@ set core_x0 [expr {double([$core xMin]) / $dbu}]
 set core_y0 [expr {double([$core yMin]) / $dbu}]
 set core_x1 [expr {double([$core xMax]) / $dbu}]
 set core_y1 [expr {double([$core yMax]) / $dbu}]
-set centre [expr {($core_x0 + $core_x1) / 2}]
 set halo [expr {round($macro_halo * $dbu)}]
 
 # bands west to east above the output strip, all in the orientation they were hardened in
@@ -98,19 +105,13 @@ foreach inst [$block getInsts] {
     odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
-# north strip: cell memory west of the centre, f-theta table east of it, pins facing south,
-# and the stream's pins between them
+# north strip: the top's macros where the outline puts them, pins facing south
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || $master eq $band} continue
     set width [expr {double([$master getWidth]) / $dbu}]
     set height [expr {double([$master getHeight]) / $dbu}]
-    switch -glob [string map {\\/ /} [$inst getName]] {
-        */u_cell_hi/u_macro { set x [expr {$centre - $axis_gap / 2 - $width}] }
-        */u_cell_lo/u_macro { set x [expr {$centre - $axis_gap / 2 - 2 * $width - $macro_gap}] }
-        */u_ftheta/u_macro { set x [expr {$centre + $axis_gap / 2}] }
-        default { error "no place for macro [$inst getName]" }
-    }
+    set x [top_macro_x $block [string map {\\/ /} [$inst getName]] $width]
     set x [expr {round($x / $site_width) * $site_width}]
     place_macro -macro_name [$inst getName] -location [list $x [expr {$core_y1 - $height}]] -orientation R0 -exact
     odb::dbBox_create $inst $halo $halo $halo $halo

@@ -5,10 +5,6 @@ set block_pattern u_band?
 set block_channel 40.0
 set logic_utilization 0.50
 set decap_share 0.04
-# A logic band much thinner than this stretches the clip logic along the die: at 102 um
-# one clip adder path spread over 3 mm and missed setup by 1.1 ns after placement.
-set min_logic_band 250.0
-set axis_gap 100.0
 set core_margin_x 9.6
 set core_margin_y 7.56
 set fixed_core {}
@@ -43,19 +39,6 @@ set spare_share {1.18 1.48}
 
 # placement
 set place_density 0.60
-
-# floorplan targets held by the placement check: the top's own cells over the core outside the blocks
-set utilization_basis free
-set utilization_range {0.10 0.60}
-set macro_places {
-    u_band0 R0 above_strip
-    u_band1 R0 above_strip
-    u_band2 R0 above_strip
-    u_band3 R0 above_strip
-    u_expander/u_cell_lo/u_macro R0 west_of_centre
-    u_expander/u_cell_hi/u_macro R0 west_of_centre
-    u_sweep_ctrl/u_ftheta/u_macro R0 east_of_centre
-}
 
 # the widest part of an edge segment that no blocked span covers
 proc widest_free {low high blocked} {
@@ -124,3 +107,7 @@ proc pin_rules {block} {
     lappend rules * north [$die xMin] $memory_west
     return $rules
 }
+
+# outline of the north strip: release 1.0's (tall) or the compact one
+if {![info exists ::env(OUTLINE)]} { error "OUTLINE is not set (tall or compact)" }
+source [file join [file dirname [info script]] outline_$::env(OUTLINE).tcl]

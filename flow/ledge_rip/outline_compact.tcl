@@ -1,0 +1,145 @@
+# The band of rows under the macros, above the bands' channel. The centre region needs 36 um of it
+# at a density of 0.60, and the crossing of the cell memory's span needs its horizontal tracks: at
+# 75 um the die after rounding to whole rows is 13,193,992 um2.
+set logic_band_depth 75.0
+
+# a partition's north gap, between its north macros (partition coordinates, um)
+set band_north_gap {794.08 1214.72}
+
+# Timing-driven global placement stopped in its repair with the regions in (RSZ-2008, "wire step
+# options empty", at the driver of band 2's piece_valid, which stands outside unit 2 and has 233
+# loads in it), so the compact top is placed by wirelength, and timing is repaired from the
+# placement stage on.
+set place_timing_driven 0
+
+# the expander, the clip's front, and one unit of the clip for each band
+set centre_registers {^(u_expander/|u_axis_in/|u_band_clip/[ab]_|trap_|beat_|cell_capture_)}
+set stage_c_registers {^u_band_clip/(c_|g_piece)}
+source [file join [file dirname [info script]] regions.tcl]
+
+# The north gap of a band in die coordinates (dbu). Every north pin of the band must lie in it.
+proc band_gap {block index} {
+    global band_north_gap
+    set dbu [$block getDbUnitsPerMicron]
+    set band [$block findInst u_band$index]
+    set box [$band getBBox]
+    lassign $band_north_gap low high
+    set low [expr {[$box xMin] + round($low * $dbu)}]
+    set high [expr {[$box xMin] + round($high * $dbu)}]
+    foreach iterm [$band getITerms] {
+        if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set pin [$iterm getBBox]
+        if {[$pin yMax] < [$box yMax] - round(2 * $dbu)} continue
+        if {[$pin xMin] < $low || [$pin xMax] > $high} { error "u_band$index pin [[$iterm getMTerm] getName] outside the north gap" }
+    }
+    return [list $low $high]
+}
+
+# Global placement reads a region as one rectangle and sees no macro inside it, so every region
+# is a rectangle clear of the macros: each band unit in the macro row over its own gap, units 1
+# and 2 against the cell memory's halo, and the centre in the rows under the macros, centred on
+# the cell memory. Global placement also counts the die's
+# fixed decap rows (55,793 um2) against each region and raises the region's density to fit, so a
+# unit is 640 um wide, where 410 um would hold its cells at 0.60.
+set unit_width 640.0
+
+# The centre's cells (152,000 um2 on the first placement) filled 2.9 mm of the band under the
+# macros to 0.85 and left 57 cells that legalization could not place once repair had buffered the
+# clip's broadcast to the units. At 4.2 mm the band holds them at 0.60 with the fixed decap
+# counted as global placement counts it.
+set centre_width 4200.0
+
+proc macro_row_bottom {block} {
+    global macro_halo
+    set bottom {}
+    foreach inst [$block getInsts] {
+        if {![is_macro $inst] || [[$inst getMaster] getName] eq $::block_master} continue
+        lappend bottom [[$inst getBBox] yMin]
+    }
+    return [expr {[tcl::mathfunc::min {*}$bottom] - round($macro_halo * [$block getDbUnitsPerMicron])}]
+}
+
+# The cell memory pair is centred between the gaps of bands 1 and 2, on the site grid: its span
+# with halos (dbu).
+proc cell_memory_span {block} {
+    global macro_halo macro_gap
+    set dbu [$block getDbUnitsPerMicron]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set width [[[$block findInst {u_expander\/u_cell_lo\/u_macro}] getMaster] getWidth]
+    set gap [expr {round($macro_gap * $dbu)}]
+    set halo [expr {round($macro_halo * $dbu)}]
+    set west_gap [lindex [band_gap $block 1] 1]
+    set east_gap [lindex [band_gap $block 2] 0]
+    set low_x [expr {round(double($west_gap + $east_gap - $gap) / 2 - $width) / $site * $site}]
+    set west [expr {$low_x - $halo}]
+    set east [expr {$low_x + 2 * $width + $gap + $halo}]
+    if {$west < $west_gap || $east > $east_gap} { error "the cell memory does not fit between the gaps of bands 1 and 2" }
+    return [list $west $east]
+}
+
+proc unit_span {block index} {
+    global unit_width
+    set width [expr {round($unit_width * [$block getDbUnitsPerMicron])}]
+    switch -- $index {
+        1 {
+            set east [lindex [cell_memory_span $block] 0]
+            return [list [expr {$east - $width}] $east]
+        }
+        2 {
+            set west [lindex [cell_memory_span $block] 1]
+            return [list $west [expr {$west + $width}]]
+        }
+        default {
+            lassign [band_gap $block $index] low high
+            return [list [expr {($low + $high - $width) / 2}] [expr {($low + $high + $width) / 2}]]
+        }
+    }
+}
+# cell memory pair between the gaps of bands 1 and 2, f-theta table beside unit 2
+proc top_macro_x {block name width} {
+    global macro_halo
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [cell_memory_span $block] west east
+    switch -glob $name {
+        */u_cell_lo/u_macro { return [expr {double($west) / $dbu + $macro_halo}] }
+        */u_cell_hi/u_macro { return [expr {double($east) / $dbu - $macro_halo - $width}] }
+        */u_ftheta/u_macro {
+            set site [[[lindex [$block getRows] 0] getSite] getWidth]
+            set x [expr {[lindex [unit_span $block 2] 1] + round($macro_halo * $dbu)}]
+            return [expr {double(($x + $site - 1) / $site * $site) / $dbu}]
+        }
+    }
+    error "no place for macro $name"
+}
+
+proc placement_regions {block} {
+    global macro_halo centre_registers stage_c_registers centre_width
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    set rows_bottom [expr {[[[$block findInst u_band0] getBBox] yMax] + round($macro_halo * $dbu)}]
+    set macro_row [macro_row_bottom $block]
+    set regions {}
+    lassign [cell_memory_span $block] west east
+    set half [expr {round($centre_width / 2 * $dbu)}]
+    lappend regions [list centre [list [expr {($west + $east) / 2 - $half}] $rows_bottom [expr {($west + $east) / 2 + $half}] $macro_row] \
+        [centre_members $block $centre_registers]]
+    foreach index {0 1 2 3} {
+        lassign [unit_span $block $index] low high
+        lappend regions [list unit$index [list $low $macro_row $high [$core yMax]] \
+            [band_unit_members $block [$block findInst u_band$index] $stage_c_registers]]
+    }
+    return $regions
+}
+
+# floorplan targets held by the placement check
+set utilization_basis free
+set utilization_range {0.10 0.60}
+set macro_places {
+    u_band0 R0 above_strip
+    u_band1 R0 above_strip
+    u_band2 R0 above_strip
+    u_band3 R0 above_strip
+    u_expander/u_cell_lo/u_macro R0 {between_gaps 1 2}
+    u_expander/u_cell_hi/u_macro R0 {between_gaps 1 2}
+    u_sweep_ctrl/u_ftheta/u_macro R0 {between_gaps 2 3}
+}

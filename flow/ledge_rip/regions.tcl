@@ -1,0 +1,246 @@
+# Region members are found from the netlist: a band unit by its connections to its band, the
+# centre by the names that synthesis keeps on the expander's and the clip's front registers.
+
+proc is_register {inst} {
+    return [expr {[$inst findITerm CLK] ne "NULL"}]
+}
+
+proc is_macro {inst} {
+    return [[$inst getMaster] isBlock]
+}
+
+proc signal_net {net} {
+    return [expr {$net ne "NULL" && [$net getSigType] eq "SIGNAL"}]
+}
+
+# cells on the other side of a net, without clock and scan pins and antenna diodes
+proc net_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        if {[[$iterm getMTerm] getName] in {CLK SCD SCE}} continue
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+        lappend sinks [$iterm getInst]
+    }
+    return $sinks
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return "NULL"
+}
+
+proc output_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [signal_net [$iterm getNet]]} { lappend nets [$iterm getNet] }
+    }
+    return $nets
+}
+
+proc input_nets {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCD SCE}} continue
+        if {[signal_net [$iterm getNet]]} { lappend nets [$iterm getNet] }
+    }
+    return $nets
+}
+
+proc plain_inst_name {inst} {
+    return [string map {\\/ /} [$inst getName]]
+}
+
+# The registers, macros and blocks that a cell reaches through gates, memoized by name in
+# ::reached. A register counts from its output, so its own enable loop brings itself back.
+proc reached {inst} {
+    set name [$inst getName]
+    if {[info exists ::reached($name)]} { return $::reached($name) }
+    set ends {}
+    foreach net [output_nets $inst] {
+        if {[$net getBTermCount] > 0} { lappend ends port }
+        foreach sink [net_sinks $net] {
+            if {[is_register $sink] || [is_macro $sink]} {
+                lappend ends [$sink getName]
+            } else {
+                lappend ends {*}[reached $sink]
+            }
+        }
+    }
+    set ::reached($name) [lsort -unique $ends]
+    return $::reached($name)
+}
+
+proc reaches_only {inst allowed} {
+    set ends [reached $inst]
+    if {![llength $ends]} { return 0 }
+    foreach end $ends {
+        if {$end ne [$inst getName] && ![dict exists $allowed $end]} { return 0 }
+    }
+    return 1
+}
+
+# A band unit holds the registers from the clip's stage c to the band (those that reach only
+# the band and the unit's own registers, none of them a stage-c register), the registers that
+# take a band output straight, and every gate that drives only the unit.
+proc band_unit_members {block band stop_pattern} {
+    set allowed [dict create [$band getName] $band]
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[is_register $inst]} { lappend registers $inst }
+    }
+    foreach iterm [$band getITerms] {
+        if {![$iterm isOutputSignal] || ![signal_net [set net [$iterm getNet]]]} continue
+        foreach sink_pin [$net getITerms] {
+            if {[[$sink_pin getMTerm] getName] eq "D"} { dict set allowed [[$sink_pin getInst] getName] [$sink_pin getInst] }
+        }
+    }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst $registers {
+            if {[dict exists $allowed [$inst getName]] || ![reaches_only $inst $allowed]} continue
+            set feeds_stage_c 0
+            foreach end [reached $inst] {
+                if {$end ne [$inst getName] && [regexp $stop_pattern [string map {\\/ /} $end]]} { set feeds_stage_c 1 }
+            }
+            if {$feeds_stage_c} continue
+            dict set allowed [$inst getName] $inst
+            set changed 1
+        }
+    }
+    set members [dict values [dict remove $allowed [$band getName]]]
+    foreach inst [$block getInsts] {
+        if {[is_register $inst] || [is_macro $inst] || ![llength [input_nets $inst]]} continue
+        if {[reaches_only $inst $allowed]} { lappend members $inst }
+    }
+    return $members
+}
+
+# The centre holds the registers that match the pattern and every gate that drives only them
+# and the macros.
+proc centre_members {block register_pattern} {
+    set allowed [dict create]
+    foreach inst [$block getInsts] {
+        if {[is_macro $inst] && [[$inst getMaster] getName] ne $::block_master} { dict set allowed [$inst getName] $inst }
+    }
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[is_register $inst] && [regexp $register_pattern [plain_inst_name $inst]]} {
+            dict set allowed [$inst getName] $inst
+            lappend members $inst
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[is_register $inst] || [is_macro $inst] || ![llength [input_nets $inst]]} continue
+        if {[reaches_only $inst $allowed]} { lappend members $inst }
+    }
+    return $members
+}
+
+proc cells_area {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {$area / $dbu / $dbu}]
+}
+
+# a box less the macros and their halos, as rectangles
+proc free_boxes {block box} {
+    global macro_halo
+    set halo [expr {round($macro_halo * [$block getDbUnitsPerMicron])}]
+    set pieces [list $box]
+    foreach inst [$block getInsts] {
+        if {![is_macro $inst]} continue
+        set macro [$inst getBBox]
+        lassign [list [expr {[$macro xMin] - $halo}] [expr {[$macro yMin] - $halo}] [expr {[$macro xMax] + $halo}] [expr {[$macro yMax] + $halo}]] hx0 hy0 hx1 hy1
+        set next {}
+        foreach piece $pieces {
+            lassign $piece x0 y0 x1 y1
+            if {$hx0 >= $x1 || $hx1 <= $x0 || $hy0 >= $y1 || $hy1 <= $y0} {
+                lappend next $piece
+                continue
+            }
+            if {$hx0 > $x0} { lappend next [list $x0 $y0 $hx0 $y1] }
+            if {$hx1 < $x1} { lappend next [list $hx1 $y0 $x1 $y1] }
+            if {$hy0 > $y0} { lappend next [list [expr {max($x0, $hx0)}] $y0 [expr {min($x1, $hx1)}] $hy0] }
+            if {$hy1 < $y1} { lappend next [list [expr {max($x0, $hx0)}] $hy1 [expr {min($x1, $hx1)}] $y1] }
+        }
+        set pieces $next
+    }
+    return $pieces
+}
+
+proc create_placement_regions {block} {
+    set created {}
+    foreach entry [placement_regions $block] {
+        lassign $entry name box members
+        set region [odb::dbRegion_create $block $name]
+        # global placement sees no macro inside a region: it put centre cells over the cell memory
+        if {[free_boxes $block $box] ne [list $box]} { error "region $name overlaps a macro or its halo" }
+        odb::dbBox_create $region {*}$box
+        set group [odb::dbGroup_create $region $name]
+        set added 0
+        foreach inst $members {
+            if {[$inst getGroup] ne "NULL"} { error "[$inst getName] is in region [[$inst getGroup] getName] and $name" }
+            if {[$inst isFixed]} continue
+            $group addInst $inst
+            incr added
+        }
+        puts "region $name: $added cells"
+        lappend created $name
+    }
+    return $created
+}
+
+# each region's cells against its rows, and the cells that global placement left outside it
+proc report_placement_regions {block file_name} {
+    set dbu [$block getDbUnitsPerMicron]
+    set report [open $file_name w]
+    foreach region [$block getRegions] {
+        set boxes [lmap box [$region getBoundaries] { list [$box xMin] [$box yMin] [$box xMax] [$box yMax] }]
+        set rows 0.0
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1
+            set rows [expr {$rows + double($x1 - $x0) * ($y1 - $y0)}]
+        }
+        set members {}
+        set outside 0
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                lappend members $inst
+                set cell [$inst getBBox]
+                set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+                set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+                set inside 0
+                foreach box $boxes {
+                    lassign $box x0 y0 x1 y1
+                    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { set inside 1 }
+                }
+                if {!$inside} { incr outside }
+            }
+        }
+        set area [cells_area $members]
+        puts $report [format "region %s: %d boxes from x %.2f to %.2f um, %d cells, %.0f um2 in %.0f um2 of rows, %.1f%%, %d outside" \
+            [$region getName] [llength $boxes] [expr {double([tcl::mathfunc::min {*}[lmap box $boxes { lindex $box 0 }]]) / $dbu}] \
+            [expr {double([tcl::mathfunc::max {*}[lmap box $boxes { lindex $box 2 }]]) / $dbu}] \
+            [llength $members] $area [expr {$rows / $dbu / $dbu}] [expr {100 * $area * $dbu * $dbu / $rows}] $outside]
+    }
+    close $report
+}
+
+proc remove_placement_regions {block} {
+    foreach region [$block getRegions] {
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] { $group removeInst $inst }
+            odb::dbGroup_destroy $group
+        }
+        odb::dbRegion_destroy $region
+    }
+    if {[llength [$block getRegions]]} { error "placement regions left: [llength [$block getRegions]]" }
+}
