@@ -12,8 +12,7 @@ set regions {}
 if {[llength [info procs placement_regions]]} {
     set regions [create_placement_regions [ord::get_db_block]]
 }
-set timing_driven [expr {[info exists place_timing_driven] && !$place_timing_driven ? {} : {-timing_driven}}]
-global_placement {*}$timing_driven -density $place_density -pad_left 1 -pad_right 1
+global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 if {[llength $regions]} {
     report_placement_regions [ord::get_db_block] $out/regions.rpt
     remove_placement_regions [ord::get_db_block]

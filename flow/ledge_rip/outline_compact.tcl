@@ -6,12 +6,6 @@ set logic_band_depth 75.0
 # a partition's north gap, between its north macros (partition coordinates, um)
 set band_north_gap {794.08 1214.72}
 
-# Timing-driven global placement stopped in its repair with the regions in (RSZ-2008, "wire step
-# options empty", at the driver of band 2's piece_valid, which stands outside unit 2 and has 233
-# loads in it), so the compact top is placed by wirelength, and timing is repaired from the
-# placement stage on.
-set place_timing_driven 0
-
 # the expander, the clip's front, and one unit of the clip for each band
 set centre_registers {^(u_expander/|u_axis_in/|u_band_clip/[ab]_|trap_|beat_|cell_capture_)}
 set stage_c_registers {^u_band_clip/(c_|g_piece)}

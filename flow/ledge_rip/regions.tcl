@@ -195,6 +195,24 @@ proc create_placement_regions {block} {
         puts "region $name: $added cells"
         lappend created $name
     }
+
+    # The repair inside timing-driven placement stopped (RSZ-2008, "wire step options empty") at
+    # the driver of band 2's piece_valid, which stands outside unit 2 and has 233 loads in it. Such
+    # nets are held from that repair and buffered by the placement stage's.
+    set ::held_nets {}
+    foreach net [$block getNets] {
+        if {![signal_net $net] || [llength [$net getITerms]] < 100} continue
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || [$driver getGroup] ne "NULL"} continue
+        set grouped 0
+        foreach sink [net_sinks $net] {
+            if {[$sink getGroup] ne "NULL"} { incr grouped }
+        }
+        if {$grouped < 100} continue
+        $net setDoNotTouch 1
+        lappend ::held_nets $net
+    }
+    puts "nets held from repair in global placement: [llength $::held_nets]"
     return $created
 }
 
@@ -235,6 +253,7 @@ proc report_placement_regions {block file_name} {
 }
 
 proc remove_placement_regions {block} {
+    foreach net $::held_nets { $net setDoNotTouch 0 }
     foreach region [$block getRegions] {
         foreach group [$region getGroups] {
             foreach inst [$group getInsts] { $group removeInst $inst }
