@@ -620,6 +620,120 @@ further east. Of the 7,200 um north edge the macros cover about 1,990 um, so
 the 291 pins have about 5,200 um. On the south edge each partition's 16 bits
 lie under its south gap, each under its own output buffer.
 
+Compact top outline
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's top (the tall outline) is 8,174.40 by 1,787.94 um, 14,615,537
+um2. Its width is set by the four partitions in a row. Above them, the 40 um
+channel, a 250 um logic band and the macro row with its halo make a north
+strip of 451 um, of which the top's own cells (0.646 mm2 routed, without fill,
+decap, diodes and tie cells) use about a quarter. The compact outline keeps the
+partitions, their pins, the output strip, the channels, the pin sides and the
+RTL, and shortens only that strip. It is built with ``OUTLINE=compact`` into
+its own folder and judged by its own sign-off configuration, whose goal is a
+die of at most 13,200,000 um2 after rounding to whole rows. Release 1.0's
+outline stays the default (``OUTLINE=tall``).
+
+No top macro stands over a partition's north gap (x = 794.08 to 1,214.72 um in
+the partition). The cell memory pair (2 x 784.48 um, 20 um apart, 1,608.96 um
+with halos) is centred between the gaps of ``u_band1`` and ``u_band2``, where
+1,628.16 um are free. The f-theta table stands between the gaps of
+``u_band2`` and ``u_band3``, east of band unit 2's region.
+
+The top's logic is placed in the macro row beside the macros and in a band of
+rows under them. Global placement takes five regions, whose members are found
+in the netlist (``flow/ledge_rip/regions.tcl``):
+
+.. list-table:: Placement regions of the compact top
+   :header-rows: 1
+
+   * - Region
+     - Members
+     - Place
+   * - ``unit0`` to ``unit3``
+     - the registers from the clip's stage-c pair registers to the band's
+       inputs that drive only that band and each other, the registers that
+       take a band output, and every gate that drives only them
+     - the macro row, 640 um wide, centred over the gap of ``u_band0`` and
+       ``u_band3``, and against the cell memory's halo over the gaps of
+       ``u_band1`` and ``u_band2``
+   * - ``centre``
+     - the expander, the stream buffer, the cell memory capture registers and
+       every clip register that no unit holds (stages a and b, the shared
+       registers of stage c, the stall and the credits), and every gate that
+       drives only them and the macros
+     - the rows under the macros, 4.2 mm long, centred on the cell memory
+
+A band unit thus holds its band's carry-save add, carry tree, piece register
+and broadcast, configuration and step registers, so the long wire to
+``u_band0`` and ``u_band3`` falls on the stage from the clip's stage-b
+registers to the carry-save add (review rows C1 and C2).
+
+Each region is a rectangle clear of the macros and their halos, because the
+placer reads a region as one rectangle and sees no macro inside it (it put
+centre cells over the cell memory when the centre reached around it). The
+regions steer global placement alone. They are taken out when it ends, so that
+legalization, repair buffers, spare groups and the clock tree may use their
+rows.
+
+The contents of each region, measured on release 1.0's routed top (top pass
+16), and the rows that hold them at release 1.0's placement density of 0.60:
+
+.. list-table:: Region contents and size
+   :header-rows: 1
+
+   * - Region
+     - Routed area (um2)
+     - Rows at 0.60 (um2)
+     - Rows given (um2)
+   * - ``centre``
+     - 202,785
+     - 337,975
+     - 445,956 (4,200 by 106.18 um)
+   * - ``unit0``
+     - 63,029
+     - 105,048
+     - 128,858 (640 by 201.34 um)
+   * - ``unit1``
+     - 53,596
+     - 89,327
+     - 128,858
+   * - ``unit2``
+     - 56,281
+     - 93,802
+     - 128,858
+   * - ``unit3``
+     - 67,029
+     - 111,715
+     - 128,858
+
+The placer counts the die's fixed decap rows (55,793 um2) against every
+region and pads each cell by a site on both sides, and it raises a region's
+density above 0.60 where its members do not fit that way. The rows given
+include that allowance. The macro row is 201.34 um deep over the gaps, and the
+band's depth sets the rows under the macros. A band of 75 um (106.18 um of
+rows between the partitions' halo and the macros' halo) holds the centre in
+4.2 mm of the 8.16 mm core, and the die after rounding to whole rows is
+
+    22.68 + ceil((1,258.74 + 40 + 75 + 191.34 + 10) / 3.78) x 3.78
+    = 22.68 + 417 x 3.78 = 1,598.94 um of core,
+
+1,614.06 um with the margins, and 8,174.40 x 1,614.06 = 13,193,992 um2, 9.7%
+below release 1.0. The target allows a band of at most 76.18 um (417 rows).
+
+The power grid is the same design on the shorter die: TopMetal2 straps at an
+80 um pitch across the die, three taps per rail on each of the east and west
+edges at the lowest, middle and highest strap (``VDD`` at y = 75.56, 795.56
+and 1,595.56 um, ``VSS`` at 35.56, 755.56 and 1,555.56 um). Each rail has
+20 straps in place of 22. Scaled from release 1.0's 0.74%, the drop should be
+about 0.85% against the top's 1.0%, and about 1.11% summed with the
+partition's at 1.25 times peak power against 2% *(estimate)*.
+Pins keep the tall outline's rules, read from the macros' places: the stream
+pins lie between the cell memory and the f-theta table, over band unit 2, the
+AHB and JTAG pins east of the table, and the rest west of the cell memory.
+Spare groups, decap rows above the partitions and density follow from the
+same scripts on the new outline.
+
 Power grid
 ----------
 

@@ -6,8 +6,11 @@ set logic_band_depth 75.0
 # a partition's north gap, between its north macros (partition coordinates, um)
 set band_north_gap {794.08 1214.72}
 
-# the expander, the clip's front, and one unit of the clip for each band
-set centre_registers {^(u_expander/|u_axis_in/|u_band_clip/[ab]_|trap_|beat_|cell_capture_)}
+# The expander, the clip's shared front (every clip register that no band unit holds) and one unit
+# of the clip for each band. The shared front takes stage c's shared registers and the stall: on
+# the first timing-driven placement they stood outside the regions, and c_covered[3] missed setup
+# by 2.37 ns after repair.
+set centre_registers {^(u_expander/|u_axis_in/|u_band_clip/|trap_|beat_|cell_capture_)}
 set stage_c_registers {^u_band_clip/(c_|g_piece)}
 source [file join [file dirname [info script]] regions.tcl]
 
@@ -106,23 +109,36 @@ proc top_macro_x {block name width} {
     error "no place for macro $name"
 }
 
+# Legalization in the band under the cell memory found no site for 55 cells within its default
+# reach of 240 um after setup repair, with the macros above and the partitions below, so every
+# stage legalizes with a reach of 960 um along the rows.
+if {![llength [info commands detailed_placement_in_reach]]} {
+    rename detailed_placement detailed_placement_in_reach
+    proc detailed_placement {args} {
+        detailed_placement_in_reach -max_displacement {2000 100} {*}$args
+    }
+}
+
 proc placement_regions {block} {
     global macro_halo centre_registers stage_c_registers centre_width
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set rows_bottom [expr {[[[$block findInst u_band0] getBBox] yMax] + round($macro_halo * $dbu)}]
     set macro_row [macro_row_bottom $block]
+    set units {}
+    set taken [dict create]
+    foreach index {0 1 2 3} {
+        set members [band_unit_members $block [$block findInst u_band$index] $stage_c_registers]
+        foreach inst $members { dict set taken [$inst getName] 1 }
+        lassign [unit_span $block $index] low high
+        lappend units [list unit$index [list $low $macro_row $high [$core yMax]] $members]
+    }
     set regions {}
     lassign [cell_memory_span $block] west east
     set half [expr {round($centre_width / 2 * $dbu)}]
     lappend regions [list centre [list [expr {($west + $east) / 2 - $half}] $rows_bottom [expr {($west + $east) / 2 + $half}] $macro_row] \
-        [centre_members $block $centre_registers]]
-    foreach index {0 1 2 3} {
-        lassign [unit_span $block $index] low high
-        lappend regions [list unit$index [list $low $macro_row $high [$core yMax]] \
-            [band_unit_members $block [$block findInst u_band$index] $stage_c_registers]]
-    }
-    return $regions
+        [centre_members $block $centre_registers $taken]]
+    return [concat $regions $units]
 }
 
 # floorplan targets held by the placement check

@@ -119,15 +119,16 @@ proc band_unit_members {block band stop_pattern} {
     return $members
 }
 
-# The centre holds the registers that match the pattern and every gate that drives only them
-# and the macros.
-proc centre_members {block register_pattern} {
+# The centre holds the registers that match the pattern, less those already taken, and every
+# gate that drives only them and the macros.
+proc centre_members {block register_pattern taken} {
     set allowed [dict create]
     foreach inst [$block getInsts] {
         if {[is_macro $inst] && [[$inst getMaster] getName] ne $::block_master} { dict set allowed [$inst getName] $inst }
     }
     set members {}
     foreach inst [$block getInsts] {
+        if {[dict exists $taken [$inst getName]]} continue
         if {[is_register $inst] && [regexp $register_pattern [plain_inst_name $inst]]} {
             dict set allowed [$inst getName] $inst
             lappend members $inst
@@ -197,16 +198,17 @@ proc create_placement_regions {block} {
     }
 
     # The repair inside timing-driven placement stopped (RSZ-2008, "wire step options empty") at
-    # the driver of band 2's piece_valid, which stands outside unit 2 and has 233 loads in it. Such
-    # nets are held from that repair and buffered by the placement stage's.
+    # the driver of band 2's piece_valid, which stands outside unit 2 and has 233 loads in it, and
+    # at the clip's stall, whose loads fill every unit. Nets with 100 or more loads in regions other
+    # than their driver's are held from that repair and buffered by the placement stage's.
     set ::held_nets {}
     foreach net [$block getNets] {
         if {![signal_net $net] || [llength [$net getITerms]] < 100} continue
         set driver [net_driver $net]
-        if {$driver eq "NULL" || [$driver getGroup] ne "NULL"} continue
+        if {$driver eq "NULL"} continue
         set grouped 0
         foreach sink [net_sinks $net] {
-            if {[$sink getGroup] ne "NULL"} { incr grouped }
+            if {[$sink getGroup] ne "NULL" && [$sink getGroup] ne [$driver getGroup]} { incr grouped }
         }
         if {$grouped < 100} continue
         $net setDoNotTouch 1
