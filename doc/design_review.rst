@@ -7,7 +7,10 @@ severity, the fix as it now stands in the specification and the plan, and the
 bench run (``test=``) or check that covers it. Rows R1 to R11 come from that
 review, rows S1 to S6 from a second one, and rows T1 to T6 from a review of the
 output strip that the top gained after its first full pass (Top floorplan,
-Output strip in the plan), made on the requirements and the plan alone.
+Output strip in the plan), made on the requirements and the plan alone. Rows
+C1 to C4 come from a review of the compact top outline (Floorplan, Compact top
+outline in the plan), made on the requirements, the plan and release 1.0's
+documents and records, and row C5 from the compact outline's placed trials.
 
 .. list-table::
    :header-rows: 1
@@ -261,4 +264,63 @@ Output strip in the plan), made on the requirements and the plan alone.
      - The plan now gives the die and the strap width on the frozen
        outline. Each rail has 572 um of TopMetal2 straps.
      - sign-off's IR-drop check at the top
+   * - C1
+     - The region around the cell memory and the two centre gaps offers about
+       0.36 mm2, or 0.31 mm2 once bands 1 and 2's registers, the stream buffer
+       and the cell memory's capture registers are in, while the clip alone
+       is about half of release 1.0's 0.683 mm2 of routed cells and needed a
+       placement density of 0.60. A fixed 50 um band spreads the clip or
+       packs it into overflow.
+     - serious
+     - Only the expander, the stream buffer and the clip's shared front stay
+       in the centre region, and each band unit has a region of its own.
+       Each region is sized from its routed contents on release 1.0's top at
+       0.60, with the placer's own count of fixed cells. The placer reads a
+       region as one rectangle, so the centre is 4.2 mm of the 106 um of rows
+       under the macros (75 um band), and the units stand in the macro row.
+     - compact placed trials 3 to 7 (``runs/compact-trials.rst``): each
+       region's utilization after global placement, and legalization
+   * - C2
+     - With all of the clip at the centre, stage d (the carry tree and
+       select, release 1.0's worst path) must also drive 1.63 mm more to
+       ``u_band0``'s and ``u_band3``'s piece registers, 0.3 to 0.6 ns that
+       the frozen RTL does not have.
+     - serious
+     - Each band unit, from its stage-c pair registers to its piece and
+       broadcast registers, with its configuration and step registers, is
+       placed in its own region over its band's gap, so the distance falls on
+       the stage of the carry-save add.
+     - placed setup at slow on the stage-c and stage-d paths of every band,
+       and flat timing in every mode (open: see C5)
+   * - C3
+     - The die target ignored row rounding: a 50 um band rounds up to 411
+       rows, a die of 1,591.38 um and 13,008,577 um2, above the 13,000,000
+       stated.
+     - minor
+     - The target is stated for the die after rounding to whole rows. The
+       75 um band gives 417 rows, a die of 8,174.40 by 1,614.06 um and
+       13,193,992 um2, against 13,200,000.
+     - the compact sign-off configuration's goal on ``die_area_um2``, and
+       the floorplan report of every compact trial
+   * - C4
+     - About 490 nets cross the cell memory's 1.6 mm span on about 680
+       horizontal tracks (72% full), where release 1.0's wider passage still
+       overflowed two tiles once.
+     - minor
+     - A placed trial with global route decides before detailed routing.
+     - global route of compact trial 7 (``runs/compact-trials.rst``)
+   * - C5
+     - The clip's stall register enables every clip register, the band units'
+       too, through one register stage. With units 0 and 3 over their gaps,
+       about 3 mm from the centre, the enable crosses the die in that stage:
+       placed trial 7 missed setup by 2.24 ns from ``stall`` to
+       ``c_first_line`` of band 3, and by 1.99 ns from ``b_end`` to band 3's
+       ``c_line_count``.
+     - serious
+     - None yet. The RTL is frozen for the compact outline, and a copy of
+       the stall register for each band unit (kept apart from synthesis's
+       register merging) is an RTL change that needs the bench and sign-off
+       again. Until the compact top meets timing, release 1.0's outline
+       stays the default.
+     - compact placed trial 7 (``runs/compact-trials.rst``)
 

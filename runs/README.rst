@@ -572,3 +572,36 @@ is in the file named in the last column.
      - 
      - 748,865 and 683,305 (signoff)
      - ``top-full-pass.rst``
+   * - compact trials 1 to 4, release 1.0's netlist and partition views
+     - ``ledge_rip`` (compact)
+     - global placement or legalization: RSZ-2008 in timing-driven placement, a region read as its bounding box (1,537 cells unplaced), GPL-0301 at 102.5%, 57 cells unplaced
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``compact-trials.rst``
+   * - compact trial 5, wirelength placement, centre 4.2 mm
+     - ``ledge_rip`` (compact)
+     - placement
+     - -2.700
+     - -991.1
+     -
+     -
+     -
+     -
+     -
+     - ``compact-trials.rst``
+   * - compact trial 7, timing-driven placement with held nets (commit 94e7d10)
+     - ``ledge_rip`` (compact)
+     - placement, clock tree, global route
+     - -2.241 (placed)
+     - -231.5 (placed)
+     -
+     -
+     -
+     - 51,271 (placed)
+     - 799,490 (placed)
+     - ``compact-trials.rst``

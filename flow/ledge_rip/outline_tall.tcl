@@ -17,6 +17,9 @@ proc top_macro_x {block name width} {
     error "no place for macro $name"
 }
 
+# spare share that the 150 um reach needs over this outline's logic
+set spare_share {1.18 1.48}
+
 # floorplan targets held by the placement check: the top's own cells over the core outside the blocks
 set utilization_basis free
 set utilization_range {0.10 0.60}

@@ -35,7 +35,6 @@ set spare_masters {sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_mux2_1 sg13g2_inv_2}
 set spare_row_pitch 140.0
 set spare_column_pitch 280.0
 set spare_reach 150.0
-set spare_share {1.18 1.48}
 
 # placement
 set place_density 0.60

@@ -1,0 +1,139 @@
+Compact top outline, placed trials
+==================================
+
+The compact outline (plan, Floorplan, Compact top outline) was tried at
+placement before any detailed routing, on the same synthesized top netlist as
+release 1.0 and release 1.0's partition views (partition pass 17). Each
+trial ran the top's stages from the floorplan or from global placement, eight
+threads, with the flow of the commit named. Slack is at the slow corner in
+``func`` with ideal clocks and placement parasitics, as in the placement
+stage's own report. The early sign-off run, the clock tree and global route
+are named where they ran. No trial reached detailed routing, and the compact
+top is not signed off.
+
+Trials 1 to 4: regions the placer can read
+------------------------------------------
+
+Trial 1 placed with the regions as the plan first drew them: the centre
+around the cell memory and both centre gaps, and units 1 and 2 beside their
+gaps. Timing-driven global placement stopped in its own repair::
+
+    [CRITICAL RSZ-2008] buffering pin _20734_/Y: wire step options empty
+
+``_20734_`` drives band 2's ``piece_valid`` from outside unit 2 to 233 loads
+inside it. Release 1.0 placed the same net without regions. Trial 2 placed by
+wirelength alone, and the placement stage's legalization then failed::
+
+    [INFO DPL-0034] Detailed placement failed on the following 1537 instances:
+    [INFO DPL-0035]  _33096_
+
+The cells stood at about (3,915, 1,560) um, over ``u_cell_lo``. The placer's
+log for the centre said ``Fixed instances: 0``: it reads a region as its
+bounding box and sees no macro inside it. Every region is now one rectangle
+clear of the macros and their halos, the units in the macro row over their
+gaps and the centre in the rows under the macros.
+
+Trial 3 gave the centre the band from the west edge of band 1's gap to the
+east edge of band 2's, 2,469 um::
+
+    [ERROR GPL-0301] Utilization 102.546 % exceeds 100%.
+
+For every region the log gives ``Fixed instances area: 55792.800 um^2``, the
+die's fixed decap rows beside the partitions, wherever they stand, and the
+placer pads each cell by a site on both sides. Trial 4 widened the centre to
+2,889 um: global placement passed, and legalization after repair left 57
+cells without a site (``u_band_clip/b_l_step``, repair buffers) in the band
+under the cell memory, with the macros above and the partitions below.
+
+Trial 5: wirelength placement, centre 4.2 mm
+--------------------------------------------
+
+With the centre at 4,200 um the top placed and legalized, but wirelength
+placement spread the clip's front along the band. Before setup repair the
+worst path (``trap_xl0[10]``) missed by 6.806 ns, and after it by 2.700 ns.
+The worst path ran from ``u_band_clip/a_d0[9]`` through seven long-wire
+buffers (2.4 ns) into the carry-save tree of ``b_l_t0[18]``. A timing-driven
+pass started from that placement with the regions taken out moved the units
+out of their regions (unit 0: 2,084 of 2,084 cells outside), so the regions
+must stay in the timing-driven pass.
+
+Trials 6 and 7: timing-driven placement with held nets
+------------------------------------------------------
+
+Nets with 100 or more loads in another region than their driver's are held
+from the repair inside global placement (``set_dont_touch`` on the net) and
+buffered by the placement stage's repair. Trial 6 (8 nets) placed; setup
+missed by 2.367 ns at ``u_band_clip/c_covered[3]``, which no region held, and
+legalization after setup repair again left 55 cells near the cell memory's
+capture registers. Trial 7 (commit 94e7d10) puts every clip register that no
+unit holds in the centre, holds 10 nets, and legalizes with a reach of 960 um
+along the rows.
+
+Trial 7's regions after global placement (``regions.rpt``)::
+
+    region centre: 1 boxes from x 1986.80 to 6186.80 um, 9801 cells, 152460 um2 in 445956 um2 of rows, 34.2%, 0 outside
+    region unit0: 1 boxes from x 694.00 to 1334.00 um, 1719 cells, 39331 um2 in 128858 um2 of rows, 30.5%, 0 outside
+    region unit1: 1 boxes from x 2642.32 to 3282.32 um, 2407 cells, 45844 um2 in 128858 um2 of rows, 35.6%, 0 outside
+    region unit2: 1 boxes from x 4891.28 to 5531.28 um, 2789 cells, 49471 um2 in 128858 um2 of rows, 38.4%, 0 outside
+    region unit3: 1 boxes from x 6840.40 to 7480.40 um, 2781 cells, 49562 um2 in 128858 um2 of rows, 38.5%, 0 outside
+
+and the placement stage's summary and worst paths::
+
+    die 8174.40 x 1614.06 um, core 8155.20 x 1598.94 um
+    cells 51271, cell area 799490 um2, macro area 10494152 um2
+    func slow setup WNS -2.241 ns, TNS -231.515 ns
+
+    u_band_clip/stall/Q     u_band_clip/c_first_line[12]/D   -2.24
+    u_band_clip/stall/Q     u_band_clip/c_first_line[15]/D   -2.00
+    u_band_clip/b_end[6]/Q  u_band_clip/c_line_count[16]/D   -1.99
+    u_band_clip/stall/Q     piece_data[105]/D                -1.54
+    u_band_clip/stall/Q     u_band_clip/stall/D              -1.32
+    u_mbist_ctrl/expected[2]/Q  u_mbist_ctrl/compare_fail[0]/D  -1.31
+
+The stall register enables every clip register, and the band units 0 and 3
+stand about 3 mm from the centre. The worst path leaves ``stall`` through 20
+buffers and the enable gate at the centre, then crosses to band 3's
+``c_first_line`` on wires of 1.40, 0.69 and 0.79 ns. Whether the 960 um
+legalization reach moved those buffers away from where repair put them was not
+checked. The
+review of the outline had put the long wire on the carry-save stage alone
+(design review, row C2); the stall's enable crosses with it in one stage, and
+the RTL is frozen (row C5).
+
+The early sign-off run on trial 7's placed database
+(``signoff run signoff/ledge_rip_compact.toml --early``) gave SIGNOFF PARTIAL
+with lock, constrained, exceptions and sdc passing. It judges no drop, so the
+drop at placement was not measured; the plan's figure is an estimate scaled
+from release 1.0.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 top (tall, top pass 16)
+     - Compact, trial 7
+   * - Die
+     - 8,174.40 by 1,787.94 um, 14,615,537 um2
+     - 8,174.40 by 1,614.06 um, 13,193,992 um2
+   * - Placed setup WNS, func, slow
+     - +0.130 ns
+     - -2.241 ns (TNS -231.5 ns)
+   * - Placed cells, cell area
+     - 41,889, 640,975 um2
+     - 51,271, 799,490 um2
+   * - TopMetal2 straps per rail
+     - 22
+     - 20
+
+Release 1.0's figures come from the placement stage of the repeated release
+run (commit 5282e26), whose databases equal top pass 16's.
+
+Not done
+--------
+
+No trial was routed in detail, signed off or checked by the project's own
+checks, and ``make signoff OUTLINE=compact`` was not run. The drop with the
+peak workload's power was not measured on the compact grid.

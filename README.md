@@ -56,6 +56,7 @@ antenna) in `runs/release-excerpts.txt`.
 | IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition VDD 0.035%, VSS 0.037%; top VDD 0.736%, VSS 0.723%; summed at 1.25 times peak power VDD 0.964%, VSS 0.951% against 2% | pass 17 and 16 signoff runs, `make ir-sum` |
 | DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: no gate of the top's GDS over a ratio of 220 (highest 209.7) | pass 17 and 16 signoff runs; `make antenna-strict` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs of pass 17 and 16; `runs/mutants.rst` for the survivors (bench at commit a35e077) |
+| Compact top outline | die at most 13,200,000 um2 after rounding to whole rows, signed off | die 8,174.40 by 1,614.06 um, 13,193,992 um2; not signed off: placed setup -2.241 ns | compact trial 7, `runs/compact-trials.rst` |
 | CI (`make ci`) | passes | 14 passed, 0 failed, 769 s (`.ci/run`) | fresh clone, empty HOME, commit 33d69b9 (the flow of c81d645 with the hand-off list's header), beside the top's `--release` run |
 
 ## Release 1.0
@@ -86,6 +87,27 @@ Estimates); the BIST and scan simulations on the final netlists use
 zero-delay cells (`runs/final-netlist-proofs.rst`, Not covered); the
 mutants that signoff's bars let survive are listed with their reasons in
 `runs/mutants.rst`.
+
+## Compact outline (open)
+
+Release 1.1 is to shorten the top's north strip to a die of at most
+13,200,000 um2 (plan, Floorplan, Compact top outline). The compact outline
+builds with `OUTLINE=compact` into `build/ledge_rip_compact/`: the cell
+memory centred between the gaps of `u_band1` and `u_band2`, the f-theta table
+beside band unit 2, a 75 um band under the macros, and placement regions for
+the centre (expander and the clip's shared front) and for each band's unit
+of the clip, found in the netlist by name and connectivity. Its die is
+8,174.40 by 1,614.06 um, 13,193,992 um2, and its sign-off configuration
+`signoff/ledge_rip_compact.toml` holds that goal.
+
+It is not signed off, and release 1.0's outline stays the default. Seven
+placed trials (`runs/compact-trials.rst`) made the regions legal for the
+placer and the top placeable, and the last one misses setup at placement by
+2.241 ns. The worst paths run from the clip's stall register, which enables
+every clip register in one stage, to band 3's unit about 3 mm away (design
+review, row C5). Closing that needs a copy of the stall register in each band
+unit, an RTL change with the bench and sign-off run again. No compact trial
+was routed in detail, and `make signoff OUTLINE=compact` has not been run.
 
 ![routed partition](doc/images/ledge_band_routed.png)
 
