@@ -317,10 +317,10 @@ documents and records, and row C5 from the compact outline's placed trials.
        ``c_first_line`` of band 3, and by 1.99 ns from ``b_end`` to band 3's
        ``c_line_count``.
      - serious
-     - None yet. The RTL is frozen for the compact outline, and a copy of
-       the stall register for each band unit (kept apart from synthesis's
-       register merging) is an RTL change that needs the bench and sign-off
-       again. Until the compact top meets timing, release 1.0's outline
+     - None yet. A copy of the stall register in each band unit (kept apart
+       from synthesis's register merging) would keep the enable local and put
+       the distance on the stall's inputs. The RTL is frozen for the compact
+       outline, and that change needs the bench and sign-off again. Until the compact top meets timing, release 1.0's outline
        stays the default.
      - compact placed trial 7 (``runs/compact-trials.rst``)
 

@@ -732,7 +732,16 @@ Pins keep the tall outline's rules, read from the macros' places: the stream
 pins lie between the cell memory and the f-theta table, over band unit 2, the
 AHB and JTAG pins east of the table, and the rest west of the cell memory.
 Spare groups, decap rows above the partitions and density follow from the
-same scripts on the new outline.
+same scripts on the new outline. The staggered grid reaches every cell within
+150 um with about 100 groups, about 0.9% of the compact top's placed cells, so
+its share window is 0.85% to 1.15%.
+
+The outline is not closed. Its placed trials (``runs/compact-trials.rst``)
+miss setup by 2.24 ns at placement, on paths from the clip's stall register,
+which enables every clip register in one stage, to the units of bands 0 and 3
+about 3 mm from the centre (design review, row C5). A copy of the stall
+register in each band unit would keep the enable local to each unit and move
+the distance onto the stall's inputs, a stage of little logic.
 
 Power grid
 ----------
