@@ -596,11 +596,11 @@ is in the file named in the last column.
      - ``compact-trials.rst``
    * - compact trial 7, timing-driven placement with held nets (commit 94e7d10)
      - ``ledge_rip`` (compact)
-     - placement, clock tree, global route
-     - -2.241 (placed)
-     - -231.5 (placed)
-     -
-     -
+     - placement and clock tree; global route stopped with overflow at its 15th extra iteration
+     - -2.241 (placed), -4.620 (tree)
+     - -231.5 (placed), -475.6 (tree)
+     - +0.053 (tree)
+     - not known
      -
      - 51,271 (placed)
      - 799,490 (placed)

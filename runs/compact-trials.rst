@@ -100,6 +100,19 @@ review of the outline had put the long wire on the carry-save stage alone
 (design review, row C2); the stall's enable crosses with it in one stage, and
 the RTL is frozen (row C5).
 
+Trial 7 went on to the clock tree and global route. After the tree's setup
+and hold repair, setup at slow missed by 4.620 ns (``cts_summary.rpt``)::
+
+    tree         slow setup WNS -3.298 ns TNS -601.038 ns, hold WNS -1.086 ns TNS -165.226 ns
+    setup repair slow setup WNS -2.812 ns TNS -303.647 ns, hold WNS -1.086 ns TNS -165.226 ns
+    final        slow setup WNS -4.620 ns TNS -475.556 ns, hold WNS 0.053 ns TNS 0.000 ns
+
+Global route could not clear its overflow in its first pass and was stopped
+at its 15th extra iteration of 100 (about a minute each), so the congestion
+over the cell memory's span (design review, row C4) was not measured and
+the route's overflow is not known. With setup 4.6 ns short, detailed routing
+was not started.
+
 The early sign-off run on trial 7's placed database
 (``signoff run signoff/ledge_rip_compact.toml --early``) gave SIGNOFF PARTIAL
 with lock, constrained, exceptions and sdc passing. It judges no drop, so the
@@ -127,6 +140,9 @@ Before and after
    * - TopMetal2 straps per rail
      - 22
      - 20
+   * - Setup WNS after the clock tree's repair, slow
+     - +0.131 ns
+     - -4.620 ns
 
 Release 1.0's figures come from the placement stage of the repeated release
 run (commit 5282e26), whose databases equal top pass 16's.
@@ -134,6 +150,10 @@ run (commit 5282e26), whose databases equal top pass 16's.
 Not done
 --------
 
-No trial was routed in detail, signed off or checked by the project's own
-checks, and ``make signoff OUTLINE=compact`` was not run. The drop with the
+No trial was routed in detail or signed off, and ``make signoff
+OUTLINE=compact`` was not run. Of the project's own checks only the floorplan
+check ran, on trial 7's placed database: every target passed but the spare
+share, 0.89% against the tall outline's window of 1.18% to 1.48% (102 groups,
+farthest cell 142.7 um from a group), which the compact outline now replaces
+with its own window of 0.85% to 1.15%. The drop with the
 peak workload's power was not measured on the compact grid.
