@@ -317,10 +317,11 @@ documents and records, and row C5 from the compact outline's placed trials.
        ``c_first_line`` of band 3, and by 1.99 ns from ``b_end`` to band 3's
        ``c_line_count``.
      - serious
-     - None yet. A copy of the stall register in each band unit (kept apart
-       from synthesis's register merging) would keep the enable local and put
-       the distance on the stall's inputs. The RTL is frozen for the compact
-       outline, and that change needs the bench and sign-off again. Until the compact top meets timing, release 1.0's outline
-       stays the default.
-     - compact placed trial 7 (``runs/compact-trials.rst``)
+     - Open. The compact flow copies the stall register and the gates that
+       it drives for each band unit before global placement, so the enable
+       stays local and the distance falls on the stall's inputs (trial 8:
+       TNS -231.5 to -15.7 ns). Band 3's line span, computed at the centre
+       from the stage-b registers, still misses by 2.23 ns. Release 1.0's
+       outline stays the default until the compact top meets timing.
+     - compact placed trials 7 and 8 (``runs/compact-trials.rst``)
 

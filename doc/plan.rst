@@ -674,7 +674,11 @@ placer reads a region as one rectangle and sees no macro inside it (it put
 centre cells over the cell memory when the centre reached around it). The
 regions steer global placement alone. They are taken out when it ends, so that
 legalization, repair buffers, spare groups and the clock tree may use their
-rows.
+rows. With the regions in, the repair inside timing-driven global placement
+stopped on nets whose loads span regions (RSZ-2008), so nets of 100 loads or
+more are held from it and buffered by the placement stage, and legalization
+reaches 960 um along the rows, since the band under the cell memory has
+macros above it and partitions below.
 
 The contents of each region, measured on release 1.0's routed top (top pass
 16), and the rows that hold them at release 1.0's placement density of 0.60:
@@ -736,12 +740,17 @@ same scripts on the new outline. The staggered grid reaches every cell within
 150 um with about 100 groups, about 0.9% of the compact top's placed cells, so
 its share window is 0.85% to 1.15%.
 
-The outline is not closed. Its placed trials (``runs/compact-trials.rst``)
-miss setup by 2.24 ns at placement, on paths from the clip's stall register,
-which enables every clip register in one stage, to the units of bands 0 and 3
-about 3 mm from the centre (design review, row C5). A copy of the stall
-register in each band unit would keep the enable local to each unit and move
-the distance onto the stall's inputs, a stage of little logic.
+The clip's stall register enables every clip register in one stage, and the
+units of bands 0 and 3 stand about 3 mm from the centre (design review, row
+C5). Before global placement the compact flow therefore copies the stall
+register, and each gate that it drives, once for each band unit, and moves
+the loads inside each unit onto its copies. The copies take the stall's own
+inputs, so the distance falls on the stall's inputs, a stage of little logic.
+
+The outline is not closed. Its last placed trial (``runs/compact-trials.rst``,
+trial 8) misses setup by 2.23 ns at placement, on band 3's line count, which
+the clip computes at the centre from its stage-b registers and sends across
+the die in the same stage.
 
 Power grid
 ----------

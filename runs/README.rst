@@ -605,3 +605,14 @@ is in the file named in the last column.
      - 51,271 (placed)
      - 799,490 (placed)
      - ``compact-trials.rst``
+   * - compact trial 8, the stall copied for each band unit
+     - ``ledge_rip`` (compact)
+     - placement
+     - -2.228
+     - -15.7
+     -
+     -
+     -
+     - 52,758
+     - 812,543
+     - ``compact-trials.rst``

@@ -9,7 +9,8 @@ threads, with the flow of the commit named. Slack is at the slow corner in
 ``func`` with ideal clocks and placement parasitics, as in the placement
 stage's own report. The early sign-off run, the clock tree and global route
 are named where they ran. No trial reached detailed routing, and the compact
-top is not signed off.
+top is not signed off. Trial 8 is the flow of the commit that adds this
+section.
 
 Trials 1 to 4: regions the placer can read
 ------------------------------------------
@@ -113,6 +114,47 @@ over the cell memory's span (design review, row C4) was not measured and
 the route's overflow is not known. With setup 4.6 ns short, detailed routing
 was not started.
 
+Trial 8: the stall copied for each unit
+---------------------------------------
+
+Trial 8 copies the stall register for each band unit, with the same inputs,
+and gives each copy the stall's loads inside that unit; the gates that the
+stall drives (the enable's inverter ``_21297_`` with 1,464 loads among them)
+are copied the same way, each copy reading its unit's stall copy. With the
+regions in, every net of 100 loads or more is held from the repair inside
+global placement, since the stall's own net stopped it again (RSZ-2008 on
+``u_band_clip/stall/Q``) once its loads no longer stood in the units::
+
+    u_band_clip/stall$_DFF_PN0_: 280 loads in unit0 to its copy
+    _21297_: 313 loads in unit3 to its copy
+    nets held from repair in global placement: 20
+
+    func slow setup WNS -2.228 ns, TNS -15.692 ns
+
+    u_band_clip/b_end[6]/Q   u_band_clip/c_line_count[19]/D   -2.23
+    u_band_clip/b_end[6]/Q   u_band_clip/c_line_count[18]/D   -2.11
+    u_band_clip/b_end[6]/Q   u_band_clip/c_line_count[17]/D   -1.88
+    u_band_clip/b_end[6]/Q   u_band_clip/c_line_count[16]/D   -1.68
+    u_band_clip/stall/Q      u_band_clip/c_first_line[15]/D   -1.40
+    u_band_clip/b_end[6]/Q   u_band_clip/c_line_count[15]/D   -0.68
+    u_band_clip/a_d0[7]/Q    u_band_clip/b_l_t0[61]/D         -0.59
+
+Setup repair left 7 failing endpoints of 721 (trial 7: 612 of 1,219), and TNS
+fell from -231.5 to -15.7 ns. What fails now is band 3's line span: the line
+count and first line are computed from the stage-b registers ``b_end`` and
+``b_t0`` at the centre and cross to unit 3 in the same stage, and part of
+band 3's ``c_first_line`` enable still comes from the original stall. Copying
+``b_end``, ``b_t0``, ``b_eot`` and ``b_visible`` the same way changed
+nothing, because their loads are gates that also feed the shared
+``c_covered``, which no unit holds; that run was stopped in global placement.
+The floorplan check passed every target on trial 8's placed database: 105
+spare groups, 0.89% of 47,325 cells, farthest cell 144.7 um; 8 chains of 98
+to 526 flops, every scan flip-flop on a chain, the stall's copies among them.
+
+The copies are a change to the netlist that synthesis wrote. Whether
+signoff's equivalence and crossing checks accept them as they stand, or need
+them named in the configuration, was not tried.
+
 The early sign-off run on trial 7's placed database
 (``signoff run signoff/ledge_rip_compact.toml --early``) gave SIGNOFF PARTIAL
 with lock, constrained, exceptions and sdc passing. It judges no drop, so the
@@ -128,21 +170,27 @@ Before and after
    * - Figure
      - Release 1.0 top (tall, top pass 16)
      - Compact, trial 7
+     - Compact, trial 8
    * - Die
      - 8,174.40 by 1,787.94 um, 14,615,537 um2
      - 8,174.40 by 1,614.06 um, 13,193,992 um2
+     - the same
    * - Placed setup WNS, func, slow
      - +0.130 ns
      - -2.241 ns (TNS -231.5 ns)
+     - -2.228 ns (TNS -15.7 ns)
    * - Placed cells, cell area
      - 41,889, 640,975 um2
      - 51,271, 799,490 um2
+     - 52,758, 812,543 um2
    * - TopMetal2 straps per rail
      - 22
+     - 20
      - 20
    * - Setup WNS after the clock tree's repair, slow
      - +0.131 ns
      - -4.620 ns
+     - not run
 
 Release 1.0's figures come from the placement stage of the repeated release
 run (commit 5282e26), whose databases equal top pass 16's.

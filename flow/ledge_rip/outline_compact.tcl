@@ -119,8 +119,15 @@ if {![llength [info commands detailed_placement_in_reach]]} {
     }
 }
 
+# The clip's stall enables every clip register in one stage. On placed trial 7 its loads in the
+# units of bands 0 and 3, about 3 mm from the centre, missed setup by up to 2.24 ns, so each unit
+# takes its loads from a copy of the register and of the gates that it drives (the enable's
+# inverter among them), which placement puts beside the unit, and the distance falls on the
+# stall's inputs.
+set split_registers {^u_band_clip/stall\$}
+
 proc placement_regions {block} {
-    global macro_halo centre_registers stage_c_registers centre_width
+    global macro_halo centre_registers stage_c_registers centre_width split_registers
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set rows_bottom [expr {[[[$block findInst u_band0] getBBox] yMax] + round($macro_halo * $dbu)}]
@@ -132,6 +139,16 @@ proc placement_regions {block} {
         foreach inst $members { dict set taken [$inst getName] 1 }
         lassign [unit_span $block $index] low high
         lappend units [list unit$index [list $low $macro_row $high [$core yMax]] $members]
+    }
+    set unit_members [lmap unit $units { list [lindex $unit 0] [lindex $unit 2] }]
+    foreach inst [$block getInsts] {
+        if {![is_register $inst] || ![regexp $split_registers [plain_inst_name $inst]]} continue
+        set net [lindex [output_nets $inst] 0]
+        if {$net eq ""} continue
+        set copies [dict create [$net getName] [split_by_unit $block $inst $unit_members]]
+        foreach sink [net_sinks $net] {
+            if {![is_register $sink]} { split_by_unit $block $sink $unit_members $copies }
+        }
     }
     set regions {}
     lassign [cell_memory_span $block] west east

@@ -199,18 +199,11 @@ proc create_placement_regions {block} {
 
     # The repair inside timing-driven placement stopped (RSZ-2008, "wire step options empty") at
     # the driver of band 2's piece_valid, which stands outside unit 2 and has 233 loads in it, and
-    # at the clip's stall, whose loads fill every unit. Nets with 100 or more loads in regions other
-    # than their driver's are held from that repair and buffered by the placement stage's.
+    # at the clip's stall, whose loads span the centre and the units. With the regions in, nets of
+    # 100 loads or more are held from that repair and buffered by the placement stage's.
     set ::held_nets {}
     foreach net [$block getNets] {
-        if {![signal_net $net] || [llength [$net getITerms]] < 100} continue
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} continue
-        set grouped 0
-        foreach sink [net_sinks $net] {
-            if {[$sink getGroup] ne "NULL" && [$sink getGroup] ne [$driver getGroup]} { incr grouped }
-        }
-        if {$grouped < 100} continue
+        if {![signal_net $net] || [llength [$net getITerms]] < 100 || [net_driver $net] eq "NULL"} continue
         $net setDoNotTouch 1
         lappend ::held_nets $net
     }
@@ -264,4 +257,40 @@ proc remove_placement_regions {block} {
         odb::dbRegion_destroy $region
     }
     if {[llength [$block getRegions]]} { error "placement regions left: [llength [$block getRegions]]" }
+}
+
+# A copy of a cell for each band unit that it drives takes over the loads inside that unit. The
+# copy's inputs are the cell's, but for a net named in the copies given, whose copy for the same
+# unit it takes. Returns the new output nets by unit.
+proc split_by_unit {block inst units {input_copies {}}} {
+    set net [lindex [output_nets $inst] 0]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] eq $net} { set output $iterm }
+    }
+    set nets [dict create]
+    foreach unit $units {
+        lassign $unit name members
+        set inside [dict create]
+        foreach member $members { dict set inside [$member getName] 1 }
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [dict exists $inside [[$iterm getInst] getName]]} { lappend loads $iterm }
+        }
+        if {![llength $loads]} continue
+        set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$name"]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [set source [$iterm getNet]] eq "NULL"} continue
+            if {[dict exists $input_copies [$source getName] $name]} { set source [dict get $input_copies [$source getName] $name] }
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $source
+        }
+        set copy_net [odb::dbNet_create $block "[$net getName]_$name"]
+        [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        puts "[plain_inst_name $inst]: [llength $loads] loads in $name to its copy"
+        dict set nets $name $copy_net
+    }
+    return $nets
 }

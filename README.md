@@ -56,8 +56,8 @@ antenna) in `runs/release-excerpts.txt`.
 | IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition VDD 0.035%, VSS 0.037%; top VDD 0.736%, VSS 0.723%; summed at 1.25 times peak power VDD 0.964%, VSS 0.951% against 2% | pass 17 and 16 signoff runs, `make ir-sum` |
 | DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: no gate of the top's GDS over a ratio of 220 (highest 209.7) | pass 17 and 16 signoff runs; `make antenna-strict` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs of pass 17 and 16; `runs/mutants.rst` for the survivors (bench at commit a35e077) |
-| Compact top outline | die at most 13,200,000 um2 after rounding to whole rows, signed off | die 8,174.40 by 1,614.06 um, 13,193,992 um2; not signed off: placed setup -2.241 ns | compact trial 7, `runs/compact-trials.rst` |
-| CI (`make ci`) | passes | 14 passed, 0 failed, 769 s (`.ci/run`) | fresh clone, empty HOME, commit 33d69b9 (the flow of c81d645 with the hand-off list's header), beside the top's `--release` run |
+| Compact top outline | die at most 13,200,000 um2 after rounding to whole rows, signed off | die 8,174.40 by 1,614.06 um, 13,193,992 um2; not signed off: placed setup -2.228 ns | compact trial 8, `runs/compact-trials.rst` |
+| CI (`make ci`) | passes | 14 passed, 0 failed, 754 s (`.ci/run`) | fresh clone, empty HOME, commit d985b49 (the commits after it change documents, records and the compact outline's own scripts, which CI does not run) |
 
 ## Release 1.0
 
@@ -100,14 +100,14 @@ of the clip, found in the netlist by name and connectivity. Its die is
 8,174.40 by 1,614.06 um, 13,193,992 um2, and its sign-off configuration
 `signoff/ledge_rip_compact.toml` holds that goal.
 
-It is not signed off, and release 1.0's outline stays the default. Seven
+It is not signed off, and release 1.0's outline stays the default. Eight
 placed trials (`runs/compact-trials.rst`) made the regions legal for the
-placer and the top placeable, and the last one misses setup at placement by
-2.241 ns. The worst paths run from the clip's stall register, which enables
-every clip register in one stage, to band 3's unit about 3 mm away (design
-review, row C5). Closing that needs a copy of the stall register in each band
-unit, an RTL change with the bench and sign-off run again. No compact trial
-was routed in detail, and `make signoff OUTLINE=compact` has not been run.
+placer and the top placeable. The clip's stall register enables every clip
+register in one stage, so the flow copies it for each band unit (design
+review, row C5). The last trial misses setup at placement by 2.228 ns (TNS
+-15.7 ns, 7 endpoints), on band 3's line count, computed at the centre and
+sent about 3 mm in the same stage. No compact trial was routed in detail, and
+`make signoff OUTLINE=compact` has not been run.
 
 ![routed partition](doc/images/ledge_band_routed.png)
 
