@@ -616,3 +616,14 @@ is in the file named in the last column.
      - 52,758
      - 812,543
      - ``compact-trials.rst``
+   * - compact trial 9, centre-fed gates in the centre, crossing nets held
+     - ``ledge_rip`` (compact)
+     - legalization after repair: 94 cells unplaced; flow set back to trial 8's
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``compact-trials.rst``

@@ -9,8 +9,8 @@ threads, with the flow of the commit named. Slack is at the slow corner in
 ``func`` with ideal clocks and placement parasitics, as in the placement
 stage's own report. The early sign-off run, the clock tree and global route
 are named where they ran. No trial reached detailed routing, and the compact
-top is not signed off. Trial 8 is the flow of the commit that adds this
-section.
+top is not signed off. Trial 8 is the flow of commit 1b3aaba, which the
+repository keeps.
 
 Trials 1 to 4: regions the placer can read
 ------------------------------------------
@@ -154,6 +154,23 @@ to 526 flops, every scan flip-flop on a chain, the stall's copies among them.
 The copies are a change to the netlist that synthesis wrote. Whether
 signoff's equivalence and crossing checks accept them as they stand, or need
 them named in the configuration, was not tried.
+
+Trial 9: gates fed by the centre alone in the centre
+---------------------------------------------------
+
+Trial 9 tried to keep band 3's line-span logic at the centre, so that only
+the wire would cross: every gate whose inputs all come from centre cells
+joined the centre region (10,331 cells in place of 9,805). Timing-driven
+global placement then stopped again (RSZ-2008 at ``_26504_/Y``, the stall's
+gate for ``c_eot``, whose remaining loads stood outside the centre). Holding
+every net that crosses a region's edge as well (5,096 nets) let it finish,
+but the placement stage's repair then buffered those nets itself (23,092
+buffers in 6,567 nets, area +4.1%) and legalization left 94 of them without a
+site::
+
+    [INFO DPL-0034] Detailed placement failed on the following 94 instances:
+
+The flow was set back to trial 8's.
 
 The early sign-off run on trial 7's placed database
 (``signoff run signoff/ledge_rip_compact.toml --early``) gave SIGNOFF PARTIAL

@@ -100,7 +100,7 @@ of the clip, found in the netlist by name and connectivity. Its die is
 8,174.40 by 1,614.06 um, 13,193,992 um2, and its sign-off configuration
 `signoff/ledge_rip_compact.toml` holds that goal.
 
-It is not signed off, and release 1.0's outline stays the default. Eight
+It is not signed off, and release 1.0's outline stays the default. Nine
 placed trials (`runs/compact-trials.rst`) made the regions legal for the
 placer and the top placeable. The clip's stall register enables every clip
 register in one stage, so the flow copies it for each band unit (design
