@@ -156,7 +156,7 @@ signoff's equivalence and crossing checks accept them as they stand, or need
 them named in the configuration, was not tried.
 
 Trial 9: gates fed by the centre alone in the centre
----------------------------------------------------
+----------------------------------------------------
 
 Trial 9 tried to keep band 3's line-span logic at the centre, so that only
 the wire would cross: every gate whose inputs all come from centre cells
