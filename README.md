@@ -104,9 +104,9 @@ It is not signed off, and release 1.0's outline stays the default. Nine
 placed trials (`runs/compact-trials.rst`) made the regions legal for the
 placer and the top placeable. The clip's stall register enables every clip
 register in one stage, so the flow copies it for each band unit (design
-review, row C5). The last trial misses setup at placement by 2.228 ns (TNS
--15.7 ns, 7 endpoints), on band 3's line count, computed at the centre and
-sent about 3 mm in the same stage. No compact trial was routed in detail, and
+review, row C5). The best trial, trial 8, whose flow the repository keeps,
+misses setup at placement by 2.228 ns (TNS -15.7 ns, 7 endpoints), on band
+3's line count, computed at the centre and sent about 3 mm in the same stage. No compact trial was routed in detail, and
 `make signoff OUTLINE=compact` has not been run.
 
 ![routed partition](doc/images/ledge_band_routed.png)
