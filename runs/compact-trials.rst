@@ -212,6 +212,17 @@ Before and after
 Release 1.0's figures come from the placement stage of the repeated release
 run (commit 5282e26), whose databases equal top pass 16's.
 
+Release 1.0's outline on the same flow
+--------------------------------------
+
+With the outline files, the region hooks in global placement and the changed
+partition digests in place (commit 1b3aaba), the partition was rebuilt from
+global placement with ``make LEVEL=ledge_band final_views`` (19 min 33 s) and
+the tall top from its floorplan with ``make LEVEL=ledge_rip final_views``,
+both at eight threads in a copy of the repeated release run's build folder.
+Both final DEF files are byte for byte those of that run (partition pass 17
+and top pass 16). Their GDS, signoff runs and own checks were not run again.
+
 Not done
 --------
 

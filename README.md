@@ -107,7 +107,9 @@ register in one stage, so the flow copies it for each band unit (design
 review, row C5). The best trial, trial 8, whose flow the repository keeps,
 misses setup at placement by 2.228 ns (TNS -15.7 ns, 7 endpoints), on band
 3's line count, computed at the centre and sent about 3 mm in the same stage. No compact trial was routed in detail, and
-`make signoff OUTLINE=compact` has not been run.
+`make signoff OUTLINE=compact` has not been run. With the compact outline's
+scripts in, the partition and release 1.0's top, rebuilt by make, give the
+same final DEF byte for byte as the release run (`runs/compact-trials.rst`).
 
 ![routed partition](doc/images/ledge_band_routed.png)
 
