@@ -227,12 +227,14 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
+# PICTURE_WINDOW=x0,y0,x1,y1 (um) draws that window alone, into placed_window.png
 .PHONY: placement-image
 placement-image: $(OUT)/7_place.odb
 	ODB=$< DEF=$(OUT)/placed.def $(OPENROAD) scripts/placement_image.tcl > $(OUT)/placement_image.log 2>&1
 	klayout -zz -rd def_file=$(OUT)/placed.def -rd lef_files=$(subst $(space),$(comma),$(strip $(PICTURE_LEFS))) \
 		-rd layer_properties=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp \
-		-rd out_file=$(OUT)/placed.png -rd width=$(if $(BLOCKS),1200,800) -r scripts/placement_image.py
+		$(if $(PICTURE_WINDOW),-rd window=$(PICTURE_WINDOW) -rd out_file=$(OUT)/placed_window.png -rd width=1600,-rd out_file=$(OUT)/placed.png -rd width=$(if $(BLOCKS),1200,800)) \
+		-r scripts/placement_image.py
 
 # clock tree, routing, finishing and the project's own checks
 include mk/backend.mk

@@ -306,9 +306,16 @@ documents and records, and row C5 from the compact outline's placed trials.
      - About 490 nets cross the cell memory's 1.6 mm span on about 680
        horizontal tracks (72% full), where release 1.0's wider passage still
        overflowed two tiles once.
-     - minor
+     - serious (raised from minor by trial 11)
      - A placed trial with global route decides before detailed routing.
-     - global route of compact trial 7 (``runs/compact-trials.rst``)
+       Open: global route of trial 11's tree overflowed 132,480 in total
+       after 10 extra iterations, between x = 2.5 and 6.0 mm and mostly
+       spilled over the partitions, since the centre's own wiring fills the
+       rows under the cell memory and the f-theta table. The 75 um band was
+       sized from cell area alone; the centre's wiring needs more room, and
+       the target leaves no room for another row.
+     - global route of compact trial 11 (``runs/compact-trials.rst``); trial
+       7's route was stopped before its report
    * - C5
      - The clip's stall register enables every clip register, the band units'
        too, through one register stage. With units 0 and 3 over their gaps,
@@ -317,11 +324,14 @@ documents and records, and row C5 from the compact outline's placed trials.
        ``c_first_line`` of band 3, and by 1.99 ns from ``b_end`` to band 3's
        ``c_line_count``.
      - serious
-     - Open. The compact flow copies the stall register and the gates that
-       it drives for each band unit before global placement, so the enable
+     - The compact flow copies the stall register and the gates that it
+       drives for each band unit before global placement, so the enable
        stays local and the distance falls on the stall's inputs (trial 8:
-       TNS -231.5 to -15.7 ns). Band 3's line span, computed at the centre
-       from the stage-b registers, still misses by 2.23 ns. Release 1.0's
-       outline stays the default until the compact top meets timing.
-     - compact placed trials 7 and 8 (``runs/compact-trials.rst``)
+       TNS -231.5 to -15.7 ns). Each unit also takes a copy of the line
+       span's stage-b registers and of the gates between them and the unit
+       (trial 10: band 3's line span no longer fails). Placed setup is
+       -0.173 ns on trial 11, on the clip's stage a to b inside the centre;
+       the paths of this row meet at placement. Open until the compact top
+       meets timing after the tree; release 1.0's outline stays the default.
+     - compact placed trials 7, 8, 10 and 11 (``runs/compact-trials.rst``)
 

@@ -658,10 +658,10 @@ in the netlist (``flow/ledge_rip/regions.tcl``):
        ``u_band3``, and against the cell memory's halo over the gaps of
        ``u_band1`` and ``u_band2``
    * - ``centre``
-     - the expander, the stream buffer, the cell memory capture registers and
-       every clip register that no unit holds (stages a and b, the shared
-       registers of stage c, the stall and the credits), and every gate that
-       drives only them and the macros
+     - the expander, the stream buffer, the cell memory capture registers,
+       the memory BIST's controller and every clip register that no unit
+       holds (stages a and b, the shared registers of stage c, the stall and
+       the credits), and every gate that drives only them and the macros
      - the rows under the macros, 4.2 mm long, centred on the cell memory
 
 A band unit thus holds its band's carry-save add, carry tree, piece register
@@ -746,11 +746,24 @@ C5). Before global placement the compact flow therefore copies the stall
 register, and each gate that it drives, once for each band unit, and moves
 the loads inside each unit onto its copies. The copies take the stall's own
 inputs, so the distance falls on the stall's inputs, a stage of little logic.
+Each band's first line and line count come from the stage-b registers
+``b_t0``, ``b_end``, ``b_eot`` and ``b_visible``, which the shared
+``c_covered`` reads too. Each unit therefore also takes a copy of those
+registers and of every gate between them and the unit, found in the netlist
+as the gates in the registers' fan-out that drive the unit's cells; the
+unit's cells read the copies, and originals left without loads are removed.
 
-The outline is not closed. Its last placed trial (``runs/compact-trials.rst``,
-trial 8) misses setup by 2.23 ns at placement, on band 3's line count, which
-the clip computes at the centre from its stage-b registers and sends across
-the die in the same stage.
+The outline is not closed. Its best placed trial (``runs/compact-trials.rst``,
+trial 11) misses setup by 0.173 ns at placement and by 1.177 ns after the
+clock tree, where legalization of the tree stage's repair moves cells up to
+146 um along the 28 rows under the macros. Global route of that tree
+overflows (132,480 in total after 10 extra iterations), nearly all of it
+between x = 2.5 and 6.0 mm, most of it spilled over the partitions: the rows
+under the cell memory and the f-theta table do not carry the centre's
+horizontal wiring (design review, row C4). The band's depth was derived from
+the cells' area alone, and the target leaves no room for another row, so closing
+the outline needs the centre's wiring given more room (for example the macro
+row west of the cell memory) rather than a deeper band.
 
 Power grid
 ----------

@@ -627,3 +627,58 @@ is in the file named in the last column.
      -
      -
      - ``compact-trials.rst``
+   * - compact trial 10, line-span registers and their gates copied for each unit
+     - ``ledge_rip`` (compact)
+     - placement and clock tree
+     - -1.100 (placed), -8.741 (tree)
+     - -15.6 (placed)
+     - +0.037 (tree)
+     -
+     -
+     - 52,796 (placed)
+     - 817,356 (placed)
+     - ``compact-trials.rst``
+   * - compact trial 11, memory BIST controller in the centre (the flow kept)
+     - ``ledge_rip`` (compact)
+     - placement, clock tree, global route with 10 extra iterations and congestion allowed
+     - -0.173 (placed), -1.177 (tree)
+     - -0.546 (placed), -35.5 (tree)
+     - +0.040 (tree)
+     - 132,480
+     -
+     - 52,197 (placed), 55,076 (tree)
+     - 808,361 (placed)
+     - ``compact-trials.rst``
+   * - compact trials 12 and 13, clip registers put at their logic before repair
+     - ``ledge_rip`` (compact)
+     - placement; left out
+     - -0.559, -0.602
+     - -3.4, -3.6
+     -
+     -
+     -
+     -
+     -
+     - ``compact-trials.rst``
+   * - compact trial 15, units 1,000 um wide, density 0.45
+     - ``ledge_rip`` (compact)
+     - placement; left out
+     - -6.061
+     - -491.1
+     -
+     -
+     -
+     - 55,203
+     - 867,479
+     - ``compact-trials.rst``
+   * - compact trial 16, units 1,000 um wide, density 0.60
+     - ``ledge_rip`` (compact)
+     - placement, stopped in setup repair (-5.054 before it); left out
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``compact-trials.rst``

@@ -9,8 +9,8 @@ threads, with the flow of the commit named. Slack is at the slow corner in
 ``func`` with ideal clocks and placement parasitics, as in the placement
 stage's own report. The early sign-off run, the clock tree and global route
 are named where they ran. No trial reached detailed routing, and the compact
-top is not signed off. Trial 8 is the flow of commit 1b3aaba, which the
-repository keeps.
+top is not signed off. Trial 11 is the flow that the repository keeps (the
+commit that records trials 10 to 16).
 
 Trials 1 to 4: regions the placer can read
 ------------------------------------------
@@ -178,6 +178,113 @@ with lock, constrained, exceptions and sdc passing. It judges no drop, so the
 drop at placement was not measured; the plan's figure is an estimate scaled
 from release 1.0.
 
+Trials 10 to 16: line-span copies, the BIST controller, the tree and global route
+-------------------------------------------------------------------------------
+
+These trials ran on a new machine, with the partition rebuilt from its
+synthesis by ``make LEVEL=ledge_band final_views`` (about 30 minutes at eight
+threads) and the top synthesized again; the flows of trials 10 to 16 are
+uncommitted states between commit ef2f436 and the commit that records them.
+Trial 14 is the repository's flow at that commit run by ``make LEVEL=ledge_rip
+OUTLINE=compact``, and gave trial 11's figures to the last digit, placed and
+after the tree.
+
+Trial 10 copies, for each band unit, the stage-b registers of the line span
+(``b_t0``, ``b_end``, ``b_eot``, ``b_visible``) and every gate between them and
+the unit (``copy_cone_for_unit`` in ``flow/ledge_rip/regions.tcl``); the unit's
+cells take their inputs from the copies, and originals left without loads are
+removed. The stall is then split as in trial 8, so each copy's enable comes
+from its unit's stall copy::
+
+    unit0: copied 12 registers and 14 gates, 26 loads moved to the copies, 0 originals without loads removed
+    unit3: copied 12 registers and 13 gates, 28 loads moved to the copies, 11 originals without loads removed
+
+    func slow setup WNS -1.100 ns, TNS -15.605 ns
+
+Band 3's line count left the failing list (trial 8: -2.23 ns). Of 62 failing
+endpoints the worst were the memory BIST's compare, ``u_mbist_ctrl/expected[2]``
+to ``compare_fail[0]`` (-1.100 ns), whose registers no region held and which
+placement spread from x = 447 to 7,340 um; the expander's ``state[1]`` to
+``offset_x[0][4]`` (-0.732 ns), through 33 ``sg13g2_buf_1`` in a row that setup
+repair had strung; and the clip's stage a to b, ``a_d0[4]`` to ``b_l_t0[12]``
+(-0.609 ns). In the tree stage, setup was -1.251 ns after setup repair and
+-8.741 ns at the stage's end, after hold repair and legalization.
+
+Trial 11 adds ``u_mbist_ctrl`` to the centre::
+
+    func slow setup WNS -0.173 ns, TNS -0.546 ns
+
+Six endpoints failed: five from ``u_band_clip/a_t0[2]`` to ``b_l_step`` and one
+from ``u_core_regs/address[5]`` to ``host_read_data[9]`` (-0.025 ns). The
+chain of buffers did not recur at placement, but after the tree 43
+``rebuffer`` cells in a row stood on ``u_expander/state[1]`` to
+``offset_y[3][2]`` (-0.802 ns). A step that removes chains of four or more
+on failing paths and repairs again (as the top's ECO does) found none right
+after setup repair, at placement or at the tree, since no path failed then,
+and was left out of the flow. The clock tree stage's summary::
+
+    tree         slow setup WNS -2.011 ns TNS -174.090 ns, hold WNS -1.072 ns TNS -151.301 ns
+    setup repair slow setup WNS 0.116 ns TNS 0.000 ns, hold WNS -1.072 ns TNS -151.323 ns
+    final        slow setup WNS -1.177 ns TNS -35.482 ns, hold WNS 0.210 ns TNS 0.000 ns
+
+The tree stage was run again on trial 11's placed database with a summary
+after each step. Hold repair (1,332 buffers) left setup at +0.116 ns, and
+the legalization after it took setup to -1.217 ns (largest move 145.9 um).
+Setup repair run once more gave -0.148 ns, and its legalization -3.116 ns
+(largest move 237.4 um). The rows under the macros are 28 rows deep, and the
+placer's regions raised the units' density to 0.67, 0.83, 0.92 and 0.92
+(the die's fixed decap counted against each), so cells that repair grows or
+adds can move only along the rows. On the tree stage's database the top's registers take their clock at
+4.03 to 5.20 ns at slow, most of them within 4.03 to 4.6 ns, the latest beside
+the cell memory (x = 4,500 to 5,000 um); the worst hold before repair was into
+the partitions' ``scan_in`` pins (-1.07 ns at ``u_band0/scan_in[3]``). The tree
+built without obstruction awareness gave the same hold (-1.117 ns) and a
+worse end (-1.529 ns).
+
+Global route of trial 11's tree (design review, row C4), with the flow's
+layer adjustments, 10 extra iterations and congestion allowed, so that the
+report is written::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          302924        118362           39.07%             1 /  5 / 8777
+    Metal3          714728        418859           58.60%            13 /  1 / 62714
+    Metal4          515303        117456           22.79%             1 /  8 / 7271
+    Metal5          799594        378992           47.40%            14 /  1 / 51516
+    TopMetal1          97601         14335           14.69%             1 /  4 / 2202
+    Total          2430150       1048004           43.13%            30 / 19 / 132480
+
+Of 20,000 tiles over capacity, 14,712 lie over the partitions, where the top
+has no free track, 3,607 in the macro row and 1,681 in the rows under the
+macros, all between x = 2.5 and 6.0 mm: the rows under the cell memory and
+the f-theta table do not carry the centre's horizontal wiring, and the router
+spills it over the partitions. The full flow's global route (100 extra
+iterations, no congestion allowed) was stopped at its 19th. C4 thus fails on
+the compact outline as drawn.
+
+Trials 12 and 13 put the clip's stage-b term registers (``b_l_t0``,
+``b_r_t0``, ``b_l_step``, ``b_r_step``), and in trial 13 the stage-a
+registers too, at the last gate ahead of their enable before placement
+repair. Placed setup was -0.559 and -0.602 ns, worse than trial 11's:
+``a_t0[2]`` then stood 2.6 mm east of the logic it feeds. Both were left out. Trial 15 widened the units
+to 1,000 um and placed at a density of 0.45: the expander spread along the
+band, and ``u_expander/state[1]`` to ``offset_x[3][17]`` missed by 6.061 ns
+(TNS -491.1 ns). Trial 16 kept the 1,000 um units at 0.60: before the
+placement stage's setup repair the worst path missed by 5.054 ns, at unit
+1's stall copy, against trial 11's 1.812 ns (1,178 failing endpoints against
+747), and the run was stopped in that repair. The flow stays at trial 11's,
+units 640 um wide at 0.60.
+
+Trial 11's north strip as placed, west and east halves (x = 0 to 4,100 and
+4,074 to 8,174 um, y from 1,280 um to the die's top edge), drawn by ``make
+LEVEL=ledge_rip OUTLINE=compact placement-image
+PICTURE_WINDOW=0,1280,4100,1614.06`` and ``PICTURE_WINDOW=4074.4,1280,8174.4,1614.06``:
+the cell memory pair and the f-theta table in the macro row, the band units
+beside them and over the outer gaps, and the centre in the rows under them.
+
+.. image:: ../doc/images/ledge_rip_compact_placed_west.png
+
+.. image:: ../doc/images/ledge_rip_compact_placed_east.png
+
 Before and after
 ----------------
 
@@ -188,26 +295,37 @@ Before and after
      - Release 1.0 top (tall, top pass 16)
      - Compact, trial 7
      - Compact, trial 8
+     - Compact, trial 11
    * - Die
      - 8,174.40 by 1,787.94 um, 14,615,537 um2
      - 8,174.40 by 1,614.06 um, 13,193,992 um2
+     - the same
      - the same
    * - Placed setup WNS, func, slow
      - +0.130 ns
      - -2.241 ns (TNS -231.5 ns)
      - -2.228 ns (TNS -15.7 ns)
+     - -0.173 ns (TNS -0.546 ns)
    * - Placed cells, cell area
      - 41,889, 640,975 um2
      - 51,271, 799,490 um2
      - 52,758, 812,543 um2
+     - 52,197, 808,361 um2
    * - TopMetal2 straps per rail
      - 22
+     - 20
      - 20
      - 20
    * - Setup WNS after the clock tree's repair, slow
      - +0.131 ns
      - -4.620 ns
      - not run
+     - -1.177 ns (TNS -35.5 ns)
+   * - Global route overflow
+     - 0 (top pass 16's row in ``runs/README.rst``)
+     - stopped, not known
+     - not run
+     - 132,480 after 10 extra iterations
 
 Release 1.0's figures come from the placement stage of the repeated release
 run (commit 5282e26), whose databases equal top pass 16's.
@@ -227,9 +345,29 @@ Not done
 --------
 
 No trial was routed in detail or signed off, and ``make signoff
-OUTLINE=compact`` was not run. Of the project's own checks only the floorplan
-check ran, on trial 7's placed database: every target passed but the spare
+OUTLINE=compact`` was not run. The full flow's global route has not finished
+on any trial (trials 7 and 11 were stopped in its extra iterations); the
+overflow figure comes from a route with 10 extra iterations and congestion
+allowed. Of the project's own checks only the floorplan check ran. On trial
+11's placed database, rebuilt by ``make LEVEL=ledge_rip OUTLINE=compact
+check-floorplan`` with the flow of the commit that records it, every target
+passed::
+
+    PASS 440 spare gates in 110 groups, 0.94% of 46739 cells, 0.85% to 1.15%
+    PASS farthest cell 143.9 um from a spare group (Manhattan), at most 150 um: wire32168 at (2305.2, 1604.6)
+    PASS every scan flip-flop on a chain (0 off)
+    check_floorplan ledge_rip: 0 failures
+
+with 8 chains of 98 to 533 flops. On trial 7's placed database every target passed but the spare
 share, 0.89% against the tall outline's window of 1.18% to 1.48% (102 groups,
 farthest cell 142.7 um from a group), which the compact outline now replaces
 with its own window of 0.85% to 1.15%. The drop with the
 peak workload's power was not measured on the compact grid.
+
+Built on the placed partition's views (``BLOCK_VIEW_DIR=views_placed``), the
+compact top's power grid stage stopped in this session::
+
+    Error: pdn.tcl, 143 strip bridges: VDD bridge at 4077 um comes within 2 um of VSS TopMetal1 at 4084.72 28.32 4089.72 1304.32
+
+On the routed partition's views it passes. The cause was not looked into, so
+the early build of the compact top on the placed partition does not work.

@@ -9,8 +9,10 @@ set band_north_gap {794.08 1214.72}
 # The expander, the clip's shared front (every clip register that no band unit holds) and one unit
 # of the clip for each band. The shared front takes stage c's shared registers and the stall: on
 # the first timing-driven placement they stood outside the regions, and c_covered[3] missed setup
-# by 2.37 ns after repair.
-set centre_registers {^(u_expander/|u_axis_in/|u_band_clip/|trap_|beat_|cell_capture_)}
+# by 2.37 ns after repair. The memory BIST's controller joins it: outside the regions on placed
+# trial 10 its registers stood from x 447 to 7,340 um, and expected[2] to compare_fail[0] missed
+# setup by 1.10 ns.
+set centre_registers {^(u_expander/|u_axis_in/|u_band_clip/|u_mbist_ctrl/|trap_|beat_|cell_capture_)}
 set stage_c_registers {^u_band_clip/(c_|g_piece)}
 source [file join [file dirname [info script]] regions.tcl]
 
@@ -37,7 +39,9 @@ proc band_gap {block index} {
 # and 2 against the cell memory's halo, and the centre in the rows under the macros, centred on
 # the cell memory. Global placement also counts the die's
 # fixed decap rows (55,793 um2) against each region and raises the region's density to fit, so a
-# unit is 640 um wide, where 410 um would hold its cells at 0.60.
+# unit is 640 um wide, where 410 um would hold its cells at 0.60. At 1,000 um (placed trial 16)
+# the units' cells spread, and setup before repair missed by 5.05 ns at unit 1's stall copy,
+# against 1.81 ns at 640 um.
 set unit_width 640.0
 
 # The centre's cells (152,000 um2 on the first placement) filled 2.9 mm of the band under the
@@ -126,8 +130,15 @@ if {![llength [info commands detailed_placement_in_reach]]} {
 # stall's inputs.
 set split_registers {^u_band_clip/stall\$}
 
+# Each band's first line and line count are computed from the stage-b registers b_t0, b_end,
+# b_eot and b_visible, which the shared c_covered also reads. On placed trial 8 band 3's line
+# count took them from the centre, about 3 mm away, through the span logic in the same stage, and
+# missed setup by 2.23 ns. Each unit takes a copy of those registers and of the gates between them
+# and the unit, so that the distance falls on the copies' inputs, where only the enable stands.
+set line_span_registers {^u_band_clip/b_(t0|end|eot|visible)(\[|\$)}
+
 proc placement_regions {block} {
-    global macro_halo centre_registers stage_c_registers centre_width split_registers
+    global macro_halo centre_registers stage_c_registers centre_width split_registers line_span_registers
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     set rows_bottom [expr {[[[$block findInst u_band0] getBBox] yMax] + round($macro_halo * $dbu)}]
@@ -136,9 +147,20 @@ proc placement_regions {block} {
     set taken [dict create]
     foreach index {0 1 2 3} {
         set members [band_unit_members $block [$block findInst u_band$index] $stage_c_registers]
-        foreach inst $members { dict set taken [$inst getName] 1 }
         lassign [unit_span $block $index] low high
         lappend units [list unit$index [list $low $macro_row $high [$core yMax]] $members]
+    }
+    set line_span {}
+    foreach inst [$block getInsts] {
+        if {[is_register $inst] && [regexp $line_span_registers [plain_inst_name $inst]]} { lappend line_span $inst }
+    }
+    if {![llength $line_span]} { error "no register matches $line_span_registers" }
+    set units [lmap unit $units {
+        lassign $unit name box members
+        list $name $box [concat $members [copy_cone_for_unit $block $line_span [list $name $members]]]
+    }]
+    foreach unit $units {
+        foreach inst [lindex $unit 2] { dict set taken [$inst getName] 1 }
     }
     set unit_members [lmap unit $units { list [lindex $unit 0] [lindex $unit 2] }]
     foreach inst [$block getInsts] {
@@ -150,6 +172,8 @@ proc placement_regions {block} {
             if {![is_register $sink]} { split_by_unit $block $sink $unit_members $copies }
         }
     }
+    # the memo of what each cell reaches predates the copies
+    array unset ::reached
     set regions {}
     lassign [cell_memory_span $block] west east
     set half [expr {round($centre_width / 2 * $dbu)}]

@@ -50,7 +50,7 @@ proc input_nets {inst} {
 }
 
 proc plain_inst_name {inst} {
-    return [string map {\\/ /} [$inst getName]]
+    return [string map {\\/ / \\[ [ \\] ]} [$inst getName]]
 }
 
 # The registers, macros and blocks that a cell reaches through gates, memoized by name in
@@ -293,4 +293,118 @@ proc split_by_unit {block inst units {input_copies {}}} {
         dict set nets $name $copy_net
     }
     return $nets
+}
+
+# The gates between some registers and a band unit: those in the registers' fan-out, through
+# gates, that drive the unit's cells, through gates, and are not the unit's own.
+proc unit_cone {sources members} {
+    set forward [dict create]
+    set frontier {}
+    foreach register $sources { lappend frontier {*}[output_nets $register] }
+    while {[llength $frontier]} {
+        set next {}
+        foreach net $frontier {
+            foreach sink [net_sinks $net] {
+                if {[is_register $sink] || [is_macro $sink] || [dict exists $forward [$sink getName]]} continue
+                dict set forward [$sink getName] $sink
+                lappend next {*}[output_nets $sink]
+            }
+        }
+        set frontier $next
+    }
+    set inside [dict create]
+    foreach member $members { dict set inside [$member getName] 1 }
+    set cone [dict create]
+    set frontier $members
+    while {[llength $frontier]} {
+        set next {}
+        foreach inst $frontier {
+            foreach net [input_nets $inst] {
+                set driver [net_driver $net]
+                if {$driver eq "NULL"} continue
+                set name [$driver getName]
+                if {![dict exists $forward $name] || [dict exists $cone $name] || [dict exists $inside $name]} continue
+                dict set cone $name $driver
+                lappend next $driver
+            }
+        }
+        set frontier $next
+    }
+    return [dict values $cone]
+}
+
+# A band unit gets its own copy of some registers and of the gates between them and the unit
+# (unit_cone), and its cells take their inputs from the copies. Originals left without loads are
+# removed. Returns the copies.
+proc copy_cone_for_unit {block sources unit} {
+    lassign $unit name members
+    set cone [unit_cone $sources $members]
+    set inside [dict create]
+    foreach member $members { dict set inside [$member getName] 1 }
+    set cells [dict create]
+    foreach inst $cone { dict set cells [$inst getName] $inst }
+    foreach register $sources {
+        foreach net [output_nets $register] {
+            foreach sink [net_sinks $net] {
+                if {[dict exists $inside [$sink getName]] || [dict exists $cells [$sink getName]]} { dict set cells [$register getName] $register }
+            }
+        }
+    }
+    set nets [dict create]
+    set pairs {}
+    dict for {cell_name inst} $cells {
+        set copy [odb::dbInst_create $block [$inst getMaster] "${cell_name}_$name"]
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || ![signal_net [set net [$iterm getNet]]]} continue
+            set copy_net [odb::dbNet_create $block "[$net getName]_$name"]
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $copy_net
+            dict set nets [$net getName] $copy_net
+        }
+        lappend pairs [list $inst $copy]
+    }
+    foreach pair $pairs {
+        lassign $pair inst copy
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [set source [$iterm getNet]] eq "NULL"} continue
+            if {[dict exists $nets [$source getName]]} { set source [dict get $nets [$source getName]] }
+            [$copy findITerm [[$iterm getMTerm] getName]] connect $source
+        }
+    }
+    set moved 0
+    foreach pair $pairs {
+        set inst [lindex $pair 0]
+        foreach net [output_nets $inst] {
+            set copy_net [dict get $nets [$net getName]]
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal] || ![dict exists $inside [[$iterm getInst] getName]]} continue
+                $iterm disconnect
+                $iterm connect $copy_net
+                incr moved
+            }
+        }
+    }
+    set removed 0
+    set alive [dict create]
+    foreach inst $cone { dict set alive [$inst getName] $inst }
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach cell_name [dict keys $alive] {
+            set inst [dict get $alive $cell_name]
+            set loaded 0
+            foreach net [output_nets $inst] {
+                if {[llength [net_sinks $net]] || [$net getBTermCount] > 0} { set loaded 1 }
+            }
+            if {$loaded} continue
+            set dead [output_nets $inst]
+            dict unset alive $cell_name
+            odb::dbInst_destroy $inst
+            foreach net $dead { odb::dbNet_destroy $net }
+            incr removed
+            set changed 1
+        }
+    }
+    set registers [llength [lmap pair $pairs { if {[is_register [lindex $pair 1]]} { set pair } else continue }]]
+    puts "$name: copied $registers registers and [expr {[llength $pairs] - $registers}] gates, $moved loads moved to the copies, $removed originals without loads removed"
+    return [lmap pair $pairs { lindex $pair 1 }]
 }

@@ -56,7 +56,7 @@ antenna) in `runs/release-excerpts.txt`.
 | IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition VDD 0.035%, VSS 0.037%; top VDD 0.736%, VSS 0.723%; summed at 1.25 times peak power VDD 0.964%, VSS 0.951% against 2% | pass 17 and 16 signoff runs, `make ir-sum` |
 | DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: no gate of the top's GDS over a ratio of 220 (highest 209.7) | pass 17 and 16 signoff runs; `make antenna-strict` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs of pass 17 and 16; `runs/mutants.rst` for the survivors (bench at commit a35e077) |
-| Compact top outline | die at most 13,200,000 um2 after rounding to whole rows, signed off | die 8,174.40 by 1,614.06 um, 13,193,992 um2; not signed off: placed setup -2.228 ns | compact trial 8, `runs/compact-trials.rst` |
+| Compact top outline | die at most 13,200,000 um2 after rounding to whole rows, signed off | die 8,174.40 by 1,614.06 um, 13,193,992 um2; not signed off: setup -0.173 ns placed, -1.177 ns after the tree; global route overflows (132,480) | compact trial 11, `runs/compact-trials.rst` |
 | CI (`make ci`) | passes | 14 passed, 0 failed, 739 s (`.ci/run`) | fresh clone, empty HOME, commit 4cbf181; the commit after it changes this row |
 
 ## Release 1.0
@@ -100,16 +100,24 @@ of the clip, found in the netlist by name and connectivity. Its die is
 8,174.40 by 1,614.06 um, 13,193,992 um2, and its sign-off configuration
 `signoff/ledge_rip_compact.toml` holds that goal.
 
-It is not signed off, and release 1.0's outline stays the default. Nine
+It is not signed off, and release 1.0's outline stays the default. Sixteen
 placed trials (`runs/compact-trials.rst`) made the regions legal for the
 placer and the top placeable. The clip's stall register enables every clip
-register in one stage, so the flow copies it for each band unit (design
-review, row C5). The best trial, trial 8, whose flow the repository keeps,
-misses setup at placement by 2.228 ns (TNS -15.7 ns, 7 endpoints), on band
-3's line count, computed at the centre and sent about 3 mm in the same stage. No compact trial was routed in detail, and
-`make signoff OUTLINE=compact` has not been run. With the compact outline's
-scripts in, the partition and release 1.0's top, rebuilt by make, give the
-same final DEF byte for byte as the release run (`runs/compact-trials.rst`).
+register in one stage, so the flow copies it for each band unit, and each
+unit also takes copies of the line span's stage-b registers and of the gates
+between them and the unit (design review, row C5); the memory BIST's
+controller joins the centre. The best trial, trial 11, whose flow the
+repository keeps, misses setup at placement by 0.173 ns (TNS -0.546 ns, 6
+endpoints) and by 1.177 ns after the clock tree, where legalizing the tree
+stage's repair moves cells along the 28 rows under the macros. Its global
+route overflows between x = 2.5 and 6.0 mm, most of it spilled over the
+partitions (design review, row C4): the 75 um band does not carry the
+centre's wiring, and the die target leaves no room for another row, so the
+outline needs a change to its plan before it can close. No compact trial was
+routed in detail, and `make signoff OUTLINE=compact` has not been run. With
+the compact outline's scripts in, the partition and release 1.0's top,
+rebuilt by make, gave the same final DEF byte for byte as the release run
+(at commit 4cbf181, `runs/compact-trials.rst`).
 
 ![routed partition](doc/images/ledge_band_routed.png)
 
