@@ -312,8 +312,10 @@ documents and records, and row C5 from the compact outline's placed trials.
        after 10 extra iterations, between x = 2.5 and 6.0 mm and mostly
        spilled over the partitions, since the centre's own wiring fills the
        rows under the cell memory and the f-theta table. The 75 um band was
-       sized from cell area alone; the centre's wiring needs more room, and
-       the target leaves no room for another row.
+       sized from cell area alone, and the target leaves no room for another
+       row; a 150 um band, above the target, still overflowed 22,486 around
+       the cell memory, so the fix lies in the plan's arrangement of the
+       centre, not in the band's depth.
      - global route of compact trial 11 (``runs/compact-trials.rst``); trial
        7's route was stopped before its report
    * - C5

@@ -761,9 +761,11 @@ overflows (132,480 in total after 10 extra iterations), nearly all of it
 between x = 2.5 and 6.0 mm, most of it spilled over the partitions: the rows
 under the cell memory and the f-theta table do not carry the centre's
 horizontal wiring (design review, row C4). The band's depth was derived from
-the cells' area alone, and the target leaves no room for another row, so closing
-the outline needs the centre's wiring given more room (for example the macro
-row west of the cell memory) rather than a deeper band.
+the cells' area alone, and the target leaves no room for another row. A band
+of 150 um, above the target, still overflowed (22,486, around the cell
+memory, x = 3.0 to 5.0 mm), so closing the outline needs less wiring along the
+cell memory's span, or the centre's logic given room elsewhere (for example
+the macro row west of the cell memory), rather than a deeper band.
 
 Power grid
 ----------

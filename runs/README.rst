@@ -660,6 +660,17 @@ is in the file named in the last column.
      -
      -
      - ``compact-trials.rst``
+   * - compact band-depth experiment, trial 11's flow with a 150 um band (die 13,811,957 um2, above the target; not a candidate)
+     - ``ledge_rip`` (compact)
+     - placement, clock tree, global route with 10 extra iterations and congestion allowed
+     - +0.045 (placed), -0.344 (tree)
+     - 0 (placed), -1.1 (tree)
+     - +0.037 (tree)
+     - 22,486
+     -
+     - 51,504 (placed), 53,742 (tree)
+     - 791,759 (placed)
+     - ``compact-trials.rst``
    * - compact trial 15, units 1,000 um wide, density 0.45
      - ``ledge_rip`` (compact)
      - placement; left out

@@ -261,6 +261,21 @@ spills it over the partitions. The full flow's global route (100 extra
 iterations, no congestion allowed) was stopped at its 19th. C4 thus fails on
 the compact outline as drawn.
 
+To see how much band the centre's wiring needs, trial 11's flow ran once
+more with a band of 150 um in place of 75 um (a copy of the flow outside the
+repository, die 8,174.40 by 1,689.66 um, 13,811,957 um2, above the target, so
+not a candidate). Placed setup met (+0.045 ns), the tree stage ended at
+-0.344 ns (TNS -1.1 ns), and the same global route gave::
+
+    Metal3          879739        393957           44.78%             9 /  1 / 7512
+    Metal5          975504        340399           34.89%             7 /  1 / 12972
+    Total          2975510       1009702           33.93%            19 / 13 / 22486
+
+with 11,545 tiles over capacity, nearly all between x = 3.0 and 5.0 mm,
+around the cell memory. Twice the band cut the overflow to a sixth but did not
+clear it: the wiring that the cell memory's span must carry, more than the
+band's depth, limits the outline.
+
 Trials 12 and 13 put the clip's stage-b term registers (``b_l_t0``,
 ``b_r_t0``, ``b_l_step``, ``b_r_step``), and in trial 13 the stage-a
 registers too, at the last gate ahead of their enable before placement

@@ -57,7 +57,7 @@ antenna) in `runs/release-excerpts.txt`.
 | DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: no gate of the top's GDS over a ratio of 220 (highest 209.7) | pass 17 and 16 signoff runs; `make antenna-strict` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs of pass 17 and 16; `runs/mutants.rst` for the survivors (bench at commit a35e077) |
 | Compact top outline | die at most 13,200,000 um2 after rounding to whole rows, signed off | die 8,174.40 by 1,614.06 um, 13,193,992 um2; not signed off: setup -0.173 ns placed, -1.177 ns after the tree; global route overflows (132,480) | compact trial 11, `runs/compact-trials.rst` |
-| CI (`make ci`) | passes | 14 passed, 0 failed, 739 s (`.ci/run`) | fresh clone, empty HOME, commit 4cbf181; the commit after it changes this row |
+| CI (`make ci`) | passes | 14 passed, 0 failed, about 700 s (`.ci/run`) | fresh clone, empty HOME, commit 8959284; the commit after it changes this row |
 
 ## Release 1.0
 
@@ -112,8 +112,9 @@ endpoints) and by 1.177 ns after the clock tree, where legalizing the tree
 stage's repair moves cells along the 28 rows under the macros. Its global
 route overflows between x = 2.5 and 6.0 mm, most of it spilled over the
 partitions (design review, row C4): the 75 um band does not carry the
-centre's wiring, and the die target leaves no room for another row, so the
-outline needs a change to its plan before it can close. No compact trial was
+centre's wiring, and the die target leaves no room for another row (a
+150 um band, above the target, still overflowed around the cell memory), so
+the outline needs a change to its plan before it can close. No compact trial was
 routed in detail, and `make signoff OUTLINE=compact` has not been run. With
 the compact outline's scripts in, the partition and release 1.0's top,
 rebuilt by make, gave the same final DEF byte for byte as the release run
