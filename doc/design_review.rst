@@ -315,7 +315,8 @@ documents and records, and row C5 from the compact outline's placed trials.
        sized from cell area alone, and the target leaves no room for another
        row; a 150 um band, above the target, still overflowed 22,486 around
        the cell memory, so the fix lies in the plan's arrangement of the
-       centre, not in the band's depth.
+       centre, not in the band's depth. 908 north-strip nets cross the cell
+       memory's middle on trial 11, not 490.
      - global route of compact trial 11 (``runs/compact-trials.rst``); trial
        7's route was stopped before its report
    * - C5

@@ -276,6 +276,28 @@ around the cell memory. Twice the band cut the overflow to a sixth but did not
 clear it: the wiring that the cell memory's span must carry, more than the
 band's depth, limits the outline.
 
+``scripts/net_cuts.tcl`` counts the signal nets of the north strip (every pin
+above y = 1,280 um) whose pins lie on both sides of a cut. On trial 11's
+placed database::
+
+    cut at x = 2500.0 um: 923 nets
+    cut at x = 3000.0 um: 1263 nets
+    cut at x = 3500.0 um: 924 nets
+    cut at x = 4087.0 um: 908 nets
+    cut at x = 4600.0 um: 855 nets
+    cut at x = 5200.0 um: 949 nets
+    cut at x = 5800.0 um: 1068 nets
+
+908 nets cross the cell memory's middle (925 with the 150 um band), against
+the review's estimate of about 490 over its span: the centre's own logic
+spreads along the band on both sides of the memory and adds its wiring to
+the traffic between the units.
+
+The early sign-off run on trial 11's placed database (``signoff run
+signoff/ledge_rip_compact.toml --early build/ledge_rip_compact/7_place.odb``)
+gave SIGNOFF PARTIAL with lock, constrained, exceptions and sdc passing, the
+register copies in; it judges no drop and no slack.
+
 Trials 12 and 13 put the clip's stage-b term registers (``b_l_t0``,
 ``b_r_t0``, ``b_l_step``, ``b_r_step``), and in trial 13 the stage-a
 registers too, at the last gate ahead of their enable before placement

@@ -138,7 +138,7 @@ in the middle of the north and south edges.
 | `tb/` | self-checking top-level testbench, twelve runs, and the SRAM models that it can plant a stuck bit in |
 | `constraints/` | SDC per level and mode (`func`, `shift`, `mbist`) |
 | `flow/`, `mk/`, `Makefile` | Yosys and OpenROAD scripts, one per stage, driven by make |
-| `scripts/` | floorplan check, scan shift simulation, memory BIST on the final netlists, four-state check, flat timing, IR-drop sum, supply tap currents, CI and signoff steps |
+| `scripts/` | floorplan check, scan shift simulation, memory BIST on the final netlists, four-state check, flat timing, IR-drop sum, supply tap currents, nets across a cut (a report), CI and signoff steps |
 | `signoff/` | sign-off configuration of both levels, with the specification's limits |
 | `runs/` | table of runs and a record of each run that decided something |
 
