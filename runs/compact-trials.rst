@@ -291,7 +291,13 @@ placed database::
 908 nets cross the cell memory's middle (925 with the 150 um band), against
 the review's estimate of about 490 over its span: the centre's own logic
 spreads along the band on both sides of the memory and adds its wiring to
-the traffic between the units.
+the traffic between the units. The horizontal tracks there are about 800
+*(estimate)*: the memories' LEF blocks Metal1 to Metal4, so over the macro
+row's 191.34 um only Metal5 is free (455 tracks at 0.42 um, less the macro
+grid's straps, 2 um every 18 um, and the flow's adjustment of 0.10: about
+365), and the 106 um of rows under it give Metal3 and Metal5 about 440 after
+their adjustments of 0.15 and 0.10. The middle of the cell memory is thus
+over capacity before any net runs along it.
 
 The early sign-off run on trial 11's placed database (``signoff run
 signoff/ledge_rip_compact.toml --early build/ledge_rip_compact/7_place.odb``)
