@@ -151,6 +151,13 @@ check_placement -verbose
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
+# A probe (flow/groute_probe.tcl) stops after a short route that may leave congestion, to judge a
+# placement by its overflow and congestion report without waiting for the full route.
+if {[info exists ::groute_probe_iterations]} {
+    global_route -congestion_report_file $out/groute_probe_congestion.rpt \
+        -congestion_iterations $::groute_probe_iterations -allow_congestion -verbose
+    return
+}
 global_route -congestion_report_file $out/groute_congestion.rpt -congestion_iterations 100 -verbose
 
 # Repair on the routed estimate, hold last: with the slew repair after it, two SRAM data pins of the

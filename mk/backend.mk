@@ -22,6 +22,18 @@ $(OUT)/9_groute.hash: $(OUT)/8_cts.odb FORCE
 $(OUT)/9_groute.odb: $(OUT)/9_groute.hash
 	$(call STAGE,flow/global_route.tcl)
 
+# A short global route that may leave congestion, to judge a placement by its overflow before the
+# full route (no database saved), and a map of the tiles over capacity on the placed layout.
+.PHONY: groute-probe congestion-map
+groute-probe: $(OUT)/8_cts.odb
+	$(OPENROAD) flow/groute_probe.tcl > $(OUT)/groute_probe.log 2>&1 || { tail -20 $(OUT)/groute_probe.log; exit 1; }
+	grep -A10 "Final congestion report" $(OUT)/groute_probe.log
+
+congestion-map: $(OUT)/groute_probe_congestion.rpt placement-image
+	klayout -zz -rd def_file=$(OUT)/placed.def -rd lef_files=$(subst $(space),$(comma),$(strip $(PICTURE_LEFS))) \
+		-rd report=$(OUT)/groute_probe_congestion.rpt -rd out_file=$(OUT)/congestion$(if $(PICTURE_WINDOW),_window).png \
+		-rd width=1600 $(if $(PICTURE_WINDOW),-rd window=$(PICTURE_WINDOW)) -r scripts/congestion_map.py
+
 # detailed route, with one more pass after antenna repair
 $(OUT)/10_droute.hash: $(OUT)/9_groute.odb FORCE
 	$(call digest,$(OUT)/9_groute.hash flow/detail_route.tcl $(BACKEND_SETTINGS),)

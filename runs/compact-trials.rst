@@ -243,7 +243,8 @@ worse end (-1.529 ns).
 
 Global route of trial 11's tree (design review, row C4), with the flow's
 layer adjustments, 10 extra iterations and congestion allowed, so that the
-report is written::
+report is written (``make LEVEL=ledge_rip OUTLINE=compact groute-probe``,
+which gave the same figures from the repository's flow)::
 
     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
     Metal2          302924        118362           39.07%             1 /  5 / 8777
@@ -259,7 +260,13 @@ macros, all between x = 2.5 and 6.0 mm: the rows under the cell memory and
 the f-theta table do not carry the centre's horizontal wiring, and the router
 spills it over the partitions. The full flow's global route (100 extra
 iterations, no congestion allowed) was stopped at its 19th. C4 thus fails on
-the compact outline as drawn.
+the compact outline as drawn. The tiles over capacity from x = 1,800 to 6,400
+um and y = 1,000 um to the top edge, red at 4 tracks over or more, with the
+cell memory pair, the f-theta table and the partitions' top edges as frames
+(``make LEVEL=ledge_rip OUTLINE=compact congestion-map
+PICTURE_WINDOW=1800,1000,6400,1614.06``):
+
+.. image:: ../doc/images/ledge_rip_compact_congestion.png
 
 To see how much band the centre's wiring needs, trial 11's flow ran once
 more with a band of 150 um in place of 75 um (a copy of the flow outside the
