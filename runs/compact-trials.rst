@@ -262,7 +262,7 @@ spills it over the partitions. The full flow's global route (100 extra
 iterations, no congestion allowed) was stopped at its 19th. C4 thus fails on
 the compact outline as drawn. The tiles over capacity from x = 1,800 to 6,400
 um and y = 1,000 um to the top edge, red at 4 tracks over or more, with the
-cell memory pair and the f-theta table as frames; the rows under them end at y = 1,299 um, and below lie the partitions
+cell memory pair and the f-theta table as frames; the rows under them start at y = 1,299 um, and the partitions lie below
 (``make LEVEL=ledge_rip OUTLINE=compact congestion-map
 PICTURE_WINDOW=1800,1000,6400,1614.06``):
 
