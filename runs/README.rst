@@ -671,6 +671,17 @@ is in the file named in the last column.
      - 51,504 (placed), 53,742 (tree)
      - 791,759 (placed)
      - ``compact-trials.rst``
+   * - compact split-centre experiment, the clip's front east of the cell memory (a copy of the flow; not kept)
+     - ``ledge_rip`` (compact)
+     - placement, clock tree, global route with 10 extra iterations and congestion allowed
+     - -3.120 (placed), -4.021 (tree)
+     - -1,505 (placed), -1,745 (tree)
+     - +0.039 (tree)
+     - 317,449
+     -
+     - 56,617 (placed)
+     - 911,065 (placed)
+     - ``compact-trials.rst``
    * - compact trial 15, units 1,000 um wide, density 0.45
      - ``ledge_rip`` (compact)
      - placement; left out

@@ -311,6 +311,17 @@ signoff/ledge_rip_compact.toml --early build/ledge_rip_compact/7_place.odb``)
 gave SIGNOFF PARTIAL with lock, constrained, exceptions and sdc passing, the
 register copies in; it judges no drop and no slack.
 
+A second experiment, also on a copy of the flow outside the repository,
+split the centre in two: the clip's registers that no unit holds (6,436
+cells, 85,845 um2) in a ``front`` region under the rows from the cell
+memory's east halo to x = 7,000 um, and the rest (expander, stream buffer,
+capture registers and BIST controller, 3,621 cells, 77,691 um2) from x =
+1,987 um to that halo, so that less of the clip's wiring would run along the
+cell memory. It was worse on both counts: placed setup -3.120 ns (TNS
+-1,505 ns; the stream's ``beat_data`` registers, now west of the stream pins,
+and ``b_r_t0`` to band 1's ``c_r_pair``), -4.021 ns after the tree, and a
+global route overflow of 317,449 (Metal3 175,643, Metal5 87,070).
+
 Trials 12 and 13 put the clip's stage-b term registers (``b_l_t0``,
 ``b_r_t0``, ``b_l_step``, ``b_r_step``), and in trial 13 the stage-a
 registers too, at the last gate ahead of their enable before placement

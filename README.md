@@ -57,7 +57,7 @@ antenna) in `runs/release-excerpts.txt`.
 | DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: no gate of the top's GDS over a ratio of 220 (highest 209.7) | pass 17 and 16 signoff runs; `make antenna-strict` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs of pass 17 and 16; `runs/mutants.rst` for the survivors (bench at commit a35e077) |
 | Compact top outline | die at most 13,200,000 um2 after rounding to whole rows, signed off | die 8,174.40 by 1,614.06 um, 13,193,992 um2; not signed off: setup -0.173 ns placed, -1.177 ns after the tree; global route overflows (132,480) | compact trial 11, `runs/compact-trials.rst` |
-| CI (`make ci`) | passes | 14 passed, 0 failed, about 700 s (`.ci/run`) | fresh clone, empty HOME, commit 8959284; the commit after it changes this row |
+| CI (`make ci`) | passes | 14 passed, 0 failed, 616 s (`.ci/run`) | fresh clone, empty HOME, commit 89d6502; the commit after it changes this row |
 
 ## Release 1.0
 
