@@ -316,7 +316,8 @@ documents and records, and row C5 from the compact outline's placed trials.
        row; a 150 um band, above the target, still overflowed 22,486 around
        the cell memory, so the fix lies in the plan's arrangement of the
        centre, not in the band's depth. 908 north-strip nets cross the cell
-       memory's middle on trial 11, not 490.
+       memory's middle on trial 11, not 490; putting the clip's front east
+       of the cell memory raised the overflow to 317,449.
      - global route of compact trial 11 (``runs/compact-trials.rst``); trial
        7's route was stopped before its report
    * - C5

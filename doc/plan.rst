@@ -765,8 +765,9 @@ the cells' area alone, and the target leaves no room for another row. A band
 of 150 um, above the target, still overflowed (22,486, around the cell
 memory, x = 3.0 to 5.0 mm). On trial 11, 908 nets of the north strip cross
 the cell memory's middle, where the band and Metal5 over the macros give
-about 800 horizontal tracks *(estimate)*. Closing the outline thus needs less
-wiring along the cell memory's span, or the centre's logic given room elsewhere (for example
+about 800 horizontal tracks *(estimate)*, and a split that put the clip's
+front east of the cell memory overflowed more (317,449). Closing the outline
+thus needs less wiring along the cell memory's span, or the centre's logic given room elsewhere (for example
 the macro row west of the cell memory), rather than a deeper band.
 
 Power grid
