@@ -402,6 +402,14 @@ both at eight threads in a copy of the repeated release run's build folder.
 Both final DEF files are byte for byte those of that run (partition pass 17
 and top pass 16). Their GDS, signoff runs and own checks were not run again.
 
+On this session's machine the partition was built from its synthesis with
+the flow of commit ef2f436 and built again from placement with the flow of
+commit 99e8586 (the global route stage's probe hook in, not set), by ``make
+LEVEL=ledge_band final_views`` at eight threads (1,014 s): the final DEF, the
+abstract LEF and the slow Liberty view are byte for byte those of the first
+build. They were not compared with the release run's, whose files are not on
+this machine.
+
 Not done
 --------
 
