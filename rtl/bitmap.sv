@@ -211,7 +211,15 @@ module bitmap #(
         assign macro_address[macro_index] = port_address;
         assign macro_data[macro_index] = port_data;
         assign macro_mask[macro_index] = port_mask;
-        assign macro_bist_enable[macro_index] = port_bist_enable;
+        // A core reset clears the memory enables at once, so the macro's bist enable falls two
+        // cycles after them. The hold registers carry no reset for that reason.
+        logic [1:0] port_bist_enable_hold;
+
+        always_ff @(posedge clk) begin
+            port_bist_enable_hold <= {port_bist_enable_hold[0], port_bist_enable};
+        end
+
+        assign macro_bist_enable[macro_index] = port_bist_enable | port_bist_enable_hold[1];
         assign macro_bist_memory_enable[macro_index] = port_bist_memory_enable;
         assign macro_bist_write[macro_index] = port_bist_write;
         assign macro_bist_read[macro_index] = port_bist_read;

@@ -49,6 +49,8 @@ module mbist_ctrl (
     logic       guard_done;
     logic       start;
     logic       abort;
+    logic       bist_enable_request;
+    logic       stop_request;
 
     assign guard_done = guard_count == GUARD_CYCLES;
     assign start = (state == ST_IDLE) & armed & start_sync;
@@ -103,10 +105,10 @@ module mbist_ctrl (
             armed <= 1'b0;
             state <= ST_IDLE;
             guard_count <= 3'd0;
-            stop <= 1'b0;
+            stop_request <= 1'b0;
             bist_active <= 1'b0;
             band_bist_en <= 1'b0;
-            bist_enable <= 1'b0;
+            bist_enable_request <= 1'b0;
             bist_memory_enable <= 1'b0;
             bist_write <= 1'b0;
             bist_read <= 1'b0;
@@ -148,7 +150,7 @@ module mbist_ctrl (
                     ST_IDLE: begin
                         if (start) begin
                             armed <= 1'b0;
-                            stop <= 1'b1;
+                            stop_request <= 1'b1;
                             bist_active <= 1'b1;
                             band_bist_en <= 1'b1;
                             fail_top <= 1'b0;
@@ -159,7 +161,7 @@ module mbist_ctrl (
                     end
                     ST_QUIESCE: begin
                         if (guard_done) begin
-                            bist_enable <= 1'b1;
+                            bist_enable_request <= 1'b1;
                             guard_count <= 3'd0;
                             state <= ST_ENTER;
                         end
@@ -201,7 +203,7 @@ module mbist_ctrl (
                     end
                     ST_LEAVE: begin
                         if (guard_done) begin
-                            bist_enable <= 1'b0;
+                            bist_enable_request <= 1'b0;
                             guard_count <= 3'd0;
                             state <= ST_SETTLE;
                         end
@@ -219,6 +221,18 @@ module mbist_ctrl (
             end
         end
     end
+
+    // A core reset clears the memory enables at once, so the macros' bist enable falls two
+    // cycles after them. The hold registers carry no reset for that reason, and functional
+    // access stays stopped until the fall is two cycles old, however short the reset.
+    logic [2:0] bist_enable_hold;
+
+    always_ff @(posedge clk) begin
+        bist_enable_hold <= {bist_enable_hold[1:0], bist_enable_request};
+    end
+
+    assign bist_enable = bist_enable_request | bist_enable_hold[1];
+    assign stop = stop_request | (|bist_enable_hold);
 
     always_ff @(posedge clk) begin
         expected <= {expected[1:0], read_value};

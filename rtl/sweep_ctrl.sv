@@ -60,18 +60,34 @@ module sweep_ctrl (
         .q    (index_level)
     );
 
+    // A pin that is high when the reset ends gives no edge: each edge detect is armed once the
+    // synchronizer, flushed of its reset value, shows the pin low.
+    logic [1:0] sync_flushed;
+    logic       sos_armed;
+    logic       index_armed;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
+            sync_flushed <= 2'b00;
+            sos_armed <= 1'b0;
+            index_armed <= 1'b0;
             sos_level_d <= 1'b0;
             index_level_d <= 1'b0;
         end else begin
+            sync_flushed <= {sync_flushed[0], 1'b1};
+            if (sync_flushed[1] && !sos_level) begin
+                sos_armed <= 1'b1;
+            end
+            if (sync_flushed[1] && !index_level) begin
+                index_armed <= 1'b1;
+            end
             sos_level_d <= sos_level;
             index_level_d <= index_level;
         end
     end
 
-    assign sos_rise = sos_level & ~sos_level_d;
-    assign index_rise = index_level & ~index_level_d;
+    assign sos_rise = sos_level & ~sos_level_d & sos_armed;
+    assign index_rise = index_level & ~index_level_d & index_armed;
 
     // acceptance, decided in cycle S-1
     logic        any_accepted;
@@ -288,7 +304,6 @@ module sweep_ctrl (
             underrun <= 1'b0;
             sos_early <= 1'b0;
             index_error <= 1'b0;
-            render_cycles <= 16'd0;
         end else begin
             step_sweep <= print_start;
             step_swap <= swap_now;
@@ -347,22 +362,25 @@ module sweep_ctrl (
                 step_pitch <= next_step;
             end
 
-            if (swap_now) begin
-                render_cycles <= 16'd0;
-            end else if (render_running && !all_done && render_cycles != 16'hffff) begin
-                render_cycles <= render_cycles + 16'd1;
-            end
         end
     end
 
-    // render time
+    // render time, copied to the register when the last band completes
+    logic [15:0] render_count;
+
     always_ff @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             render_running <= 1'b0;
+            render_count <= 16'd0;
+            render_cycles <= 16'd0;
         end else if (swap_now) begin
             render_running <= 1'b1;
-        end else if (all_done) begin
+            render_count <= 16'd0;
+        end else if (render_running && all_done) begin
             render_running <= 1'b0;
+            render_cycles <= render_count;
+        end else if (render_running && render_count != 16'hffff) begin
+            render_count <= render_count + 16'd1;
         end
     end
 
