@@ -40,6 +40,17 @@ module bitmap #(
         end
     end
 
+    // Functional access also waits until a fall of bist_enable that a core reset caused is
+    // two cycles old at the macros, however short the reset.
+    logic [3:0] bist_enable_hold;
+    logic       access_stop;
+
+    always_ff @(posedge clk) begin
+        bist_enable_hold <= {bist_enable_hold[2:0], bist_enable};
+    end
+
+    assign access_stop = functional_stop || (|bist_enable_hold);
+
     // render tile clear, after reset and after each swap
     logic       clearing;
     logic [8:0] clear_address;
@@ -51,7 +62,7 @@ module bitmap #(
         end else if (swap) begin
             clearing <= 1'b1;
             clear_address <= 9'd0;
-        end else if (clearing && !functional_stop) begin
+        end else if (clearing && !access_stop) begin
             clearing <= (clear_address != 9'd511);
             clear_address <= clear_address + 9'd1;
         end
@@ -62,7 +73,7 @@ module bitmap #(
     // write slots of the render pair, shared by the rasterizers
     logic write_open;
 
-    assign write_open = !clearing && !functional_stop;
+    assign write_open = !clearing && !access_stop;
 
     band_round_robin #(
         .WIDTH(RASTERIZERS)
@@ -149,12 +160,20 @@ module bitmap #(
         logic [8:0]  port_bist_address;
         logic        port_bist_data;
 
+        // A core reset clears the memory enables at once, so the macro's bist enable falls two
+        // cycles after them. The hold registers carry no reset for that reason.
+        logic [1:0] port_bist_enable_hold;
+
+        always_ff @(posedge clk) begin
+            port_bist_enable_hold <= {port_bist_enable_hold[0], port_bist_enable};
+        end
+
         always_ff @(posedge clk or negedge rst_n) begin
             if (!rst_n) begin
                 port_enable <= 1'b0;
                 port_write <= 1'b0;
                 port_read <= 1'b0;
-            end else if (functional_stop) begin
+            end else if (access_stop) begin
                 port_enable <= 1'b0;
                 port_write <= 1'b0;
                 port_read <= 1'b0;
@@ -171,15 +190,15 @@ module bitmap #(
 
         // address, data and mask move only with an access
         always_ff @(posedge clk) begin
-            if (!functional_stop && render && clearing) begin
+            if (!access_stop && render && clearing) begin
                 port_address <= clear_address;
                 port_data <= 1'b0;
                 port_mask <= {64{1'b1}};
-            end else if (!functional_stop && render && write_request) begin
+            end else if (!access_stop && render && write_request) begin
                 port_address <= write_address;
                 port_data <= 1'b1;
                 port_mask <= write_mask;
-            end else if (!functional_stop && !render && read_request) begin
+            end else if (!access_stop && !render && read_request) begin
                 port_address <= read_address;
             end
         end
@@ -211,14 +230,6 @@ module bitmap #(
         assign macro_address[macro_index] = port_address;
         assign macro_data[macro_index] = port_data;
         assign macro_mask[macro_index] = port_mask;
-        // A core reset clears the memory enables at once, so the macro's bist enable falls two
-        // cycles after them. The hold registers carry no reset for that reason.
-        logic [1:0] port_bist_enable_hold;
-
-        always_ff @(posedge clk) begin
-            port_bist_enable_hold <= {port_bist_enable_hold[0], port_bist_enable};
-        end
-
         assign macro_bist_enable[macro_index] = port_bist_enable | port_bist_enable_hold[1];
         assign macro_bist_memory_enable[macro_index] = port_bist_memory_enable;
         assign macro_bist_write[macro_index] = port_bist_write;

@@ -225,10 +225,10 @@ module mbist_ctrl (
     // A core reset clears the memory enables at once, so the macros' bist enable falls two
     // cycles after them. The hold registers carry no reset for that reason, and functional
     // access stays stopped until the fall is two cycles old, however short the reset.
-    logic [2:0] bist_enable_hold;
+    logic [3:0] bist_enable_hold;
 
     always_ff @(posedge clk) begin
-        bist_enable_hold <= {bist_enable_hold[1:0], bist_enable_request};
+        bist_enable_hold <= {bist_enable_hold[2:0], bist_enable_request};
     end
 
     assign bist_enable = bist_enable_request | bist_enable_hold[1];
