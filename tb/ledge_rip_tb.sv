@@ -434,10 +434,13 @@ module ledge_rip_tb;
   endtask
 
   // start-of-scan and index pulses, raised in order by one process: the first edge that samples
-  // the pin high is the target - 2, and the pin stays high for four edges
+  // the pin high is the target - 2, and the pin stays high for four edges (sos_edges for a
+  // start-of-scan)
+  int sos_edges = 4;
   int pulse_target [0:7];
   bit pulse_index [0:7];
   int pulse_mode [0:7];
+  int pulse_edges [0:7];
   int pulses_issued = 0;
   int pulses_raised = 0;
   event pulse_issued_event;
@@ -453,6 +456,7 @@ module ledge_rip_tb;
     pulse_target[ticket % 8] = target;
     pulse_index[ticket % 8] = is_index;
     pulse_mode[ticket % 8] = mode;
+    pulse_edges[ticket % 8] = is_index ? 4 : sos_edges;
     pulses_issued = pulses_issued + 1;
     -> pulse_issued_event;
     while (pulses_raised <= ticket) begin
@@ -516,12 +520,31 @@ module ledge_rip_tb;
       end
       pulses_raised = pulses_raised + 1;
       -> pulse_raised_event;
-      wait_cycle(s + 1);
+      wait_cycle(s - 3 + pulse_edges[slot]);
       #(core_period_ns * 0.35);
       index_in = 1'b0;
       sos_in = 1'b0;
     end
   end
+
+  // a pin driven outside the pulse process, for pulses that the bench does not count; edge
+  // `first_edge` is the first to sample the new level
+  task automatic set_pin(input bit is_index, input int first_edge, input logic level);
+    if (core_cycle >= first_edge - 1) begin
+      bench_fail($sformatf("%s change for cycle %0d scheduled too late, in cycle %0d",
+                           is_index ? "index_in" : "sos_in", first_edge, core_cycle));
+    end
+    wait_cycle(first_edge - 1);
+    #(core_period_ns * 0.35);
+    if (level && (is_index ? index_in : sos_in)) begin
+      bench_fail($sformatf("%s still high from the pulse process in cycle %0d", is_index ? "index_in" : "sos_in", core_cycle));
+    end
+    if (is_index) begin
+      index_in = level;
+    end else begin
+      sos_in = level;
+    end
+  endtask
 
   // flags against what the bench caused since the last check, then cleared
   task automatic check_flags(input string what);
@@ -971,6 +994,9 @@ module ledge_rip_tb;
     int d;
     int hi;
     int counted_facet;
+    int render;
+    logic [31:0] first_read;
+    logic [31:0] second_read;
     load_case("basic");
     power_on();
     configure(7);
@@ -997,6 +1023,7 @@ module ledge_rip_tb;
     end
     stream_tile(0, 20);
     wait_ready(0, 6000, hi);
+    check_render_cycles(0, d, 1'b0, 0, hi, render);
     s = next_sos(s);
     sos_at(s, EXPECT_BLANK);
     u_print.queue_tile_now(0);
@@ -1008,6 +1035,15 @@ module ledge_rip_tb;
     check_sweep_reads(s, counted_facet);
     expect_printed(s, 0);
     check_flags("reads of a print");
+
+    // RENDER_CYCLES kept with no tile rendering
+    ahb_read(REG_RENDER_CYCLES, first_read);
+    wait_cycles(2000);
+    ahb_read(REG_RENDER_CYCLES, second_read);
+    if (first_read[15:0] != 16'(render) || second_read[15:0] != 16'(render)) begin
+      bench_fail($sformatf("RENDER_CYCLES reads %0d and then %0d with no tile rendering, the last completed tile took %0d",
+                           first_read[15:0], second_read[15:0], render));
+    end
   endtask
 
   // R3 a trapezoid placed above the tile by REF, a pad across x = 4,096
@@ -1295,8 +1331,11 @@ module ledge_rip_tb;
     wait_ready(2, 6000, hi);
     print_ready_tile(2, s, d);
 
-    // a tile completed after a negative decision waits one sweep
+    // a tile completed after a negative decision waits one sweep, and RENDER_CYCLES reads 0 until
+    // it completes, as tile 2 was the first after the core reset
     u_axis.send(tile_first[3], tile_last[3] - 2, 20);
+    wait_cycle(s + 2000);
+    ahb_expect(REG_RENDER_CYCLES, 32'hFFFF, 32'h0, "RENDER_CYCLES while the first tile rendered from a swap since the core reset is incomplete");
     wait_cycle(s + SWEEP_END + 20);
     u_axis.send(tile_last[3] - 1, tile_last[3], 0);
     wait_ready(3, 2000, hi);
@@ -1319,6 +1358,7 @@ module ledge_rip_tb;
     int d;
     int hi;
     int before_reset;
+    int origin;
     logic [31:0] status;
     load_case("basic");
     power_on();
@@ -1391,6 +1431,45 @@ module ledge_rip_tb;
     sos_at(s, EXPECT_PRINT);
     expect_printed(s, 1);
     check_flags("after the core reset");
+
+    // sos_in high at the end of a core reset, with pulses 150 cycles wide
+    sos_edges = 150;
+    s = next_sos(s);
+    origin = s - 2;
+    sos_at(s, EXPECT_BLANK);
+
+    // one step per facet, kept over the reset
+    /* verilator unroll_disable */
+    for (int e = 0; e < 96; e++) begin
+      ahb_write(REG_FTHETA + 16'(4 * e), 32'(1000 + 3 * (e / 32)));
+    end
+
+    // pulse 1 comes during the reset and outlasts it
+    wait_cycle(origin + 3999);
+    core_reset_assert();
+    set_pin(1'b0, origin + 4200, 1'b1);
+    wait_cycle(origin + 4299);
+    core_reset_release();
+    set_pin(1'b0, origin + 4350, 1'b0);
+    wait_core_reset_state(1'b0);
+    ahb_expect(REG_STATUS, 32'h1FFF, 32'h0, "STATUS after a core reset that ended with sos_in high");
+
+    // facets 0 to 2 from the index on
+    stream_tile(0, 20);
+    configure(0);
+    wait_ready(0, 2500, hi);
+    index_at(origin + 8362);
+    s = origin + 8402;
+    sos_at(s, EXPECT_PRINT);
+    u_print.queue_tile_now(0);
+    d = s;
+    wait_cycle(s + 100);
+    ahb_expect(REG_STATUS, 32'hF07, 32'h007, "STATUS in the sweep of the first start-of-scan after the index");
+    print_tile(1, 20, 1'b0, s, d);
+    print_tile(0, 20, 1'b1, s, d);
+    expect_printed(s, 0);
+    sos_edges = 4;
+    check_flags("start-of-scan high at the end of a core reset");
   endtask
 
   // R7 core reset alone in mid-traffic, the ports while it is held, a transfer on each port in
@@ -1453,6 +1532,7 @@ module ledge_rip_tb;
     int accepted_before;
     bit error;
     logic [31:0] data;
+    logic [31:0] status;
     logic [6:0] tap_status;
     load_case("basic");
     power_on();
@@ -1520,6 +1600,42 @@ module ledge_rip_tb;
     print_tile(1, 20, 1'b0, s, d);
     expect_printed(s, 1);
     check_flags("after the core resets");
+
+    // index_in high at the end of a core reset
+    s = core_cycle + 320;
+    wait_cycle(s - 301);
+    core_reset_assert();
+    set_pin(1'b1, s - 22, 1'b1);
+    set_pin(1'b0, s - 2, 1'b1);
+    set_pin(1'b0, s + 3, 1'b0);
+    wait_cycle(s + 99);
+    core_reset_release();
+    set_pin(1'b1, s + 178, 1'b0);
+    wait_core_reset_state(1'b0);
+    ahb_expect(REG_STATUS, 32'h1FFF, 32'h0, "STATUS after a core reset that ended with index_in high");
+
+    // a complete tile waits while the facet is unknown
+    configure(0);
+    stream_tile(1, 20);
+    wait_ready(1, 3000, hi);
+    s = next_sos(s);
+    sos_at(s, EXPECT_BLANK);
+    wait_cycle(s + 200);
+    ahb_read(REG_STATUS, status);
+    if (status[STATUS_FACET_KNOWN] || !status[STATUS_SWEEP_ACTIVE] || status[STATUS_UNPRINTED] || status[7:4] != 4'hF) begin
+      bench_fail($sformatf("STATUS is %08h in the sweep after a core reset that ended with index_in high", status));
+    end
+
+    // The next index comes after facet 1 instead of a revolution later, to keep the run short. With
+    // the facet unknown it sets no index_error.
+    index_at(s + SWEEP_END + 20);
+    s = next_sos(s);
+    sos_at(s, EXPECT_BLANK);
+    u_print.queue_tile_now(1);
+    s = next_sos(s);
+    sos_at(s, EXPECT_PRINT);
+    expect_printed(s, 1);
+    check_flags("index high at the end of a core reset");
   endtask
 
   // fabric reset alone: printing goes on, a start-offset write in flight leaves the old or the
@@ -1824,6 +1940,7 @@ module ledge_rip_tb;
     int hi;
     int started;
     int accepted_before;
+    int delay;
     logic [3:0] captured;
     logic [63:0] shifted;
     logic [6:0] tap_status;
@@ -1982,6 +2099,37 @@ module ledge_rip_tb;
     bist_run(5'b00001, "bit 31 of word 0 stuck at 0 in the f-theta table");
     plant_fault("", 0, 0, 1'b0);
     bist_run(5'b00000, "no fault");
+
+    // core resets at random points of eight BIST runs, judged by the enable checks of the SRAM
+    // wrapper and the macro models
+    u_jtag.ir_scan(IR_MBIST_CTRL, captured);
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 8; trial++) begin
+      delay = $urandom_range(4000, 1000);
+      u_jtag.dr_scan(64'h1, 1, shifted);
+      started = u_jtag.update_dr_cycle;
+      bist_since_reset = 1'b1;
+      u_print.entry_written = 512'h0;
+      wait_cycle(started + delay);
+      ahb_read(REG_STATUS, status);
+      if (!status[STATUS_BIST_ACTIVE]) begin
+        bench_fail($sformatf("BIST not running %0d cycles after its start, before core reset %0d", core_cycle - started, trial));
+      end
+      $display("core reset %0d in a BIST run, %0d cycles after its start", trial, core_cycle - started);
+      core_reset_assert();
+      wait_cycles(4);
+      core_reset_release();
+      wait_core_reset_state(1'b0);
+      u_jtag.dr_scan(64'h0, 1, shifted);
+    end
+    tap_read_status(tap_status);
+    if (tap_status != 7'h0) begin
+      bench_fail($sformatf("MBIST_STATUS is %07b after the core resets in BIST runs", tap_status));
+    end
+    configure(4);
+    start_printing(0, 20, s, d);
+    expect_printed(s, 0);
+    check_flags("core resets during BIST");
   endtask
 
   // registers, responses and the interrupt
