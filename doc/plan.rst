@@ -1016,31 +1016,49 @@ first.
      - Write cycles
      - With the clear
      - Margin to 4,096
+     - Measured
    * - 1
      - 750
      - 2,238
      - 1,488 (one pair a cycle, 1.98 cycles a span)
      - 2,000
      - 2,096
+     - 2,007 and 2,010
    * - 2
      - 1,500
      - 4,477
      - 2,238 (two slots a cycle)
      - 2,750
      - 1,346
+     - 3,135 and 3,128
    * - 3
      - 2,250
      - 6,715
      - 3,357 (two slots a cycle)
      - 3,869
      - 227
+     - 4,221 and 4,359, **misses the sweep**
 
-With the one rasterizer of this design the rated tile of 750 spans a band
-renders in about 2,000 cycles, under half a sweep. Two rasterizers would take
-about 2,750 cycles for twice the spans. Three would leave 227 cycles (5.5%) for
-pipeline fill, dispatch and feed, too little, and would need the clear hidden
-behind printing. ``FIGURE render_cycles`` of the workload run measures the
-figure.
+The measured column comes from ``make render-load`` (``scripts/render_load/``),
+which builds the partition at each ``RASTERIZERS`` value and renders two tiles
+after a swap, each of 750 spans per rasterizer, 128 pixels wide at random
+sub-pixel positions, in pieces of 16 lines sent as fast as the credits allow.
+The figure is the cycles from ``step_swap`` to ``tile_done`` at the
+partition's pins, clear included.
+
+With the one rasterizer of this design the rated tile renders in about 2,000
+cycles, under half a sweep. ``RASTERIZERS`` = 3 does not meet the sweep: 2,250
+spans take up to 4,359 cycles, 263 more than 4,096, so a partition built with
+three rasterizers underruns at its rated load. Two rasterizers render 1,500
+spans in about 3,130 cycles, inside the sweep but 380 cycles above the
+budget. The budget assumes that every write slot is filled. A rasterizer
+writes a three-word span as a pair and then a single word, and takes no new
+write until both halves are accepted, so when every waiting write has the same
+word parity the other macro's slot stays idle. A copy of the render-load bench
+with counters added (not kept) found one slot unused, after the clear, in
+about 750 of 2,620 cycles with two rasterizers and in 700 to 960 of about
+3,800 with three, and never while a write of the other parity waited. ``FIGURE render_cycles`` of the workload run measures
+the figure of the built design at the top.
 
 The rasterizers can only be as fast as their feed. The stream carries one beat
 a cycle and two beats a record, and the clipping stage takes one trapezoid a

@@ -137,3 +137,9 @@ flat-timing-reference-fails: $(CHECKS)/netlist/ledge_rip.v $(CHECKS)/netlist/led
 	grep -Eq '^FLAT func  slow reference clk_core .* pin u_band0/[^ ]+ arrival none .*s_axis_tdata.* fault not a register of the top$$' \
 		$(CHECKS)/flat_timing_band_reference/func.slow.log
 	grep -Eq '^FLAT func  slow setup .* reference faults [1-9]' $(CHECKS)/flat_timing_band_reference/func.slow.log
+
+# render time of one partition at each rasterizer count, on the rated load; outside CI
+.PHONY: render-load
+
+render-load:
+	RENDER_LOAD_THREADS=$(CHECK_THREADS) scripts/render_load/run.sh $(BUILD)/checks/render_load
