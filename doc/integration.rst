@@ -541,7 +541,8 @@ the interface specification, section Resets, and summarized here:
        flags, ``CTRL``, the facet, the BIST engines
      - memory contents (the f-theta table among them), the fab registers,
        the TAP
-     - ``s_axis_tready`` 0, ``mod_out`` 0, AHB core addresses answer ERROR,
+     - ``s_axis_tready`` 0, ``mod_out`` 0 from the first ``clk_core`` edge
+       after the assertion, AHB core addresses answer ERROR,
        ``core_in_reset`` 1 at AHB and TAP
      - ``s_axis_tready`` rises a few cycles later. Each band clears its
        render tile, and the facet is unknown until the next ``index_in``
@@ -558,7 +559,9 @@ the interface specification, section Resets, and summarized here:
      - the core and fabric domains, but a running BIST ends as its start
        level falls
      - ``jtag_tdo_en`` 0
-     - the TAP is in Test-Logic-Reset
+     - the TAP stays in Test-Logic-Reset for the first two rising edges of
+       ``jtag_tck`` and follows ``jtag_tms`` from the third, so ``jtag_tms``
+       must be 1 until then
 
 Programming
 -----------
@@ -601,7 +604,8 @@ band-balanced order, where at every point of the stream the pieces sent so far
 to any two bands differ in number by at most eight, and with at most 1,500
 stream records a tile (records walked in cells are not counted). ``sos_in``
 and ``index_in`` must be high and low for at least three ``clk_core`` cycles
-each.
+each. A pin that is high when the core reset ends gives no pulse until it has
+been sampled low.
 
 Scan
 ----
@@ -696,7 +700,8 @@ the TAP, which has a 4-bit instruction register and no boundary register.
      - 32 bits, 0x1ED6_E001
    * - 1000
      - ``MBIST_CTRL``
-     - 1 bit, the start level, taken at Update-DR
+     - 1 bit, the start level, taken at Update-DR. Capture-DR loads the
+       current start level.
    * - 1001
      - ``MBIST_STATUS``
      - 7 bits: 0 ``done``, 1 ``fail`` of the top's macros, 5:2 ``fail`` of

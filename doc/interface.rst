@@ -417,7 +417,9 @@ Start-of-scan and index
 rising-edge detect. The synchronized start-of-scan is high in cycle S, where
 rising edge S is the third rising edge of ``clk_core`` at which ``sos_in`` is
 sampled high (edges S-2, S-1 and S, counting the first edge that samples it
-high as S-2). ``index_in`` is synchronized the same way.
+high as S-2). ``index_in`` is synchronized the same way. A pin that is already
+high when the core reset ends gives no pulse: after a core reset, a pulse
+counts only once the pin has been sampled low.
 
 A start-of-scan is accepted when it comes at least 4,160 cycles after the
 previously accepted one (4,096 cycles of sweep, the swap decision and the
@@ -427,8 +429,9 @@ starts no sweep. The first start-of-scan after a core reset is accepted.
 
 The facet of an accepted start-of-scan is 0 if a synchronized index pulse came
 since the previous accepted start-of-scan, and otherwise the previous facet
-plus 1, modulo 16. If that index pulse comes while a facet is known and the
-previous facet was not 15, the ``index_error`` flag is set. An index pulse
+plus 1, modulo 16. An index pulse sets ``index_error`` when a start-of-scan has
+been accepted since the facet became known and the facet of the last accepted
+one is not 15. An index pulse
 synchronized in the same cycle as an accepted start-of-scan counts for the next
 one. The facet is unknown from a core reset until the first synchronized index
 pulse. Until then every sweep is blank and no tile is swapped, so nothing
@@ -511,7 +514,9 @@ Render time
 ~~~~~~~~~~~
 
 ``RENDER_CYCLES`` holds the cycles from the last swap to the cycle in which the
-top sees the last band's ``tile_done``. With one rasterizer the budget for a
+top sees the last band's ``tile_done``. The first tile after a core reset is
+not measured, and ``RENDER_CYCLES`` reads 0 until a tile started by a swap
+completes. With one rasterizer the budget for a
 tile of 750 two-word spans a band, sent in band-balanced order, is 4,096
 cycles.
 
@@ -535,7 +540,9 @@ all-one words. ``done`` is set when every engine has finished and ``fail``
 records each engine that read a wrong word. Both hold until the start level
 falls, and then read 0. When the start level falls, the engines leave BIST (``A_BIST_EN`` falls, with the same two-cycle guard).
 
-During a run an AHB read of ``FTHETA`` returns 0 and a write is dropped.
+From the start of a run until the next core reset the block stays as during
+the run: the stream is not accepted, sweeps are blank, no swap is made, and an
+``FTHETA`` read returns 0 and a write is dropped.
 BIST overwrites the cell memory, the f-theta table and both tiles. Function
 resumes only after a core reset and a reload of the table, the cells and the
 tiles.
@@ -581,7 +588,8 @@ the core has acknowledged.
      - read
      - 0 ``facet_known``, 1 ``unprinted``, 2 ``sweep_active``,
        3 ``blank_pending``, 7:4 ``tile_done`` of bands 0 to 3,
-       11:8 ``facet``, 12 ``bist_active``
+       11:8 ``facet``, 12 ``bist_active`` (1 from the start of a run until
+       its engines have left BIST)
    * - 0x0018
      - ``IRQ_STATUS``
      - core
@@ -639,7 +647,8 @@ register. The block has no pads, so it has no boundary register.
      - 32 bits, 0x1ED6_E001
    * - 1000
      - ``MBIST_CTRL``
-     - 1 bit, the start level (updated in Update-DR)
+     - 1 bit, the start level (updated in Update-DR). Capture-DR loads the
+       current start level.
    * - 1001
      - ``MBIST_STATUS``
      - 7 bits: 0 ``done``, 1 ``fail`` of the top, 5:2 ``fail`` of bands 0
@@ -670,7 +679,8 @@ never samples a word that changes under a reset.
      - every core register, both tiles' state, credits, start offsets, flags,
        ``CTRL``, the facet, the BIST engines
      - memory contents, the fab registers, the TAP
-     - ``s_axis_tready`` 0, ``mod_out`` 0, AHB core addresses answer ERROR,
+     - ``s_axis_tready`` 0, ``mod_out`` 0 from the first ``clk_core`` edge
+       after the assertion, AHB core addresses answer ERROR,
        ``FAB_STATUS.core_in_reset`` and ``MBIST_STATUS.core_in_reset`` 1
      - ``s_axis_tready`` rises a few cycles after the release; a beat offered
        earlier waits for it. Each band first clears its render tile.
@@ -687,10 +697,14 @@ never samples a word that changes under a reset.
        Test-Logic-Reset through TMS leaves as it is)
      - the core and fab domains; a running BIST ends as its start level falls
      - ``jtag_tdo_en`` 0
-     - the TAP is in Test-Logic-Reset
+     - the TAP stays in Test-Logic-Reset for the first two rising edges of
+       ``jtag_tck`` and follows ``jtag_tms`` from the third, so ``jtag_tms``
+       must be 1 until then
 
-A core-register transfer that is waiting when the core reset asserts ends with
-ERROR. A transfer that is waiting when the fabric reset asserts is dropped by
+A core-register transfer in progress when the core reset asserts ends with
+ERROR, unless the core performed it before the reset, when it may end OKAY (a
+read with the value from before the reset). A write that ends with ERROR may
+have been performed. A transfer that is waiting when the fabric reset asserts is dropped by
 the fabric end, and the core end finishes or abandons it without acknowledging
 into the reset domain.
 
@@ -713,7 +727,8 @@ Errors
      - a start-of-scan within 4,160 cycles of the last accepted one
      - the start-of-scan is ignored
    * - ``index_error``
-     - an index pulse not after facet 15, while the facet is known
+     - an index pulse when a start-of-scan has been accepted since the facet
+       became known and the facet of the last accepted one is not 15
      - the facet count restarts at 0 as usual
 
 Band partition ports
@@ -797,6 +812,8 @@ to its pin, so every port's timing is one register to one register.
 If ``step_sweep`` is at the band's pin in cycle T, ``step_pitch`` carries
 ``step(k)`` in cycle T+k, and pixel k leaves ``mod_out`` in cycle T+5+k. The top
 drives ``step_sweep`` in cycle S+1. It drives ``step_swap`` at least 4,097 cycles
-after a ``step_sweep`` and at least 32 cycles before the next one. While
+after a ``step_sweep`` and at least 32 cycles before the next one. A cfg write
+at the pins in a cycle before ``step_swap`` is used by that swap, and one in its
+cycle or later is not. While
 ``bist_en`` is 1 the band makes no functional access, and it raises the macros'
 ``A_BIST_EN`` two cycles after it has stopped them.
