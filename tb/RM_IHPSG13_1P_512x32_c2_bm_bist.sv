@@ -81,16 +81,15 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
   end
 
   // enables low at edges t-2 to t+2, where edge t is the first to sample the new A_BIST_EN
-  // A simulation has no history before its first edges, so the checks begin at the third edge and
-  // the one two edges after a change at the fourth.
-  int history_edges = 0;
+  // A netlist that starts from a random state moves A_BIST_EN before any reset has acted, so the
+  // check is judged from the release of the power-on reset, on a history kept from the first edge.
   logic [2:0] bist_enable_history = 3'b000;
   logic [1:0] access_history = 2'b00;
   logic access;
 
   always @(posedge A_CLK) begin
     access = A_MEN | A_BIST_MEN;
-    if (history_edges >= 2) begin
+    if (ledge_tb_pkg::power_on_released) begin
       if (A_BIST_EN != bist_enable_history[0] && (access || access_history != 2'b00)) begin
         ledge_tb_pkg::bench_fail($sformatf("access in the two cycles before or the cycle of a change of A_BIST_EN to %b in %m (A_MEN %b, A_BIST_MEN %b, access one and two cycles before %b and %b)",
                                            A_BIST_EN, A_MEN, A_BIST_MEN, access_history[0], access_history[1]));
@@ -99,13 +98,10 @@ module RM_IHPSG13_1P_512x32_c2_bm_bist (
         ledge_tb_pkg::bench_fail($sformatf("access in the cycle after a change of A_BIST_EN to %b in %m (A_MEN %b, A_BIST_MEN %b)",
                                            bist_enable_history[0], A_MEN, A_BIST_MEN));
       end
-    end
-    if (history_edges >= 3 && bist_enable_history[1] != bist_enable_history[2] && access) begin
-      ledge_tb_pkg::bench_fail($sformatf("access in the second cycle after a change of A_BIST_EN to %b in %m (A_MEN %b, A_BIST_MEN %b)",
-                                         bist_enable_history[1], A_MEN, A_BIST_MEN));
-    end
-    if (history_edges < 3) begin
-      history_edges += 1;
+      if (bist_enable_history[1] != bist_enable_history[2] && access) begin
+        ledge_tb_pkg::bench_fail($sformatf("access in the second cycle after a change of A_BIST_EN to %b in %m (A_MEN %b, A_BIST_MEN %b)",
+                                           bist_enable_history[1], A_MEN, A_BIST_MEN));
+      end
     end
     bist_enable_history = {bist_enable_history[1:0], A_BIST_EN};
     access_history = {access_history[0], access};

@@ -395,6 +395,7 @@ module ledge_rip_tb;
     wait_cycles(3);
     #2.7;
     rst_core_n = 1'b1;
+    power_on_released = 1'b1;
     @(posedge jtag_tck);
     #11.0;
     jtag_trst_n = 1'b1;

@@ -61,6 +61,9 @@ package ledge_tb_pkg;
   int bitmap_accesses [0:3];
   int ftheta_reads = 0;
 
+  // power-on core reset released, after many clk_core edges in reset
+  bit power_on_released = 1'b0;
+
   function automatic int find_text(input string path, input string text);
     for (int start = 0; start + text.len() <= path.len(); start++) begin
       if (path.substr(start, start + text.len() - 1) == text) begin
