@@ -346,6 +346,54 @@ beside them and over the outer gaps, and the centre in the rows under them.
 
 .. image:: ../doc/images/ledge_rip_compact_placed_east.png
 
+Trial 17: the cell memory between the gaps of bands 2 and 3
+-----------------------------------------------------------
+
+Trial 17 tried the arrangement that the cut counts above point to: the cell
+memory pair centred between the gaps of bands 2 and 3, the f-theta table in
+the macro row west of unit 1, and the centre (expander, stream buffer and the
+clip's shared front, without the capture registers and the BIST controller)
+in one rectangle over the full height of the north strip between units 1 and
+2 (x 3,382.80 to 4,691.44 um, 402,433 um2 of rows, 37.6% filled). Units 2 and
+3 stand against the cell memory's halos, units 0 and 1 over their gaps, and
+the stream, bus and TAP pins over the centre. It ran on a branch of the flow
+that is not kept, on the netlist of this session's mended RTL (commit
+7627104) and on the partition views of the layout run of that commit, four
+threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Trial 11
+     - Trial 17
+   * - Placed setup WNS, TNS
+     - -0.173 ns, -0.546 ns
+     - -1.940 ns, -398.0 ns
+   * - Setup after the tree's repair
+     - -1.177 ns
+     - -3.105 ns
+   * - Global route probe overflow
+     - 132,480
+     - 231,769 (Metal3 125,180, Metal5 51,669)
+   * - Global route demand
+     - 1,048,004
+     - 1,487,367
+   * - Nets across the cell memory's middle
+     - 908
+     - 716 (x = 6,100 um)
+
+Fewer nets crossed the cell memory, but the top's control logic
+(``sweep_ctrl``, ``core_regs`` and ``mbist_ctrl``) gathered around the
+f-theta table at x = 2.0 to 2.7 mm, 1,162 nets crossed x = 2,500 um and
+2,554 crossed x = 4,700 um, and the demand rose by 42%. The congestion spread
+from x = 2.1 to 6.2 mm, over the units and the centre as much as over the
+macros, so the strip as a whole, not only the span under a macro, lacked
+tracks. Placed setup failed on chains of up to 19 ``rebuffer`` cells that
+repair had strung on the expander's offset paths, and on ``nest_error``,
+whose register stood at x = 2,041 um with its driving logic in the centre
+(one wire of 3.16 ns). The arrangement was not kept.
+
 Before and after
 ----------------
 
