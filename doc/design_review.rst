@@ -110,10 +110,13 @@ documents and records, and row C5 from the compact outline's placed trials.
      - Every ``A_MEN`` and ``A_BIST_MEN`` is low from two cycles before to
        two cycles after each change of ``A_BIST_EN``, and the requesters are
        stopped for the whole run. Function resumes only after a core reset
-       and a reload.
+       and a reload. A core reset clears the enables at once, so
+       ``A_BIST_EN`` falls two cycles later, from registers that carry no
+       reset, and functional access waits until that fall is two cycles old.
      - ``test=mbist``: BIST started mid-print, then a core reset, a reload
-       and a correct print; the SRAM wrappers' assertion on the cycles
-       around ``A_BIST_EN``
+       and a correct print, and eight core resets in the middle of BIST
+       runs; the SRAM wrappers' assertion and the bench's macro models on
+       the cycles around ``A_BIST_EN``, in RTL and netlist runs
    * - R9
      - Beam 15 with a start offset of +40 pixels reaches word 64 at the end
        of the sweep, address 512 wraps to 0, and it prints the first 40
@@ -158,9 +161,13 @@ documents and records, and row C5 from the compact outline's placed trials.
        pulse.
      - serious
      - After a core reset the facet is unknown until the first index pulse.
-       Until then every sweep is blank and no tile is swapped.
+       Until then every sweep is blank and no tile is swapped. A pin that is
+       still high when the reset ends gives no pulse until it has been
+       sampled low, so neither a start-of-scan nor an index comes from a
+       level held through the reset.
      - ``test=sos``: a core reset mid-revolution, nothing printed before an
-       index
+       index, and a reset that ends while ``sos_in`` is high;
+       ``test=reset_core``: a reset that ends while ``index_in`` is high
    * - S3
      - An idle swap made just before a start-of-scan starts a print from
        windows that the prefetch has not filled yet. Separately, after a

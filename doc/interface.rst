@@ -538,7 +538,10 @@ four bitmap macros, all with March C- (write 0 up; read 0 write 1 up; read 1
 write 0 up; read 0 write 1 down; read 1 write 0 down; read 0), on all-zero and
 all-one words. ``done`` is set when every engine has finished and ``fail``
 records each engine that read a wrong word. Both hold until the start level
-falls, and then read 0. When the start level falls, the engines leave BIST (``A_BIST_EN`` falls, with the same two-cycle guard).
+falls, and then read 0. When the start level falls, the engines leave BIST
+(``A_BIST_EN`` falls, with the same two-cycle guard). A core reset during a
+run clears the enables at once and ``A_BIST_EN`` two cycles later, and no
+functional access reaches a macro in the two cycles after that fall.
 
 From the start of a run until the next core reset the block stays as during
 the run: the stream is not accepted, sweeps are blank, no swap is made, and an
