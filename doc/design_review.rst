@@ -324,9 +324,12 @@ documents and records, and row C5 from the compact outline's placed trials.
        the cell memory, so the fix lies in the plan's arrangement of the
        centre, not in the band's depth. 908 north-strip nets cross the cell
        memory's middle on trial 11, not 490; putting the clip's front east
-       of the cell memory raised the overflow to 317,449.
-     - global route of compact trial 11 (``runs/compact-trials.rst``); trial
-       7's route was stopped before its report
+       of the cell memory raised the overflow to 317,449. Moving the cell
+       memory between the gaps of bands 2 and 3 (trial 17) cut the nets
+       across it to 716 but spread the control logic, and the overflow rose
+       to 231,769 over the whole strip from x = 2.1 to 6.2 mm.
+     - global route of compact trials 11 and 17 (``runs/compact-trials.rst``);
+       trial 7's route was stopped before its report
    * - C5
      - The clip's stall register enables every clip register, the band units'
        too, through one register stage. With units 0 and 3 over their gaps,

@@ -704,3 +704,25 @@ is in the file named in the last column.
      -
      -
      - ``compact-trials.rst``
+   * - compact trial 17, cell memory between the gaps of bands 2 and 3, on the mended RTL (commit 7627104)
+     - ``ledge_rip`` (compact)
+     - clock tree and global route probe; left out
+     - -1.940 (placed), -3.105 (tree)
+     - -398.0 (placed), -418.0 (tree)
+     -
+     - 231,769
+     -
+     - 54,242 (placed)
+     - 860,733 (placed)
+     - ``compact-trials.rst``
+   * - render load, ``RASTERIZERS`` 1, 2 and 3, ``make render-load`` at commit 6a3fc8f
+     - ``ledge_band`` (RTL)
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``render-load.rst``
