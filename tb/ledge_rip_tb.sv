@@ -434,6 +434,18 @@ module ledge_rip_tb;
     u_print.clear_queue();
   endtask
 
+  // asserted and released between two rising edges, the shortest core reset
+  task automatic core_reset_pulse();
+    @(posedge clk_core);
+    #(core_period_ns * 0.3);
+    rst_core_n = 1'b0;
+    u_print.cut(core_cycle, 4);
+    forget_core_state();
+    #(core_period_ns * 0.4);
+    rst_core_n = 1'b1;
+    u_print.clear_queue();
+  endtask
+
   // start-of-scan and index pulses, raised in order by one process: the first edge that samples
   // the pin high is the target - 2, and the pin stays high for four edges (sos_edges for a
   // start-of-scan)
@@ -1934,6 +1946,10 @@ module ledge_rip_tb;
   // bands still have odd-word writes left, so 140 sits in the middle.
   localparam int BACKLOG_WAIT = 140;
 
+  // Wait from the BIST start to a short core reset: the band March is then about 250 words into
+  // its second element, and the low words of every tile hold 1s.
+  localparam int SHORT_RESET_WAIT = 1000;
+
   // R8 memory BIST through the tap while printing, then a core reset and a reload
   task automatic run_mbist();
     int s;
@@ -2120,6 +2136,30 @@ module ledge_rip_tb;
       core_reset_assert();
       wait_cycles(4);
       core_reset_release();
+      wait_core_reset_state(1'b0);
+      u_jtag.dr_scan(64'h0, 1, shifted);
+    end
+
+    // shortest core resets in a BIST run, over one edge and then between two edges; the print
+    // below shows the tile clear reaching the words that the March left at 1
+    /* verilator unroll_disable */
+    for (int trial = 0; trial < 2; trial++) begin
+      u_jtag.dr_scan(64'h1, 1, shifted);
+      started = u_jtag.update_dr_cycle;
+      bist_since_reset = 1'b1;
+      u_print.entry_written = 512'h0;
+      wait_cycle(started + SHORT_RESET_WAIT);
+      ahb_read(REG_STATUS, status);
+      if (!status[STATUS_BIST_ACTIVE]) begin
+        bench_fail($sformatf("BIST not running %0d cycles after its start, before short core reset %0d", core_cycle - started, trial));
+      end
+      $display("short core reset %0d in a BIST run, %0d cycles after its start", trial, core_cycle - started);
+      if (trial == 0) begin
+        core_reset_assert();
+        core_reset_release();
+      end else begin
+        core_reset_pulse();
+      end
       wait_core_reset_state(1'b0);
       u_jtag.dr_scan(64'h0, 1, shifted);
     end
