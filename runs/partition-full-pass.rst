@@ -880,3 +880,81 @@ into a folder of its own, beside the top's GDS and signoff run, took 16 minutes:
    * - spare share, farthest cell
      - 0.93%, 142.9 um
      - 0.97%, 142.9 um
+
+Pass 18: the mended RTL, ``make signoff`` at commit d48492a
+-----------------------------------------------------------
+
+Pass 18 is the partition with the RTL mends of ``rtl-mends.rst`` (the
+bitmap's ``A_BIST_EN`` hold registers and access stop) and the flow of
+release 1.0, unchanged. ``make signoff`` in a clean checkout of commit
+d48492a, with an empty build folder, started at 08:00 UTC on 24 December.
+A first layout of the mended RTL (commit 7627104, in the working build
+folder) had given the same partition figures, and its signoff run failed only
+gatesim: the bench's macro models judged the ``A_BIST_EN`` guard from the
+third edge of a netlist started from a random state, before any reset had
+acted, and failed every run at 18.668 ns. The models now judge it from the
+release of the power-on reset (commit 4599f89).
+
+The flow moved the 502 port delays by up to 0.062 ns. Global route ended
+with 40,631 cells and 2,709 decap cells, and the ECO found nothing to
+repair::
+
+    timing before repair round 1: setup WNS 0.006 ns TNS 0.000 ns, hold WNS 0.025 ns TNS 0.000 ns; 0 pins over their capacitance limit
+    timing repair: 0 rounds, 0 cells added or changed, 0 nets routed again
+    router DRC markers after 0
+
+Routed views after 1,486 s, the GDS with fill 688 s later, and the whole
+signoff run took 1,802 s::
+
+    PASS  lvs          10 of 10 items passed, 655 s
+    PASS  ir           2 of 2 items passed, 742 s
+    PASS  gatesim      24 of 24 items passed, 771 s
+    PASS  mutants      2 of 2 items passed, 1280 s
+    PASS  drc          3 of 3 items passed, 1798 s
+    SIGNOFF PASS ledge_band: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Record of figures: setup +0.245 ns, hold +0.057 ns, 763,630 um2 of cells,
+2,380,790 um of wire, 45.24 mW, 22,408 cells synthesized; IR drop VDD
+0.033%, VSS 0.035%. ``make LEVEL=ledge_band check-final`` passed: routed
+utilization 56.5% (within one point of 56%), core 1,989.60 by 1,243.62 um
+(1.600:1), decap 4.39%, 345 spare gates in 69 groups (0.93% of 37,117
+cells, window 0.85% to 1.15%), farthest cell 143.5 um from a group, 12
+chains of 501 or 502 flops. Mutant survivors noted by the run:
+``rtl/band_mbist.sv:48`` (``state == ENTER`` stuck at 1, in ``armed``) and
+``rtl/bitmap.sv:65`` (``!access_stop`` stuck at 1, in ``clear_address``);
+both are listed in ``mutants.rst``.
+
+``signoff run signoff/ledge_band.toml --release -j 4`` on the same build,
+into a folder of its own, beside the top's build and signoff run, took 24
+minutes::
+
+    PASS  drc          3 of 3 items passed, 834 s
+    PASS  ir           2 of 2 items passed, 1322 s
+    PASS  mutants      2 of 2 items passed, 1406 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS ledge_band: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table:: Partition, passes 17 and 18
+   :header-rows: 1
+
+   * - Figure
+     - Pass 17 (c81d645, release 1.0)
+     - Pass 18 (d48492a)
+   * - signoff verdict
+     - SIGNOFF PASS, 29 checks; ``--release`` 30
+     - SIGNOFF PASS, 29 checks; ``--release`` 30
+   * - setup, hold (ns)
+     - +0.406, +0.065
+     - +0.245, +0.057
+   * - power (mW)
+     - 44.22
+     - 45.24
+   * - cell area (um2)
+     - 748,865
+     - 763,630
+   * - cells synthesized, as routed
+     - 22,590, 36,454
+     - 22,408, 37,117
+   * - spare share, farthest cell
+     - 0.97%, 142.9 um
+     - 0.93%, 143.5 um
