@@ -37,7 +37,13 @@ Design
      - 17,000 each (22,500 at the first synthesis)
      - four ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (bitmap)
 
-The design holds about 82,000 cells and 19 macros *(estimate)*. The partition
+The requirements estimate 17,000 cells a partition, 14,000 at the top and
+82,000 in all. Synthesized, the partition has 22,408 cells and the top 24,698
+of its own, 114,330 in all with four partitions and 19 macros (signoff's size
+check on partition pass 18 and top pass 17). As routed, with scan, the clock
+trees, repair, decap and spare cells, the partition holds 37,117 cells and the
+top 40,380 of its own, 188,848 in all (``make check-final`` on the same
+passes). The partition
 is hardened once and placed four times in the same orientation, and it carries
 no band index. Its one parameter is ``RASTERIZERS`` (1 to 3), which is 1: the
 first synthesis gave 22,502 cells with one rasterizer, about 24,900 with two and

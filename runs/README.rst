@@ -726,3 +726,25 @@ is in the file named in the last column.
      -
      -
      - ``render-load.rst``
+   * - partition pass 18, the mended RTL, ``make signoff`` at commit d48492a (release 1.0.1)
+     - ``ledge_band``
+     - GDS with fill and views; SIGNOFF PASS (29), ``--release`` 30 at d48492a and at 88de62d
+     - +0.245
+     - 0
+     - +0.057
+     -
+     - 0
+     - 37,117
+     - 763,630
+     - ``partition-full-pass.rst``
+   * - top pass 17, on partition pass 18, the same ``make signoff`` (release 1.0.1)
+     - ``ledge_rip``
+     - GDS with fill and views; SIGNOFF PASS (30), ``--release`` 31 at 88de62d; every own check passes
+     - +0.349
+     - 0
+     - +0.073
+     -
+     - 0
+     - 40,380
+     - 688,599
+     - ``top-full-pass.rst``

@@ -406,3 +406,41 @@ survivors, each listed above with its reason::
 The survivors there are top 12, 30 and 103 and partition 17. Partition
 104 did not survive this time: the tool proved it equivalent, as its row
 above argues.
+
+The mended RTL
+--------------
+
+The RTL mends of ``rtl-mends.rst`` moved the draw. The signoff runs of
+``make signoff`` at commit d48492a (partition pass 18, top pass 17) passed
+both bars::
+
+    ledge_band all 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+    ledge_band control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent)
+    ledge_rip all 90 % (at least 85), 27 of 30 caught (5 others proved equivalent)
+    ledge_rip control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 2 set aside)
+
+Two survivors were new. ``bitmap.sv:65`` (partition, ``!access_stop`` stuck
+at 1 in the tile clear's advance) lets the clear run on while the bitmap's
+access stop holds, and ``bitmap.sv:206`` (top, band 0's
+``port_bist_enable`` without its reset) keeps ``A_BIST_EN`` high one cycle
+longer after a core reset. The access stop's hold registers are non-zero only
+just after a core reset that came during BIST, and the ``mbist`` run's resets
+were five cycles long, by which time they had emptied. The ``mbist`` run now
+also resets the core once over a single rising edge and once between two
+edges, 1,012 cycles into a BIST run, with the bands' March in element 1 and
+the low words of both tiles at 1, then reloads and prints (commit 4a44c48).
+With ``bitmap.sv:65`` the print shows the March's 1s in word 0 of every band
+(``beam 0 pixel 29 ... is 1, expected 0``), and with ``mbist_ctrl``'s stop
+taken without its hold registers the f-theta model flags the table's refresh
+read in the second cycle after ``A_BIST_EN`` falls; both were run on copies
+of the RTL with the mutant made by hand. In the ``--release`` runs on the
+same build with that bench, neither new survivor is left::
+
+    ledge_band all 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+    ledge_band control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+    ledge_rip all 93.333 % (at least 85), 28 of 30 caught (5 others proved equivalent)
+    ledge_rip control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 2 set aside)
+
+The survivors left are partition 18 (``band_mbist.sv:48``) and top 12
+(``core_regs.sv:102``), 31 (``bitmap.sv:35``) and 102 (``band_mbist.sv:97``),
+each listed above with its reason.

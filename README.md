@@ -10,7 +10,7 @@ Configuration is AHB-Lite, and memory BIST runs through a JTAG TAP.
 
 ![routed top](doc/images/ledge_rip_routed.png)
 
-The routed top with fill (8,174.4 by 1,787.9 um, top pass 16), drawn by `make
+The routed top with fill (8,174.4 by 1,787.9 um, top pass 17), drawn by `make
 LEVEL=ledge_rip layout_image` (`flow/layout_image.py`) from its GDS: the four
 partitions in a row above the 22.68 um output strip along the south edge,
 with 40 um channels, and the cell memory and f-theta macros in the strip
@@ -18,66 +18,68 @@ along the north edge above the top's logic.
 
 ## Status
 
-Release 1.0 is signed off. `make signoff`, from a clean checkout of commit
-c81d645 in an empty build folder, ran to its end in 109 minutes with 21
-steps passed and none failed:
+Release 1.0.1 is signed off. It is release 1.0's design with three RTL
+defects mended (a start-of-scan or index level held through a core reset,
+`A_BIST_EN` on a core reset during memory BIST, and `RENDER_CYCLES` after a
+swap; `runs/rtl-mends.rst`), laid out again with release 1.0's flow and
+outline. `make signoff`, from a clean checkout of commit d48492a in an empty
+build folder, ran to its end in 132 minutes with 21 steps passed and none
+failed:
 
-- signoff gave the partition (pass 17) SIGNOFF PASS with 29 checks, and its
-  `signoff run --release` on the same build passed 30;
-- signoff gave the top (pass 16) SIGNOFF PASS with 30 checks (setup +0.308
-  ns, hold +0.071 ns, DRC and LVS clean), and its `signoff run --release`
-  on the same build passed 31;
+- signoff gave the partition (pass 18) SIGNOFF PASS with 29 checks;
+- signoff gave the top (pass 17) SIGNOFF PASS with 30 checks (setup +0.349
+  ns, hold +0.073 ns, DRC and LVS clean);
 - every own check passed: the floorplan targets of both levels, scan shift
   through every chain, memory BIST through the TAP on the final netlists,
   the four-state reset check, flat timing in every mode at slow and fast
-  (setup +0.103 ns, hold +0.022 ns), the strict antenna deck, the IR-drop
+  (setup +0.006 ns, hold +0.025 ns), the strict antenna deck, the IR-drop
   sum, the hand-off views, and each check's bad input.
 
-`signoff/pending` is empty. Figures below come from that run (partition
-pass 17 and top pass 16) unless the row names another. The records are in
-`runs/`, and short excerpts of its reports (worst paths, congestion, drop,
-antenna) in `runs/release-excerpts.txt`.
+Two mutants that survived that run led to one more test in the bench
+(commit 4a44c48, a core reset shorter than a cycle during BIST). On the same
+build, `signoff run --release` at commit 88de62d, with that bench, gave
+SIGNOFF PASS with 30 checks for the partition and 31 for the top.
+
+`signoff/pending` is empty. Figures below come from the `make signoff` run
+at d48492a (partition pass 18 and top pass 17) unless the row names another.
+The records are in `runs/`, and short excerpts of release 1.0's reports
+(worst paths, congestion, drop, antenna) in `runs/release-excerpts.txt`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under `--release`: SIGNOFF PASS, 30 checks | partition pass 17, `runs/partition-full-pass.rst` |
-| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.406 ns, hold +0.065 ns | partition pass 17, whole signoff run |
-| Top sign-off and timing, routed | SIGNOFF PASS; setup and hold met | SIGNOFF PASS, 30 checks; under `--release`: SIGNOFF PASS, 31 checks; setup +0.308 ns, hold +0.071 ns | top pass 16, `runs/top-full-pass.rst` |
-| Flat timing, both levels | met in every mode at slow and fast | setup +0.103 ns, hold +0.022 ns | partition pass 17 and top pass 16, `make flat-timing` |
-| Power at the peak workload | first estimate in the plan: 250 mW, each partition about 45 mW | top 228.52 mW, of which each partition 44.22 mW (typical corner, estimate) | top pass 16 and partition pass 17 signoff runs |
-| Render time | at most 4,096 cycles | 2,021 cycles | bench `test=workload` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under `--release` at 88de62d: SIGNOFF PASS, 30 checks | partition pass 18, `runs/partition-full-pass.rst` |
+| Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.245 ns, hold +0.057 ns | partition pass 18, whole signoff run |
+| Top sign-off and timing, routed | SIGNOFF PASS; setup and hold met | SIGNOFF PASS, 30 checks; under `--release` at 88de62d: SIGNOFF PASS, 31 checks; setup +0.349 ns, hold +0.073 ns | top pass 17, `runs/top-full-pass.rst` |
+| Flat timing, both levels | met in every mode at slow and fast | setup +0.006 ns (the partitions' beam accumulator, on the flow's extraction), hold +0.025 ns | partition pass 18 and top pass 17, `make flat-timing` |
+| Power at the peak workload | first estimate in the plan: 250 mW, each partition about 45 mW | top 232.85 mW, of which each partition 45.24 mW (typical corner, estimate) | top pass 17 and partition pass 18 signoff runs |
+| Size | estimates: 17,000 cells a partition, 14,000 at the top, 82,000 in all | synthesized: partition 22,408, top 24,698, 114,330 in all; as routed: partition 37,117, top 40,380, 188,848 in all | signoff's size check and `make check-final`, partition pass 18 and top pass 17 |
+| Render time | at most 4,096 cycles a tile | 2,021 cycles for 750 two-word spans a band with one rasterizer (the requirements' 1,500 with two, in proportion) | bench `test=workload` |
+| Render time with two and three rasterizers | at most 4,096 cycles for 750 spans per rasterizer | two: 3,135 and 3,128 cycles for 1,500 spans; three: 4,221 and 4,359 for 2,250, **missed** (the design is built with one) | `make render-load` at commit 6a3fc8f, `runs/render-load.rst` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
-| Partition outline | 1.6:1 at 56%, die at most 2,530,000 um2 | core 1,989.60 by 1,243.62 um (1.600:1), 55.9% routed, die 2,528,557 um2 | partition pass 17, `make check-final` and signoff goals |
-| Channels between partitions | at most 40 um | 40 um | top pass 16, `make check-final` |
-| Decap | at least 4% of cell area | partition 4.39%; top 13.42% | pass 17 and 16, `make check-final` |
-| Spare cells | about 1%, or the share the 150 um reach needs; every cell within 150 um | partition 0.97% (0.85% to 1.15%), 142.9 um; top 1.32% (1.18% to 1.48%), 142.2 um | pass 17 and 16, `make check-final` |
-| Scan chains | one domain, at most about 600 flops, every chain shifts | partition 12 chains of 500 or 501 flops; top 7 core chains of 524 or 525 and the fabric chain of 98; all 12 and 56 chains shift | pass 17 and 16, `make check-final` and `make scan-shift` |
-| Memory BIST on the final netlists | passes through the TAP on all 19 SRAMs, fails on a stuck bit | passes, and a stuck bit in each of the 19 SRAMs fails exactly its engine (21 runs); the bench's `mbist` run passes on both netlists | pass 17 and 16, `make bist-final` |
-| IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition VDD 0.035%, VSS 0.037%; top VDD 0.736%, VSS 0.723%; summed at 1.25 times peak power VDD 0.964%, VSS 0.951% against 2% | pass 17 and 16 signoff runs, `make ir-sum` |
-| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: no gate of the top's GDS over a ratio of 220 (highest 209.7) | pass 17 and 16 signoff runs; `make antenna-strict` |
-| Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs of pass 17 and 16; `runs/mutants.rst` for the survivors (bench at commit a35e077) |
-| Compact top outline | die at most 13,200,000 um2 after rounding to whole rows, signed off | die 8,174.40 by 1,614.06 um, 13,193,992 um2; not signed off: setup -0.173 ns placed, -1.177 ns after the tree; global route overflows (132,480) | compact trial 11, `runs/compact-trials.rst` |
-| CI (`make ci`) | passes | 14 passed, 0 failed, 616 s (`.ci/run`) | fresh clone, empty HOME, commit 89d6502; the commit after it changes this row |
+| Partition outline | 1.6:1 at 56%, die at most 2,530,000 um2 | core 1,989.60 by 1,243.62 um (1.600:1), 56.5% routed, die 2,528,557 um2 | partition pass 18, `make check-final` and signoff goals |
+| Channels between partitions | at most 40 um | 40 um | top pass 17, `make check-final` |
+| Decap | at least 4% of cell area | partition 4.39%; top 13.34% | pass 18 and 17, `make check-final` |
+| Spare cells | about 1%, or the share the 150 um reach needs; every cell within 150 um | partition 0.93% (0.85% to 1.15%), 143.5 um; top 1.33% (1.18% to 1.48%), 143.2 um | pass 18 and 17, `make check-final` |
+| Scan chains | one domain, at most about 600 flops, every chain shifts | partition 12 chains of 501 or 502 flops; top 7 core chains of 528 and the fabric chain of 98; all 12 and 56 chains shift | pass 18 and 17, `make check-final` and `make scan-shift` |
+| Memory BIST on the final netlists | passes through the TAP on all 19 SRAMs, fails on a stuck bit | passes, and a stuck bit in each of the 19 SRAMs fails exactly its engine (21 runs); the bench's `mbist` run passes on both netlists | pass 18 and 17, `make bist-final` |
+| IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition VDD 0.033%, VSS 0.035%; top VDD 0.765%, VSS 0.728%; summed at 1.25 times peak power VDD 0.997%, VSS 0.954% against 2% | pass 18 and 17 signoff runs, `make ir-sum` |
+| DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: no gate of the top's GDS over a ratio of 220 (highest 208.2) | pass 18 and 17 signoff runs; `make antenna-strict` |
+| Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs of pass 18 and 17; `runs/mutants.rst` for the survivors |
+| Compact top outline | die at most 13,200,000 um2 after rounding to whole rows, signed off | die 8,174.40 by 1,614.06 um, 13,193,992 um2; not signed off: setup -0.173 ns placed, -1.177 ns after the tree; global route overflows (132,480; 231,769 with the cell memory between the gaps of bands 2 and 3) | compact trials 11 and 17, `runs/compact-trials.rst` |
+| CI (`make ci`) | passes | 14 passed, 0 failed, 867 s (`.ci/run`) | fresh clone, empty HOME, commit 0f6cd6b; the commits after it change the bench (4a44c48), records and documents |
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is the design and flow of commit c81d645, as built by the
-`make signoff` above; its figures come from that run. The commits after
-it change documents, records and the header of the hand-off list (commit
-33d69b9 names the tracked files changed in the checkout, where the run's
-list said `c81d645-dirty` for the `runs/signoff.csv` that signoff's
-`--record` writes). Commit 5282e26 holds the release records. A second
-`make signoff` from a clean checkout of commit 5282e26 passed all 21
-steps with the same recorded figures, the same netlists and DEF byte for
-byte, and GDS that differ only in their dates; its hand-off lists name
-that commit with no changed file (`runs/top-full-pass.rst`, Pass 16
-repeated at commit 5282e26).
+Release 1.0.1 is the design and flow of commit d48492a, as built by the
+`make signoff` above; its figures come from that run, and the bench of
+commit 4a44c48 adds the short core resets that the `--release` runs judged.
+Release 1.0 (commit c81d645, partition pass 17 and top pass 16, records in
+commit 5282e26) had the three defects of `runs/rtl-mends.rst`; its figures
+stay in the pass records and in `runs/release-excerpts.txt`.
 
-Closed: SIGNOFF PASS at both levels from one `make signoff`, with every
-own check passing; `signoff run --release` at both levels on the same
-build; the hand-off views of both levels (`make handoff`); memory BIST and
-scan shift on the final netlists; the IR-drop sum against 2%;
-`doc/integration.rst` from this run.
+Closed: SIGNOFF PASS at both levels from one `make signoff`, with every own
+check passing; the hand-off views of both levels (`make handoff`); memory
+BIST and scan shift on the final netlists; the IR-drop sum against 2%.
 
 Open: nothing that the specification's limits or the project's own checks
 judge. Known limits, which no check here measures: the power and tap
@@ -86,7 +88,11 @@ and the top's drop on the partitions' abstracts (`doc/integration.rst`,
 Estimates); the BIST and scan simulations on the final netlists use
 zero-delay cells (`runs/final-netlist-proofs.rst`, Not covered); the
 mutants that signoff's bars let survive are listed with their reasons in
-`runs/mutants.rst`.
+`runs/mutants.rst`; flat timing's setup margin on the flow's own extraction
+is 6 ps, in the partitions' beam accumulator (signoff's own extraction gives
+the partition +0.245 ns); a partition built with three rasterizers misses
+the sweep (`runs/render-load.rst`); the weaknesses listed under Not covered
+in `runs/rtl-mends.rst`.
 
 ## Compact outline (open)
 
@@ -100,7 +106,7 @@ of the clip, found in the netlist by name and connectivity. Its die is
 8,174.40 by 1,614.06 um, 13,193,992 um2, and its sign-off configuration
 `signoff/ledge_rip_compact.toml` holds that goal.
 
-It is not signed off, and release 1.0's outline stays the default. Sixteen
+It is not signed off, and the tall outline stays the default. Seventeen
 placed trials (`runs/compact-trials.rst`) made the regions legal for the
 placer and the top placeable. The clip's stall register enables every clip
 register in one stage, so the flow copies it for each band unit, and each
@@ -114,7 +120,11 @@ route overflows between x = 2.5 and 6.0 mm, most of it spilled over the
 partitions (design review, row C4): the 75 um band does not carry the
 centre's wiring, and the die target leaves no room for another row (a
 150 um band, above the target, still overflowed around the cell memory), so
-the outline needs a change to its plan before it can close. No compact trial was
+the outline needs a change to its plan before it can close. Trial 17 put
+the cell memory between the gaps of bands 2 and 3 on a branch of the flow:
+fewer nets crossed the cell memory, but the control logic gathered around the
+f-theta table west of the centre and the overflow rose to 231,769, so the
+repository keeps trial 11's flow. No compact trial was
 routed in detail, and `make signoff OUTLINE=compact` has not been run. With
 the compact outline's scripts in, the partition and release 1.0's top,
 rebuilt by make, gave the same final DEF byte for byte as the release run
@@ -123,7 +133,7 @@ rebuilt by make, gave the same final DEF byte for byte as the release run
 ![routed partition](doc/images/ledge_band_routed.png)
 
 The routed partition with fill (2,008.8 by 1,258.7 um die, partition pass
-17), drawn by `make LEVEL=ledge_band layout_image`: the four bitmap macros
+18), drawn by `make LEVEL=ledge_band layout_image`: the four bitmap macros
 in the corners, the logic band between them, and the input and output gaps
 in the middle of the north and south edges.
 
