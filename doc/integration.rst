@@ -50,7 +50,7 @@ Outline
 -------
 
 The outline below is that of top pass 8, read from its floorplan and routed
-database; top pass 16's routed DEF has the same die and places every block
+database; top pass 17's routed DEF has the same die and places every block
 and macro the same. Along the die's south edge, under the partitions, an output strip
 of rows holds the top's own ``sg13g2_buf_2`` on each ``mod_out`` bit, each
 over its partition pin with the port under it.
@@ -86,7 +86,7 @@ Pins
 Every signal pin is a 0.20 by 0.72 um rectangle on Metal2 at the die edge.
 Positions are the pins' x coordinates on their edge.
 
-.. list-table:: Pins by interface (top pass 16)
+.. list-table:: Pins by interface (top pass 17)
    :header-rows: 1
 
    * - Prefix
@@ -104,7 +104,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 66
-     - 4,047.74 to 4,118.30
+     - 4,047.74 to 4,115.90
    * - ``s_axis_``
      - ``tready``
      - out
@@ -112,7 +112,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 1
-     - 4,070.78
+     - 4,061.66
    * - ``ahb_``
      - ``hsel``, ``hwrite``, ``hready``, ``haddr[15:0]``,
        ``htrans[1:0]``, ``hsize[2:0]``, ``hburst[2:0]``, ``hprot[3:0]``,
@@ -122,7 +122,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 63
-     - 4,567.10 to 4,900.70, with the unread ``htrans[0]``, ``hburst``
+     - 4,567.58 to 4,975.10, with the unread ``htrans[0]``, ``hburst``
        and ``hprot`` at 8,160.86 to 8,164.22
    * - ``ahb_``, ``irq``
      - ``hreadyout``, ``hresp``, ``hrdata[31:0]``, ``irq``
@@ -131,7 +131,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 35
-     - 4,608.38 to 4,797.02
+     - 4,585.82 to 4,879.10
    * - ``jtag_``
      - ``tck``, ``tms``, ``tdi``, ``trst_n``
      - in
@@ -139,7 +139,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 4
-     - 4,612.70 to 5,185.82
+     - 4,682.78 to 5,260.70
    * - ``jtag_``
      - ``tdo``, ``tdo_en``
      - out
@@ -147,7 +147,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 2
-     - 5,146.94 and 5,144.54
+     - 5,143.10 and 5,138.78
    * - clocks, resets
      - ``clk_core``, ``clk_fab``, ``rst_core_n``, ``rst_fab_n``
      - in
@@ -155,7 +155,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 4
-     - 2,432.54 to 2,438.30
+     - 2,432.06 to 2,438.30
    * - ``sos_in``, ``index_in``
      - start-of-scan, index
      - in
@@ -163,7 +163,7 @@ Positions are the pins' x coordinates on their edge.
      - north
      - Metal2
      - 2
-     - 2,432.06 and 2,433.02
+     - 2,428.70 and 2,430.14
    * - ``scan_en``, ``test_mode``
      - scan enable, test mode
      - in
@@ -189,7 +189,7 @@ Positions are the pins' x coordinates on their edge.
      - Metal2
      - 56
      - each band's chains above that band, the top's chains at 15.26 to
-       7,007.90
+       7,007.42
    * - ``mod_``
      - ``mod_out[63:0]``, bit 16b+i from beam i of band b
      - out
@@ -197,8 +197,8 @@ Positions are the pins' x coordinates on their edge.
      - south
      - Metal2
      - 64
-     - 16 under each partition's south gap: 1,006.94 to 1,117.82, 3,055.58 to 3,166.46,
-       5,104.70 to 5,215.58, 7,153.34 to 7,264.22
+     - 16 under each partition's south gap: 1,008.86 to 1,089.50, 3,057.50 to 3,138.14,
+       5,106.62 to 5,187.26, 7,155.26 to 7,235.90
    * - supply
      - ``VDD``, ``VSS``
      - inout
@@ -227,17 +227,17 @@ stub. The chip must connect every tap, and the figures below hold only when
 all six of each rail are fed. The taps follow the straps, so their positions
 change with the output strip.
 
-The currents are those of the IR-drop check of top pass 16 (the whole
-sign-off run of ``make signoff`` at commit c81d645), read by ``make
-tap-currents``, at the peak workload's power: 228.52 mW *(estimate)* in the
+The currents are those of the IR-drop check of top pass 17 (the whole
+sign-off run of ``make signoff`` at commit d48492a), read by ``make
+tap-currents``, at the peak workload's power: 232.85 mW *(estimate)* in the
 power window of the bench's workload run (431,128 to 465,264 ns), at the
-typical corner, which is 190.4 mA per rail at 1.20 V. The check's solver lists
+typical corner, which is 194.0 mA per rail at 1.20 V. The check's solver lists
 the current in every grid segment, and each tap's current is the sum over the
 segments that leave the tap's shape. The six taps of each rail add up to the
 rail's current. The last column scales them to 1.25 times peak power, where
 the specification's limit on static drop applies.
 
-.. list-table:: Supply taps and their current at the peak workload (top pass 16, estimate)
+.. list-table:: Supply taps and their current at the peak workload (top pass 17, estimate)
    :header-rows: 1
 
    * - Rail
@@ -248,74 +248,74 @@ the specification's limit on static drop applies.
    * - ``VDD``
      - west
      - 5.00, 75.56
-     - 44.0
-     - 55.1
+     - 45.1
+     - 56.4
    * - ``VDD``
      - west
      - 5.00, 875.56
-     - 28.6
-     - 35.7
+     - 29.3
+     - 36.6
    * - ``VDD``
      - west
      - 5.00, 1,755.56
-     - 22.1
-     - 27.6
+     - 22.0
+     - 27.5
    * - ``VDD``
      - east
      - 8,169.40, 75.56
-     - 45.3
-     - 56.6
+     - 46.5
+     - 58.1
    * - ``VDD``
      - east
      - 8,169.40, 875.56
-     - 30.1
-     - 37.7
+     - 30.9
+     - 38.7
    * - ``VDD``
      - east
      - 8,169.40, 1,755.56
-     - 20.3
-     - 25.3
+     - 20.1
+     - 25.2
    * - ``VSS``
      - west
      - 5.00, 35.56
-     - 59.2
-     - 74.0
+     - 60.7
+     - 75.9
    * - ``VSS``
      - west
      - 5.00, 835.56
-     - 19.7
-     - 24.7
+     - 20.2
+     - 25.3
    * - ``VSS``
      - west
      - 5.00, 1,715.56
-     - 22.3
+     - 22.2
      - 27.8
    * - ``VSS``
      - east
      - 8,169.40, 35.56
-     - 46.7
-     - 58.3
+     - 47.9
+     - 59.9
    * - ``VSS``
      - east
      - 8,169.40, 835.56
-     - 22.3
-     - 27.9
+     - 23.0
+     - 28.7
    * - ``VSS``
      - east
      - 8,169.40, 1,715.56
-     - 20.2
-     - 25.2
+     - 20.0
+     - 25.1
    * - each rail
      -
      -
-     - 190.4
-     - 238.0
+     - 194.0
+     - 242.6 (``VDD``), 242.5 (``VSS``)
 
 The block takes the whole of the specification's drop budget: 1.6% at peak
-power, shared as 1.0% in the top grid and 0.6% in a partition. Top pass 16
-measured 0.7360% on ``VDD`` and 0.7234% on ``VSS`` *(estimate)*, and partition
-pass 17 0.0348% and 0.0370%; added per rail and scaled by 1.25 (``make
-ir-sum``), the block's drop is 0.9635% on ``VDD`` and 0.9505% on ``VSS``,
+power, shared as 1.0% in the top grid and 0.6% in a partition. Top pass 17
+measured 0.7646% on ``VDD`` and 0.7282% on ``VSS`` *(estimate)*, and partition
+pass 18 0.0327% and 0.0352%; added per rail and scaled by 1.25 (``make
+ir-sum``), the block's drop is 0.9966% on ``VDD`` and 0.9542% on ``VSS``,
 against the specification's 2%. The chip must bring the supply to every tap
 with its own drop counted outside the block.
 
@@ -345,7 +345,7 @@ insertion delay from each clock port to the registers of both levels, and the
 skew among those registers, are taken from the flat run, which times the
 partitions as logic rather than through their Liberty views.
 
-.. list-table:: Clock insertion delay and skew over the registers of both levels (flat run on partition pass 17 and top pass 16, ``make signoff`` at commit c81d645)
+.. list-table:: Clock insertion delay and skew over the registers of both levels (flat run on partition pass 18 and top pass 17, ``make signoff`` at commit d48492a)
    :header-rows: 1
 
    * - Clock port
@@ -354,40 +354,40 @@ partitions as logic rather than through their Liberty views.
      - Skew (ns)
    * - ``clk_core``
      - slow
-     - 4.146, 5.291, 5.843
-     - 1.697
+     - 4.171, 5.377, 6.048
+     - 1.877
    * - ``clk_core``
      - typical
-     - 2.631, 3.361, 3.710
-     - 1.079
+     - 2.640, 3.419, 3.847
+     - 1.206
    * - ``clk_core``
      - fast
-     - 1.813, 2.310, 2.542
-     - 0.729
+     - 1.812, 2.346, 2.634
+     - 0.822
    * - ``clk_fab``
      - slow
-     - 1.908, 2.013, 2.375
-     - 0.467
+     - 1.933, 2.040, 2.405
+     - 0.472
    * - ``clk_fab``
      - typical
-     - 1.203, 1.269, 1.500
-     - 0.297
+     - 1.224, 1.290, 1.514
+     - 0.291
    * - ``clk_fab``
      - fast
-     - 0.817, 0.861, 1.020
-     - 0.204
+     - 0.832, 0.877, 1.024
+     - 0.192
    * - ``jtag_tck``
      - slow
-     - 0.698, 0.706, 0.754
-     - 0.057
+     - 0.690, 0.706, 0.859
+     - 0.168
    * - ``jtag_tck``
      - typical
-     - 0.440, 0.446, 0.480
-     - 0.040
+     - 0.436, 0.447, 0.542
+     - 0.106
    * - ``jtag_tck``
      - fast
-     - 0.297, 0.301, 0.323
-     - 0.026
+     - 0.295, 0.303, 0.366
+     - 0.072
 
 Port budgets
 ------------
@@ -450,10 +450,10 @@ registers at the outputs must come from the chip's own delay.
 The budgets count from the mean clock arrival at the top's own registers of
 the port's clock, at each corner, not from the clock port. The chip's
 registers on the far side of a port must see their clock at that time, or the
-difference comes out of the budget outside. The flat run on top pass 16
+difference comes out of the budget outside. The flat run on top pass 17
 measured these reference points over the top's own registers:
 
-.. list-table:: Mean clock arrival at the top's registers (flat run on top pass 16)
+.. list-table:: Mean clock arrival at the top's registers (flat run on top pass 17)
    :header-rows: 1
 
    * - Clock
@@ -462,20 +462,20 @@ measured these reference points over the top's own registers:
      - Typical (ns)
      - Fast (ns)
    * - ``clk_core``
-     - 3,673
-     - 4.359
-     - 2.768
-     - 1.908
+     - 3,696
+     - 4.392
+     - 2.783
+     - 1.911
    * - ``clk_fab``
      - 98
-     - 2.013
-     - 1.269
-     - 0.861
+     - 2.040
+     - 1.290
+     - 0.877
    * - ``jtag_tck``
      - 75
      - 0.706
-     - 0.446
-     - 0.301
+     - 0.447
+     - 0.303
 
 Top pass 7 measured the spread of the port registers around these means at
 slow: 0.123 ns over 146 ``clk_core`` registers, 0.237 ns over 82 ``clk_fab``
@@ -484,12 +484,12 @@ registers and 0.071 ns over 24 ``jtag_tck`` registers.
 The project's flat run of both levels counts the top's port budgets from the
 same reference as the top's sign-off run, the mean clock arrival at the top's
 own registers, with the partitions' and SRAMs' clock pins held while the
-constraints are read. On partition pass 17 and top pass 16 (``make signoff``
-at commit c81d645) it meets setup and hold in every mode at slow and fast: worst setup +0.103 ns at slow,
-worst hold +0.022 ns at fast, and through the partitions' ports setup +1.056 ns
-and hold +0.068 ns. Counting the partitions' registers too would put the reference about 0.8 ns
+constraints are read. On partition pass 18 and top pass 17 (``make signoff``
+at commit d48492a) it meets setup and hold in every mode at slow and fast: worst setup +0.006 ns at slow,
+worst hold +0.025 ns at fast, and through the partitions' ports setup +0.785 ns
+and hold +0.105 ns. Counting the partitions' registers too would put the reference about 1.0 ns
 later at slow, because they sit deeper in the tree: the mean ``clk_core``
-arrival is 4.359 ns over the top's registers and 5.291 ns over both levels at
+arrival is 4.392 ns over the top's registers and 5.377 ns over both levels at
 slow.
 
 Resets
@@ -615,7 +615,7 @@ Capture in Scan Testing: from Principles to Timing Configuration" describes it
 in section 2.2. Chain 12b+c is chain c of band b, through the partition's
 ``scan_in``/``scan_out`` [c]. Each chain holds one clock domain, and the TAP
 flops and spare cells are on no chain. The scan shift simulation passes through
-all 56 chains of top pass 16 and all 12 of partition pass 17, with the resets
+all 56 chains of top pass 17 and all 12 of partition pass 18, with the resets
 inactive and asserted.
 
 .. list-table:: Scan chains
@@ -625,29 +625,29 @@ inactive and asserted.
      - Clock
      - Flops a chain
      - Run
-   * - 0 to 47, chain 0 of each band
-     - ``clk_core``
-     - 500
-     - partition pass 17
-   * - 0 to 47, chains 1 to 11 of each band
+   * - 0 to 47, chains 0, 1, 3, 5, 6, 8 and 10 of each band
      - ``clk_core``
      - 501
-     - partition pass 17
+     - partition pass 18
+   * - 0 to 47, chains 2, 4, 7, 9 and 11 of each band
+     - ``clk_core``
+     - 502
+     - partition pass 18
    * - 48 and 51
      - ``clk_core``
-     - 524
-     - top pass 16
+     - 528
+     - top pass 17
    * - 49, 50, 52, 53 and 55
      - ``clk_core``
-     - 525
-     - top pass 16
+     - 528
+     - top pass 17
    * - 54
      - ``clk_fab``
      - 98
-     - top pass 16
+     - top pass 17
 
-The longest chain holds 525 flops, so one load and unload takes 525 shift
-cycles, 21.0 us at 25 MHz.
+The longest chain holds 528 flops, so one load and unload takes 528 shift
+cycles, 21.1 us at 25 MHz.
 
 .. list-table:: Test settings
    :header-rows: 1
@@ -747,7 +747,7 @@ in each case, on the RTL and on the final netlist.
 Keep-outs and fill
 ------------------
 
-.. list-table:: What the top's GDS holds (top pass 16)
+.. list-table:: What the top's GDS holds (top pass 17)
    :header-rows: 1
 
    * - Item
@@ -756,7 +756,7 @@ Keep-outs and fill
      - ``ledge_rip``, 8,174.40 by 1,787.94 um with its prBoundary
    * - partitions
      - four instances of ``ledge_band``, its GDS with fill from partition
-       pass 17
+       pass 18
    * - SRAMs
      - the kit's layout of the three top macros and the sixteen in the
        partitions
@@ -791,45 +791,45 @@ Keep-outs and fill
 Density is judged on the top's GDS with fill, which holds the four partitions.
 The partition's own limits run no density rule, since the partition may not
 draw TopMetal2 and the top's straps meet it there. The density deck of top
-pass 16 passes every rule, the windowed ones included:
+pass 17 passes every rule, the windowed ones included:
 
-.. list-table:: Global density on the top's GDS with fill (top pass 16)
+.. list-table:: Global density on the top's GDS with fill (top pass 17)
    :header-rows: 1
 
    * - Layer
      - Density
      - Kit's range
    * - Activ
-     - 39.97%
+     - 40.07%
      - 35 to 55%
    * - GatPoly
-     - 20.18%
+     - 20.12%
      - at least 15%
    * - Metal1
-     - 54.06%
+     - 53.96%
      - 35 to 60%
    * - Metal2
-     - 48.12%
+     - 48.05%
      - 35 to 60%
    * - Metal3
-     - 50.71%
+     - 50.38%
      - 35 to 60%
    * - Metal4
-     - 59.22%
+     - 59.08%
      - 35 to 60%
    * - Metal5
-     - 44.96%
+     - 44.77%
      - 35 to 60%
    * - TopMetal1
-     - 47.23%
+     - 47.15%
      - 25 to 70%
    * - TopMetal2
      - 64.32%
      - 25 to 70%
 
-The rest of top pass 16's DRC is clean, and LVS passes 12 of 12 items.
+The rest of top pass 17's DRC is clean, and LVS passes 12 of 12 items.
 Both take each partition as a black box, which its own run of partition
-pass 17 passed on the same GDS, and the kit's SRAMs as the kit's.
+pass 18 passed on the same GDS, and the kit's SRAMs as the kit's.
 
 Estimates
 ---------
@@ -843,23 +843,23 @@ estimates:
    * - Figure
      - Rests on
      - Why
-   * - peak power 228.52 mW and the tap currents (top pass 16)
+   * - peak power 232.85 mW and the tap currents (top pass 17)
      - the typical corner alone, the kit's typical SRAM Liberty, and each
-       partition as the 44.22 mW of partition pass 17
+       partition as the 45.24 mW of partition pass 18
      - The power check runs only at the typical corner, so the SRAM access
        energy is the typical model's. The partitions' power is added per
        instance through their abstract, and the activity has no glitches.
-   * - top IR drop, 0.74% and 0.72% (top pass 16)
+   * - top IR drop, 0.76% and 0.73% (top pass 17)
      - the same power, with each partition's current drawn through its
        abstract's supply pins
      - The partition's own grid is not part of the top's solution, and its
        drop is that of the partition's own run.
    * - top setup and hold slack on paths into and out of the partitions
-       (top pass 16)
+       (top pass 17)
      - the partitions' Liberty views
      - Signoff times the top with each partition as its Liberty abstract. The
        flat run times the same paths through the partitions' netlists.
-   * - antenna at the partitions' inputs (top pass 16)
+   * - antenna at the partitions' inputs (top pass 17)
      - the partition's abstract
      - The abstract has no gate areas, so signoff's antenna check does not
        see those nets. The project's strict antenna deck reads them on the
@@ -876,20 +876,20 @@ The figures come from these runs and their records:
    * - Run
      - What it is
      - Run record
-   * - top pass 16
-     - ``ledge_rip`` built by ``make signoff`` at commit c81d645 from an empty
-       build folder on partition pass 17, routed with fill, and its whole
+   * - top pass 17
+     - ``ledge_rip`` built by ``make signoff`` at commit d48492a from an empty
+       build folder on partition pass 18, routed with fill, and its whole
        ``signoff run`` with ``--record``
-     - "Top: first full pass", section Pass 16
-   * - partition pass 17
+     - "Top: first full pass", section Pass 17
+   * - partition pass 18
      - ``ledge_band`` built by the same ``make signoff``, routed with fill,
        and its whole ``signoff run`` with ``--record``
-     - "Partition: first full pass and the frozen outline", section Pass 17
+     - "Partition: first full pass and the frozen outline", section Pass 18
    * - flat run
      - ``make flat-timing`` in the same ``make signoff``, on both levels' final
        netlists and extracted SPEF, every mode at the slow and fast corners,
        and the clock figures at the typical corner too
-     - "Top: first full pass", section Pass 16
+     - "Top: first full pass", section Pass 17
    * - top pass 8
      - the outline, unchanged since
      - "Top: first full pass", section Pass 8
