@@ -306,7 +306,7 @@ documents and records, and row C5 from the compact outline's placed trials.
      - minor
      - The target is stated for the die after rounding to whole rows. The
        75 um band gives 417 rows, a die of 8,174.40 by 1,614.06 um and
-       13,193,992 um2, against 13,200,000.
+       13,193,972 um2, against 13,200,000.
      - the compact sign-off configuration's goal on ``die_area_um2``, and
        the floorplan report of every compact trial
    * - C4

@@ -55,13 +55,13 @@ and macro the same. Along the die's south edge, under the partitions, an output 
 of rows holds the top's own ``sg13g2_buf_2`` on each ``mod_out`` bit, each
 over its partition pin with the port under it.
 
-.. list-table:: Outline (top pass 8)
+.. list-table:: Outline (top pass 17)
    :header-rows: 1
 
    * - Item
      - Value
    * - die, origin at (0, 0)
-     - 8,174.40 by 1,787.94 um, 14,615,357 um2
+     - 8,174.40 by 1,787.94 um, 14,615,337 um2
    * - core
      - 8,155.20 by 1,772.82 um, from (9.60, 7.56) um
    * - output strip

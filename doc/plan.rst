@@ -629,7 +629,7 @@ lie under its south gap, each under its own output buffer.
 Compact top outline
 ~~~~~~~~~~~~~~~~~~~
 
-Release 1.0's top (the tall outline) is 8,174.40 by 1,787.94 um, 14,615,537
+Release 1.0's top (the tall outline) is 8,174.40 by 1,787.94 um, 14,615,337
 um2. Its width is set by the four partitions in a row. Above them, the 40 um
 channel, a 250 um logic band and the macro row with its halo make a north
 strip of 451 um, of which the top's own cells (0.646 mm2 routed, without fill,
@@ -728,7 +728,7 @@ rows between the partitions' halo and the macros' halo) holds the centre in
     22.68 + ceil((1,258.74 + 40 + 75 + 191.34 + 10) / 3.78) x 3.78
     = 22.68 + 417 x 3.78 = 1,598.94 um of core,
 
-1,614.06 um with the margins, and 8,174.40 x 1,614.06 = 13,193,992 um2, 9.7%
+1,614.06 um with the margins, and 8,174.40 x 1,614.06 = 13,193,972 um2, 9.7%
 below release 1.0. The target allows a band of at most 76.18 um (417 rows).
 
 The power grid is the same design on the shorter die: TopMetal2 straps at an
@@ -1045,26 +1045,35 @@ first.
      - 227
      - 4,221 and 4,359, **misses the sweep**
 
-The measured column comes from ``make render-load`` (``scripts/render_load/``),
-which builds the partition at each ``RASTERIZERS`` value and renders two tiles
-after a swap, each of 750 spans per rasterizer, 128 pixels wide at random
-sub-pixel positions, in pieces of 16 lines sent as fast as the credits allow.
-The figure is the cycles from ``step_swap`` to ``tile_done`` at the
-partition's pins, clear included.
+The measured column comes from ``make render-load``
+(``scripts/render_load/``), which builds the partition at each ``RASTERIZERS``
+value and renders two tiles after a swap at seed 1, each of 750 spans per
+rasterizer, 128 pixels wide at random sub-pixel positions, in pieces of 16
+lines sent as fast as the credits allow. The figure is the cycles from
+``step_swap`` to ``tile_done`` at the partition's pins, clear included. The
+ranges below come from ``RENDER_LOAD_RUNS=10000 make render-load``, which
+repeats the bench at seeds 1 to 10,000, two tiles a run, with other random
+positions at each seed.
 
 With the one rasterizer of this design the rated tile renders in about 2,000
-cycles, under half a sweep. ``RASTERIZERS`` = 3 does not meet the sweep: 2,250
-spans take up to 4,359 cycles, 263 more than 4,096, so a partition built with
-three rasterizers underruns at its rated load. Two rasterizers render 1,500
-spans in about 3,130 cycles, inside the sweep but 380 cycles above the
-budget. The budget assumes that every write slot is filled. A rasterizer
-writes a three-word span as a pair and then a single word, and takes no new
-write until both halves are accepted, so when every waiting write has the same
-word parity the other macro's slot stays idle. A copy of the render-load bench
-with counters added (not kept) found one slot unused, after the clear, in
-about 750 of 2,620 cycles with two rasterizers and in 700 to 960 of about
-3,800 with three, and never while a write of the other parity waited. ``FIGURE render_cycles`` of the workload run measures
-the figure of the built design at the top.
+cycles (1,973 to 2,019 over 20,000 tiles), under half a sweep.
+``RASTERIZERS`` = 3 does not meet the sweep: 2,250 spans take about 4,100 to
+4,450 cycles, up to about 350 more than 4,096, so a partition built with three
+rasterizers underruns at its rated load. The 20,000 tiles measured took 4,086
+to 4,415 cycles, and every run had a tile over 4,096; the rounded upper figure
+allows for positions that those seeds did not draw. Two rasterizers render
+1,500 spans in about 3,000 to 3,260 cycles (2,977 to 3,259), inside the sweep
+but up to about 510 cycles above the budget.
+
+The budget assumes that every write slot is filled. A rasterizer writes a
+three-word span as a pair and then a single word, and takes no new write until
+both halves are accepted, so when every waiting write has the same word parity
+the other macro's slot stays idle. A copy of the render-load bench with
+counters added (not kept) found one slot unused, after the clear, in about 750
+of 2,620 cycles with two rasterizers and in 700 to 960 of about 3,800 with
+three, and never while a write of the other parity waited.
+``FIGURE render_cycles`` of the workload run measures the figure of the built
+design at the top.
 
 The rasterizers can only be as fast as their feed. The stream carries one beat
 a cycle and two beats a record, and the clipping stage takes one trapezoid a

@@ -726,6 +726,17 @@ is in the file named in the last column.
      -
      -
      - ``render-load.rst``
+   * - render load, ``RASTERIZERS`` 1, 2 and 3, 10,000 seeds a count, ``RENDER_LOAD_RUNS=10000 make render-load`` at commit 4ff7cdc
+     - ``ledge_band`` (RTL)
+     - simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``render-load.rst``
    * - partition pass 18, the mended RTL, ``make signoff`` at commit d48492a (release 1.0.1)
      - ``ledge_band``
      - GDS with fill and views; SIGNOFF PASS (29), ``--release`` 30 at d48492a and at 88de62d

@@ -406,8 +406,8 @@ Before and after
      - Compact, trial 8
      - Compact, trial 11
    * - Die
-     - 8,174.40 by 1,787.94 um, 14,615,537 um2
-     - 8,174.40 by 1,614.06 um, 13,193,992 um2
+     - 8,174.40 by 1,787.94 um, 14,615,337 um2
+     - 8,174.40 by 1,614.06 um, 13,193,972 um2
      - the same
      - the same
    * - Placed setup WNS, func, slow

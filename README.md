@@ -54,7 +54,7 @@ The records are in `runs/`, and short excerpts of release 1.0's reports
 | Power at the peak workload | first estimate in the plan: 250 mW, each partition about 45 mW | top 232.85 mW, of which each partition 45.24 mW (typical corner, estimate) | top pass 17 and partition pass 18 signoff runs |
 | Size | estimates: 17,000 cells a partition, 14,000 at the top, 82,000 in all | synthesized: partition 22,408, top 24,698, 114,330 in all; as routed: partition 37,117, top 40,380, 188,848 in all | signoff's size check and `make check-final`, partition pass 18 and top pass 17 |
 | Render time | at most 4,096 cycles a tile | 2,021 cycles for 750 two-word spans a band with one rasterizer (the requirements' 1,500 with two, in proportion) | bench `test=workload` |
-| Render time with two and three rasterizers | at most 4,096 cycles for 750 spans per rasterizer | two: 3,135 and 3,128 cycles for 1,500 spans; three: 4,221 and 4,359 for 2,250, **missed** (the design is built with one) | `make render-load` at commit 6a3fc8f, `runs/render-load.rst` |
+| Render time with two and three rasterizers | at most 4,096 cycles for 750 spans per rasterizer | two: 3,135 and 3,128 cycles for 1,500 spans; three: 4,221 and 4,359 for 2,250, **missed** (the design is built with one); over seeds 1 to 10,000, two: 2,977 to 3,259, three: 4,086 to 4,415 | `make render-load` at commit 6a3fc8f; `RENDER_LOAD_RUNS=10000 make render-load` at commit 4ff7cdc; `runs/render-load.rst` |
 | First pixel | at most 9 cycles, same cycle in all bands | 6 cycles | bench `test=workload` |
 | Partition outline | 1.6:1 at 56%, die at most 2,530,000 um2 | core 1,989.60 by 1,243.62 um (1.600:1), 56.5% routed, die 2,528,557 um2 | partition pass 18, `make check-final` and signoff goals |
 | Channels between partitions | at most 40 um | 40 um | top pass 17, `make check-final` |
@@ -65,7 +65,7 @@ The records are in `runs/`, and short excerpts of release 1.0's reports
 | IR drop | 0.6% partition, 1.0% top; 2% summed at 1.25 times peak power | partition VDD 0.033%, VSS 0.035%; top VDD 0.765%, VSS 0.728%; summed at 1.25 times peak power VDD 0.997%, VSS 0.954% against 2% | pass 18 and 17 signoff runs, `make ir-sum` |
 | DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: no gate of the top's GDS over a ratio of 220 (highest 208.2) | pass 18 and 17 signoff runs; `make antenna-strict` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs of pass 18 and 17; `runs/mutants.rst` for the survivors |
-| Compact top outline | die at most 13,200,000 um2 after rounding to whole rows, signed off | die 8,174.40 by 1,614.06 um, 13,193,992 um2; not signed off: setup -0.173 ns placed, -1.177 ns after the tree; global route overflows (132,480; 231,769 with the cell memory between the gaps of bands 2 and 3) | compact trials 11 and 17, `runs/compact-trials.rst` |
+| Compact top outline | die at most 13,200,000 um2 after rounding to whole rows, signed off | die 8,174.40 by 1,614.06 um, 13,193,972 um2; not signed off: setup -0.173 ns placed, -1.177 ns after the tree; global route overflows (132,480; 231,769 with the cell memory between the gaps of bands 2 and 3) | compact trials 11 and 17, `runs/compact-trials.rst` |
 | CI (`make ci`) | passes | 14 passed, 0 failed, 867 s (`.ci/run`) | fresh clone, empty HOME, commit 0f6cd6b; the commits after it change the bench (4a44c48), records and documents |
 
 ## Release 1.0.1
@@ -103,7 +103,7 @@ memory centred between the gaps of `u_band1` and `u_band2`, the f-theta table
 beside band unit 2, a 75 um band under the macros, and placement regions for
 the centre (expander and the clip's shared front) and for each band's unit
 of the clip, found in the netlist by name and connectivity. Its die is
-8,174.40 by 1,614.06 um, 13,193,992 um2, and its sign-off configuration
+8,174.40 by 1,614.06 um, 13,193,972 um2, and its sign-off configuration
 `signoff/ledge_rip_compact.toml` holds that goal.
 
 It is not signed off, and the tall outline stays the default. Seventeen
