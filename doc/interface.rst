@@ -404,7 +404,8 @@ A render tile is cleared (512 writes of 0 to each of its two macros) after a
 core reset and after every swap, before any piece is rendered into it. A band
 reports ``tile_done`` once its clear is done, the end-of-tile piece has been
 taken and every span before it is written. ``tile_done`` falls when the band
-receives ``step_swap``. Pieces of the next tile wait in the FIFO until the
+receives ``step_swap``: it is low from the second cycle after the cycle in
+which ``step_swap`` is high, and stays low until the next tile is complete. Pieces of the next tile wait in the FIFO until the
 swap, and the band takes no piece after an end-of-tile piece until the swap.
 
 Sweep
@@ -435,7 +436,11 @@ one is not 15. An index pulse
 synchronized in the same cycle as an accepted start-of-scan counts for the next
 one. The facet is unknown from a core reset until the first synchronized index
 pulse. Until then every sweep is blank and no tile is swapped, so nothing
-prints with another facet's correction. A start-of-scan that is ignored
+prints with another facet's correction. ``STATUS.facet`` gives the facet of
+the last accepted start-of-scan. A core reset sets it to 0, and while the facet
+is unknown it counts the accepted start-of-scans modulo 16; it is meaningful
+once a start-of-scan has been accepted after the first index pulse, which
+makes it 0 (``facet_known`` rises with the index pulse itself). A start-of-scan that is ignored
 because memory BIST has run sets no flag.
 
 Step

@@ -99,7 +99,35 @@ The RTL runs use signoff's fixed seed, so the eight reset points of the
 ``mbist`` run fall at the same cycles (about 1,774 to 3,490 after each start)
 in every RTL run; only the netlist runs reseed them. The 512x64 wrapper's own
 assertion checks one cycle on each side of a change, the 512x32 wrapper's
-and the models' two. What ``STATUS.facet`` reads while the facet is unknown
-is not specified (the count goes on). The fall of ``tile_done`` at the
-partition's pins is not given as a cycle (it is low from the second cycle
-after ``step_swap``; the top waits eight).
+and the models' two.
+
+Specified after release 1.0.1
+-----------------------------
+
+Two gaps of this list are now written in the interface notes, from a reading
+of ``sweep_ctrl.sv`` and ``ledge_band.sv``, with no change to the RTL:
+
+- ``STATUS.facet`` gives the facet of the last accepted start-of-scan: 0 after
+  a core reset, a count of accepted start-of-scans modulo 16 while the facet
+  is unknown, and 0 again at the first start-of-scan accepted after the
+  index pulse. ``facet_known`` rises with the index pulse, so between the two
+  the register reads the facet as known with the old count. ``test=sos`` now
+  reads facet 1 in the first sweep after a core reset and, ten cycles after
+  the index pulse and before the next start-of-scan, ``facet_known`` with
+  facet 2. Each read was seen to fail on a copy of the RTL changed for it
+  (``signoff run --only design,bench``, 16 of 17 items): counting held while
+  the facet is unknown gave ``STATUS is 000000f4 in the first sweep with the
+  facet unknown, expected facet 1``, and the facet cleared by the index pulse
+  itself gave ``STATUS is 000000f9 after the index, before the next
+  start-of-scan, expected facet_known, facet 2``. On the RTL as built, 17 of
+  17 items passed.
+- ``tile_done`` at the partition's pins is low from the second cycle after the
+  cycle in which ``step_swap`` is high (the input register, then the output
+  register), until the next tile is complete; the top waits eight cycles
+  after a swap before it reads the four bands as done. The render-load bench
+  judges it at every swap (``tile_done still high ... cycles after the
+  swap``), at every swap of the 10,000 runs at each of one to three
+  rasterizers at commit 4ff7cdc (``render-load.rst``). On a copy of the RTL
+  whose band ignores the swap in its completion term, the run at one
+  rasterizer failed with ``RENDER LOAD FAIL: cycle 1999: tile_done still
+  high 2 cycles after the swap``.

@@ -1430,13 +1430,22 @@ module ledge_rip_tb;
     $display("first start-of-scan after the core reset %0d cycles after the last one before it", s - before_reset);
     sos_at(s, EXPECT_BLANK);
     wait_cycle(s + 200);
+    // while the facet is unknown, STATUS.facet counts the accepted start-of-scans from 0 at the reset
     ahb_read(REG_STATUS, status);
-    if (status[STATUS_FACET_KNOWN] || !status[STATUS_SWEEP_ACTIVE] || status[STATUS_UNPRINTED] || status[7:4] != 4'hF) begin
-      bench_fail($sformatf("STATUS is %08h in a sweep with the facet unknown", status));
+    if (status[STATUS_FACET_KNOWN] || !status[STATUS_SWEEP_ACTIVE] || status[STATUS_UNPRINTED] || status[7:4] != 4'hF
+        || status[11:8] != 4'd1) begin
+      bench_fail($sformatf("STATUS is %08h in the first sweep with the facet unknown, expected facet 1", status));
     end
     s = next_sos(s);
     sos_at(s, EXPECT_BLANK);
     index_at(s + SWEEP_END + 20);
+    // facet_known rises with the index; the facet stays that of the last start-of-scan until the next
+    wait_cycle(s + SWEEP_END + 30);
+    ahb_read(REG_STATUS, status);
+    if (!status[STATUS_FACET_KNOWN] || status[STATUS_SWEEP_ACTIVE] || status[11:8] != 4'd2) begin
+      bench_fail($sformatf("STATUS is %08h after the index, before the next start-of-scan, expected facet_known, facet 2",
+                           status));
+    end
     s = next_sos(s);
     sos_at(s, EXPECT_BLANK);
     u_print.queue_tile_now(1);
