@@ -726,6 +726,28 @@ is in the file named in the last column.
      -
      -
      - ``render-load.rst``
+   * - partition pass 18, the mended RTL, ``make signoff`` at commit d48492a (release 1.0.1)
+     - ``ledge_band``
+     - GDS with fill and views; SIGNOFF PASS (29), ``--release`` 30 at d48492a, 88de62d and 806c275
+     - +0.245
+     - 0
+     - +0.057
+     -
+     - 0
+     - 37,117
+     - 763,630
+     - ``partition-full-pass.rst``
+   * - top pass 17, on partition pass 18, the same ``make signoff`` (release 1.0.1)
+     - ``ledge_rip``
+     - GDS with fill and views; SIGNOFF PASS (30), ``--release`` 31 at 88de62d and 806c275; every own check passes
+     - +0.349
+     - 0
+     - +0.073
+     -
+     - 0
+     - 40,380
+     - 688,599
+     - ``top-full-pass.rst``
    * - render load, ``RASTERIZERS`` 1, 2 and 3, 10,000 seeds a count, ``RENDER_LOAD_RUNS=10000 make render-load`` at commit 4ff7cdc
      - ``ledge_band`` (RTL)
      - simulation
@@ -737,25 +759,3 @@ is in the file named in the last column.
      -
      -
      - ``render-load.rst``
-   * - partition pass 18, the mended RTL, ``make signoff`` at commit d48492a (release 1.0.1)
-     - ``ledge_band``
-     - GDS with fill and views; SIGNOFF PASS (29), ``--release`` 30 at d48492a and at 88de62d
-     - +0.245
-     - 0
-     - +0.057
-     -
-     - 0
-     - 37,117
-     - 763,630
-     - ``partition-full-pass.rst``
-   * - top pass 17, on partition pass 18, the same ``make signoff`` (release 1.0.1)
-     - ``ledge_rip``
-     - GDS with fill and views; SIGNOFF PASS (30), ``--release`` 31 at 88de62d; every own check passes
-     - +0.349
-     - 0
-     - +0.073
-     -
-     - 0
-     - 40,380
-     - 688,599
-     - ``top-full-pass.rst``

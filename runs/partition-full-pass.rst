@@ -958,3 +958,8 @@ minutes::
    * - spare share, farthest cell
      - 0.97%, 142.9 um
      - 0.93%, 143.5 um
+
+``signoff run signoff/ledge_band.toml --release -j 6`` on pass 18's build at
+commit 806c275, whose bench adds two reads of ``STATUS.facet``, gave
+``SIGNOFF PASS ledge_band: 30 passed`` with the same figures and survivor 18;
+its lines are with the top's run of that commit in ``top-full-pass.rst``.
