@@ -444,3 +444,12 @@ same build with that bench, neither new survivor is left::
 The survivors left are partition 18 (``band_mbist.sv:48``) and top 12
 (``core_regs.sv:102``), 31 (``bitmap.sv:35``) and 102 (``band_mbist.sv:97``),
 each listed above with its reason.
+
+The ``--release`` runs at commit 806c275, whose bench adds two reads of
+``STATUS.facet`` after a core reset, on the same build drew the same mutants
+and gave the same scores and survivors::
+
+    ledge_band all 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+    ledge_band control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+    ledge_rip all 93.333 % (at least 85), 28 of 30 caught (5 others proved equivalent)
+    ledge_rip control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 2 set aside)
