@@ -63,11 +63,15 @@ documents and records, and row C5 from the compact outline's placed trials.
        cycles plus the 512-cycle clear, more than a sweep.
      - serious
      - Each macro of the render pair takes one write a cycle from either
-       rasterizer or the clear, and the render time is the word writes over
-       two plus the clear, 2,750 cycles with two rasterizers. Three would
-       need the clear hidden behind printing. The first synthesis set
-       ``RASTERIZERS`` to 1 (750 spans a band), for about 2,000 cycles.
-     - ``test=workload``: ``FIGURE render_cycles`` 2,021, at most 4,096
+       rasterizer or the clear. The first synthesis set ``RASTERIZERS`` to 1
+       (750 spans a band), for about 2,000 cycles. The budget of the word
+       writes over two plus the clear (2,750 cycles with two rasterizers)
+       assumes every write slot filled, which does not hold: two
+       rasterizers take about 3,000 to 3,260 cycles and three miss the
+       sweep at about 4,100 to 4,450 (plan, Budgets, Render).
+     - ``test=workload``: ``FIGURE render_cycles`` 2,021, at most 4,096;
+       ``make render-load`` at one to three rasterizers
+       (``runs/render-load.rst``)
    * - R5
      - A fine checkerboard is 32,768 one-pixel spans a band, 22 times the
        rated tile. A workload of rated tiles toggles each beam about 190
