@@ -179,7 +179,7 @@ drop at placement was not measured; the plan's figure is an estimate scaled
 from release 1.0.
 
 Trials 10 to 16: line-span copies, the BIST controller, the tree and global route
--------------------------------------------------------------------------------
+---------------------------------------------------------------------------------
 
 These trials ran on a new machine, with the partition rebuilt from its
 synthesis by ``make LEVEL=ledge_band final_views`` (about 30 minutes at eight
