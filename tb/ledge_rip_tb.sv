@@ -1454,6 +1454,28 @@ module ledge_rip_tb;
     expect_printed(s, 1);
     check_flags("after the core reset");
 
+    // An index pulse before a core reset counts for no start-of-scan after it: the first one after
+    // the reset is facet 1 with the facet unknown, and the next index pulse sets no index_error.
+    // The index after facet 1 sets index_error, which the reset clears.
+    d = core_cycle + 20;
+    index_at(d);
+    wait_cycle(d + 20);
+    core_reset_assert();
+    wait_cycles(40);
+    core_reset_release();
+    wait_core_reset_state(1'b0);
+    s = max_of(s + SOS_PERIOD, core_cycle + 40);
+    sos_at(s, EXPECT_BLANK);
+    wait_cycle(s + 200);
+    ahb_read(REG_STATUS, status);
+    if (status[STATUS_FACET_KNOWN] || !status[STATUS_SWEEP_ACTIVE] || status[STATUS_UNPRINTED] || status[11:8] != 4'd1) begin
+      bench_fail($sformatf("STATUS is %08h in the first sweep after a core reset that followed an index pulse, expected facet 1 unknown",
+                           status));
+    end
+    index_at(s + SWEEP_END + 20);
+    wait_cycle(s + SWEEP_END + 30);
+    check_flags("index pulses on each side of a core reset");
+
     // sos_in high at the end of a core reset, with pulses 150 cycles wide
     sos_edges = 150;
     s = next_sos(s);
