@@ -170,7 +170,8 @@ documents and records, and row C5 from the compact outline's placed trials.
        sampled low, so neither a start-of-scan nor an index comes from a
        level held through the reset.
      - ``test=sos``: a core reset mid-revolution, nothing printed before an
-       index, and a reset that ends while ``sos_in`` is high;
+       index, an index pulse before a core reset that counts for no
+       start-of-scan after it, and a reset that ends while ``sos_in`` is high;
        ``test=reset_core``: a reset that ends while ``index_in`` is high
    * - S3
      - An idle swap made just before a start-of-scan starts a print from

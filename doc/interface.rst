@@ -435,8 +435,9 @@ been accepted since the facet became known and the facet of the last accepted
 one is not 15. An index pulse
 synchronized in the same cycle as an accepted start-of-scan counts for the next
 one. The facet is unknown from a core reset until the first synchronized index
-pulse. Until then every sweep is blank and no tile is swapped, so nothing
-prints with another facet's correction. ``STATUS.facet`` gives the facet of
+pulse after it. Until then every sweep is blank and no tile is swapped, so
+nothing prints with another facet's correction. An index pulse before a core
+reset counts for no start-of-scan after it. ``STATUS.facet`` gives the facet of
 the last accepted start-of-scan. A core reset sets it to 0, and while the facet
 is unknown it counts the accepted start-of-scans modulo 16; it is meaningful
 once a start-of-scan has been accepted after the first index pulse, which

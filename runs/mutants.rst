@@ -453,3 +453,48 @@ and gave the same scores and survivors::
     ledge_band control 100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
     ledge_rip all 93.333 % (at least 85), 28 of 30 caught (5 others proved equivalent)
     ledge_rip control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 2 set aside)
+
+A lost reset outside the draw
+-----------------------------
+
+A mutant outside signoff's draw passed every run at commit 1ad3d41:
+``sweep_ctrl.sv`` line 291 without ``index_pending <= 1'b0``, the reset of
+the flag that an index pulse leaves for the next start-of-scan. Without it,
+an index pulse that comes after an accepted start-of-scan and before a core
+reset survives the reset. The first start-of-scan after the reset is then
+facet 0 instead of 1, and because that facet counts as one after the index,
+the next index pulse sets ``index_error`` while the facet is still unknown.
+The interface notes, section Start-of-scan and index, state both: the facet
+counts the accepted start-of-scans from 0 at a core reset while it is
+unknown, and an index pulse sets ``index_error`` only when a start-of-scan
+has been accepted since the facet became known. They now also say in so many
+words that an index pulse before a core reset counts for no start-of-scan
+after it. No run pulsed ``index_in`` between a start-of-scan and a core
+reset.
+
+``test=sos`` now does (commit 43711cc): after the print that follows the
+first core reset, an index pulse, a 40-cycle core reset 20 cycles later, a
+start-of-scan 40 cycles after the reset ends, a read of ``STATUS`` 200
+cycles into that sweep (expected: facet 1, ``facet_known`` 0), an index
+pulse after the sweep and a check of ``IRQ_STATUS`` (expected: no flag; the
+``index_error`` of the pulse before the reset is cleared by the reset). The
+run simulates 630 us instead of 594. On a copy of the RTL with the line
+taken out, ``signoff run signoff/ledge_rip.toml --only lock,design,bench``
+failed only in ``test=sos``, with ``STATUS is 00000004 in the first sweep
+after a core reset that followed an index pulse, expected facet 1 unknown``;
+with that read also taken out of the copy's bench, it failed on the flag:
+``index pulses on each side of a core reset: IRQ_STATUS is 1000, expected
+0000``. On the RTL as it is, 17 of 17 items passed.
+
+``signoff run signoff/ledge_rip.toml --only
+lock,design,bench,coverage,mutants`` at commit 43711cc gave the top the
+same scores and survivors (12, 31 and 102) as the ``--release`` runs above::
+
+    ledge_rip all 93.333 % (at least 85), 28 of 30 caught (5 others proved equivalent)
+    ledge_rip control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 2 set aside)
+
+Its note gives the twelve runs as 48 s together, on a machine busy with a
+layout run; with no other load the bench's runs took 41 s with this test
+and 45 s without it at commit 1ad3d41 (the same runs, so the spread is the
+machine's). Both are over the 40 s that signoff's guidance sets for them,
+beyond which gatesim and mutants run slowly.
