@@ -94,7 +94,9 @@ mutants that signoff's bars let survive are listed with their reasons in
 is 6 ps, in the partitions' beam accumulator (signoff's own extraction gives
 the partition +0.245 ns); a partition built with three rasterizers misses
 the sweep (`runs/render-load.rst`); the weaknesses listed under Not covered
-in `runs/rtl-mends.rst`.
+in `runs/rtl-mends.rst`; the top's twelve bench runs take 41 to 48 s together
+on this machine, over the 40 s that signoff's guidance sets for them
+(`runs/mutants.rst`, A lost reset outside the draw).
 
 ## Compact outline (open)
 
