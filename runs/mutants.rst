@@ -498,3 +498,23 @@ layout run; with no other load the bench's runs took 41 s with this test
 and 45 s without it at commit 1ad3d41 (the same runs, so the spread is the
 machine's). Both are over the 40 s that signoff's guidance sets for them,
 beyond which gatesim and mutants run slowly.
+
+``make signoff`` at commit 43711cc, from a clean checkout in an empty build
+folder, rebuilt release 1.0.1's design with its flow and passed its 21 steps
+(partition SIGNOFF PASS with 29 checks, top with 30, the same figures as at
+commit d48492a). ``signoff run --release`` at both levels on that build gave
+SIGNOFF PASS with 30 and 31 checks. The top's mutants and verdicts were
+those of the run above; the partition's control draw left ``band_mbist.sv:79`` (partition
+104) a survivor in both the ``make signoff`` run and the ``--release`` run,
+where the runs at commit 806c275 proved it equivalent::
+
+    ledge_band all 96.667 % (at least 85), 29 of 30 caught (2 others proved equivalent)
+    ledge_band control 95 % (at least 70), 19 of 20 caught (0 others proved equivalent)
+    ledge_rip all 93.333 % (at least 85), 28 of 30 caught (5 others proved equivalent)
+    ledge_rip control 95 % (at least 70), 19 of 20 caught (1 others proved equivalent, 2 set aside)
+
+A survivor is one whose proof is still undecided after about a minute; these
+runs shared the machine with other sign-off runs, and the proof was not run
+again on its own. The mutant's row above gives the reason it changes no
+output. The partition's survivors are 18 (``band_mbist.sv:48``) and 104;
+the top's 12, 31 and 102.

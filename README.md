@@ -40,7 +40,13 @@ Two mutants that survived that run led to one more test in the bench
 build, `signoff run --release` at commit 88de62d, with that bench, gave
 SIGNOFF PASS with 30 checks for the partition and 31 for the top, and so did
 the same run at commit 806c275, whose bench also reads `STATUS.facet` around
-the first index pulse after a core reset.
+the first index pulse after a core reset. The bench of commit 43711cc also
+pulses `index_in` before a core reset (`runs/mutants.rst`, A lost reset
+outside the draw). `make signoff` at that commit, from a clean checkout in an
+empty build folder, rebuilt the same design with the same flow: 21 steps
+passed and none failed, partition and top SIGNOFF PASS with 29 and 30 checks
+and the same figures as at d48492a, and `signoff run --release` on that
+build gave SIGNOFF PASS with 30 checks for the partition and 31 for the top.
 
 `signoff/pending` is empty. Figures below come from the `make signoff` run
 at d48492a (partition pass 18 and top pass 17) unless the row names another.
