@@ -55,9 +55,9 @@ The records are in `runs/`, and short excerpts of release 1.0's reports
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under `--release` at 88de62d and 806c275: SIGNOFF PASS, 30 checks | partition pass 18, `runs/partition-full-pass.rst` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; under `--release` at 88de62d, 806c275 and 43711cc: SIGNOFF PASS, 30 checks | partition pass 18, `runs/partition-full-pass.rst` |
 | Partition timing, routed | setup and hold met at slow and fast, every mode | setup +0.245 ns, hold +0.057 ns | partition pass 18, whole signoff run |
-| Top sign-off and timing, routed | SIGNOFF PASS; setup and hold met | SIGNOFF PASS, 30 checks; under `--release` at 88de62d and 806c275: SIGNOFF PASS, 31 checks; setup +0.349 ns, hold +0.073 ns | top pass 17, `runs/top-full-pass.rst` |
+| Top sign-off and timing, routed | SIGNOFF PASS; setup and hold met | SIGNOFF PASS, 30 checks; under `--release` at 88de62d, 806c275 and 43711cc: SIGNOFF PASS, 31 checks; setup +0.349 ns, hold +0.073 ns | top pass 17, `runs/top-full-pass.rst` |
 | Flat timing, both levels | met in every mode at slow and fast | setup +0.006 ns (the partitions' beam accumulator, on the flow's extraction), hold +0.025 ns | partition pass 18 and top pass 17, `make flat-timing` |
 | Power at the peak workload | first estimate in the plan: 250 mW, each partition about 45 mW | top 232.85 mW, of which each partition 45.24 mW (typical corner, estimate) | top pass 17 and partition pass 18 signoff runs |
 | Size | estimates: 17,000 cells a partition, 14,000 at the top, 82,000 in all | synthesized: partition 22,408, top 24,698, 114,330 in all; as routed: partition 37,117, top 40,380, 188,848 in all | signoff's size check and `make check-final`, partition pass 18 and top pass 17 |
