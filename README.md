@@ -74,7 +74,7 @@ The records are in `runs/`, and short excerpts of release 1.0's reports
 | DRC, LVS, antenna | clean | clean at both levels; strict antenna deck: no gate of the top's GDS over a ratio of 220 (highest 208.2) | pass 18 and 17 signoff runs; `make antenna-strict` |
 | Bench, coverage, mutants | every run passes, 90% lines and branches, mutant bars | pass at both levels | signoff runs of pass 18 and 17; `runs/mutants.rst` for the survivors |
 | Compact top outline | die at most 13,200,000 um2 after rounding to whole rows, signed off | die 8,174.40 by 1,614.06 um, 13,193,972 um2; not signed off: setup -0.173 ns placed, -1.177 ns after the tree; global route overflows (132,480; 231,769 with the cell memory between the gaps of bands 2 and 3) | compact trials 11 and 17, `runs/compact-trials.rst` |
-| CI (`make ci`) | passes | 14 passed, 0 failed, 685 s (`.ci/run`) | fresh clone, empty HOME, commit de41a10 |
+| CI (`make ci`) | passes | 14 passed, 0 failed, 1,104 s (`.ci/run`; its first 10 minutes beside a sign-off run) | fresh clone, empty HOME, commit fd02a7d |
 
 ## Release 1.0.1
 
